@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. Each row gives the failing case, its
+severity, the fix or the reason for none, and the bench run or flow run that
+covers it. Bench runs are named as in the specification's Runs table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A document ends one ``}`` short; the next document's key is hashed under
+       the leftover path and misses its rule.
+     - high
+     - Every event carries ``last``; a ``tlast`` beat without an event gives an
+       END event. The tracker, classifier and blanker clear their document
+       state at ``tlast``. A CLOSE at depth 0 is dropped and counted.
+     - ``test=loops`` (one ``}`` short, then a matching key; an extra ``}``)
+   * - L2
+     - ECO, limit 6: ``[[[[[[[1`` in a beat with no key leaves the delay line
+       before the tracker reaches the seventh OPEN, so ``1`` is not blanked.
+     - high
+     - The blanker finds the overflow byte from its own depth count against its
+       own copy of the limit, with no marker from the tracker.
+     - ``test=depth`` (base now; the ECO revision's vectors with the ECO)
+   * - L3
+     - ECO, limit 2: an array element and a key look alike without a type bit
+       for every level, which a one-flop change cannot add.
+     - high
+     - After the overflow byte the ECO overwrites every byte that is not
+       whitespace or a structural character outside a string, keys included,
+       until ``tlast`` (specification, Depth limit).
+     - ECO revision's ``test=depth``; specified now, built with the ECO
+   * - L4
+     - A core reset between ``req`` and ``ack`` of an APB write makes the core
+       perform a write answered with ``PSLVERR``; a toggle handshake gives a
+       phantom access after an APB reset; one-cycle status pulses are missed on
+       ``apb_pclk``.
+     - high
+     - Four-phase handshake; each side waits for the other to be idle after its
+       own reset; the core acts only on a rise seen out of reset; the APB side
+       ends a pending access with ``PSLVERR`` when it sees the core in reset;
+       interrupt sources are sticky core bits crossed as levels.
+     - ``test=resets`` (each reset alone in each cycle of the handshake)
+   * - L5
+     - A mid-document beat with ``tkeep`` = 0x0F whose null byte holds ``"``
+       flips the string state.
+     - medium
+     - Streams are continuous aligned; null bytes are skipped by every state
+       machine; a beat that breaks the rule is counted and its document is
+       filled from that beat to ``tlast``.
+     - ``test=beats``
+   * - O1
+     - Two lanes hit one bank in one cycle; the loser's ready drops and the
+       tracker's next key has nowhere to go.
+     - high
+     - Request FIFO in the lookup port with credit flow on the link; the tracker
+       stalls on registered FIFO and tag counts; nothing from the policy reaches
+       the loop combinationally.
+     - ``test=banks``
+   * - O2
+     - Four lanes of key-dense records saturate banks near 0.58 keys a cycle
+       with one request a lane.
+     - high
+     - Probe queues for each lane and bank (4 deep), answers joined in order by
+       tag; rows shared between lanes (see R2).
+     - ``test=banks``, ``test=workload``
+   * - O3
+     - 8,192 random rules in two-choice buckets of four: about 120 cannot be
+       placed.
+     - high
+     - No hardware change. The specification states the load reached, the
+       insertion procedure with moves, and the report on a failed insert.
+     - ``model/rules.py --random 8192``
+   * - O4
+     - The platform's SRAM models OR a write into the old word, and the register
+       file's model is single-port; a refilled stack entry becomes ``a|b``.
+     - high
+     - The project's own overwrite models with the Liberty's pins; the
+       platform's models are in no file list.
+     - ``test=loops`` (siblings deeper than the flop cache), ``test=blanking``
+       (documents over 128 beats), ``test=rules`` (a row rewritten)
+   * - O5
+     - ``"caf\u00e9"`` and ``"café"`` hash differently.
+     - medium
+     - The hash covers the raw bytes between the quotes; rule software installs
+       one rule for each spelling. Keys with an escape are counted.
+     - ``test=beats``
+   * - O6
+     - Two matched values starting in one beat count as one.
+     - low
+     - ``sts_match`` is a 2-bit count a cycle.
+     - ``test=normal``, ``test=apb`` (counter read)
+   * - B1
+     - The bank row fixes the policy's width, hence the die: about 394 x 181 um,
+       not 360 x 180.
+     - high
+     - The outline is derived along that chain from the synthesized areas.
+     - floorplan record in runs/
+   * - B2
+     - A core sized at 56% from the first synthesis reaches 62 to 70% after scan
+       swap and growth to routing.
+     - medium-high
+     - Cores are sized from the scan-swapped netlist with a stated growth
+       allowance; 56% is the routed figure.
+     - floorplan check in CI
+   * - B3
+     - With shared 50 um bumps the top alone drops about 4% under the bank row.
+     - high
+     - Split of 2.5% for the top and 0.5% for each partition; each rail has its
+       own bump array, tightened to about 35 um over the bank row.
+     - IR-drop run of the first full pass
+   * - B4
+     - The plan quoted 50 ps SRAM access; the Liberty gives 218 ps.
+     - low
+     - Corrected; every SRAM read is registered before use.
+     - placement timing of lane and policy
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A truncated document ``{"a":`` stores key ``a``'s result, which no value
+       ever takes; the next document's ``{"ssn":"123"}`` then takes it and the
+       number passes unredacted.
+     - high
+     - A key is a string followed by a colon, in the classifier and in the
+       blanker alike, and the blanker takes each result at its key's colon,
+       whether or not a value follows.
+     - ``test=blanking`` (a key cut off before its value, then a matching key)
+   * - R2
+     - Four lanes of identical 48-byte records with two keys sharing a bank need
+       eight reads of that bank in six beats, 1.33 cycles a beat.
+     - high
+     - One bank read serves every lane whose head probe names the same row. The
+       sustained workload repeats one key set on all four lanes.
+     - ``test=workload``, ``test=banks``
+   * - R3
+     - An asynchronously asserted reset reaching synchronous-reset flops through
+       unequal delays captures part of an APB request and writes a wrong
+       register or rule row.
+     - high
+     - Reset assertion and release both pass the two-flop synchronizer, so reset
+       reaches every flop as a timed synchronous signal. The minimum reset
+       lengths include the added cycles.
+     - ``test=resets``; setup and hold on the reset nets in sign-off timing
+   * - R4
+     - ECO: a local result for a suppressed key needs a second result-table
+       write port outside the three places that the ECO may change.
+     - high
+     - Suppressed keys get no tag or slot. After the overflow byte the
+       blanker's own overflow state turns off both its wait for results and its
+       taking of them.
+     - ECO revision's ``test=depth``; specified now, built with the ECO
+   * - R5
+     - The rule SRAM is never initialized, so random valid slots redact values
+       that no rule names.
+     - high
+     - After every core reset the policy clears all 2,048 rows (256 cycles, all
+       banks at once) before it serves a probe or a rule access. A core reset
+       empties the table.
+     - ``test=resets``, ``test=rules`` (lookups after the clear miss)
+
+The first review also worked these cases through the plan and found that they
+hold: escapes and braces inside strings across beats, a CLOSE followed by a KEY
+taking its parent from a flop, spill and refill sharing one port, results kept in
+key order, values longer than the delay line, no deadlock among delay line,
+event queue and result table, the worst lookup stage (about 600 ps of 1,034),
+the tracker loop (about 17 levels), channel and edge track counts, port budgets,
+tag and delay-line depths, SLVT share and chain lengths. The bench runs named
+above exercise the functional ones; the placement and sign-off runs in runs/
+measure the others.

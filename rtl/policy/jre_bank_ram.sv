@@ -1,0 +1,29 @@
+// Rule bank SRAM and row register
+module jre_bank_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  input  logic         row_load,
+  output logic [127:0] read_data,
+  output logic [127:0] row
+);
+
+  fakeram_256x128 u_sram (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+  // Register the row
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      row <= read_data;
+    end
+  end
+
+endmodule
