@@ -181,6 +181,29 @@ Second review
        empties the table.
      - ``test=resets``, ``test=rules`` (lookups after the clear miss)
 
+Found during the build
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An APB reset alone while a rule command waits for the table clear: the
+       APB side sees the acknowledge low and may start a new request while the
+       sequencer is still busy; a new ``RULE_CMD`` replaces the pending one, and
+       the old command's completion gives one extra acknowledge pulse.
+     - medium
+     - Not fixed. The specification tells software to wait 300 ``clk`` cycles
+       after an APB reset before a core access. A fix needs a busy line beside
+       the acknowledge, which changes the handshake of both sides.
+     - open; no run drives it
+
 The first review also worked these cases through the plan and found that they
 hold: escapes and braces inside strings across beats, a CLOSE followed by a KEY
 taking its parent from a flop, spill and refill sharing one port, results kept in

@@ -18,7 +18,7 @@ Port                             Dir    Clock      Description
 ``sN_axis_tkeep[7:0]``           in     ``clk``    byte enables, continuous aligned
 ``sN_axis_tlast``                in     ``clk``    last beat of a document
 ``sN_axis_tvalid``               in     ``clk``
-``sN_axis_tready``               out    ``clk``    low in reset and while lane N is disabled
+``sN_axis_tready``               out    ``clk``    low in reset and when the input slices are full
 ``mN_axis_tdata[63:0]``          out    ``clk``    output stream of lane N
 ``mN_axis_tkeep[7:0]``           out    ``clk``
 ``mN_axis_tlast``                out    ``clk``
@@ -191,8 +191,10 @@ counter read and increment in one cycle    The read returns the value before tha
 one cycle
 ``LANE_CFG`` change against traffic        Rejected with ``PSLVERR`` unless the lane is
                                            disabled and idle; ``enable`` alone may change
-                                           at any time and takes effect on ``tready`` in
-                                           the next cycle.
+                                           at any time and takes effect on the lane's own
+                                           ``s_axis_tready`` in the next cycle; the top's
+                                           slices in front of a disabled lane still take
+                                           up to two beats (four for lanes 2 and 3).
 two APB accesses                           APB allows one at a time; the next starts after
                                            the previous one completed and the core's
                                            acknowledge is low.

@@ -182,7 +182,8 @@ first later byte that is not whitespace or null starts the value:
   its run;
 * COLON, COMMA or CLOSE disarms the blanker and nothing is blanked.
 
-Every byte of a blanked value, quotes and brackets included, is replaced by the
+Every byte of a blanked value from its first byte to its last, quotes,
+brackets and whitespace inside it included, is replaced by the
 document's fill byte (``cfg_fill``, copied at the document's first byte). Keys
 inside a blanked container still take their results; blanking is the union of
 all blanked values, so nested matches change nothing. The blanker is disarmed
@@ -216,9 +217,12 @@ A path hash ``H`` gives two probes and one tag::
     bank_b = bank_a ^ d              row_b = {H[7:3], H[16:14]}
     tag    = H[31:8]
 
-``bank_b`` always differs from ``bank_a``. Both probes identify ``H`` fully
-together with the tag, so a tag match in a probed row is an exact match of the
-path hash. A probe hits when a slot of its row is valid and holds the tag; its
+``bank_b`` always differs from ``bank_a``. Either probe's location and the tag
+together identify ``H``, so a tag match in a probed row is an exact match of
+the path hash for the probe through which the rule was placed. A rule placed
+through its probe a can also be read through probe b of exactly one other hash
+(when ``H[5:3]`` equals ``H[16:14]``, about one rule in eight), and the reverse;
+that alias is one specific 32-bit value, as likely as any hash collision. A probe hits when a slot of its row is valid and holds the tag; its
 action is that of the lowest-numbered such slot. The lookup hits when either
 probe hits; its action is probe a's when probe a hits, else probe b's, and 0 on
 a miss.
@@ -287,9 +291,11 @@ A core reset alone clears the lanes, the policy (which then empties the rule
 table), the top's stream slices, link registers, configuration registers,
 counters, sticky error bits and the rule-write sequencer. Beats in flight are
 lost; the upstream source sees ``tready`` low while the core is in reset and
-must offer its beats again. An APB access that is pending when the core enters
-reset, or that starts while it is in reset, completes with ``PSLVERR`` and has
-no effect. After the reset the core acts only on a rising edge of the request
+must offer its beats again. An APB access that the core has not performed when
+it enters reset, or that starts while it is in reset, completes with
+``PSLVERR`` and has no effect. An access that the core performed just before
+the reset completes normally, with its read data, because the core's answer
+registers are not reset. After the reset the core acts only on a rising edge of the request
 that it sees out of reset, so a request raised before the reset is never
 performed.
 
@@ -302,7 +308,8 @@ it sees the core's acknowledge low.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``sN_axis_tready`` and the lanes' ``s_axis_tready`` are low, ``mN_axis_tvalid``
-is low, and ``apb_pready`` is low while the APB domain is in reset.
+is low from the second cycle of the internal reset (the slices' counts clear at
+the end of the first), and ``apb_pready`` is low while the APB domain is in reset.
 
 Lane cycle model
 ----------------
@@ -536,6 +543,16 @@ handshake:
   every cycle in which the core's internal reset is active and with 0 otherwise;
   it and the sticky error bits reach the APB side through two-flop
   synchronizers.
+* The data synchronizers (``req``, ``ack``, the core-in-reset flag and the
+  sticky bits) have no reset, so that two cycles after any reset they show the
+  other domain's true value. A request synchronizer cleared by the core's reset
+  would show a request that is still high as a new rise.
+* A rule command that is still running when the APB domain alone is reset
+  finishes in the core, and its acknowledge is dropped when the core sees
+  ``req`` low. An access that the APB side starts before that command finishes
+  is not covered by the handshake: software waits 300 ``clk`` cycles after an
+  APB reset before it accesses a core register. This is a known weakness of
+  the plan's handshake, listed in the design review table.
 
 The interrupt runs on ``apb_pclk``: ``irq`` is a register loaded with the OR of
 the synchronized sticky error bits masked by ``IRQ_ENABLE``.

@@ -15,7 +15,8 @@ module jre_answer_fifo (
   // verilator lint_off PINCONNECTEMPTY
   jre_policy_fifo #(
     .WIDTH(8),
-    .ADDR_BITS(2)
+    .ADDR_BITS(2),
+    .DEPTH(4)
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),

@@ -17,15 +17,18 @@ module jre_bank_arbiter (
   output logic        row_load
 );
 
-  logic       clearing;
-  logic [7:0] clear_row;
-  logic [1:0] pointer;
-  logic [3:0] candidate;
-  logic [1:0] winner;
-  logic       found;
-  logic [7:0] winner_row;
-  logic [3:0] same_row;
-  logic       lookup;
+  logic        clearing;
+  logic [7:0]  clear_row;
+  logic [1:0]  pointer;
+  logic [3:0]  candidate;
+  logic [3:0]  rotated;
+  logic [1:0]  offset;
+  logic [1:0]  winner;
+  logic        found;
+  logic [7:0]  winner_row;
+  logic [15:0] row_match;
+  logic [3:0]  same_row;
+  logic        lookup;
 
   // Clear the table after reset
   always_ff @(posedge clk) begin
@@ -52,25 +55,41 @@ module jre_bank_arbiter (
   end
 
   // Pick the winner from the pointer upwards
+  assign rotated[0] = candidate[pointer];
+  assign rotated[1] = candidate[pointer + 2'd1];
+  assign rotated[2] = candidate[pointer + 2'd2];
+  assign rotated[3] = candidate[pointer + 2'd3];
+  assign found = |candidate;
+
   always_comb begin
-    winner = pointer;
-    found = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      if (!found && candidate[pointer + step[1:0]]) begin
-        winner = pointer + step[1:0];
-        found = 1'b1;
+    casez (rotated)
+      4'b???1: offset = 2'd0;
+      4'b??10: offset = 2'd1;
+      4'b?100: offset = 2'd2;
+      default: offset = 2'd3;
+    endcase
+  end
+
+  assign winner = pointer + offset;
+
+  // Serve every candidate on the winner's row
+  // Compare the head rows pairwise in parallel with the round robin. The served mask is then
+  // two gates behind the winner.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        row_match[4*lane+other] = (probe_row[8*lane +: 8] == probe_row[8*other +: 8]);
       end
     end
   end
 
-  // Serve every candidate on the winner's row
-  assign winner_row = probe_row[8*winner +: 8];
-
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      same_row[lane] = candidate[lane] && (probe_row[8*lane +: 8] == winner_row);
+      same_row[lane] = candidate[lane] && row_match[4*winner+lane];
     end
   end
+
+  assign winner_row = probe_row[8*winner +: 8];
 
   assign lookup = found && !clearing && !rule_issue;
   assign serve = lookup ? same_row : 4'd0;

@@ -1,7 +1,8 @@
 // Policy small FIFO
 module jre_policy_fifo #(
   parameter int WIDTH = 8,
-  parameter int ADDR_BITS = 2
+  parameter int ADDR_BITS = 2,
+  parameter int DEPTH = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,20 +15,20 @@ module jre_policy_fifo #(
   output logic               full
 );
 
-  localparam int DEPTH = 1 << ADDR_BITS;
+  localparam logic [ADDR_BITS-1:0] LAST = ADDR_BITS'(DEPTH - 1);
 
   logic [DEPTH-1:0][WIDTH-1:0] store;
   logic [ADDR_BITS-1:0]        write_pointer;
   logic [ADDR_BITS-1:0]        read_pointer;
 
-  // Storage
+  // Store the entry
   always_ff @(posedge clk) begin
     if (push) begin
       store[write_pointer] <= push_data;
     end
   end
 
-  // Pointers and fill level
+  // Track pointers and fill level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -35,10 +36,10 @@ module jre_policy_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
       end
       if (push && !pop) begin
         count <= count + 1'b1;
@@ -50,6 +51,6 @@ module jre_policy_fifo #(
 
   assign head = store[read_pointer];
   assign empty = (count == '0);
-  assign full = count[ADDR_BITS];
+  assign full = (count == (ADDR_BITS + 1)'(DEPTH));
 
 endmodule

@@ -18,7 +18,7 @@ module jre_probe_queue (
   logic [1:0]       read_pointer;
   logic [2:0]       count;
 
-  // Storage
+  // Store the entry
   always_ff @(posedge clk) begin
     if (push) begin
       row_store[write_pointer] <= push_row;
@@ -26,7 +26,7 @@ module jre_probe_queue (
     end
   end
 
-  // Pointers and fill level
+  // Track pointers and fill level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;

@@ -1,0 +1,48 @@
+# Zeravshan-JRE build
+
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+STAGE := tclsh flow/lib/stage.tcl
+OPENROAD := openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
+
+.PHONY: synth-lane synth-policy synth-top floorplan-lane floorplan-policy floorplan-top \
+	place-lane place-policy place-top abstract-lane abstract-policy flow \
+	check-floorplan-lane check-floorplan-policy check-floorplan-top check-floorplan
+
+# Synthesis alone
+synth-lane synth-policy synth-top: synth-%:
+	$(STAGE) $* synth
+
+# Partitions, through global placement; the policy's outline sets the lane's height
+floorplan-policy:
+	$(STAGE) policy synth scan floorplan
+
+floorplan-lane: floorplan-policy
+	$(STAGE) lane synth scan floorplan
+
+place-policy: floorplan-policy
+	$(STAGE) policy place report
+
+place-lane: floorplan-lane
+	$(STAGE) lane place report
+
+abstract-lane: place-lane
+	$(STAGE) lane abstract
+
+abstract-policy: place-policy
+	$(STAGE) policy abstract
+
+# Top, with the partitions as placed abstracts
+floorplan-top: abstract-lane abstract-policy
+	$(STAGE) top synth scan floorplan
+
+place-top: floorplan-top
+	$(STAGE) top place report
+
+flow: place-top
+
+# Floorplan and scan targets of each placed level
+check-floorplan-lane check-floorplan-policy check-floorplan-top: check-floorplan-%:
+	BLOCK=$* $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-lane check-floorplan-policy check-floorplan-top

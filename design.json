@@ -1,0 +1,90 @@
+{
+  "top": "jre_top",
+  "files": [
+    "rtl/common/jre_beat_fifo.sv",
+    "rtl/common/jre_reset_sync.sv",
+    "rtl/common/jre_sync2.sv",
+    "rtl/lane/jre_blanker.sv",
+    "rtl/lane/jre_blanker_depth.sv",
+    "rtl/lane/jre_blanker_level.sv",
+    "rtl/lane/jre_blanker_mask.sv",
+    "rtl/lane/jre_classifier.sv",
+    "rtl/lane/jre_delay_ram.sv",
+    "rtl/lane/jre_event_queue.sv",
+    "rtl/lane/jre_key_hasher.sv",
+    "rtl/lane/jre_lane.sv",
+    "rtl/lane/jre_lookup_port.sv",
+    "rtl/lane/jre_path_stack.sv",
+    "rtl/lane/jre_path_tracker.sv",
+    "rtl/lane/jre_stack_ram.sv",
+    "rtl/lane/jre_string_classes.sv",
+    "rtl/lane/jre_string_prefix.sv",
+    "rtl/policy/jre_answer_fifo.sv",
+    "rtl/policy/jre_bank_arbiter.sv",
+    "rtl/policy/jre_bank_ram.sv",
+    "rtl/policy/jre_policy.sv",
+    "rtl/policy/jre_policy_bank.sv",
+    "rtl/policy/jre_policy_fifo.sv",
+    "rtl/policy/jre_policy_head_fifo.sv",
+    "rtl/policy/jre_policy_input.sv",
+    "rtl/policy/jre_policy_join.sv",
+    "rtl/policy/jre_probe_queue.sv",
+    "rtl/policy/jre_rule_port.sv",
+    "rtl/policy/jre_tag_compare.sv",
+    "rtl/top/jre_apb_slave.sv",
+    "rtl/top/jre_core_regs.sv",
+    "rtl/top/jre_lane_counters.sv",
+    "rtl/top/jre_link_regs.sv",
+    "rtl/top/jre_rule_sequencer.sv",
+    "rtl/top/jre_stream_path.sv",
+    "rtl/top/jre_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.066,
+      "target_ns": 1.066
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": null,
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeram7_256x34",
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/setup.tcl",
+    "sdc": [
+      "constraints/top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

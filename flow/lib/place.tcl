@@ -1,0 +1,39 @@
+# Global placement stage
+
+source flow/lib/common.tcl
+source flow/lib/stitch.tcl
+
+read_db $out_dir/floorplan.odb
+read_libs SS
+read_constraints func
+source $platform_dir/setRC.tcl
+source flow/$block_name/clock.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# Take out synthesis buffers before timing-driven placement
+remove_buffers
+
+# Place for timing at a density just above the design's own
+set floor_density [gpl::get_global_placement_uniform_density -pad_left 1 -pad_right 1]
+set density [expr {min(0.9, $floor_density + (1.0 - $floor_density) * 0.2 + 0.01)}]
+puts [format "place: uniform density %.3f, target %.3f" $floor_density $density]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1 -skip_io
+
+# Stitch scan chains in placement order
+stitch_chains $scan_chains $async_ports
+
+# Buffer ports, then repair electrical limits and the worst setup paths
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap"
+
+# Legalize
+detailed_placement -max_displacement {1000 400}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_design_area
+save_stage place

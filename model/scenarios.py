@@ -1,0 +1,923 @@
+# Bench run scenarios
+
+import random
+
+from bench import random_stalls
+from bytemodel import Classifier, split_beats
+from rules import RuleTable, path_hash, random_path, split
+
+# Register map
+ID = 0x000
+CORE_STATUS = 0x004
+IRQ_STATUS = 0x008
+IRQ_ENABLE = 0x00C
+RULE_DATA = 0x010
+LANE_CFG = 0x100
+LANE_STATUS = 0x110
+ERR_STATUS = 0x114
+RULE_CMD = 0x120
+RULE_RDATA = 0x130
+COUNTERS = 0x200
+
+COUNTER_NAMES = ("documents", "beats", "keys", "redacted", "depth_errors")
+
+
+def lane_cfg(enable, fill=0x2A, limit=64):
+    return int(enable) | (fill << 8) | (limit << 16)
+
+
+def counter_address(lane, counter, high=False):
+    return COUNTERS + 0x40 * lane + 8 * counter + (4 if high else 0)
+
+
+# JSON documents
+
+WORDS = ("id name user email ssn card phone addr city zip country note items tags price qty "
+         "meta type kind value data list owner group level score token secret key pin dob").split()
+
+
+class JsonWriter:
+    """Random JSON documents that record the key path of every key they hold."""
+
+    def __init__(self, generator, keys, max_depth=4, pretty=False, max_members=4,
+                 string_length=(0, 12), arrays=0.25, containers=0.35):
+        self.random = generator
+        self.keys = keys
+        self.max_depth = max_depth
+        self.pretty = pretty
+        self.max_members = max_members
+        self.string_length = string_length
+        self.arrays = arrays
+        self.containers = containers
+        self.paths = []
+
+    def space(self):
+        if self.pretty and self.random.random() < 0.5:
+            return self.random.choice([" ", "  ", "\n", "\t", "\r\n "])
+        return ""
+
+    def scalar(self):
+        choice = self.random.random()
+        if choice < 0.45:
+            length = self.random.randint(*self.string_length)
+            text = "".join(self.random.choice("abcdefghijklmnopqrstuvwxyz0123456789 -_.")
+                           for _ in range(length))
+            return '"' + text + '"'
+        if choice < 0.8:
+            return str(self.random.randint(-99999, 999999))
+        if choice < 0.9:
+            return self.random.choice(["true", "false", "null"])
+        return f"{self.random.uniform(-1000, 1000):.3f}"
+
+    def value(self, path, depth):
+        if depth < self.max_depth and self.random.random() < self.containers:
+            if self.random.random() < self.arrays:
+                return self.array(path, depth)
+            return self.object(path, depth)
+        return self.scalar()
+
+    def object(self, path, depth):
+        members = []
+        used = set()
+        for _ in range(self.random.randint(1, self.max_members)):
+            key = self.random.choice(self.keys)
+            if key in used:
+                continue
+            used.add(key)
+            self.paths.append(tuple(path) + (key,))
+            members.append(self.space() + '"' + key + '"' + self.space() + ":" + self.space()
+                           + self.value(path + [key], depth + 1))
+        return "{" + ",".join(members) + self.space() + "}"
+
+    def array(self, path, depth):
+        items = [self.space() + self.value(path, depth + 1)
+                 for _ in range(self.random.randint(0, self.max_members))]
+        return "[" + ",".join(items) + self.space() + "]"
+
+    def document(self):
+        return self.object([], 0).encode()
+
+
+def documents_to_beats(documents):
+    return [split_beats(document) for document in documents]
+
+
+def events_per_beat(beat_documents):
+    classifier = Classifier()
+    events = beats = 0
+    for document in beat_documents:
+        for data, keep, last in document:
+            events += len(classifier.classify(data, keep, last, 0x2A, 64).events)
+            beats += 1
+    return events / max(beats, 1)
+
+
+# APB script pieces
+
+def wait_core_ready(bench):
+    """Wait until the APB side sees the core out of reset."""
+    yield ("until", lambda b: b.engine.apb.cir_sync[1] == 0 and b.engine.apb.cir_sync[0] == 0
+           and b.engine.apb.reset_active is False)
+
+
+def write_rows(rows, staging):
+    """Load rule rows through RULE_DATA0..3 and RULE_CMD; staging mirrors RULE_DATAn."""
+    for bank, row, value in rows:
+        for word in range(4):
+            part = (value >> (32 * word)) & 0xFFFFFFFF
+            if staging[word] != part:
+                yield ("write", RULE_DATA + 4 * word, part)
+                staging[word] = part
+        yield ("write", RULE_CMD, 1 | (bank << 8) | (row << 16))
+
+
+def read_row(bank, row):
+    yield ("write", RULE_CMD, (bank << 8) | (row << 16))
+    words = []
+    for word in range(4):
+        result = yield ("read", RULE_RDATA + 4 * word)
+        words.append(result[0] if result else 0)
+    return words
+
+
+def read_counters(lanes=range(4), counters=range(5), high=False):
+    values = {}
+    for lane in lanes:
+        for counter in counters:
+            result = yield ("read", counter_address(lane, counter))
+            values[(lane, counter)] = result[0] if result else None
+            if high:
+                yield ("read", counter_address(lane, counter, True))
+    return values
+
+
+def lanes_idle(bench):
+    return all(lane.sts["idle"] for lane in bench.engine.core.lanes)
+
+
+def sources_done(bench):
+    return all(source.done() for source in bench.sources)
+
+
+class Scenario:
+    name = "base"
+    description = ""
+    seed = 1
+    core_reset_cycles = 32
+    apb_reset_cycles = 4
+    source_flag = "go"
+    reset_clears = ("go",)
+    expect_byte_model = True
+
+    def __init__(self, eco=False, event_queue_depth=16):
+        self.eco = eco
+        self.event_queue_depth = event_queue_depth
+        self.random = random.Random(self.seed)
+        self.documents = [[] for _ in range(4)]
+        self.gaps = [0.0] * 4
+        self.sinks = [None] * 4
+        self.cfg = [lane_cfg(1) for _ in range(4)]
+        self.table = RuleTable()
+        self.notes = []
+        self.build()
+
+    def build(self):
+        pass
+
+    def add_rule(self, path, action=1):
+        self.table.insert(path_hash(path), action, ".".join(path))
+
+    def prelude(self, bench, staging):
+        yield from wait_core_ready(bench)
+        for lane in range(4):
+            if self.cfg[lane] != 0x00402A00:
+                yield ("write", LANE_CFG + 4 * lane, self.cfg[lane])
+        rows = self.table.take_dirty()
+        yield from write_rows(rows, staging)
+        yield ("set", "go")
+
+    def epilogue(self, bench):
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        yield from read_counters()
+        yield ("read", ERR_STATUS)
+
+    def check(self, bench):
+        return []
+
+    def apb_script(self, bench):
+        staging = [0, 0, 0, 0]
+        yield from self.prelude(bench, staging)
+        yield from self.epilogue(bench)
+
+
+def pick_rules(scenario, paths, count, actions=(1,)):
+    """Add rules for `count` of the more common recorded key paths, chosen with the scenario's seed."""
+    frequency = {}
+    for path in paths:
+        frequency[path] = frequency.get(path, 0) + 1
+    ordered = sorted(frequency, key=lambda path: (-frequency[path], path))[: 3 * count]
+    chosen = scenario.random.sample(ordered, min(count, len(ordered)))
+    for path in chosen:
+        scenario.add_rule(list(path), scenario.random.choice(actions))
+    return chosen
+
+
+def raw_beats(chunks):
+    """Beats from (bytes, tkeep, tlast) chunks; short chunks are padded with 'Z' bytes."""
+    beats = []
+    for chunk, keep, last in chunks:
+        if isinstance(chunk, str):
+            chunk = chunk.encode()
+        beats.append((int.from_bytes(chunk.ljust(8, b"Z"), "little"), keep, last))
+    return beats
+
+
+class Normal(Scenario):
+    name = "normal"
+    description = "mixed documents and rules on all lanes"
+    seed = 11
+
+    def build(self):
+        keys = WORDS[:20]
+        paths = []
+        for lane in range(4):
+            writer = JsonWriter(random.Random(self.seed * 100 + lane), keys, max_depth=4,
+                                pretty=lane % 2 == 1, max_members=5)
+            documents = [writer.document() for _ in range(30)]
+            self.documents[lane] = documents_to_beats(documents)
+            paths += writer.paths
+            self.gaps[lane] = 0.1 * lane
+        pick_rules(self, [p for p in paths if len(p) <= 2], 10, (1, 1, 1, 0x43, 0x42))
+        fills = (0x2A, 0x58, 0x23, 0x00)
+        self.cfg = [lane_cfg(1, fills[lane], 64) for lane in range(4)]
+
+
+class Beats(Scenario):
+    name = "beats"
+    description = "keys split across beats, escapes and braces in strings, protocol errors"
+    seed = 12
+
+    def build(self):
+        rules = [["ssn"], ["abcdefghijklmnopqrstu"], ['a\\"b'], ["caf\\u00e9"], ["café"],
+                 ["back\\\\slash"], ["x{y}"], ["abcdef"], [""], ["outer", "in:ner"]]
+        for path in rules:
+            self.add_rule(path)
+        self.add_rule(["keep"], 0x7E)
+
+        # Keys at every alignment, spanning one to three beats
+        aligned = []
+        for offset in range(8):
+            pad = " " * offset
+            aligned.append(f'{pad}{{"ssn":"123-45-6789","id":{offset}}}'.encode())
+            aligned.append(f'{{{pad}"abcdefghijklmnopqrstu"{pad}:{pad}"long key {offset}"}}'.encode())
+            aligned.append(f'{pad}{{"keep":"visible","ssn" :\n {offset}{offset}}}'.encode())
+
+        # Escapes and structural characters inside strings
+        escaped = [
+            b'{"a\\"b":"quoted key","ssn":"x"}',
+            b'{"caf\\u00e9":"escaped","caf\xc3\xa9":"utf8","cafe":"plain"}',
+            b'{"back\\\\slash":{"deep":[1,2,"}"]},"note":"\\\\"}',
+            b'{"x{y}":"brace key","v":"{[}]:,","ssn":"a\\"}b"}',
+            b'{"outer":{"in:ner":"colon key","in":"x\\\\"},"ssn":"\\u0041"}',
+            b'{"note":"a \\"quoted\\" {string}: with, commas","ssn":["\\"", "]"]}',
+        ]
+
+        # Three key colons in one beat
+        triple = [b'{"abcdef":"":"":1}', b'{"abcdef":"x","":"":"y"}']
+
+        lanes = [[], [], [], []]
+        for index, document in enumerate(aligned + escaped + triple):
+            lanes[index % 4].append(split_beats(document))
+            lanes[(index + 1) % 4].append(split_beats(document))
+
+        # Beats that break the continuous aligned rule
+        broken = [
+            raw_beats([('{"ssn":"', 0xFF, False), ('12345678', 0x7F, False), ('9","id":', 0xFF, False),
+                       ('1}', 0x03, True)]),
+            raw_beats([('{"id":1,', 0xFF, False), ('"ssn":"x', 0xFF, False), ('"}  ZZZ', 0x05, True)]),
+            raw_beats([('{"ssn":1', 0xFF, False), ('}', 0x00, True)]),
+            raw_beats([('{"ssn":"', 0xFF, False), ('', 0x00, False), ('abc"}', 0x1F, True)]),
+            raw_beats([('{"id":"a', 0xFF, False), ('Zb","ssn', 0xFE, False), ('":"q"}', 0x3F, True)]),
+            raw_beats([('{"ssn":"', 0xFF, False), ('abcdefgh', 0xFF, False), ('"}', 0x03, True)]),
+        ]
+        for lane in range(4):
+            lanes[lane].insert(3, broken[lane])
+            lanes[lane].append(broken[(lane + 2) % 6])
+            lanes[lane].append(broken[5])
+
+        # Null bytes after the kept bytes of a tlast beat keep their value
+        lanes[0].append(raw_beats([('{"ssn":"', 0xFF, False), ('a"}QRSTU', 0x07, True)]))
+        self.documents = lanes
+
+
+class Loops(Scenario):
+    name = "loops"
+    description = "CLOSE then KEY, deep sibling subtrees, a missing and an extra '}'"
+    seed = 13
+
+    def build(self):
+        chain = ["a", "b", "c", "d", "e", "f", "g"]
+        for top in ("s1", "s3"):
+            self.add_rule([top] + chain[:6] + ["secret"])
+        self.add_rule(["s2"] + chain[:3] + ["secret"])
+        self.add_rule(["ssn"])
+        self.add_rule(["r", "x"])
+        self.add_rule(["r", "y", "z"])
+
+        def nest(keys, leaf):
+            text = leaf
+            for key in reversed(keys):
+                text = '{"' + key + '":' + text + "}"
+            return text
+
+        siblings = []
+        for variant in range(3):
+            members = []
+            for top in ("s1", "s2", "s3"):
+                inner = nest(chain[:6], '{"secret":"%s-%d","open":%d}' % (top, variant, variant))
+                members.append('"%s":%s' % (top, inner))
+            siblings.append(("{" + ",".join(members) + "}").encode())
+        siblings.append(('{"s1":' + nest(chain[:6], '{"secret":1}') + ',"s2":'
+                         + nest(chain[:3], '{"secret":[1,{"secret":2}]}') + ',"s3":{"a":'
+                         + nest(chain[1:6], '{"secret":"x"}') + '}}').encode())
+
+        close_then_key = [
+            b'{"r":{"x":1},"ssn":2}',
+            b'{"r":{"y":{"z":[1]},"x":"v"},"r2":{"y":{"z":3}}}',
+            b'{"q":[{"a":1},{"b":{}}],"r":{"x":{"x":1}},"ssn":{}}',
+            b'{"r":{"x":[[],[{}]],"y":{"w":{},"z":"t"}},"ssn":"e"}',
+        ]
+        short = [b'{"a":{"b":1}', b'{"ssn":"after short"}']
+        extra = [b'{"a":1}}', b'{"ssn":"after extra"}', b'{"a":1}},"ssn":"root again"}']
+        generator = random.Random(self.seed)
+        for lane in range(4):
+            writer = JsonWriter(random.Random(self.seed * 100 + lane), ["r", "x", "y", "z", "ssn", "a", "b"],
+                                max_depth=9, max_members=3, containers=0.6, pretty=lane == 2)
+            documents = siblings + close_then_key + short + extra
+            documents += [writer.document() for _ in range(12)]
+            generator.shuffle(documents)
+            documents += short + extra
+            self.documents[lane] = documents_to_beats(documents)
+
+    def epilogue(self, bench):
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        result = yield ("read", ERR_STATUS)
+        self.notes.append(f"ERR_STATUS after traffic: {result[0]:#05x}")
+        yield ("write", ERR_STATUS, 0xF00)
+        result = yield ("read", ERR_STATUS)
+        self.notes.append(f"ERR_STATUS after clearing malformed bits: {result[0]:#05x}")
+        yield from read_counters(counters=(0, 2, 3))
+
+
+class Blanking(Scenario):
+    name = "blanking"
+    description = "subtree blanking, long values and documents, keys cut off before their value"
+    seed = 14
+
+    def build(self):
+        for path in (["user"], ["user", "ssn"], ["ssn"], ["blob"], ["list"], ["card"], ["a"], ["n"]):
+            self.add_rule(path)
+        generator = random.Random(self.seed)
+
+        def text(length):
+            return "".join(generator.choice("abcdefghijklmnopqrstuvwxyz {}[]:,") for _ in range(length))
+
+        subtree = [
+            b'{"user":{"name":"x","ssn":"1","tags":["a",{"b":[1,2]}],"s":"}]"},"id":7}',
+            b'{"user" : [ {"ssn":{"x":1}}, "}", 3 ] , "user":{"user":{}} ,"id":8}',
+            b'{"list":[[1,[2,[3]]],{"a":[]}],"n":-12.5e3,"card":true,"z":null}',
+            b'{"n": 12 34 ,"card":false}',
+            b'{"ssn":,"id":1,"a":}',
+            b'{"ssn":"x" "y","a":{"n":{}}}',
+        ]
+        long_values = [
+            ('{"blob":"' + text(1500).replace('"', "") + '","id":1,"ssn":"tail"}').encode(),
+            ('{"list":[' + ",".join(str(i) for i in range(400)) + '],"ssn":"tail"}').encode(),
+            ('{"user":{"pad":"' + "p" * 1100 + '","ssn":"inner"},"ssn":"tail"}').encode(),
+        ]
+        writer = JsonWriter(random.Random(self.seed * 100), ["user", "ssn", "card", "id", "name", "x"],
+                            max_depth=5, max_members=6, string_length=(10, 60))
+        long_documents = []
+        for _ in range(3):
+            parts = [writer.document().decode()[1:-1] for _ in range(20)]
+            long_documents.append(("{" + ",".join(p for p in parts if p) + "}").encode())
+        cut = [b'{"ssn":', b'{"ssn":"123"}', b'{"a":', b'{"ssn":"123"}', b'{"user": ', b'{"a":[1,{"n":"x"}]}']
+        for lane in range(4):
+            documents = subtree + cut + long_values[lane % 3:] + long_documents[lane % 3:lane % 3 + 2] + cut
+            generator.shuffle(documents)
+            self.documents[lane] = documents_to_beats(documents + cut)
+        fills = (0x2A, 0x20, 0x7B, 0x22)
+        self.cfg = [lane_cfg(1, fills[lane], 64) for lane in range(4)]
+
+
+class Depth(Scenario):
+    name = "depth"
+    description = "nesting at, one above and far above the depth limit"
+    seed = 15
+    limits = (3, 1, 8, 256)
+
+    def build(self):
+        for path in (["k"], ["a", "k"], ["a", "a", "k"], ["a", "a", "a", "k"], ["ssn"]):
+            self.add_rule(path)
+
+        def nest(depth, leaf='{"k":"v","ssn":"s"}'):
+            return '{"a":' * (depth - 1) + leaf + "}" * (depth - 1)
+
+        for lane, limit in enumerate(self.limits):
+            documents = []
+            for depth in sorted({1, max(limit - 1, 1), limit, limit + 1, limit + 2}):
+                documents.append(nest(depth).encode())
+            documents.append(('{"a":' + "[" * (limit + 30) + '{"k":1}' + "]" * (limit + 30)
+                              + ',"k":2,"ssn":"after"}').encode())
+            documents.append(('{"a":{"a":[[{"k":[[[{"k":"v"}]]]}]]},"k":"x","ssn":{"k":1}}').encode())
+            documents.append(b'{"ssn":"next document"}')
+            self.documents[lane] = documents_to_beats(documents)
+        deep = 300
+        self.documents[3] += documents_to_beats([
+            ('{"a":' * 255 + '{"k":"at limit"}' + "}" * 255).encode(),
+            ('[' * deep + "]" * deep).encode(),
+            ('{"a":' * 254 + '{"k":[[[1]]]}' + "}" * 254 + ',"ssn":"x"}').encode()[:-2] + b"}",
+            b'{"k":"after deep"}',
+        ])
+        self.cfg = [lane_cfg(1, 0x2A, limit) for limit in self.limits]
+        # Overflow in a beat with no key, sent to an idle lane
+        self.idle_document = raw_beats([('{"ssn":"', 0xFF, False), ('x","k":[', 0xFF, False),
+                                        ('[[[[[[[[', 0xFF, False), (']]]]]]]]', 0xFF, False),
+                                        ('],"ssn":1', 0xFF, False), ('}', 0x01, True)])
+
+    def apb_script(self, bench):
+        staging = [0, 0, 0, 0]
+        yield from self.prelude(bench, staging)
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        result = yield ("read", ERR_STATUS)
+        self.notes.append(f"ERR_STATUS after traffic: {result[0]:#05x}")
+        yield from read_counters(counters=(4,))
+
+        # Change a limit the documented way, then try while enabled
+        result = yield ("write", LANE_CFG + 4, lane_cfg(1, 0x2A, 2))
+        self.notes.append(f"limit change while enabled: PSLVERR {result[1]}")
+        yield ("write", LANE_CFG + 4, lane_cfg(0, 0x2A, 1))
+        yield ("read", LANE_STATUS)
+        result = yield ("write", LANE_CFG + 4, lane_cfg(1, 0x2A, 2))
+        self.notes.append(f"limit change while disabled and idle: PSLVERR {result[1]}")
+        result = yield ("write", LANE_CFG, lane_cfg(0, 0x2A, 0))
+        self.notes.append(f"limit 0: PSLVERR {result[1]}")
+        result = yield ("write", LANE_CFG, lane_cfg(0, 0x2A, 257))
+        self.notes.append(f"limit 257: PSLVERR {result[1]}")
+        yield ("write", ERR_STATUS, 0xFFF)
+
+        # Overflow with the lane idle, in a beat that holds no key
+        def send_idle(b):
+            source = b.sources[0]
+            source.documents.append(self.idle_document)
+            source.documents.append(split_beats(b'{"ssn":"after idle overflow"}'))
+        yield ("call", send_idle)
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        result = yield ("read", ERR_STATUS)
+        self.notes.append(f"ERR_STATUS after idle overflow: {result[0]:#05x}")
+        yield from read_counters(lanes=(0,), counters=(0, 4))
+
+
+def keys_on_banks(bank_a, bank_b, count, prefix):
+    keys = []
+    index = 0
+    while len(keys) < count:
+        key = f"{prefix}{index}"
+        index += 1
+        a, _, b, _, _ = split(path_hash([key]))
+        if a == bank_a and b == bank_b:
+            keys.append(key)
+    return keys
+
+
+class Banks(Scenario):
+    name = "banks"
+    description = "all four lanes on one bank, key-dense traffic on all four lanes"
+    seed = 16
+
+    def build(self):
+        one_bank = keys_on_banks(0, 1, 24, "k")
+        spread_keys = [f"w{i}" for i in range(40)]
+        generator = random.Random(self.seed)
+        for key in one_bank[::3] + spread_keys[::5]:
+            self.add_rule([key])
+
+        def dense(keys, members):
+            body = ",".join(f'"{generator.choice(keys)}":{generator.randint(0, 9)}' for _ in range(members))
+            return ("{" + body + "}").encode()
+
+        shared = [dense(one_bank, 40) for _ in range(3)]
+        for lane in range(4):
+            documents = []
+            documents += shared
+            documents += [dense(one_bank, 30) for _ in range(5)]
+            documents += [dense(spread_keys, 30) for _ in range(8)]
+            documents += shared
+            self.documents[lane] = documents_to_beats(documents)
+        self.notes.append("one-bank keys: " + " ".join(one_bank[:8]) + " ...")
+
+
+class Stalls(Scenario):
+    name = "stalls"
+    description = "random downstream stalls and upstream gaps"
+    seed = 17
+
+    def build(self):
+        keys = WORDS[:16]
+        paths = []
+        for lane in range(4):
+            writer = JsonWriter(random.Random(self.seed * 100 + lane), keys, max_depth=5, max_members=5,
+                                pretty=lane == 3)
+            documents = [writer.document() for _ in range(26)]
+            if lane == 2:
+                # Long keyless values let the delay line fill while the sink stalls
+                for index in range(2, 26, 3):
+                    documents.insert(index, ('{"note":"' + "n" * 900 + '","id":1}').encode())
+            self.documents[lane] = documents_to_beats(documents)
+            paths += writer.paths
+        pick_rules(self, [p for p in paths if len(p) <= 2], 8)
+        self.gaps = [0.0, 0.6, 0.0, 0.3]
+        self.sinks = [random_stalls(0.3), random_stalls(0.05, 40), self.long_stall(),
+                      random_stalls(0.5, 3)]
+
+    @staticmethod
+    def long_stall():
+        # Hold tready low long enough to fill the delay line
+        def pattern(cycle, generator):
+            return not (1000 <= cycle % 1600 < 1400)
+        return pattern
+
+
+class Rules(Scenario):
+    name = "rules"
+    description = "rule writes during traffic, a rule deleted, read-back, a lookup meeting a write"
+    seed = 18
+    expect_byte_model = False
+    random_rules = 8192
+    random_rows = 6
+
+    def build(self):
+        generator = random.Random(1)
+        self.program = RuleTable()
+        seen = set()
+        while len(seen) < self.random_rules:
+            path = random_path(generator)
+            hash_value = path_hash(path)
+            if hash_value in seen:
+                continue
+            seen.add(hash_value)
+            self.program.insert(hash_value, 1, ".".join(path))
+        self.notes.append(f"rule program: {self.program.placed()} of {self.random_rules} random paths placed, "
+                          f"{len(self.program.failed)} failed inserts")
+        image = self.program.rows()
+        filled = [(bank, row, image[bank][row]) for bank in range(8) for row in range(256)
+                  if image[bank][row]]
+        self.random_subset = filled[:: max(1, len(filled) // self.random_rows)][: self.random_rows]
+
+        self.add_rule(["ssn"])
+        self.add_rule(["card"])
+        self.add_rule(["user", "pin"])
+        self.late_rules = [["token"], ["user", "email"]]
+        generator = random.Random(self.seed)
+        keys = ["ssn", "card", "token", "user", "pin", "email", "id", "note"]
+        for lane in range(4):
+            writer = JsonWriter(random.Random(self.seed * 100 + lane), keys, max_depth=3, max_members=4,
+                                string_length=(1, 6), containers=0.2)
+            documents = []
+            for index in range(40):
+                documents.append(writer.document())
+                if index % 3 == 0:
+                    documents.append(b'{"token":"t","card":' + str(index).encode() + b'}')
+            self.dense_start = len(documents)
+            for index in range(60):
+                cards = ",".join(f'"card":{generator.randint(0, 99)}' for _ in range(8))
+                documents.append(("{" + cards + "}").encode())
+            self.documents[lane] = documents_to_beats(documents)
+
+    def apb_script(self, bench):
+        staging = [0, 0, 0, 0]
+        yield from wait_core_ready(bench)
+        for lane in range(4):
+            yield ("write", LANE_CFG + 4 * lane, lane_cfg(1))
+        rows = self.table.take_dirty()
+        yield from write_rows(rows + self.random_subset, staging)
+        yield ("set", "go")
+
+        # Add rules while traffic runs
+        for path in self.late_rules:
+            self.add_rule(path)
+            rows = self.table.take_dirty()
+            yield from write_rows(rows, staging)
+            yield ("idle", 20)
+
+        # Delete a rule by rewriting its row while every lane streams its key
+        yield ("until", lambda b: all(source.document >= self.dense_start + 2 for source in b.sources))
+        card = path_hash(["card"])
+        self.table.delete(card)
+        rows = self.table.take_dirty()
+        yield from write_rows(rows, staging)
+        yield ("idle", 30)
+        self.add_rule(["card"], 0x41)
+        rows = self.table.take_dirty()
+        yield from write_rows(rows, staging)
+        yield ("idle", 10)
+        self.table.delete(card)
+        rows = self.table.take_dirty()
+        yield from write_rows(rows, staging)
+
+        # Read back a row and a random-rule row
+        self.add_rule(["card"])
+        rows = self.table.take_dirty()
+        yield from write_rows(rows, staging)
+        bank, row = self.table.where[card][0]
+        words = yield from read_row(bank, row)
+        expected = self.table.row_value((bank, row))
+        got = sum(word << (32 * i) for i, word in enumerate(words))
+        self.notes.append(f"read-back of bank {bank} row {row}: {'matches' if got == expected else 'DIFFERS'}")
+        bank, row, value = self.random_subset[0]
+        words = yield from read_row(bank, row)
+        got = sum(word << (32 * i) for i, word in enumerate(words))
+        self.notes.append(f"read-back of random rule row {bank}/{row}: {'matches' if got == value else 'DIFFERS'}")
+
+        yield from self.epilogue(bench)
+
+
+class Apb(Scenario):
+    name = "apb"
+    description = "every register, access errors, counters, the interrupt"
+    seed = 19
+
+    def build(self):
+        self.add_rule(["ssn"])
+        self.add_rule(["a", "k"])
+        base = [b'{"ssn":"1","a":{"k":2,"x":[3]}}', b'{"id":1}', b'{"a":{"a":{"a":{}}}}']
+        for lane in range(4):
+            self.documents[lane] = documents_to_beats(base * (2 + lane))
+        self.error_documents = {
+            "protocol": raw_beats([('{"ssn":"', 0xFF, False), ('12"}', 0x0F, False), ('', 0x01, True)]),
+            "malformed": split_beats(b'{"a":1}}'),
+            "depth": split_beats(b'{"a":[[[[[1]]]]]}'),
+        }
+
+    def apb_script(self, bench):
+        staging = [0, 0, 0, 0]
+        yield from wait_core_ready(bench)
+        notes = self.notes
+
+        # APB-domain registers
+        for address in (ID, CORE_STATUS, IRQ_STATUS, IRQ_ENABLE, 0x020, 0x0FC, 0x001, 0x003):
+            yield ("read", address)
+        yield ("write", ID, 0x12345678)
+        yield ("read", ID)
+        for word in range(4):
+            yield ("write", RULE_DATA + 4 * word, 0x11111111 * (word + 1) ^ 0x80000000)
+        for word in range(4):
+            yield ("read", RULE_DATA + 4 * word)
+        yield ("write", IRQ_ENABLE, 0xFFFFFFFF)
+        yield ("read", IRQ_ENABLE)
+        yield ("write", IRQ_ENABLE, 0)
+
+        # Core-domain registers at reset
+        for address in (LANE_CFG, LANE_CFG + 4, LANE_CFG + 8, LANE_CFG + 12, LANE_STATUS, ERR_STATUS,
+                        RULE_CMD, RULE_RDATA, RULE_RDATA + 12, 0x118, 0x124, 0x140, 0x1FC, 0x228,
+                        0x23C, 0x300, 0xFFC, LANE_CFG + 2, counter_address(3, 4, True)):
+            yield ("read", address)
+
+        # Configuration and its errors
+        yield ("write", LANE_CFG, lane_cfg(1, 0x2A, 4))
+        for lane in (1, 2, 3):
+            yield ("write", LANE_CFG + 4 * lane, lane_cfg(1, 0x40 + lane, 4))
+        result = yield ("write", LANE_CFG, lane_cfg(1, 0x2B, 4))
+        notes.append(f"fill change while enabled: PSLVERR {result[1]}")
+        result = yield ("write", LANE_CFG, lane_cfg(0, 0x2A, 4))
+        notes.append(f"enable alone cleared: PSLVERR {result[1]}")
+        result = yield ("write", LANE_CFG, lane_cfg(1, 0x2A, 4))
+        notes.append(f"enable alone set: PSLVERR {result[1]}")
+        for limit in (0, 257, 511):
+            result = yield ("write", LANE_CFG + 4, lane_cfg(1, 0x41, limit))
+            notes.append(f"limit {limit}: PSLVERR {result[1]}")
+        yield ("write", LANE_CFG + 4, lane_cfg(0, 0x41, 4))
+        result = yield ("write", LANE_CFG + 4, 0xFF00FF00 | lane_cfg(0, 0x55, 256))
+        notes.append(f"fill and limit 256 while disabled and idle, high bits set: PSLVERR {result[1]}")
+        yield ("read", LANE_CFG + 4)
+        yield ("write", LANE_CFG + 4, lane_cfg(1, 0x55, 256))
+        yield ("write", LANE_STATUS, 0)
+        yield ("write", counter_address(0, 0), 5)
+        yield ("write", RULE_RDATA, 5)
+
+        # Rules through the sequencer and read-back
+        rows = self.table.take_dirty()
+        yield from write_rows(rows, staging)
+        bank, row, value = rows[0]
+        yield from read_row(bank, row)
+        yield ("read", RULE_CMD)
+        yield ("write", RULE_CMD, 0x0007FF00)
+        yield from read_row(7, 255)
+
+        # Traffic, then a change of configuration against it
+        yield ("set", "go")
+        yield ("idle", 3)
+        result = yield ("write", LANE_CFG + 8, lane_cfg(0, 0x60, 4))
+        notes.append(f"fill change while busy: PSLVERR {result[1]}")
+        yield ("write", LANE_CFG + 8, lane_cfg(0, 0x42, 4))
+        yield ("read", LANE_STATUS)
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        yield ("read", LANE_STATUS)
+        yield ("write", LANE_CFG + 8, lane_cfg(1, 0x60, 4))
+        yield from read_counters(high=True)
+
+        # Interrupt from each kind of error
+        yield ("write", IRQ_ENABLE, 0x0F0)
+        yield ("read", IRQ_STATUS)
+
+        def send(lane, kind):
+            def action(b):
+                b.sources[lane].documents.append(self.error_documents[kind])
+            return action
+
+        yield ("call", send(2, "protocol"))
+        yield ("until", lambda b: b.engine.apb.irq)
+        yield ("idle", 2)
+        yield ("read", IRQ_STATUS)
+        yield ("read", ERR_STATUS)
+        yield ("write", ERR_STATUS, 0x040)
+        yield ("until", lambda b: not b.engine.apb.irq)
+        yield ("idle", 2)
+        yield ("read", IRQ_STATUS)
+        yield ("call", send(0, "malformed"))
+        yield ("call", send(1, "depth"))
+        yield ("idle", 30)
+        yield ("read", ERR_STATUS)
+        yield ("write", IRQ_ENABLE, 0x100)
+        yield ("until", lambda b: b.engine.apb.irq)
+        yield ("idle", 2)
+        yield ("read", IRQ_STATUS)
+        yield ("write", IRQ_ENABLE, 0x002)
+        yield ("idle", 4)
+        yield ("write", ERR_STATUS, 0xFFF)
+        yield ("idle", 4)
+        yield ("read", ERR_STATUS)
+
+        # A clear that meets new errors: malformed documents stream on lane 3
+        def flood(b):
+            b.sources[3].documents.extend([split_beats(b'}')] * 120)
+        yield ("call", flood)
+        yield ("idle", 3)
+        yield ("write", ERR_STATUS, 0x800)
+        result = yield ("read", ERR_STATUS)
+        notes.append(f"ERR_STATUS after a clear against a stream of errors: {result[0]:#05x}")
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        yield ("write", ERR_STATUS, 0x800)
+        yield ("read", ERR_STATUS)
+        yield from read_counters(lanes=(3,), counters=(0, 1))
+        yield ("write", IRQ_ENABLE, 0)
+        yield ("read", IRQ_ENABLE)
+
+
+class Resets(Scenario):
+    name = "resets"
+    description = "each reset alone and together, at minimum length, across the APB handshake"
+    seed = 20
+    expect_byte_model = False
+
+    def build(self):
+        self.add_rule(["ssn"])
+        writer_keys = ["ssn", "id", "a", "b"]
+        for lane in range(4):
+            writer = JsonWriter(random.Random(self.seed * 100 + lane), writer_keys, max_depth=3,
+                                max_members=4)
+            self.documents[lane] = documents_to_beats([writer.document() for _ in range(60)])
+
+    def restore(self, bench, staging):
+        """First access after a core reset, then configuration, rules and traffic again."""
+        result = yield ("read", LANE_CFG)
+        self.first_accesses.append(result)
+        while result is None or result[1]:
+            yield ("idle", 1)
+            result = yield ("read", LANE_CFG)
+            self.first_accesses.append(result)
+        for lane in range(4):
+            yield ("write", LANE_CFG + 4 * lane, lane_cfg(1))
+        yield from write_rows([(b, r, v) for b, r, v in self.rule_rows], staging)
+        yield ("set", "go")
+
+    def apb_script(self, bench):
+        staging = [0, 0, 0, 0]
+        self.first_accesses = []
+        yield from wait_core_ready(bench)
+        self.rule_rows = self.table.take_dirty()
+        for lane in range(4):
+            yield ("write", LANE_CFG + 4 * lane, lane_cfg(1))
+        yield from write_rows(self.rule_rows, staging)
+        yield ("set", "go")
+        generator = random.Random(self.seed)
+
+        # APB reset alone in mid-traffic, then its first access
+        yield ("idle", 20)
+        yield ("reset", 4)
+        yield ("idle", 1)
+        result = yield ("read", LANE_CFG + 4)
+        self.notes.append(f"first access after an APB reset: {result}")
+        yield ("write", RULE_DATA, 0x5A5A5A5A)
+
+        # Core reset alone in mid-traffic
+        yield ("idle", 10)
+        yield ("core_reset", 24)
+        yield ("idle", 1)
+        yield from self.restore(bench, staging)
+
+        # Both resets together at minimum length from random starts
+        for _ in range(2):
+            yield ("idle", generator.randint(5, 25))
+            yield ("call", lambda b: b.schedule_core_reset(
+                b.engine.apb_cycle * 10000 + 5000 + generator.randint(0, 9000), 24))
+            yield ("reset", 4)
+            yield from self.restore(bench, staging)
+
+        # Core reset in each cycle of the handshake; writes keep the completion data 0
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        offsets = list(range(0, 16, 3)) + list(range(16, 30)) + list(range(30, 44, 3)) \
+            + list(range(44, 62)) + [64, 68]
+        self.sweep_core = []
+        for offset in offsets:
+            result = yield ("access_core_reset", 1, LANE_CFG + 12, lane_cfg(0, 0x2A, 64), offset * 1066, 24)
+            self.sweep_core.append((offset, result[1] if result else None))
+            yield ("until", lambda b: b.engine.apb.cir_sync[1] == 0)
+            yield ("read", LANE_CFG + 12)
+
+        # APB reset in each cycle of the handshake; each write leaves its own fill byte
+        self.sweep_apb = []
+        yield ("write", LANE_CFG + 8, lane_cfg(0, 0x2A, 64))
+        for offset in range(0, 8):
+            yield ("access_reset", 1, LANE_CFG + 8, lane_cfg(0, 0x30 + offset, 64), offset, 4)
+            yield ("until", lambda b: b.master.reset_pulse is None)
+            yield ("idle", 1)
+            result = yield ("read", LANE_CFG + 8)
+            self.sweep_apb.append((offset, result))
+        yield ("read", ERR_STATUS)
+
+    def check(self, bench):
+        errors = [offset for offset, error in self.sweep_core if error]
+        self.notes.append(f"core reset sweep: {len(self.sweep_core)} offsets, PSLVERR at core-cycle offsets "
+                          f"{errors[0] if errors else '-'}..{errors[-1] if errors else '-'}")
+        self.notes.append("APB reset sweep, LANE_CFG2 read after: "
+                          + " ".join(f"{o}:{r[0]:#x}" for o, r in self.sweep_apb if r))
+        retries = sum(1 for r in self.first_accesses if r and r[1])
+        self.notes.append(f"first accesses after core resets: {len(self.first_accesses)}, "
+                          f"{retries} answered PSLVERR")
+        return []
+
+
+class Workload(Scenario):
+    name = "workload"
+    description = "the sustained workload of the Throughput section"
+    seed = 21
+    measure_throughput = True
+    records = 70
+
+    def build(self):
+        generator = random.Random(self.seed)
+        alphabet = "abcdefghijklmnopqrstuvwxyz_"
+        keys = sorted({"".join(generator.choice(alphabet) for _ in range(generator.randint(4, 24)))
+                       for _ in range(40)})
+        self.keys = keys
+        paths = []
+        for lane in range(4):
+            writer = JsonWriter(random.Random(self.seed * 100 + lane), keys, max_depth=6, max_members=4,
+                                string_length=(1, 6), arrays=0.1, containers=0.45)
+            documents = []
+            while len(documents) < self.records:
+                document = writer.document()
+                depth = self.depth_of(document)
+                if 1 <= depth <= 6:
+                    documents.append(document)
+            self.documents[lane] = documents_to_beats(documents)
+            paths += writer.paths
+        pick_rules(self, [p for p in paths if len(p) <= 2], 6)
+        density = sum(events_per_beat(self.documents[lane]) for lane in range(4)) / 4
+        self.notes.append(f"{len(keys)} keys of 4 to 24 bytes, {density:.2f} events a beat")
+
+    @staticmethod
+    def depth_of(document):
+        depth = best = 0
+        in_string = escape = False
+        for byte in document:
+            if in_string:
+                if escape:
+                    escape = False
+                elif byte == 0x5C:
+                    escape = True
+                elif byte == 0x22:
+                    in_string = False
+            elif byte == 0x22:
+                in_string = True
+            elif byte in b"{[":
+                depth += 1
+                best = max(best, depth)
+            elif byte in b"}]":
+                depth -= 1
+        return best
+
+
+RUNS = {cls.name: cls for cls in (Normal, Beats, Loops, Blanking, Depth, Banks, Stalls, Rules, Apb,
+                                  Resets, Workload)}

@@ -1,0 +1,50 @@
+// Lane event counters
+
+module jre_lane_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sts_doc,
+  input  logic        sts_beat,
+  input  logic        sts_key,
+  input  logic [1:0]  sts_match,
+  input  logic        sts_depth_error,
+  input  logic [2:0]  select,
+  output logic [47:0] value
+);
+
+  logic [47:0] documents;
+  logic [47:0] beats;
+  logic [47:0] keys;
+  logic [47:0] redacted;
+  logic [47:0] depth_errors;
+
+  // Count and wrap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      documents <= '0;
+      beats <= '0;
+      keys <= '0;
+      redacted <= '0;
+      depth_errors <= '0;
+    end else begin
+      documents <= documents + {47'd0, sts_doc};
+      beats <= beats + {47'd0, sts_beat};
+      keys <= keys + {47'd0, sts_key};
+      redacted <= redacted + {46'd0, sts_match};
+      depth_errors <= depth_errors + {47'd0, sts_depth_error};
+    end
+  end
+
+  // Select for reads
+  always_comb begin
+    case (select)
+      3'd0: value = documents;
+      3'd1: value = beats;
+      3'd2: value = keys;
+      3'd3: value = redacted;
+      3'd4: value = depth_errors;
+      default: value = '0;
+    endcase
+  end
+
+endmodule

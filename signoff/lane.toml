@@ -1,0 +1,60 @@
+# Lane partition sign-off
+include = "signoff/lane.limits.toml"
+name = "lane-$variant"
+design = "designs/lane.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/lane/synth.v"
+odb = "build/lane/final.odb"
+gds = "build/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched in placement order"
+
+# Top channel register, channel wire and clock spread outside; 67% of the period stays inside
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "lkq_*", "lkr_*", "cfg_*", "sts_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
+# Scan shift at 10 ns, 40% outside
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "lkq_*", "lkr_*", "cfg_*", "sts_*", "rst_n", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
+# Clock port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

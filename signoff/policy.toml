@@ -1,0 +1,56 @@
+# Policy partition sign-off
+include = "signoff/policy.limits.toml"
+name = "policy-$variant"
+design = "designs/policy.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/policy/synth.v"
+odb = "build/policy/final.odb"
+gds = "build/policy/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/policy.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/policy.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched in placement order"
+
+# Top channel register, channel wire and clock spread outside; 67% of the period stays inside
+[[timing.port]]
+name = ["lkq*", "lkr*", "rule_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
+# Scan shift at 10 ns, 40% outside
+[[timing.port]]
+name = ["lkq*", "lkr*", "rule_*", "rst_n", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
+# Clock port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -1,0 +1,764 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000000
+0000000000094A524531E00000000000
+00000000000800000000C00000000004
+00000000000900000000E00000000004
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000C0000000000C
+00000000000900000000E0000000000C
+00000000000800000000C00000000020
+00000000000900000000E00000000020
+00000000000800000000C000000000FC
+00000000000900000000E000000000FC
+00000000000800000000C00000000001
+0000000000094A524531E00000000001
+00000000000800000000C00000000003
+0000000000094A524531E00000000003
+00000000000800000000D12345678000
+00000000000900000000F12345678000
+00000000000800000000C00000000000
+0000000000094A524531E00000000000
+00000000000800000000D91111111010
+00000000000900000000F91111111010
+00000000000800000000DA2222222014
+00000000000900000000FA2222222014
+00000000000800000000DB3333333018
+00000000000900000000FB3333333018
+00000000000800000000DC444444401C
+00000000000900000000FC444444401C
+00000000000800000000C00000000010
+00000000000991111111E00000000010
+00000000000800000000C00000000014
+000000000009A2222222E00000000014
+00000000000800000000C00000000018
+000000000009B3333333E00000000018
+00000000000800000000C0000000001C
+000000000009C4444444E0000000001C
+00000000000800000000DFFFFFFFF00C
+00000000000900000000FFFFFFFFF00C
+00000000000800000000C0000000000C
+00000000000900000FFFE0000000000C
+00000000000800000000D0000000000C
+00000000000900000000F0000000000C
+00000000000800000000C00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000900402A00E00000000100
+00000000000800000000C00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000900402A00E00000000104
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900402A00E00000000108
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000C00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+0000000000090000000FE00000000110
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000C00000000120
+00000000000800000000E00000000120
+00000000000800000000E00000000120
+00000000000800000000E00000000120
+00000000000800000000E00000000120
+00000000000900000000E00000000120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000900000000E00000000130
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000C00000000118
+00000000000800000000E00000000118
+00000000000800000000E00000000118
+00000000000800000000E00000000118
+00000000000800000000E00000000118
+00000000000900000000E00000000118
+00000000000800000000C00000000124
+00000000000800000000E00000000124
+00000000000800000000E00000000124
+00000000000800000000E00000000124
+00000000000800000000E00000000124
+00000000000900000000E00000000124
+00000000000800000000C00000000140
+00000000000800000000E00000000140
+00000000000800000000E00000000140
+00000000000800000000E00000000140
+00000000000800000000E00000000140
+00000000000900000000E00000000140
+00000000000800000000C000000001FC
+00000000000800000000E000000001FC
+00000000000800000000E000000001FC
+00000000000800000000E000000001FC
+00000000000800000000E000000001FC
+00000000000900000000E000000001FC
+00000000000800000000C00000000228
+00000000000800000000E00000000228
+00000000000800000000E00000000228
+00000000000800000000E00000000228
+00000000000800000000E00000000228
+00000000000900000000E00000000228
+00000000000800000000C0000000023C
+00000000000800000000E0000000023C
+00000000000800000000E0000000023C
+00000000000800000000E0000000023C
+00000000000800000000E0000000023C
+00000000000900000000E0000000023C
+00000000000800000000C00000000300
+00000000000800000000E00000000300
+00000000000800000000E00000000300
+00000000000800000000E00000000300
+00000000000800000000E00000000300
+00000000000900000000E00000000300
+00000000000800000000C00000000FFC
+00000000000800000000E00000000FFC
+00000000000800000000E00000000FFC
+00000000000800000000E00000000FFC
+00000000000800000000E00000000FFC
+00000000000900000000E00000000FFC
+00000000000800000000C00000000102
+00000000000800000000E00000000102
+00000000000800000000E00000000102
+00000000000800000000E00000000102
+00000000000800000000E00000000102
+00000000000900402A00E00000000102
+00000000000800000000C000000002E4
+00000000000800000000E000000002E4
+00000000000800000000E000000002E4
+00000000000800000000E000000002E4
+00000000000800000000E000000002E4
+00000000000900000000E000000002E4
+00000000000800000000D00042A01100
+00000000000800000000F00042A01100
+00000000000800000000F00042A01100
+00000000000800000000F00042A01100
+00000000000800000000F00042A01100
+00000000000900000000F00042A01100
+00000000000800000000D00044101104
+00000000000800000000F00044101104
+00000000000800000000F00044101104
+00000000000800000000F00044101104
+00000000000800000000F00044101104
+00000000000900000000F00044101104
+00000000000800000000D00044201108
+00000000000800000000F00044201108
+00000000000800000000F00044201108
+00000000000800000000F00044201108
+00000000000800000000F00044201108
+00000000000900000000F00044201108
+00000000000800000000D0004430110C
+00000000000800000000F0004430110C
+00000000000800000000F0004430110C
+00000000000800000000F0004430110C
+00000000000800000000F0004430110C
+00000000000900000000F0004430110C
+00000000000800000000D00042B01100
+00000000000800000000F00042B01100
+00000000000800000000F00042B01100
+00000000000800000000F00042B01100
+00000000000800000000F00042B01100
+00000000000B00000000F00042B01100
+00000000000800000000D00042A00100
+00000000000800000000F00042A00100
+00000000000800000000F00042A00100
+00000000000800000000F00042A00100
+00000000000800000000F00042A00100
+00000000000900000000F00042A00100
+00000000000800000000D00042A01100
+00000000000800000000F00042A01100
+00000000000800000000F00042A01100
+00000000000800000000F00042A01100
+00000000000800000000F00042A01100
+00000000000900000000F00042A01100
+00000000000800000000D00004101104
+00000000000800000000F00004101104
+00000000000800000000F00004101104
+00000000000800000000F00004101104
+00000000000800000000F00004101104
+00000000000B00000000F00004101104
+00000000000800000000D01014101104
+00000000000800000000F01014101104
+00000000000800000000F01014101104
+00000000000800000000F01014101104
+00000000000800000000F01014101104
+00000000000B00000000F01014101104
+00000000000800000000D01FF4101104
+00000000000800000000F01FF4101104
+00000000000800000000F01FF4101104
+00000000000800000000F01FF4101104
+00000000000800000000F01FF4101104
+00000000000B00000000F01FF4101104
+00000000000800000000D00044100104
+00000000000800000000F00044100104
+00000000000800000000F00044100104
+00000000000800000000F00044100104
+00000000000800000000F00044100104
+00000000000900000000F00044100104
+00000000000800000000DFF00FF00104
+00000000000800000000FFF00FF00104
+00000000000800000000FFF00FF00104
+00000000000800000000FFF00FF00104
+00000000000800000000FFF00FF00104
+00000000000900000000FFF00FF00104
+00000000000800000000C00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+0000000000090100FF00E00000000104
+00000000000800000000D01005501104
+00000000000800000000F01005501104
+00000000000800000000F01005501104
+00000000000800000000F01005501104
+00000000000800000000F01005501104
+00000000000900000000F01005501104
+00000000000800000000D00000000110
+00000000000800000000F00000000110
+00000000000800000000F00000000110
+00000000000800000000F00000000110
+00000000000800000000F00000000110
+00000000000900000000F00000000110
+00000000000800000000D00000005200
+00000000000800000000F00000005200
+00000000000800000000F00000005200
+00000000000800000000F00000005200
+00000000000800000000F00000005200
+00000000000900000000F00000005200
+00000000000800000000D00000005130
+00000000000800000000F00000005130
+00000000000800000000F00000005130
+00000000000800000000F00000005130
+00000000000800000000F00000005130
+00000000000900000000F00000005130
+00000000000800000000D817B0F1C010
+00000000000900000000F817B0F1C010
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000D81BADFEA010
+00000000000900000000F81BADFEA010
+00000000000800000000D005F0301120
+00000000000800000000F005F0301120
+00000000000800000000F005F0301120
+00000000000800000000F005F0301120
+00000000000800000000F005F0301120
+00000000000900000000F005F0301120
+00000000000800000000D00860200120
+00000000000800000000F00860200120
+00000000000800000000F00860200120
+00000000000800000000F00860200120
+00000000000800000000F00860200120
+00000000000900000000F00860200120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009817B0F1CE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009A2222222E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009B3333333E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009C4444444E0000000013C
+00000000000800000000C00000000120
+00000000000800000000E00000000120
+00000000000800000000E00000000120
+00000000000800000000E00000000120
+00000000000800000000E00000000120
+00000000000900000000E00000000120
+00000000000800000000D0007FF00120
+00000000000800000000F0007FF00120
+00000000000800000000F0007FF00120
+00000000000800000000F0007FF00120
+00000000000800000000F0007FF00120
+00000000000900000000F0007FF00120
+00000000000800000000D00FF0700120
+00000000000800000000F00FF0700120
+00000000000800000000F00FF0700120
+00000000000800000000F00FF0700120
+00000000000800000000F00FF0700120
+00000000000900000000F00FF0700120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000900000000E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00046000108
+00000000000800000000F00046000108
+00000000000800000000F00046000108
+00000000000800000000F00046000108
+00000000000800000000F00046000108
+00000000000B00000000F00046000108
+00000000000800000000D00044200108
+00000000000800000000F00044200108
+00000000000800000000F00044200108
+00000000000800000000F00044200108
+00000000000800000000F00044200108
+00000000000900000000F00044200108
+00000000000800000000C00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+0000000000090000000FE00000000110
+00000000000800000000C00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+00000000000800000000E00000000110
+0000000000090000000FE00000000110
+00000000000800000000D00046001108
+00000000000800000000F00046001108
+00000000000800000000F00046001108
+00000000000800000000F00046001108
+00000000000800000000F00046001108
+00000000000900000000F00046001108
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000900000006E00000000200
+00000000000800000000C00000000204
+00000000000800000000E00000000204
+00000000000800000000E00000000204
+00000000000800000000E00000000204
+00000000000800000000E00000000204
+00000000000900000000E00000000204
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000900000010E00000000208
+00000000000800000000C0000000020C
+00000000000800000000E0000000020C
+00000000000800000000E0000000020C
+00000000000800000000E0000000020C
+00000000000800000000E0000000020C
+00000000000900000000E0000000020C
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000900000010E00000000210
+00000000000800000000C00000000214
+00000000000800000000E00000000214
+00000000000800000000E00000000214
+00000000000800000000E00000000214
+00000000000800000000E00000000214
+00000000000900000000E00000000214
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000900000004E00000000218
+00000000000800000000C0000000021C
+00000000000800000000E0000000021C
+00000000000800000000E0000000021C
+00000000000800000000E0000000021C
+00000000000800000000E0000000021C
+00000000000900000000E0000000021C
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000224
+00000000000800000000E00000000224
+00000000000800000000E00000000224
+00000000000800000000E00000000224
+00000000000800000000E00000000224
+00000000000900000000E00000000224
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000900000009E00000000240
+00000000000800000000C00000000244
+00000000000800000000E00000000244
+00000000000800000000E00000000244
+00000000000800000000E00000000244
+00000000000800000000E00000000244
+00000000000900000000E00000000244
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000900000018E00000000248
+00000000000800000000C0000000024C
+00000000000800000000E0000000024C
+00000000000800000000E0000000024C
+00000000000800000000E0000000024C
+00000000000800000000E0000000024C
+00000000000900000000E0000000024C
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000900000018E00000000250
+00000000000800000000C00000000254
+00000000000800000000E00000000254
+00000000000800000000E00000000254
+00000000000800000000E00000000254
+00000000000800000000E00000000254
+00000000000900000000E00000000254
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000900000006E00000000258
+00000000000800000000C0000000025C
+00000000000800000000E0000000025C
+00000000000800000000E0000000025C
+00000000000800000000E0000000025C
+00000000000800000000E0000000025C
+00000000000900000000E0000000025C
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000264
+00000000000800000000E00000000264
+00000000000800000000E00000000264
+00000000000800000000E00000000264
+00000000000800000000E00000000264
+00000000000900000000E00000000264
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+0000000000090000000CE00000000280
+00000000000800000000C00000000284
+00000000000800000000E00000000284
+00000000000800000000E00000000284
+00000000000800000000E00000000284
+00000000000800000000E00000000284
+00000000000900000000E00000000284
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000900000020E00000000288
+00000000000800000000C0000000028C
+00000000000800000000E0000000028C
+00000000000800000000E0000000028C
+00000000000800000000E0000000028C
+00000000000800000000E0000000028C
+00000000000900000000E0000000028C
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000900000020E00000000290
+00000000000800000000C00000000294
+00000000000800000000E00000000294
+00000000000800000000E00000000294
+00000000000800000000E00000000294
+00000000000800000000E00000000294
+00000000000900000000E00000000294
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000900000008E00000000298
+00000000000800000000C0000000029C
+00000000000800000000E0000000029C
+00000000000800000000E0000000029C
+00000000000800000000E0000000029C
+00000000000800000000E0000000029C
+00000000000900000000E0000000029C
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002A4
+00000000000800000000E000000002A4
+00000000000800000000E000000002A4
+00000000000800000000E000000002A4
+00000000000800000000E000000002A4
+00000000000900000000E000000002A4
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+0000000000090000000FE000000002C0
+00000000000800000000C000000002C4
+00000000000800000000E000000002C4
+00000000000800000000E000000002C4
+00000000000800000000E000000002C4
+00000000000800000000E000000002C4
+00000000000900000000E000000002C4
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000900000028E000000002C8
+00000000000800000000C000000002CC
+00000000000800000000E000000002CC
+00000000000800000000E000000002CC
+00000000000800000000E000000002CC
+00000000000800000000E000000002CC
+00000000000900000000E000000002CC
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000028E000000002D0
+00000000000800000000C000000002D4
+00000000000800000000E000000002D4
+00000000000800000000E000000002D4
+00000000000800000000E000000002D4
+00000000000800000000E000000002D4
+00000000000900000000E000000002D4
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+0000000000090000000AE000000002D8
+00000000000800000000C000000002DC
+00000000000800000000E000000002DC
+00000000000800000000E000000002DC
+00000000000800000000E000000002DC
+00000000000800000000E000000002DC
+00000000000900000000E000000002DC
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C000000002E4
+00000000000800000000E000000002E4
+00000000000800000000E000000002E4
+00000000000800000000E000000002E4
+00000000000800000000E000000002E4
+00000000000900000000E000000002E4
+00000000000800000000D000000F000C
+00000000000900000000F000000F000C
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000040E00000000008
+00000000000C00000000C00000000114
+00000000000C00000000E00000000114
+00000000000C00000000E00000000114
+00000000000C00000000E00000000114
+00000000000C00000000E00000000114
+00000000000D00000040E00000000114
+00000000000C00000000D00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000900000000F00000040114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000100E00000000114
+00000000000800000000D0000010000C
+00000000000900000000F0000010000C
+00000000000800000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000100E00000000008
+00000000000C00000000D0000000200C
+00000000000D00000000F0000000200C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00000FFF114
+00000000000800000000F00000FFF114
+00000000000800000000F00000FFF114
+00000000000800000000F00000FFF114
+00000000000800000000F00000FFF114
+00000000000900000000F00000FFF114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00000800114
+00000000000800000000F00000800114
+00000000000800000000F00000800114
+00000000000800000000F00000800114
+00000000000800000000F00000800114
+00000000000900000000F00000800114
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000800E00000000114
+00000000000800000000D00000800114
+00000000000800000000F00000800114
+00000000000800000000F00000800114
+00000000000800000000F00000800114
+00000000000800000000F00000800114
+00000000000900000000F00000800114
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000900000087E000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+000000000009000000A0E000000002C8
+00000000000800000000D0000000000C
+00000000000900000000F0000000000C
+00000000000800000000C0000000000C
+00000000000900000000E0000000000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF

@@ -1,0 +1,374 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D8142BF08010
+00000000000900000000F8142BF08010
+00000000000800000000D00060001120
+00000000000800000000F00060001120
+00000000000800000000F00060001120
+00000000000800000000F00060001120
+00000000000800000000F00060001120
+00000000000900000000F00060001120
+00000000000800000000D81BDD1C9010
+00000000000900000000F81BDD1C9010
+00000000000800000000D00330001120
+00000000000800000000F00330001120
+00000000000800000000F00330001120
+00000000000800000000F00330001120
+00000000000800000000F00330001120
+00000000000900000000F00330001120
+00000000000800000000D814AE10D010
+00000000000900000000F814AE10D010
+00000000000800000000D00A70001120
+00000000000800000000F00A70001120
+00000000000800000000F00A70001120
+00000000000800000000F00A70001120
+00000000000800000000F00A70001120
+00000000000900000000F00A70001120
+00000000000800000000D81D9DCCF010
+00000000000900000000F81D9DCCF010
+00000000000800000000D00E20001120
+00000000000800000000F00E20001120
+00000000000800000000F00E20001120
+00000000000800000000F00E20001120
+00000000000800000000F00E20001120
+00000000000900000000F00E20001120
+00000000000800000000D811A5CEF010
+00000000000900000000F811A5CEF010
+00000000000800000000D00E40001120
+00000000000800000000F00E40001120
+00000000000800000000F00E40001120
+00000000000800000000F00E40001120
+00000000000800000000F00E40001120
+00000000000900000000F00E40001120
+00000000000800000000D81083E67010
+00000000000900000000F81083E67010
+00000000000800000000D00FB0101120
+00000000000800000000F00FB0101120
+00000000000800000000F00FB0101120
+00000000000800000000F00FB0101120
+00000000000800000000F00FB0101120
+00000000000900000000F00FB0101120
+00000000000800000000D81BFAE43010
+00000000000900000000F81BFAE43010
+00000000000800000000D00790301120
+00000000000800000000F00790301120
+00000000000800000000F00790301120
+00000000000800000000F00790301120
+00000000000800000000F00790301120
+00000000000900000000F00790301120
+00000000000800000000D81002E63010
+00000000000900000000F81002E63010
+00000000000800000000D007B0301120
+00000000000800000000F007B0301120
+00000000000800000000F007B0301120
+00000000000800000000F007B0301120
+00000000000800000000F007B0301120
+00000000000900000000F007B0301120
+00000000000800000000D81D7DE4F010
+00000000000900000000F81D7DE4F010
+00000000000800000000D00F90501120
+00000000000800000000F00F90501120
+00000000000800000000F00F90501120
+00000000000800000000F00F90501120
+00000000000800000000F00F90501120
+00000000000900000000F00F90501120
+00000000000800000000D81328CFB010
+00000000000900000000F81328CFB010
+00000000000800000000D00640601120
+00000000000800000000F00640601120
+00000000000800000000F00640601120
+00000000000800000000F00640601120
+00000000000800000000F00640601120
+00000000000900000000F00640601120
+00000000000800000000D81CFCE4B010
+00000000000900000000F81CFCE4B010
+00000000000800000000D00790701120
+00000000000800000000F00790701120
+00000000000800000000F00790701120
+00000000000800000000F00790701120
+00000000000800000000F00790701120
+00000000000900000000F00790701120
+00000000000800000000D81104E6B010
+00000000000900000000F81104E6B010
+00000000000800000000D007B0701120
+00000000000800000000F007B0701120
+00000000000800000000F007B0701120
+00000000000800000000F007B0701120
+00000000000800000000F007B0701120
+00000000000900000000F007B0701120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000900000013E00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+000000000009000002BFE00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000900000276E00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+0000000000090000012CE00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000900000013E00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+000000000009000002BEE00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000900000276E00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000900000130E00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000900000013E00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+000000000009000002BFE00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000900000276E00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+0000000000090000013BE00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000900000013E000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+000000000009000002BBE000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000276E000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000900000126E000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF

@@ -1,0 +1,263 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D81673830010
+00000000000900000000F81673830010
+00000000000800000000D00120001120
+00000000000800000000F00120001120
+00000000000800000000F00120001120
+00000000000800000000F00120001120
+00000000000800000000F00120001120
+00000000000900000000F00120001120
+00000000000800000000DFE7F5229010
+00000000000900000000FFE7F5229010
+00000000000800000000D00390001120
+00000000000800000000F00390001120
+00000000000800000000F00390001120
+00000000000800000000F00390001120
+00000000000800000000F00390001120
+00000000000900000000F00390001120
+00000000000800000000D8101F9D5010
+00000000000900000000F8101F9D5010
+00000000000800000000D00AD0001120
+00000000000800000000F00AD0001120
+00000000000800000000F00AD0001120
+00000000000800000000F00AD0001120
+00000000000800000000F00AD0001120
+00000000000900000000F00AD0001120
+00000000000800000000D81BDA4C1010
+00000000000900000000F81BDA4C1010
+00000000000800000000D00210101120
+00000000000800000000F00210101120
+00000000000800000000F00210101120
+00000000000800000000F00210101120
+00000000000800000000F00210101120
+00000000000900000000F00210101120
+00000000000800000000D81D9B9C7010
+00000000000900000000F81D9B9C7010
+00000000000800000000D00F20101120
+00000000000800000000F00F20101120
+00000000000800000000F00F20101120
+00000000000800000000F00F20101120
+00000000000800000000F00F20101120
+00000000000900000000F00F20101120
+00000000000800000000D817B0F1C010
+00000000000900000000F817B0F1C010
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000D81BCC5E4010
+00000000000900000000F81BCC5E4010
+00000000000800000000D00950301120
+00000000000800000000F00950301120
+00000000000800000000F00950301120
+00000000000800000000F00950301120
+00000000000800000000F00950301120
+00000000000900000000F00950301120
+00000000000800000000D81DE7DFB010
+00000000000900000000F81DE7DFB010
+00000000000800000000D00780401120
+00000000000800000000F00780401120
+00000000000800000000F00780401120
+00000000000800000000F00780401120
+00000000000800000000F00780401120
+00000000000900000000F00780401120
+00000000000800000000D819B47AF010
+00000000000900000000F819B47AF010
+00000000000800000000D00E00401120
+00000000000800000000F00E00401120
+00000000000800000000F00E00401120
+00000000000800000000F00E00401120
+00000000000800000000F00E00401120
+00000000000900000000F00E00401120
+00000000000800000000D81DBB342010
+00000000000900000000F81DBB342010
+00000000000800000000D004A0501120
+00000000000800000000F004A0501120
+00000000000800000000F004A0501120
+00000000000800000000F004A0501120
+00000000000800000000F004A0501120
+00000000000900000000F004A0501120
+00000000000800000000D81C9E6D8010
+00000000000900000000F81C9E6D8010
+00000000000800000000D00040601120
+00000000000800000000F00040601120
+00000000000800000000F00040601120
+00000000000800000000F00040601120
+00000000000800000000F00040601120
+00000000000900000000F00040601120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000900000014E00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+0000000000090000005EE00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000900000025E00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000900000019E00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000900000013E00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000900000060E00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000900000023E00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000900000016E00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000900000013E00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+0000000000090000005EE00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000900000023E00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000900000016E00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000900000013E000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+0000000000090000005BE000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000023E000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000900000018E000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+000000000009000000F0E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF

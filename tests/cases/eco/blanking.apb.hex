@@ -1,0 +1,494 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402001104
+00000000000800000000F00402001104
+00000000000800000000F00402001104
+00000000000800000000F00402001104
+00000000000800000000F00402001104
+00000000000900000000F00402001104
+00000000000800000000D00407B01108
+00000000000800000000F00407B01108
+00000000000800000000F00407B01108
+00000000000800000000F00407B01108
+00000000000800000000F00407B01108
+00000000000900000000F00407B01108
+00000000000800000000D0040220110C
+00000000000800000000F0040220110C
+00000000000800000000F0040220110C
+00000000000800000000F0040220110C
+00000000000800000000F0040220110C
+00000000000900000000F0040220110C
+00000000000800000000D8179159D010
+00000000000900000000F8179159D010
+00000000000800000000D00AF0001120
+00000000000800000000F00AF0001120
+00000000000800000000F00AF0001120
+00000000000800000000F00AF0001120
+00000000000800000000F00AF0001120
+00000000000900000000F00AF0001120
+00000000000800000000D81F3F151010
+00000000000900000000F81F3F151010
+00000000000800000000D00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000900000000F00290101120
+00000000000800000000D8144AD83010
+00000000000900000000F8144AD83010
+00000000000800000000D006D0101120
+00000000000800000000F006D0101120
+00000000000800000000F006D0101120
+00000000000800000000F006D0101120
+00000000000800000000F006D0101120
+00000000000900000000F006D0101120
+00000000000800000000D810F7528010
+00000000000900000000F810F7528010
+00000000000800000000D00140201120
+00000000000800000000F00140201120
+00000000000800000000F00140201120
+00000000000800000000F00140201120
+00000000000800000000F00140201120
+00000000000900000000F00140201120
+00000000000800000000D817B0F1C010
+00000000000900000000F817B0F1C010
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000D811C3A67010
+00000000000900000000F811C3A67010
+00000000000800000000D00FC0201120
+00000000000800000000F00FC0201120
+00000000000800000000F00FC0201120
+00000000000800000000F00FC0201120
+00000000000800000000F00FC0201120
+00000000000900000000F00FC0201120
+00000000000800000000D810661ED010
+00000000000900000000F810661ED010
+00000000000800000000D00B40601120
+00000000000800000000F00B40601120
+00000000000800000000F00B40601120
+00000000000800000000F00B40601120
+00000000000800000000F00B40601120
+00000000000900000000F00B40601120
+00000000000800000000D810658EF010
+00000000000900000000F810658EF010
+00000000000800000000D00E40701120
+00000000000800000000F00E40701120
+00000000000800000000F00E40701120
+00000000000800000000F00E40701120
+00000000000800000000F00E40701120
+00000000000900000000F00E40701120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+0000000000090000001DE00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000900000881E00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000900000213E00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000900000057E00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+0000000000090000001CE00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+000000000009000007B6E00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+0000000000090000021EE00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000900000057E00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+0000000000090000001AE00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000900000324E00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+000000000009000000FCE00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+0000000000090000003EE00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+0000000000090000001DE000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000900000881E000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000213E000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000900000057E000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF

@@ -1,0 +1,339 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00405801104
+00000000000800000000F00405801104
+00000000000800000000F00405801104
+00000000000800000000F00405801104
+00000000000800000000F00405801104
+00000000000900000000F00405801104
+00000000000800000000D00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000900000000F00402301108
+00000000000800000000D0040000110C
+00000000000800000000F0040000110C
+00000000000800000000F0040000110C
+00000000000800000000F0040000110C
+00000000000800000000F0040000110C
+00000000000900000000F0040000110C
+00000000000800000000DC2DC0760010
+00000000000900000000FC2DC0760010
+00000000000800000000D000C0101120
+00000000000800000000F000C0101120
+00000000000800000000F000C0101120
+00000000000800000000F000C0101120
+00000000000800000000F000C0101120
+00000000000900000000F000C0101120
+00000000000800000000DC28F2923010
+00000000000900000000FC28F2923010
+00000000000800000000D00680101120
+00000000000800000000F00680101120
+00000000000800000000F00680101120
+00000000000800000000F00680101120
+00000000000800000000F00680101120
+00000000000900000000F00680101120
+00000000000800000000D81BD8FBC010
+00000000000900000000F81BD8FBC010
+00000000000800000000D00900101120
+00000000000800000000F00900101120
+00000000000800000000F00900101120
+00000000000800000000F00900101120
+00000000000800000000F00900101120
+00000000000900000000F00900101120
+00000000000800000000D8152B101010
+00000000000900000000F8152B101010
+00000000000800000000D00260201120
+00000000000800000000F00260201120
+00000000000800000000F00260201120
+00000000000800000000F00260201120
+00000000000800000000F00260201120
+00000000000900000000F00260201120
+00000000000800000000DC3197229010
+00000000000900000000FC3197229010
+00000000000800000000D00290401120
+00000000000800000000F00290401120
+00000000000800000000F00290401120
+00000000000800000000F00290401120
+00000000000800000000F00290401120
+00000000000900000000F00290401120
+00000000000800000000D811E0AB2010
+00000000000900000000F811E0AB2010
+00000000000800000000D005D0401120
+00000000000800000000F005D0401120
+00000000000800000000F005D0401120
+00000000000800000000F005D0401120
+00000000000800000000F005D0401120
+00000000000900000000F005D0401120
+00000000000800000000D817A6EF2010
+00000000000900000000F817A6EF2010
+00000000000800000000D005B0501120
+00000000000800000000F005B0501120
+00000000000800000000F005B0501120
+00000000000800000000F005B0501120
+00000000000800000000F005B0501120
+00000000000900000000F005B0501120
+00000000000800000000DC268E792010
+00000000000900000000FC268E792010
+00000000000800000000D004E0601120
+00000000000800000000F004E0601120
+00000000000800000000F004E0601120
+00000000000800000000F004E0601120
+00000000000800000000F004E0601120
+00000000000900000000F004E0601120
+00000000000800000000D810661ED010
+00000000000900000000F810661ED010
+00000000000800000000D00B40601120
+00000000000800000000F00B40601120
+00000000000800000000F00B40601120
+00000000000800000000F00B40601120
+00000000000800000000F00B40601120
+00000000000900000000F00B40601120
+00000000000800000000DC31669E0010
+00000000000900000000FC31669E0010
+00000000000800000000D00180701120
+00000000000800000000F00180701120
+00000000000800000000F00180701120
+00000000000800000000F00180701120
+00000000000800000000F00180701120
+00000000000900000000F00180701120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+0000000000090000001EE00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+000000000009000001F3E00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000900000103E00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000900000012E00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+0000000000090000001EE00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+0000000000090000021BE00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+000000000009000000F1E00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000900000010E00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+0000000000090000001EE00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+0000000000090000026CE00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+0000000000090000014EE00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000900000010E00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+0000000000090000001EE000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000900000272E000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000127E000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+0000000000090000000CE000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF

@@ -1,0 +1,882 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D817B0F1C010
+00000000000900000000F817B0F1C010
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000800000000E00000000104
+00000000000900402A01E00000000104
+00000000000800000000D5A5A5A5A010
+00000000000900000000F5A5A5A5A010
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000100
+00000000000800000000E00000000100
+00000000000B00000000E00000000100
+00000000000800000000800000000000
+00000000000800000000C00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000900402A00E00000000100
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000C00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000900402A00E00000000100
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000C00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000900402A00E00000000100
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000B00000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000B00000000E0000000010C
+00000000000800000000D00402A00108
+00000000000800000000F00402A00108
+00000000000800000000F00402A00108
+00000000000800000000F00402A00108
+00000000000800000000F00402A00108
+00000000000900000000F00402A00108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900402A00E00000000108
+00000000000800000000D00403100108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900402A00E00000000108
+00000000000800000000D00403200108
+00000000000800000000F00403200108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900403200E00000000108
+00000000000800000000D00403300108
+00000000000800000000F00403300108
+00000000000800000000F00403300108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900403300E00000000108
+00000000000800000000D00403400108
+00000000000800000000F00403400108
+00000000000800000000F00403400108
+00000000000800000000F00403400108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900403400E00000000108
+00000000000800000000D00403500108
+00000000000800000000F00403500108
+00000000000800000000F00403500108
+00000000000800000000F00403500108
+00000000000800000000F00403500108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900403500E00000000108
+00000000000800000000D00403600108
+00000000000800000000F00403600108
+00000000000800000000F00403600108
+00000000000800000000F00403600108
+00000000000800000000F00403600108
+00000000000900000000F00403600108
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900403600E00000000108
+00000000000800000000D00403700108
+00000000000800000000F00403700108
+00000000000800000000F00403700108
+00000000000800000000F00403700108
+00000000000800000000F00403700108
+00000000000900000000F00403700108
+00000000000800000000800000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000C00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000800000000E00000000108
+00000000000900403700E00000000108
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF

@@ -1,0 +1,462 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000800000000F00402A01100
+00000000000900000000F00402A01100
+00000000000800000000D00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000800000000F00402A01104
+00000000000900000000F00402A01104
+00000000000800000000D00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000800000000F00402A01108
+00000000000900000000F00402A01108
+00000000000800000000D00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000800000000F00402A0110C
+00000000000900000000F00402A0110C
+00000000000800000000D81F3F151010
+00000000000900000000F81F3F151010
+00000000000800000000D00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000900000000F00290101120
+00000000000800000000D817B0F1C010
+00000000000900000000F817B0F1C010
+00000000000800000000D00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000800000000F00860201120
+00000000000900000000F00860201120
+00000000000800000000D81B2DD02010
+00000000000900000000F81B2DD02010
+00000000000800000000D00520701120
+00000000000800000000F00520701120
+00000000000800000000F00520701120
+00000000000800000000F00520701120
+00000000000800000000F00520701120
+00000000000900000000F00520701120
+00000000000800000000D81BC522A010
+00000000000900000000F81BC522A010
+00000000000800000000D813ED240014
+00000000000900000000F813ED240014
+00000000000800000000D81983F08018
+00000000000900000000F81983F08018
+00000000000800000000D819A903F01C
+00000000000900000000F819A903F01C
+00000000000800000000D00000001120
+00000000000800000000F00000001120
+00000000000800000000F00000001120
+00000000000800000000F00000001120
+00000000000800000000F00000001120
+00000000000900000000F00000001120
+00000000000800000000D8187C7AA010
+00000000000900000000F8187C7AA010
+00000000000800000000D81C0FDA2014
+00000000000900000000F81C0FDA2014
+00000000000800000000D81E74C2A018
+00000000000900000000F81E74C2A018
+00000000000800000000D81D0432A01C
+00000000000900000000F81D0432A01C
+00000000000800000000D00550101120
+00000000000800000000F00550101120
+00000000000800000000F00550101120
+00000000000800000000F00550101120
+00000000000800000000F00550101120
+00000000000900000000F00550101120
+00000000000800000000D817F3875010
+00000000000900000000F817F3875010
+00000000000800000000D816FEC85014
+00000000000900000000F816FEC85014
+00000000000800000000D8176D29B018
+00000000000900000000F8176D29B018
+00000000000800000000D81006D7501C
+00000000000900000000F81006D7501C
+00000000000800000000D00AA0201120
+00000000000800000000F00AA0201120
+00000000000800000000F00AA0201120
+00000000000800000000F00AA0201120
+00000000000800000000F00AA0201120
+00000000000900000000F00AA0201120
+00000000000800000000D81F7466F010
+00000000000900000000F81F7466F010
+00000000000800000000D81D06437014
+00000000000900000000F81D06437014
+00000000000800000000D81D9481F018
+00000000000900000000F81D9481F018
+00000000000800000000D816CB99701C
+00000000000900000000F816CB99701C
+00000000000800000000D00FF0301120
+00000000000800000000F00FF0301120
+00000000000800000000F00FF0301120
+00000000000800000000F00FF0301120
+00000000000800000000F00FF0301120
+00000000000900000000F00FF0301120
+00000000000800000000D817AB332010
+00000000000900000000F817AB332010
+00000000000800000000D81C907B2014
+00000000000900000000F81C907B2014
+00000000000800000000D81FFFC6A018
+00000000000900000000F81FFFC6A018
+00000000000800000000D815625F201C
+00000000000900000000F815625F201C
+00000000000800000000D00550501120
+00000000000800000000F00550501120
+00000000000800000000F00550501120
+00000000000800000000F00550501120
+00000000000800000000F00550501120
+00000000000900000000F00550501120
+00000000000800000000D812C07D5010
+00000000000900000000F812C07D5010
+00000000000800000000D813D319D014
+00000000000900000000F813D319D014
+00000000000800000000D81176AA5018
+00000000000900000000F81176AA5018
+00000000000800000000D81737F8D01C
+00000000000900000000F81737F8D01C
+00000000000800000000D00AA0601120
+00000000000800000000F00AA0601120
+00000000000800000000F00AA0601120
+00000000000800000000F00AA0601120
+00000000000800000000F00AA0601120
+00000000000900000000F00AA0601120
+00000000000800000000D81DC1E59010
+00000000000900000000F81DC1E59010
+00000000000800000000D00000000014
+00000000000900000000F00000000014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D003C0601120
+00000000000800000000F003C0601120
+00000000000800000000F003C0601120
+00000000000800000000F003C0601120
+00000000000800000000F003C0601120
+00000000000900000000F003C0601120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D813B9C30010
+00000000000900000000F813B9C30010
+00000000000800000000D00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000900000000F00030201120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00000000010
+00000000000900000000F00000000010
+00000000000800000000D00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000900000000F00290101120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000DC1F3F151010
+00000000000900000000FC1F3F151010
+00000000000800000000D00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000900000000F00290101120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00000000010
+00000000000900000000F00000000010
+00000000000800000000D00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000900000000F00290101120
+00000000000800000000D81F3F151010
+00000000000900000000F81F3F151010
+00000000000800000000D00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000800000000F00290101120
+00000000000900000000F00290101120
+00000000000800000000D00290100120
+00000000000800000000F00290100120
+00000000000800000000F00290100120
+00000000000800000000F00290100120
+00000000000800000000F00290100120
+00000000000900000000F00290100120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000981F3F151E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000D00000000120
+00000000000800000000F00000000120
+00000000000800000000F00000000120
+00000000000800000000F00000000120
+00000000000800000000F00000000120
+00000000000900000000F00000000120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000981BC522AE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009813ED240E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000981983F08E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009819A903FE0000000013C
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000900000072E00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+000000000009000003AAE00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+0000000000090000028DE00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000900000135E00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000900000072E00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+0000000000090000037BE00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000900000275E00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+0000000000090000012DE00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000900000072E00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+0000000000090000037DE00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000900000279E00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+0000000000090000012FE00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000900000072E000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000900000392E000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000282E000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+0000000000090000012DE000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF
