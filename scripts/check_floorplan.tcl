@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     foreach macro $macros_found {
-        set keep [[$macro getBBox] getBox]
+        set keep [$macro getBBox]
         if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
             && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
             lappend intruders "[$inst getName] near [$macro getName]"
@@ -234,6 +234,38 @@ switch $level_name {
 verdict macros [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "[llength $macros_found] macros placed as planned"}]
 
+# Next scan flop or the scan output, looked for through repair buffers
+proc next_in_chain {net output} {
+    set nets [list $net]
+    set visited {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $visited $net]} {
+            continue
+        }
+        dict set visited $net 1
+        if {$output ne "NULL" && [$output getNet] eq $net} {
+            return [list port $output]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                return [list flop $inst]
+            }
+            if {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return {none {}}
+}
+
 # Scan chains: count, one clock each, never ending on a synchronizer's first stage
 set flops {}
 set clock_of {}
@@ -254,41 +286,21 @@ dict for {clock indices} $scan_chains {
             lappend problems "scan_in\[$index\] drives nothing"
             continue
         }
+        set output [$block findBTerm "scan_out\[$index\]"]
         set net [$port getNet]
         set chain {}
         set ended 0
-        while {!$ended && [llength $chain] <= [llength $flops]} {
-            set next NULL
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-                    set next $inst
-                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-                    set next $inst
-                }
-            }
-            set output [$block findBTerm "scan_out\[$index\]"]
-            if {$next eq "NULL"} {
-                if {$output ne "NULL" && [$output getNet] eq $net} {
-                    set ended 1
-                } else {
-                    lappend problems "chain $index breaks after [llength $chain] flops"
-                }
-                break
-            }
-            if {[string match SDFH* [[$next getMaster] getName]]} {
+        while {[llength $chain] <= [llength $flops]} {
+            lassign [next_in_chain $net $output] kind next
+            if {$kind eq "flop"} {
                 lappend chain $next
                 set net [[$next findITerm QN] getNet]
-            } else {
-                foreach iterm [$next getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set net [$iterm getNet]
-                    }
-                }
-            }
-            if {$output ne "NULL" && [$output getNet] eq $net} {
+            } elseif {$kind eq "port"} {
                 set ended 1
+                break
+            } else {
+                lappend problems "chain $index breaks after [llength $chain] flops"
+                break
             }
         }
         if {!$ended} {

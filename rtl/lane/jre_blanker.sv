@@ -155,7 +155,7 @@ module jre_blanker (
 
   assign idle = delay_count == 8'd0 && prefetch_count == 2'd0 && !read_in_flight && !b1_valid && !b2_valid && !b3_valid && !out_valid;
 
-  // B1: string stage
+  // B1 string stage
 
   logic [7:0][7:0] head_prefix;
   logic [7:0][7:0] b1_prefix;
@@ -230,7 +230,7 @@ module jre_blanker (
     end
   end
 
-  // B2: depth and release stage
+  // B2 depth and release stage
 
   logic [63:0]     b2_data;
   logic [7:0]      b2_keep;
@@ -340,7 +340,7 @@ module jre_blanker (
   assign take_count = colon_count;
   assign match_count = b2_moves ? redact_count : 2'd0;
 
-  // B3: blank stage
+  // B3 blank stage
 
   logic [63:0]     b3_data;
   logic [7:0]      b3_keep;
@@ -451,7 +451,7 @@ module jre_blanker (
 
   assign m_axis_tvalid = out_valid;
 
-  // classes kept for the fail-closed revision
+  // unused classes
   logic unused_classes;
   assign unused_classes = ^{b3_structural, b1_content, b1_backslash};
 

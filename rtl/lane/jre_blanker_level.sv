@@ -18,9 +18,11 @@ module jre_blanker_level (
     for (int j = 0; j < 8; j++) begin
       opens[j] = 4'd0;
       closes[j] = 4'd0;
-      for (int i = 0; i <= j; i++) begin
-        opens[j] = opens[j] + {3'd0, open[i]};
-        closes[j] = closes[j] + {3'd0, close[i]};
+      for (int i = 0; i < 8; i++) begin
+        if (i <= j) begin
+          opens[j] = opens[j] + {3'd0, open[i]};
+          closes[j] = closes[j] + {3'd0, close[i]};
+        end
       end
       level_at[j] = {1'b0, opens[j]} - {1'b0, closes[j]};
       level[j] = level_at[j];

@@ -22,7 +22,7 @@ module jre_key_hasher (
     return value ^ rotate_left(value, 5'd9) ^ rotate_left(value, 5'd19) ^ rotate_left(value, 5'd26);
   endfunction
 
-  // Bits at or above each position that hold an opening quote.
+  // mark quotes at or above each byte
   function automatic logic [7:0] quote_at_or_above(input logic [7:0] quotes);
     logic [7:0] result;
     result[7] = quotes[7];

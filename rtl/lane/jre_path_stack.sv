@@ -37,6 +37,11 @@ module jre_path_stack (
 
   assign top = cache[0];
 
+  // Refills keep the cache plus the reads in flight at four entries while the SRAM
+  // holds any, and a read takes three cycles, so a pop always finds its entry in
+  // the cache. A push into a full cache with reads in flight cancels the youngest
+  // read instead of spilling, because the SRAM still holds that entry.
+
   // choose push, cancel or spill
   always_comb begin
     in_flight = {1'b0, refill_issued} + {1'b0, refill_ready};

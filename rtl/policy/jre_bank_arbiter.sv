@@ -78,7 +78,13 @@ module jre_bank_arbiter (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
-        row_match[4*lane+other] = (probe_row[8*lane +: 8] == probe_row[8*other +: 8]);
+        if (other == lane) begin
+          row_match[4*lane+other] = 1'b1;
+        end else if (other > lane) begin
+          row_match[4*lane+other] = (probe_row[8*lane +: 8] == probe_row[8*other +: 8]);
+        end else begin
+          row_match[4*lane+other] = (probe_row[8*other +: 8] == probe_row[8*lane +: 8]);
+        end
       end
     end
   end

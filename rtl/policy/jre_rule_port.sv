@@ -57,25 +57,32 @@ module jre_rule_port (
   end
 
   // Issue to the bank in the next cycle
-  // The write data register resets to zero and is never loaded during the clear, so the
-  // banks write it as the clear pattern without a mux on their data pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_select <= 8'd0;
-      issue_write <= 1'b0;
-      issue_data <= 128'd0;
     end else begin
       issue_select <= 8'd0;
       if (accept) begin
         issue_select[rule_req_bank] <= 1'b1;
-        issue_write <= rule_req_write;
-        issue_data <= rule_req_data;
       end
     end
   end
 
+  // Stage the access while the port is ready
+  // The enable is the ready register rather than the accept, which would have the input
+  // valid fan out to every data bit. Zeros are loaded throughout the clear, and the banks
+  // write them as the clear pattern without a mux on their data pins.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (clearing) begin
+      issue_data <= 128'd0;
+    end else if (rule_req_ready) begin
+      issue_data <= rule_req_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rule_req_ready) begin
+      issue_write <= rule_req_write;
       issue_row <= rule_req_row;
     end
   end
@@ -84,13 +91,14 @@ module jre_rule_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_load <= 1'b0;
-      response_read <= 1'b0;
-      response_select <= 8'd0;
     end else begin
       response_load <= |issue_select;
-      response_read <= !issue_write;
-      response_select <= issue_select;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    response_read <= !issue_write;
+    response_select <= issue_select;
   end
 
   // Select the read data
@@ -107,12 +115,20 @@ module jre_rule_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_rsp_valid <= 1'b0;
-      rule_rsp_data <= 128'd0;
     end else if (response_load) begin
       rule_rsp_valid <= 1'b1;
-      rule_rsp_data <= response_read ? selected_row : 128'd0;
     end else if (rule_rsp_ready) begin
       rule_rsp_valid <= 1'b0;
+    end
+  end
+
+  // Clear the response data with the table
+  // The clear flag stands in for the reset here, to keep 128 loads off rst_n.
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      rule_rsp_data <= 128'd0;
+    end else if (response_load) begin
+      rule_rsp_data <= response_read ? selected_row : 128'd0;
     end
   end
 
