@@ -14,6 +14,7 @@ APB_FIRST_EDGE = 5000
 DELAY_LINE = 128
 RESULT_TAGS = 32
 CREDITS = 8
+EVENT_QUEUE_DEPTH = 12
 REQUEST_FIFO = 8
 PREFETCH = 3
 
@@ -59,7 +60,7 @@ class Slice:
 
 
 class Lane:
-    def __init__(self, eco=False, event_queue_depth=16):
+    def __init__(self, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH):
         self.eco = eco
         self.event_queue_depth = event_queue_depth
         self.history = None
@@ -385,7 +386,7 @@ class Policy:
 class Core:
     """Core clock domain of jre_top: slices, links, lanes, policy, registers."""
 
-    def __init__(self, eco=False, event_queue_depth=16):
+    def __init__(self, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH):
         self.lanes = [Lane(eco, event_queue_depth) for _ in range(4)]
         self.policy = Policy()
         self.reset_sync = [None, None]
@@ -724,7 +725,7 @@ def apb_time(cycle):
 class Engine:
     """Both clock domains, advanced edge by edge in time order."""
 
-    def __init__(self, eco=False, event_queue_depth=16):
+    def __init__(self, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH):
         self.core = Core(eco, event_queue_depth)
         self.apb = ApbSide()
         self.core_cycle = 0

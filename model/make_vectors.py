@@ -6,6 +6,7 @@ import sys
 import time
 
 from bench import Bench
+from engine import EVENT_QUEUE_DEPTH
 from bytemodel import run_lane
 from rules import lookup
 from scenarios import RUNS
@@ -104,7 +105,7 @@ def summarize(bench, scenario):
     return text, figure
 
 
-def generate(name, eco=False, event_queue_depth=16, out_dir=None, write=True):
+def generate(name, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH, out_dir=None, write=True):
     scenario = RUNS[name](eco=eco, event_queue_depth=event_queue_depth)
     started = time.time()
     print(f"[{name}] {scenario.description}", flush=True)
@@ -141,7 +142,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Regenerate the bench vectors in tests/cases")
     parser.add_argument("--run", action="append", choices=sorted(RUNS), help="one run (repeatable)")
     parser.add_argument("--eco", action="store_true", help="ECO revision, into tests/cases/eco")
-    parser.add_argument("--event-queue-depth", type=int, default=16)
+    parser.add_argument("--event-queue-depth", type=int, default=EVENT_QUEUE_DEPTH)
     parser.add_argument("--out", help="output folder")
     parser.add_argument("--no-write", action="store_true", help="simulate and check only")
     args = parser.parse_args(argv)

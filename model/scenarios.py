@@ -1,9 +1,10 @@
 # Bench run scenarios
 
+import itertools
 import random
 
 from bench import random_stalls
-from bytemodel import Classifier, split_beats
+from bytemodel import Classifier, key_hash, mix, split_beats
 from rules import RuleTable, path_hash, random_path, split
 
 # Register map
@@ -98,6 +99,30 @@ class JsonWriter:
         return self.object([], 0).encode()
 
 
+SCALARS = ("1", "-12", "3.5e7", "true", "false", "null", "123456789012", "0")
+
+
+def scalar_endings(lane, key="n"):
+    """Scalar values of `key` ending at each kind of byte, with that byte at each position of a beat."""
+    documents = []
+    for index, ender in enumerate((",", "}", "]", " ", "\t", "\n", "\r", None)):
+        for position in range(8):
+            head = '{"' + key + '":' + SCALARS[(index + position + lane) % len(SCALARS)]
+            if ender is None:
+                text, at = head, len(head) - 1
+            elif ender == ",":
+                text, at = head + ',"id":5}', len(head)
+            elif ender == "}":
+                text, at = "[" + head + '},{"id":6}]', len(head) + 1
+            elif ender == "]":
+                # Malformed on purpose: the scalar ends at the CLOSE of the wrong kind
+                text, at = "[" + head + ']},{"id":7}', len(head) + 1
+            else:
+                text, at = head + ender + (',"id":8}' if position % 2 else "}"), len(head)
+            documents.append((" " * ((position - at) % 8) + text).encode())
+    return documents
+
+
 def documents_to_beats(documents):
     return [split_beats(document) for document in documents]
 
@@ -157,6 +182,24 @@ def lanes_idle(bench):
 
 def sources_done(bench):
     return all(source.done() for source in bench.sources)
+
+
+def lane_quiet(bench, lane):
+    """The lane's source, input slices and lane are empty, so its configuration may change."""
+    core = bench.engine.core
+    slices = [core.in_edge[lane], core.in_channel[lane]]
+    return (bench.sources[lane].done() and all(s is None or s.count == 0 for s in slices)
+            and core.lanes[lane].idle())
+
+
+def send_documents(lane, documents):
+    def action(bench):
+        bench.sources[lane].documents.extend(documents)
+    return action
+
+
+def stalls_on_every_lane(probability, burst):
+    return [random_stalls(probability, burst) for _ in range(4)]
 
 
 class Scenario:
@@ -250,6 +293,7 @@ class Normal(Scenario):
         pick_rules(self, [p for p in paths if len(p) <= 2], 10, (1, 1, 1, 0x43, 0x42))
         fills = (0x2A, 0x58, 0x23, 0x00)
         self.cfg = [lane_cfg(1, fills[lane], 64) for lane in range(4)]
+        self.sinks = [None, random_stalls(0.25, 3), None, random_stalls(0.5, 2)]
 
 
 class Beats(Scenario):
@@ -308,12 +352,98 @@ class Beats(Scenario):
         # Null bytes after the kept bytes of a tlast beat keep their value
         lanes[0].append(raw_beats([('{"ssn":"', 0xFF, False), ('a"}QRSTU', 0x07, True)]))
         self.documents = lanes
+        self.sinks = [random_stalls(0.3, 2), None, random_stalls(0.2, 5), None]
+
+
+def leaf_names(base="s"):
+    """The shortest name for each value that bits 10:0 of a key hash can take for names `base` + suffix."""
+    # The key hash is linear, so these names reach only a subspace of the 2,048 bank and row pairs
+    alphabet = "abcdefghijklmnopqrstuvwxyz0123456789"
+    names = {}
+    for length in range(4):
+        for suffix in itertools.product(alphabet, repeat=length):
+            name = base + "".join(suffix)
+            names.setdefault(key_hash(name) & 0x7FF, name)
+    return names
+
+
+def packed_leaves(prefixes, base="s"):
+    """One leaf key for each path prefix, chosen so that up to four leaf rules share a table row."""
+    names = leaf_names(base)
+    offsets = [(mix(path_hash(prefix), 0)) for prefix in prefixes]
+    leaves = []
+    index = 0
+    while index < len(prefixes):
+        # Probe a goes to bank and row bits 10:0 of the path hash, which is the offset plus the key hash
+        targets = {(offsets[index] + low) & 0x7FF for low in names}
+        group = 1
+        while group < 4 and index + group < len(prefixes):
+            common = targets & {(offsets[index + group] + low) & 0x7FF for low in names}
+            if not common:
+                break
+            targets = common
+            group += 1
+        target = min(targets)
+        for member in range(index, index + group):
+            leaves.append(names[(target - offsets[member]) & 0x7FF])
+        index += group
+    return leaves
+
+
+STACK_NOISE = ("{}", "[]", "[{},{}]", "[[],{}]", '{"e":{}}', '[[[[{"x":1}]]]]', '[{"x":[{}]},{}]',
+               '[{},[],{},[]]')
+
+
+class DeepWriter:
+    """Documents nested 20 to 60 levels down a spine of "p" keys, with one leaf key at every level.
+
+    The spine and one "q" branch off it have a rule at every level, so a key hits only when its
+    whole parent path is right. Other "q" subtrees reuse the same stack entries with other paths.
+    """
+
+    def __init__(self, generator, spine_leaves, branch_level, branch_leaves):
+        self.random = generator
+        self.spine_leaves = spine_leaves
+        self.branch_level = branch_level
+        self.branch_leaves = branch_leaves
+
+    def scalar(self):
+        return self.random.choice(("1", "-23", "true", "null", '"x"', "4.5", '"abcdefghij"', "false"))
+
+    def node(self, levels, leaf_names, level, split_levels):
+        generator = self.random
+        leaf = leaf_names[level]
+        members = []
+        if generator.random() < 0.75:
+            members.append(f'"{leaf}":{self.scalar()}')
+        if generator.random() < 0.5:
+            members.append('"e":' + generator.choice(STACK_NOISE))
+        if level + 1 < levels:
+            children = ["p"]
+            if level in split_levels:
+                children.insert(generator.randint(0, 1), "q")
+            for key in children:
+                if key == "q":
+                    names = self.branch_leaves if level == self.branch_level else ["t"] * 64
+                    depth = generator.randint(level + 4, levels)
+                    members.append('"q":' + self.node(depth - level - 1, names, 0, ()))
+                else:
+                    members.append('"p":' + self.node(levels, leaf_names, level + 1, split_levels))
+        if generator.random() < 0.45:
+            members.append(f'"{leaf}":{self.scalar()}')
+        return "{" + ",".join(members) + "}"
+
+    def document(self, levels):
+        split_levels = (self.branch_level, self.random.randint(10, levels - 5))
+        return self.node(levels, self.spine_leaves, 0, split_levels).encode()
 
 
 class Loops(Scenario):
     name = "loops"
-    description = "CLOSE then KEY, deep sibling subtrees, a missing and an extra '}'"
+    description = "CLOSE then KEY, deep sibling subtrees, a missing and an extra '}', stacks 60 deep"
     seed = 13
+    spine_levels = 57
+    branch_level = 6
 
     def build(self):
         chain = ["a", "b", "c", "d", "e", "f", "g"]
@@ -359,6 +489,34 @@ class Loops(Scenario):
             documents += short + extra
             self.documents[lane] = documents_to_beats(documents)
 
+        # Stacks far deeper than the flop cache, sent once their rules are loaded
+        spine = [["p"] * level for level in range(self.spine_levels)]
+        branch = [["p"] * self.branch_level + ["q"] + ["p"] * level
+                  for level in range(self.spine_levels - self.branch_level - 1)]
+        spine_leaves = packed_leaves(spine)
+        branch_leaves = packed_leaves(branch)
+        self.deep_rules = [prefix + [leaf] for prefix, leaf in zip(spine + branch, spine_leaves + branch_leaves)]
+        self.deep_documents = []
+        for lane in range(4):
+            writer = DeepWriter(random.Random(self.seed * 1000 + lane), spine_leaves, self.branch_level,
+                                branch_leaves)
+            levels = [20, self.spine_levels, 33, 47, self.spine_levels, 26]
+            documents = [writer.document(levels[(index + lane) % len(levels)]) for index in range(6)]
+            self.deep_documents.append(documents_to_beats(documents))
+        self.sinks = [random_stalls(0.2, 3), None, random_stalls(0.4, 2), random_stalls(0.1, 8)]
+
+    def apb_script(self, bench):
+        staging = [0, 0, 0, 0]
+        yield from self.prelude(bench, staging)
+
+        # Load the deep rules while the first documents stream
+        for path in self.deep_rules:
+            self.add_rule(path)
+        yield from write_rows(self.table.take_dirty(), staging)
+        for lane in range(4):
+            yield ("call", send_documents(lane, self.deep_documents[lane]))
+        yield from self.epilogue(bench)
+
     def epilogue(self, bench):
         yield ("until", lambda b: sources_done(b) and lanes_idle(b))
         result = yield ("read", ERR_STATUS)
@@ -371,7 +529,7 @@ class Loops(Scenario):
 
 class Blanking(Scenario):
     name = "blanking"
-    description = "subtree blanking, long values and documents, keys cut off before their value"
+    description = "subtree blanking, long values and documents, keys cut off, scalar ends"
     seed = 14
 
     def build(self):
@@ -405,20 +563,46 @@ class Blanking(Scenario):
         for lane in range(4):
             documents = subtree + cut + long_values[lane % 3:] + long_documents[lane % 3:lane % 3 + 2] + cut
             generator.shuffle(documents)
-            self.documents[lane] = documents_to_beats(documents + cut)
+            self.documents[lane] = documents_to_beats(documents + scalar_endings(lane) + cut)
         fills = (0x2A, 0x20, 0x7B, 0x22)
         self.cfg = [lane_cfg(1, fills[lane], 64) for lane in range(4)]
+        self.sinks = stalls_on_every_lane(0.15, 4)
+
+
+def depth_probe(limit, top, variant, position):
+    """A document `top` levels deep whose overflow byte, if any, lies at `position` of its beat.
+
+    Arrays carry the document to the last five levels without changing the path, and objects with
+    keys and redacted values fill those levels, so keys sit just below, at and above the limit.
+    """
+    objects = min(top, 5)
+    scalars = ("1", '"v"', "true", "-7", "null")
+    text = ""
+    for level in range(objects):
+        descend = "k" if variant % 2 and level == objects - 2 else "a"
+        text += '{"k":' + scalars[(level + variant) % 5] + ',"ssn":' + scalars[(level + variant + 2) % 5]
+        text += ',"' + descend + '":' if level < objects - 1 else ""
+    for level in reversed(range(objects)):
+        text += ',"ssn":%d}' % level if (level + variant) % 3 else "}"
+    text = "[" * (top - objects) + text + "]" * (top - objects)
+    opens = [index for index, byte in enumerate(text) if byte in "{["]
+    at = opens[limit] if top > limit else 0
+    return " " * ((position - at) % 8) + text
 
 
 class Depth(Scenario):
     name = "depth"
-    description = "nesting at, one above and far above the depth limit"
+    description = "nesting at, one above and far above the depth limit, a sweep of limits on every lane"
     seed = 15
     limits = (3, 1, 8, 256)
+    sweep = (1, 2, 7, 8, 9, 15, 16, 17, 31, 32, 33, 63, 64, 100, 255, 256)
 
     def build(self):
         for path in (["k"], ["a", "k"], ["a", "a", "k"], ["a", "a", "a", "k"], ["ssn"]):
             self.add_rule(path)
+        for depth in range(1, 5):
+            self.add_rule(["a"] * depth + ["ssn"])
+        self.add_rule(["a"] * 4 + ["k"])
 
         def nest(depth, leaf='{"k":"v","ssn":"s"}'):
             return '{"a":' * (depth - 1) + leaf + "}" * (depth - 1)
@@ -440,6 +624,22 @@ class Depth(Scenario):
             b'{"k":"after deep"}',
         ])
         self.cfg = [lane_cfg(1, 0x2A, limit) for limit in self.limits]
+
+        # Limit sweep: each lane takes every limit once, with the overflow byte at every position
+        self.phases = []
+        for phase in range(len(self.sweep)):
+            settings = []
+            for lane in range(4):
+                limit = self.sweep[(phase + 4 * lane) % len(self.sweep)]
+                fill = 0x80 + 0x10 * lane + phase
+                documents = []
+                for variant, top in enumerate((limit, limit + 1, limit + 3)):
+                    position = (3 * phase + variant + 2 * lane) % 8
+                    documents.append(depth_probe(limit, top, variant + phase, position).encode())
+                documents.append(b'{"ssn":"clean","a":{"k":1}}')
+                settings.append((lane_cfg(1, fill, limit), documents_to_beats(documents)))
+            self.phases.append(settings)
+
         # Overflow in a beat with no key, sent to an idle lane
         self.idle_document = raw_beats([('{"ssn":"', 0xFF, False), ('x","k":[', 0xFF, False),
                                         ('[[[[[[[[', 0xFF, False), (']]]]]]]]', 0xFF, False),
@@ -476,6 +676,36 @@ class Depth(Scenario):
         result = yield ("read", ERR_STATUS)
         self.notes.append(f"ERR_STATUS after idle overflow: {result[0]:#05x}")
         yield from read_counters(lanes=(0,), counters=(0, 4))
+
+        # Sweep the limits; each lane is reconfigured as soon as it has drained
+        current = [lane_cfg(1, 0x2A, 3), lane_cfg(1, 0x2A, 2), lane_cfg(1, 0x2A, 8), lane_cfg(1, 0x2A, 256)]
+        rejected = 0
+        pending = [[settings[lane] for settings in self.phases] for lane in range(4)]
+        chosen = []
+
+        def next_lane(b):
+            chosen[:] = [lane for lane in range(4) if pending[lane] and lane_quiet(b, lane)][:1]
+            return bool(chosen)
+
+        while any(pending):
+            yield ("until", next_lane)
+            lane = chosen[0]
+            cfg, documents = pending[lane].pop(0)
+            result = yield ("write", LANE_CFG + 4 * lane, current[lane] & ~1)
+            rejected += result[1]
+            result = yield ("write", LANE_CFG + 4 * lane, cfg)
+            rejected += result[1]
+            current[lane] = cfg
+            yield ("call", send_documents(lane, documents))
+        self.notes.append(f"limit sweep: {len(self.phases)} limits on each lane, {rejected} writes rejected")
+        self.sweep_rejected = rejected
+        yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+        result = yield ("read", ERR_STATUS)
+        self.notes.append(f"ERR_STATUS after the sweep: {result[0]:#05x}")
+        yield from read_counters(counters=(0, 2, 3, 4))
+
+    def check(self, bench):
+        return [f"{self.sweep_rejected} LANE_CFG writes of the sweep rejected"] if self.sweep_rejected else []
 
 
 def keys_on_banks(bank_a, bank_b, count, prefix):
@@ -515,6 +745,7 @@ class Banks(Scenario):
             documents += shared
             self.documents[lane] = documents_to_beats(documents)
         self.notes.append("one-bank keys: " + " ".join(one_bank[:8]) + " ...")
+        self.sinks = stalls_on_every_lane(0.3, 3)
 
 
 class Stalls(Scenario):
@@ -593,6 +824,15 @@ class Rules(Scenario):
                 cards = ",".join(f'"card":{generator.randint(0, 99)}' for _ in range(8))
                 documents.append(("{" + cards + "}").encode())
             self.documents[lane] = documents_to_beats(documents)
+        self.late_documents = []
+        for lane in range(4):
+            documents = []
+            for index in range(70):
+                members = [f'"{generator.choice(keys)}":{generator.randint(0, 99)}' for _ in range(6)]
+                documents.append(("{" + ",".join(members) + "}").encode())
+            self.late_documents.append(documents_to_beats(documents))
+        self.read_back_errors = []
+        self.sinks = [random_stalls(0.3, 2), random_stalls(0.1, 6), None, random_stalls(0.5, 1)]
 
     def apb_script(self, bench):
         staging = [0, 0, 0, 0]
@@ -639,7 +879,33 @@ class Rules(Scenario):
         got = sum(word << (32 * i) for i, word in enumerate(words))
         self.notes.append(f"read-back of random rule row {bank}/{row}: {'matches' if got == value else 'DIFFERS'}")
 
+        # Random rows on every bank, each beside its complement at the complement row, under traffic
+        generator = random.Random(self.seed * 7)
+        used = {place for place, _ in self.table.slots} | {(b, r) for b, r, _ in self.random_subset}
+        random_rows = []
+        for bank in range(8):
+            row = generator.randrange(256)
+            while (bank, row) in used or (bank, row ^ 0xFF) in used:
+                row = generator.randrange(256)
+            value = generator.getrandbits(128)
+            random_rows += [(bank, row, value), (bank, row ^ 0xFF, value ^ ((1 << 128) - 1))]
+        for lane in range(4):
+            yield ("call", send_documents(lane, self.late_documents[lane]))
+        yield from write_rows(random_rows, staging)
+        own_rows = [(bank, row, self.table.row_value((bank, row)))
+                    for bank, row in sorted({place for place, _ in self.table.slots})]
+        for bank, row, value in random_rows + own_rows:
+            words = yield from read_row(bank, row)
+            got = sum(word << (32 * i) for i, word in enumerate(words))
+            if got != value:
+                self.read_back_errors.append(f"bank {bank} row {row} read back {got:#034x}, wrote {value:#034x}")
+        self.notes.append(f"read-back of {len(random_rows)} random rows and {len(own_rows)} rule rows: "
+                          f"{len(self.read_back_errors)} differ")
+
         yield from self.epilogue(bench)
+
+    def check(self, bench):
+        return self.read_back_errors
 
 
 class Apb(Scenario):
@@ -772,6 +1038,43 @@ class Apb(Scenario):
         yield from read_counters(lanes=(3,), counters=(0, 1))
         yield ("write", IRQ_ENABLE, 0)
         yield ("read", IRQ_ENABLE)
+
+        # Bring lane 1 down to a limit that the depth document passes
+        yield ("write", LANE_CFG + 4, lane_cfg(0, 0x55, 256))
+        yield ("until", lambda b: lane_quiet(b, 1))
+        yield ("write", LANE_CFG + 4, lane_cfg(1, 0x55, 4))
+        yield ("write", ERR_STATUS, 0xFFF)
+
+        # Each IRQ_STATUS bit alone: raise, mask, unmask, clear
+        kinds = ("depth", "protocol", "malformed")
+        for bit in range(12):
+            lane = bit % 4
+            yield ("write", IRQ_ENABLE, 1 << bit)
+            yield ("call", send_documents(lane, [self.error_documents[kinds[bit // 4]]]))
+            yield ("until", lambda b: b.engine.apb.irq)
+            yield ("read", IRQ_STATUS)
+            yield ("write", IRQ_ENABLE, 0xFFF ^ (1 << bit))
+            yield ("idle", 2)
+            yield ("write", IRQ_ENABLE, 1 << bit)
+            yield ("write", ERR_STATUS, 0xFFF ^ (1 << bit))
+            yield ("idle", 2)
+            yield ("write", ERR_STATUS, 1 << bit)
+            yield ("until", lambda b: not b.engine.apb.irq)
+            yield ("read", IRQ_STATUS)
+        self.notes.append("interrupt from each of the 12 IRQ_STATUS bits alone, raised and cleared")
+
+        # All twelve together; irq falls only with the last clear
+        yield ("write", IRQ_ENABLE, 0xFFF)
+        for bit in range(12):
+            yield ("call", send_documents(bit % 4, [self.error_documents[kinds[bit // 4]]]))
+        yield ("until", lambda b: b.engine.apb.sticky_sync[1] == 0xFFF)
+        yield ("read", ERR_STATUS)
+        for bit in (5, 0, 11, 2, 7, 9, 1, 4, 10, 3, 6, 8):
+            yield ("write", ERR_STATUS, 1 << bit)
+            yield ("read", IRQ_STATUS)
+        yield ("until", lambda b: not b.engine.apb.irq)
+        yield from read_counters(counters=(0, 4))
+        yield ("write", IRQ_ENABLE, 0)
 
 
 class Resets(Scenario):

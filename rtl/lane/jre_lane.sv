@@ -1,6 +1,6 @@
 // JSON redaction lane
 module jre_lane #(
-  parameter int EVENT_QUEUE_DEPTH = 16
+  parameter int EVENT_QUEUE_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

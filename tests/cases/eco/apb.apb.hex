@@ -758,6 +758,538 @@
 00000000000900000000F0000000000C
 00000000000800000000C0000000000C
 00000000000900000000E0000000000C
+00000000000800000000D01005500104
+00000000000800000000F01005500104
+00000000000800000000F01005500104
+00000000000800000000F01005500104
+00000000000800000000F01005500104
+00000000000900000000F01005500104
+00000000000800000000D00045501104
+00000000000800000000F00045501104
+00000000000800000000F00045501104
+00000000000800000000F00045501104
+00000000000800000000F00045501104
+00000000000900000000F00045501104
+00000000000800000000D00000FFF114
+00000000000800000000F00000FFF114
+00000000000800000000F00000FFF114
+00000000000800000000F00000FFF114
+00000000000800000000F00000FFF114
+00000000000900000000F00000FFF114
+00000000000800000000D0000000100C
+00000000000900000000F0000000100C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000001E00000000008
+00000000000C00000000D00000FFE00C
+00000000000D00000000F00000FFE00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000000100C
+00000000000900000000F0000000100C
+00000000000800000000D00000FFE114
+00000000000C00000000F00000FFE114
+00000000000C00000000F00000FFE114
+00000000000C00000000F00000FFE114
+00000000000C00000000F00000FFE114
+00000000000D00000000F00000FFE114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000001114
+00000000000C00000000F00000001114
+00000000000C00000000F00000001114
+00000000000C00000000F00000001114
+00000000000C00000000F00000001114
+00000000000900000000F00000001114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000000200C
+00000000000900000000F0000000200C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000002E00000000008
+00000000000C00000000D00000FFD00C
+00000000000D00000000F00000FFD00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000000200C
+00000000000900000000F0000000200C
+00000000000800000000D00000FFD114
+00000000000C00000000F00000FFD114
+00000000000C00000000F00000FFD114
+00000000000C00000000F00000FFD114
+00000000000C00000000F00000FFD114
+00000000000D00000000F00000FFD114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000002114
+00000000000C00000000F00000002114
+00000000000C00000000F00000002114
+00000000000C00000000F00000002114
+00000000000C00000000F00000002114
+00000000000900000000F00000002114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000000400C
+00000000000900000000F0000000400C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000004E00000000008
+00000000000C00000000D00000FFB00C
+00000000000D00000000F00000FFB00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000000400C
+00000000000900000000F0000000400C
+00000000000800000000D00000FFB114
+00000000000C00000000F00000FFB114
+00000000000C00000000F00000FFB114
+00000000000C00000000F00000FFB114
+00000000000C00000000F00000FFB114
+00000000000D00000000F00000FFB114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000004114
+00000000000C00000000F00000004114
+00000000000C00000000F00000004114
+00000000000C00000000F00000004114
+00000000000C00000000F00000004114
+00000000000900000000F00000004114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000000800C
+00000000000900000000F0000000800C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000008E00000000008
+00000000000C00000000D00000FF700C
+00000000000D00000000F00000FF700C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000000800C
+00000000000900000000F0000000800C
+00000000000800000000D00000FF7114
+00000000000C00000000F00000FF7114
+00000000000C00000000F00000FF7114
+00000000000C00000000F00000FF7114
+00000000000C00000000F00000FF7114
+00000000000D00000000F00000FF7114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000008114
+00000000000C00000000F00000008114
+00000000000C00000000F00000008114
+00000000000C00000000F00000008114
+00000000000C00000000F00000008114
+00000000000900000000F00000008114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000001000C
+00000000000900000000F0000001000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000010E00000000008
+00000000000C00000000D00000FEF00C
+00000000000D00000000F00000FEF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000001000C
+00000000000900000000F0000001000C
+00000000000800000000D00000FEF114
+00000000000C00000000F00000FEF114
+00000000000C00000000F00000FEF114
+00000000000C00000000F00000FEF114
+00000000000C00000000F00000FEF114
+00000000000D00000000F00000FEF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000010114
+00000000000C00000000F00000010114
+00000000000C00000000F00000010114
+00000000000C00000000F00000010114
+00000000000C00000000F00000010114
+00000000000900000000F00000010114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000002000C
+00000000000900000000F0000002000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000020E00000000008
+00000000000C00000000D00000FDF00C
+00000000000D00000000F00000FDF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000002000C
+00000000000900000000F0000002000C
+00000000000800000000D00000FDF114
+00000000000C00000000F00000FDF114
+00000000000C00000000F00000FDF114
+00000000000C00000000F00000FDF114
+00000000000C00000000F00000FDF114
+00000000000D00000000F00000FDF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000020114
+00000000000C00000000F00000020114
+00000000000C00000000F00000020114
+00000000000C00000000F00000020114
+00000000000C00000000F00000020114
+00000000000900000000F00000020114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000004000C
+00000000000900000000F0000004000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000040E00000000008
+00000000000C00000000D00000FBF00C
+00000000000D00000000F00000FBF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000004000C
+00000000000900000000F0000004000C
+00000000000800000000D00000FBF114
+00000000000C00000000F00000FBF114
+00000000000C00000000F00000FBF114
+00000000000C00000000F00000FBF114
+00000000000C00000000F00000FBF114
+00000000000D00000000F00000FBF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000900000000F00000040114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000008000C
+00000000000900000000F0000008000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000080E00000000008
+00000000000C00000000D00000F7F00C
+00000000000D00000000F00000F7F00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000008000C
+00000000000900000000F0000008000C
+00000000000800000000D00000F7F114
+00000000000C00000000F00000F7F114
+00000000000C00000000F00000F7F114
+00000000000C00000000F00000F7F114
+00000000000C00000000F00000F7F114
+00000000000D00000000F00000F7F114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000080114
+00000000000C00000000F00000080114
+00000000000C00000000F00000080114
+00000000000C00000000F00000080114
+00000000000C00000000F00000080114
+00000000000900000000F00000080114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000010000C
+00000000000900000000F0000010000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000100E00000000008
+00000000000C00000000D00000EFF00C
+00000000000D00000000F00000EFF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000010000C
+00000000000900000000F0000010000C
+00000000000800000000D00000EFF114
+00000000000C00000000F00000EFF114
+00000000000C00000000F00000EFF114
+00000000000C00000000F00000EFF114
+00000000000C00000000F00000EFF114
+00000000000D00000000F00000EFF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000100114
+00000000000C00000000F00000100114
+00000000000C00000000F00000100114
+00000000000C00000000F00000100114
+00000000000C00000000F00000100114
+00000000000900000000F00000100114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000020000C
+00000000000900000000F0000020000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000200E00000000008
+00000000000C00000000D00000DFF00C
+00000000000D00000000F00000DFF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000020000C
+00000000000900000000F0000020000C
+00000000000800000000D00000DFF114
+00000000000C00000000F00000DFF114
+00000000000C00000000F00000DFF114
+00000000000C00000000F00000DFF114
+00000000000C00000000F00000DFF114
+00000000000D00000000F00000DFF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000200114
+00000000000C00000000F00000200114
+00000000000C00000000F00000200114
+00000000000C00000000F00000200114
+00000000000C00000000F00000200114
+00000000000900000000F00000200114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000040000C
+00000000000900000000F0000040000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000400E00000000008
+00000000000C00000000D00000BFF00C
+00000000000D00000000F00000BFF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000040000C
+00000000000900000000F0000040000C
+00000000000800000000D00000BFF114
+00000000000C00000000F00000BFF114
+00000000000C00000000F00000BFF114
+00000000000C00000000F00000BFF114
+00000000000C00000000F00000BFF114
+00000000000D00000000F00000BFF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000400114
+00000000000C00000000F00000400114
+00000000000C00000000F00000400114
+00000000000C00000000F00000400114
+00000000000C00000000F00000400114
+00000000000900000000F00000400114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D0000080000C
+00000000000900000000F0000080000C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000008
+00000000000D00000800E00000000008
+00000000000C00000000D000007FF00C
+00000000000D00000000F000007FF00C
+00000000000C00000000800000000000
+00000000000800000000800000000000
+00000000000800000000D0000080000C
+00000000000900000000F0000080000C
+00000000000800000000D000007FF114
+00000000000C00000000F000007FF114
+00000000000C00000000F000007FF114
+00000000000C00000000F000007FF114
+00000000000C00000000F000007FF114
+00000000000D00000000F000007FF114
+00000000000C00000000800000000000
+00000000000C00000000800000000000
+00000000000C00000000D00000800114
+00000000000C00000000F00000800114
+00000000000C00000000F00000800114
+00000000000C00000000F00000800114
+00000000000C00000000F00000800114
+00000000000900000000F00000800114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000D00000FFF00C
+00000000000900000000F00000FFF00C
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000C00000000C00000000114
+00000000000C00000000E00000000114
+00000000000C00000000E00000000114
+00000000000C00000000E00000000114
+00000000000C00000000E00000000114
+00000000000D00000FFFE00000000114
+00000000000C00000000D00000020114
+00000000000C00000000F00000020114
+00000000000C00000000F00000020114
+00000000000C00000000F00000020114
+00000000000C00000000F00000020114
+00000000000D00000000F00000020114
+00000000000C00000000C00000000008
+00000000000D00000FDFE00000000008
+00000000000C00000000D00000001114
+00000000000C00000000F00000001114
+00000000000C00000000F00000001114
+00000000000C00000000F00000001114
+00000000000C00000000F00000001114
+00000000000D00000000F00000001114
+00000000000C00000000C00000000008
+00000000000D00000FDEE00000000008
+00000000000C00000000D00000800114
+00000000000C00000000F00000800114
+00000000000C00000000F00000800114
+00000000000C00000000F00000800114
+00000000000C00000000F00000800114
+00000000000D00000000F00000800114
+00000000000C00000000C00000000008
+00000000000D000007DEE00000000008
+00000000000C00000000D00000004114
+00000000000C00000000F00000004114
+00000000000C00000000F00000004114
+00000000000C00000000F00000004114
+00000000000C00000000F00000004114
+00000000000D00000000F00000004114
+00000000000C00000000C00000000008
+00000000000D000007DAE00000000008
+00000000000C00000000D00000080114
+00000000000C00000000F00000080114
+00000000000C00000000F00000080114
+00000000000C00000000F00000080114
+00000000000C00000000F00000080114
+00000000000D00000000F00000080114
+00000000000C00000000C00000000008
+00000000000D0000075AE00000000008
+00000000000C00000000D00000200114
+00000000000C00000000F00000200114
+00000000000C00000000F00000200114
+00000000000C00000000F00000200114
+00000000000C00000000F00000200114
+00000000000D00000000F00000200114
+00000000000C00000000C00000000008
+00000000000D0000055AE00000000008
+00000000000C00000000D00000002114
+00000000000C00000000F00000002114
+00000000000C00000000F00000002114
+00000000000C00000000F00000002114
+00000000000C00000000F00000002114
+00000000000D00000000F00000002114
+00000000000C00000000C00000000008
+00000000000D00000558E00000000008
+00000000000C00000000D00000010114
+00000000000C00000000F00000010114
+00000000000C00000000F00000010114
+00000000000C00000000F00000010114
+00000000000C00000000F00000010114
+00000000000D00000000F00000010114
+00000000000C00000000C00000000008
+00000000000D00000548E00000000008
+00000000000C00000000D00000400114
+00000000000C00000000F00000400114
+00000000000C00000000F00000400114
+00000000000C00000000F00000400114
+00000000000C00000000F00000400114
+00000000000D00000000F00000400114
+00000000000C00000000C00000000008
+00000000000D00000148E00000000008
+00000000000C00000000D00000008114
+00000000000C00000000F00000008114
+00000000000C00000000F00000008114
+00000000000C00000000F00000008114
+00000000000C00000000F00000008114
+00000000000D00000000F00000008114
+00000000000C00000000C00000000008
+00000000000D00000140E00000000008
+00000000000C00000000D00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000C00000000F00000040114
+00000000000D00000000F00000040114
+00000000000C00000000C00000000008
+00000000000D00000100E00000000008
+00000000000C00000000D00000100114
+00000000000C00000000F00000100114
+00000000000C00000000F00000100114
+00000000000C00000000F00000100114
+00000000000C00000000F00000100114
+00000000000900000000F00000100114
+00000000000800000000C00000000008
+00000000000900000000E00000000008
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+0000000000090000000DE00000000200
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000002E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000900000010E00000000240
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000002E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000900000013E00000000280
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000002E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+0000000000090000008DE000000002C0
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000002E000000002E0
+00000000000800000000D0000000000C
+00000000000900000000F0000000000C
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

@@ -242,6 +242,38 @@
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
 00000000000800000000C00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200

@@ -362,30 +362,126 @@
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
 00000000000800000000C00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
-0000000000090000001DE00000000200
+0000000000090000005DE00000000200
 00000000000800000000C00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
-00000000000900000881E00000000208
+0000000000090000093CE00000000208
 00000000000800000000C00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
-00000000000900000213E00000000210
+0000000000090000027BE00000000210
 00000000000800000000C00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
-00000000000900000057E00000000218
+00000000000900000097E00000000218
 00000000000800000000C00000000220
 00000000000800000000E00000000220
 00000000000800000000E00000000220
@@ -397,25 +493,25 @@
 00000000000800000000E00000000240
 00000000000800000000E00000000240
 00000000000800000000E00000000240
-0000000000090000001CE00000000240
+0000000000090000005CE00000000240
 00000000000800000000C00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
-000000000009000007B6E00000000248
+0000000000090000086FE00000000248
 00000000000800000000C00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
-0000000000090000021EE00000000250
+00000000000900000286E00000000250
 00000000000800000000C00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
-00000000000900000057E00000000258
+00000000000900000097E00000000258
 00000000000800000000C00000000260
 00000000000800000000E00000000260
 00000000000800000000E00000000260
@@ -427,25 +523,25 @@
 00000000000800000000E00000000280
 00000000000800000000E00000000280
 00000000000800000000E00000000280
-0000000000090000001AE00000000280
+0000000000090000005AE00000000280
 00000000000800000000C00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
-00000000000900000324E00000000288
+000000000009000003DAE00000000288
 00000000000800000000C00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
-000000000009000000FCE00000000290
+00000000000900000164E00000000290
 00000000000800000000C00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
-0000000000090000003EE00000000298
+0000000000090000007EE00000000298
 00000000000800000000C000000002A0
 00000000000800000000E000000002A0
 00000000000800000000E000000002A0
@@ -457,25 +553,25 @@
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
-0000000000090000001DE000000002C0
+0000000000090000005DE000000002C0
 00000000000800000000C000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
-00000000000900000881E000000002C8
+00000000000900000937E000000002C8
 00000000000800000000C000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
-00000000000900000213E000000002D0
+0000000000090000027BE000000002D0
 00000000000800000000C000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
-00000000000900000057E000000002D8
+00000000000900000097E000000002D8
 00000000000800000000C000000002E0
 00000000000800000000E000000002E0
 00000000000800000000E000000002E0

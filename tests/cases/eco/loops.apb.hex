@@ -76,6 +76,713 @@
 00000000000800000000F008C0501120
 00000000000800000000F008C0501120
 00000000000900000000F008C0501120
+00000000000800000000D813E3040010
+00000000000900000000F813E3040010
+00000000000800000000D8137F920014
+00000000000900000000F8137F920014
+00000000000800000000D81CC0080018
+00000000000900000000F81CC0080018
+00000000000800000000D00000001120
+00000000000800000000F00000001120
+00000000000800000000F00000001120
+00000000000800000000F00000001120
+00000000000800000000F00000001120
+00000000000900000000F00000001120
+00000000000800000000D81E826D8010
+00000000000900000000F81E826D8010
+00000000000800000000D00000000014
+00000000000900000000F00000000014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D002B0001120
+00000000000800000000F002B0001120
+00000000000800000000F002B0001120
+00000000000800000000F002B0001120
+00000000000800000000F002B0001120
+00000000000900000000F002B0001120
+00000000000800000000D813A0AEB010
+00000000000900000000F813A0AEB010
+00000000000800000000D810BC9E3014
+00000000000900000000F810BC9E3014
+00000000000800000000D81DED88B018
+00000000000900000000F81DED88B018
+00000000000800000000D00630001120
+00000000000800000000F00630001120
+00000000000800000000F00630001120
+00000000000800000000F00630001120
+00000000000800000000F00630001120
+00000000000900000000F00630001120
+00000000000800000000D813C6A18010
+00000000000900000000F813C6A18010
+00000000000800000000D815D5138014
+00000000000900000000F815D5138014
+00000000000800000000D81AE67B8018
+00000000000900000000F81AE67B8018
+00000000000800000000D8115BFD001C
+00000000000900000000F8115BFD001C
+00000000000800000000D00000101120
+00000000000800000000F00000101120
+00000000000800000000F00000101120
+00000000000800000000F00000101120
+00000000000800000000F00000101120
+00000000000900000000F00000101120
+00000000000800000000D810F9478010
+00000000000900000000F810F9478010
+00000000000800000000D81A2CF60014
+00000000000900000000F81A2CF60014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00090101120
+00000000000800000000F00090101120
+00000000000800000000F00090101120
+00000000000800000000F00090101120
+00000000000800000000F00090101120
+00000000000900000000F00090101120
+00000000000800000000D81505619010
+00000000000900000000F81505619010
+00000000000800000000D81432859014
+00000000000900000000F81432859014
+00000000000800000000D815CACF9018
+00000000000900000000F815CACF9018
+00000000000800000000D81AE3EA101C
+00000000000900000000F81AE3EA101C
+00000000000800000000D003D0101120
+00000000000800000000F003D0101120
+00000000000800000000F003D0101120
+00000000000800000000F003D0101120
+00000000000800000000F003D0101120
+00000000000900000000F003D0101120
+00000000000800000000D810C3FE0010
+00000000000900000000F810C3FE0010
+00000000000800000000D8169DFB8014
+00000000000900000000F8169DFB8014
+00000000000800000000D81E118B8018
+00000000000900000000F81E118B8018
+00000000000800000000D8105E95801C
+00000000000900000000F8105E95801C
+00000000000800000000D00000201120
+00000000000800000000F00000201120
+00000000000800000000F00000201120
+00000000000800000000F00000201120
+00000000000800000000F00000201120
+00000000000900000000F00000201120
+00000000000800000000D814FCB98010
+00000000000900000000F814FCB98010
+00000000000800000000D813CC058014
+00000000000900000000F813CC058014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00010201120
+00000000000800000000F00010201120
+00000000000800000000F00010201120
+00000000000800000000F00010201120
+00000000000800000000F00010201120
+00000000000900000000F00010201120
+00000000000800000000D81FA1BA0010
+00000000000900000000F81FA1BA0010
+00000000000800000000D81AEDE48014
+00000000000900000000F81AEDE48014
+00000000000800000000D81529500018
+00000000000900000000F81529500018
+00000000000800000000D00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000900000000F00040201120
+00000000000800000000D81770AC8010
+00000000000900000000F81770AC8010
+00000000000800000000D81423B80014
+00000000000900000000F81423B80014
+00000000000800000000D812D2AA0018
+00000000000900000000F812D2AA0018
+00000000000800000000D000F0201120
+00000000000800000000F000F0201120
+00000000000800000000F000F0201120
+00000000000800000000F000F0201120
+00000000000800000000F000F0201120
+00000000000900000000F000F0201120
+00000000000800000000D8187DBF0010
+00000000000900000000F8187DBF0010
+00000000000800000000D817A4A18014
+00000000000900000000F817A4A18014
+00000000000800000000D81314950018
+00000000000900000000F81314950018
+00000000000800000000D8121755801C
+00000000000900000000F8121755801C
+00000000000800000000D00190201120
+00000000000800000000F00190201120
+00000000000800000000F00190201120
+00000000000800000000F00190201120
+00000000000800000000F00190201120
+00000000000900000000F00190201120
+00000000000800000000D81F1F0D1010
+00000000000900000000F81F1F0D1010
+00000000000800000000D813F8B99014
+00000000000900000000F813F8B99014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00210201120
+00000000000800000000F00210201120
+00000000000800000000F00210201120
+00000000000800000000F00210201120
+00000000000800000000F00210201120
+00000000000900000000F00210201120
+00000000000800000000D812B5419010
+00000000000900000000F812B5419010
+00000000000800000000D81F0C319014
+00000000000900000000F81F0C319014
+00000000000800000000D810B0301018
+00000000000900000000F810B0301018
+00000000000800000000D81C0A92901C
+00000000000900000000F81C0A92901C
+00000000000800000000D003D0201120
+00000000000800000000F003D0201120
+00000000000800000000F003D0201120
+00000000000800000000F003D0201120
+00000000000800000000F003D0201120
+00000000000900000000F003D0201120
+00000000000800000000D81D07E6A010
+00000000000900000000F81D07E6A010
+00000000000800000000D8178815A014
+00000000000900000000F8178815A014
+00000000000800000000D81C260E2018
+00000000000900000000F81C260E2018
+00000000000800000000D81A0B32201C
+00000000000900000000F81A0B32201C
+00000000000800000000D005E0201120
+00000000000800000000F005E0201120
+00000000000800000000F005E0201120
+00000000000800000000F005E0201120
+00000000000800000000F005E0201120
+00000000000900000000F005E0201120
+00000000000800000000D811876B0010
+00000000000900000000F811876B0010
+00000000000800000000D81349CF0014
+00000000000900000000F81349CF0014
+00000000000800000000D81E49FE0018
+00000000000900000000F81E49FE0018
+00000000000800000000D8165B98801C
+00000000000900000000F8165B98801C
+00000000000800000000D00050301120
+00000000000800000000F00050301120
+00000000000800000000F00050301120
+00000000000800000000F00050301120
+00000000000800000000F00050301120
+00000000000900000000F00050301120
+00000000000800000000D8140E610010
+00000000000900000000F8140E610010
+00000000000800000000D81DF4108014
+00000000000900000000F81DF4108014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D000A0301120
+00000000000800000000F000A0301120
+00000000000800000000F000A0301120
+00000000000800000000F000A0301120
+00000000000800000000F000A0301120
+00000000000900000000F000A0301120
+00000000000800000000D81C52BA0010
+00000000000900000000F81C52BA0010
+00000000000800000000D817DE3A0014
+00000000000900000000F817DE3A0014
+00000000000800000000D812728E0018
+00000000000900000000F812728E0018
+00000000000800000000D00110301120
+00000000000800000000F00110301120
+00000000000800000000F00110301120
+00000000000800000000F00110301120
+00000000000800000000F00110301120
+00000000000900000000F00110301120
+00000000000800000000D814D918A010
+00000000000900000000F814D918A010
+00000000000800000000D8106C33A014
+00000000000900000000F8106C33A014
+00000000000800000000D81305042018
+00000000000900000000F81305042018
+00000000000800000000D815EC83201C
+00000000000900000000F815EC83201C
+00000000000800000000D004B0301120
+00000000000800000000F004B0301120
+00000000000800000000F004B0301120
+00000000000800000000F004B0301120
+00000000000800000000F004B0301120
+00000000000900000000F004B0301120
+00000000000800000000D81001822010
+00000000000900000000F81001822010
+00000000000800000000D81E7E3B2014
+00000000000900000000F81E7E3B2014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00500301120
+00000000000800000000F00500301120
+00000000000800000000F00500301120
+00000000000800000000F00500301120
+00000000000800000000F00500301120
+00000000000900000000F00500301120
+00000000000800000000D819B5398010
+00000000000900000000F819B5398010
+00000000000800000000D811D7540014
+00000000000900000000F811D7540014
+00000000000800000000D81FF6D68018
+00000000000900000000F81FF6D68018
+00000000000800000000D00030401120
+00000000000800000000F00030401120
+00000000000800000000F00030401120
+00000000000800000000F00030401120
+00000000000800000000F00030401120
+00000000000900000000F00030401120
+00000000000800000000D81256378010
+00000000000900000000F81256378010
+00000000000800000000D81FF1DC8014
+00000000000900000000F81FF1DC8014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D001C0401120
+00000000000800000000F001C0401120
+00000000000800000000F001C0401120
+00000000000800000000F001C0401120
+00000000000800000000F001C0401120
+00000000000900000000F001C0401120
+00000000000800000000D81CED338010
+00000000000900000000F81CED338010
+00000000000800000000D81987518014
+00000000000900000000F81987518014
+00000000000800000000D8126A058018
+00000000000900000000F8126A058018
+00000000000800000000D00000501120
+00000000000800000000F00000501120
+00000000000800000000F00000501120
+00000000000800000000F00000501120
+00000000000800000000F00000501120
+00000000000900000000F00000501120
+00000000000800000000D81ED2EB8010
+00000000000900000000F81ED2EB8010
+00000000000800000000D81258690014
+00000000000900000000F81258690014
+00000000000800000000D81BC4558018
+00000000000900000000F81BC4558018
+00000000000800000000D00040501120
+00000000000800000000F00040501120
+00000000000800000000F00040501120
+00000000000800000000F00040501120
+00000000000800000000F00040501120
+00000000000900000000F00040501120
+00000000000800000000D81E3D178010
+00000000000900000000F81E3D178010
+00000000000800000000D00000000014
+00000000000900000000F00000000014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D00050501120
+00000000000800000000F00050501120
+00000000000800000000F00050501120
+00000000000800000000F00050501120
+00000000000800000000F00050501120
+00000000000900000000F00050501120
+00000000000800000000D810B90B0010
+00000000000900000000F810B90B0010
+00000000000800000000D002A0501120
+00000000000800000000F002A0501120
+00000000000800000000F002A0501120
+00000000000800000000F002A0501120
+00000000000800000000F002A0501120
+00000000000900000000F002A0501120
+00000000000800000000D81F2D0C9010
+00000000000900000000F81F2D0C9010
+00000000000800000000D815DF121014
+00000000000900000000F815DF121014
+00000000000800000000D817D1E51018
+00000000000900000000F817D1E51018
+00000000000800000000D002E0501120
+00000000000800000000F002E0501120
+00000000000800000000F002E0501120
+00000000000800000000F002E0501120
+00000000000800000000F002E0501120
+00000000000900000000F002E0501120
+00000000000800000000D81A0C379010
+00000000000900000000F81A0C379010
+00000000000800000000D81EB13E9014
+00000000000900000000F81EB13E9014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D00310501120
+00000000000800000000F00310501120
+00000000000800000000F00310501120
+00000000000800000000F00310501120
+00000000000800000000F00310501120
+00000000000900000000F00310501120
+00000000000800000000D8114C44A010
+00000000000900000000F8114C44A010
+00000000000800000000D817559AA014
+00000000000900000000F817559AA014
+00000000000800000000D812620AA018
+00000000000900000000F812620AA018
+00000000000800000000D004B0501120
+00000000000800000000F004B0501120
+00000000000800000000F004B0501120
+00000000000800000000F004B0501120
+00000000000800000000F004B0501120
+00000000000900000000F004B0501120
+00000000000800000000D81ECF4A0010
+00000000000900000000F81ECF4A0010
+00000000000800000000D81A8F740014
+00000000000900000000F81A8F740014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D00000601120
+00000000000800000000F00000601120
+00000000000800000000F00000601120
+00000000000800000000F00000601120
+00000000000800000000F00000601120
+00000000000900000000F00000601120
+00000000000800000000D818D4AE8010
+00000000000900000000F818D4AE8010
+00000000000800000000D81761DD8014
+00000000000900000000F81761DD8014
+00000000000800000000D00040601120
+00000000000800000000F00040601120
+00000000000800000000F00040601120
+00000000000800000000F00040601120
+00000000000800000000F00040601120
+00000000000900000000F00040601120
+00000000000800000000D81ECCDB8010
+00000000000900000000F81ECCDB8010
+00000000000800000000D819782F8014
+00000000000900000000F819782F8014
+00000000000800000000D000F0601120
+00000000000800000000F000F0601120
+00000000000800000000F000F0601120
+00000000000800000000F000F0601120
+00000000000800000000F000F0601120
+00000000000900000000F000F0601120
+00000000000800000000D8181EE49010
+00000000000900000000F8181EE49010
+00000000000800000000D813464F1014
+00000000000900000000F813464F1014
+00000000000800000000D81521291018
+00000000000900000000F81521291018
+00000000000800000000D81658C2901C
+00000000000900000000F81658C2901C
+00000000000800000000D00210601120
+00000000000800000000F00210601120
+00000000000800000000F00210601120
+00000000000800000000F00210601120
+00000000000800000000F00210601120
+00000000000900000000F00210601120
+00000000000800000000D81C62D21010
+00000000000900000000F81C62D21010
+00000000000800000000D8113C3A9014
+00000000000900000000F8113C3A9014
+00000000000800000000D81BC0039018
+00000000000900000000F81BC0039018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00340601120
+00000000000800000000F00340601120
+00000000000800000000F00340601120
+00000000000800000000F00340601120
+00000000000800000000F00340601120
+00000000000900000000F00340601120
+00000000000800000000D81122D72010
+00000000000900000000F81122D72010
+00000000000800000000D81F8F832014
+00000000000900000000F81F8F832014
+00000000000800000000D81B8B2AA018
+00000000000900000000F81B8B2AA018
+00000000000800000000D81842F9201C
+00000000000900000000F81842F9201C
+00000000000800000000D005B0601120
+00000000000800000000F005B0601120
+00000000000800000000F005B0601120
+00000000000800000000F005B0601120
+00000000000800000000F005B0601120
+00000000000900000000F005B0601120
+00000000000800000000D81B9B1B9010
+00000000000900000000F81B9B1B9010
+00000000000800000000D00000000014
+00000000000900000000F00000000014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00EE0601120
+00000000000800000000F00EE0601120
+00000000000800000000F00EE0601120
+00000000000800000000F00EE0601120
+00000000000800000000F00EE0601120
+00000000000900000000F00EE0601120
+00000000000800000000D8186E998010
+00000000000900000000F8186E998010
+00000000000800000000D816015F0014
+00000000000900000000F816015F0014
+00000000000800000000D00030701120
+00000000000800000000F00030701120
+00000000000800000000F00030701120
+00000000000800000000F00030701120
+00000000000800000000F00030701120
+00000000000900000000F00030701120
+00000000000800000000D8113A688010
+00000000000900000000F8113A688010
+00000000000800000000D81C27118014
+00000000000900000000F81C27118014
+00000000000800000000D81F56158018
+00000000000900000000F81F56158018
+00000000000800000000D00050701120
+00000000000800000000F00050701120
+00000000000800000000F00050701120
+00000000000800000000F00050701120
+00000000000800000000F00050701120
+00000000000900000000F00050701120
+00000000000800000000D81135B59010
+00000000000900000000F81135B59010
+00000000000800000000D816887C9014
+00000000000900000000F816887C9014
+00000000000800000000D81B454E1018
+00000000000900000000F81B454E1018
+00000000000800000000D817AED7901C
+00000000000900000000F817AED7901C
+00000000000800000000D00330701120
+00000000000800000000F00330701120
+00000000000800000000F00330701120
+00000000000800000000F00330701120
+00000000000800000000F00330701120
+00000000000900000000F00330701120
+00000000000800000000D814BAC1A010
+00000000000900000000F814BAC1A010
+00000000000800000000D81064322014
+00000000000900000000F81064322014
+00000000000800000000D00000000018
+00000000000900000000F00000000018
+00000000000800000000D0000000001C
+00000000000900000000F0000000001C
+00000000000800000000D00580701120
+00000000000800000000F00580701120
+00000000000800000000F00580701120
+00000000000800000000F00580701120
+00000000000800000000F00580701120
+00000000000900000000F00580701120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
@@ -270,73 +977,73 @@
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
-0000000000090000001EE00000000200
+00000000000900000024E00000000200
 00000000000800000000C00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
-00000000000900000176E00000000210
+00000000000900000582E00000000210
 00000000000800000000C00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
-0000000000090000001EE00000000218
+00000000000900000184E00000000218
 00000000000800000000C00000000240
 00000000000800000000E00000000240
 00000000000800000000E00000000240
 00000000000800000000E00000000240
 00000000000800000000E00000000240
-0000000000090000001EE00000000240
+00000000000900000024E00000000240
 00000000000800000000C00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
-0000000000090000016AE00000000250
+0000000000090000059EE00000000250
 00000000000800000000C00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
-0000000000090000001BE00000000258
+000000000009000001BBE00000000258
 00000000000800000000C00000000280
 00000000000800000000E00000000280
 00000000000800000000E00000000280
 00000000000800000000E00000000280
 00000000000800000000E00000000280
-0000000000090000001EE00000000280
+00000000000900000024E00000000280
 00000000000800000000C00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
-00000000000900000235E00000000290
+00000000000900000721E00000000290
 00000000000800000000C00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
-0000000000090000001AE00000000298
+000000000009000001E6E00000000298
 00000000000800000000C000000002C0
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
-0000000000090000001EE000000002C0
+00000000000900000024E000000002C0
 00000000000800000000C000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
-000000000009000000F7E000000002D0
+0000000000090000056DE000000002D0
 00000000000800000000C000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
-0000000000090000001CE000000002D8
+000000000009000001ABE000000002D8
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

@@ -330,30 +330,884 @@
 00000000000800000000E0000000013C
 00000000000800000000E0000000013C
 000000000009819A903FE0000000013C
+00000000000800000000D93FBFEC3010
+00000000000900000000F93FBFEC3010
+00000000000800000000D98711D84014
+00000000000900000000F98711D84014
+00000000000800000000D74D32C6F018
+00000000000900000000F74D32C6F018
+00000000000800000000D3F5BADD301C
+00000000000900000000F3F5BADD301C
+00000000000800000000D001E0001120
+00000000000800000000F001E0001120
+00000000000800000000F001E0001120
+00000000000800000000F001E0001120
+00000000000800000000F001E0001120
+00000000000900000000F001E0001120
+00000000000800000000D6C04013C010
+00000000000900000000F6C04013C010
+00000000000800000000D678EE27B014
+00000000000900000000F678EE27B014
+00000000000800000000D8B2CD390018
+00000000000900000000F8B2CD390018
+00000000000800000000DC0A4522C01C
+00000000000900000000FC0A4522C01C
+00000000000800000000D00E10001120
+00000000000800000000F00E10001120
+00000000000800000000F00E10001120
+00000000000800000000F00E10001120
+00000000000800000000F00E10001120
+00000000000900000000F00E10001120
+00000000000800000000D78CAE60D010
+00000000000900000000F78CAE60D010
+00000000000800000000DE157421D014
+00000000000900000000FE157421D014
+00000000000800000000D790A5302018
+00000000000900000000F790A5302018
+00000000000800000000D3A9EDA4B01C
+00000000000900000000F3A9EDA4B01C
+00000000000800000000D00590101120
+00000000000800000000F00590101120
+00000000000800000000F00590101120
+00000000000800000000F00590101120
+00000000000800000000F00590101120
+00000000000900000000F00590101120
+00000000000800000000D873519F2010
+00000000000900000000F873519F2010
+00000000000800000000D1EA8BDE2014
+00000000000900000000F1EA8BDE2014
+00000000000800000000D86F5ACFD018
+00000000000900000000F86F5ACFD018
+00000000000800000000DC56125B401C
+00000000000900000000FC56125B401C
+00000000000800000000D00A60101120
+00000000000800000000F00A60101120
+00000000000800000000F00A60101120
+00000000000800000000F00A60101120
+00000000000800000000F00A60101120
+00000000000900000000F00A60101120
+00000000000800000000DAD65165F010
+00000000000900000000FAD65165F010
+00000000000800000000D2208E3E5014
+00000000000900000000F2208E3E5014
+00000000000800000000DEA517C09018
+00000000000900000000FEA517C09018
+00000000000800000000DA053D09301C
+00000000000900000000FA053D09301C
+00000000000800000000D00500201120
+00000000000800000000F00500201120
+00000000000800000000F00500201120
+00000000000800000000F00500201120
+00000000000800000000F00500201120
+00000000000900000000F00500201120
+00000000000800000000D529AE9A0010
+00000000000900000000F529AE9A0010
+00000000000800000000DDDF71C1A014
+00000000000900000000FDDF71C1A014
+00000000000800000000D15AE83F6018
+00000000000900000000F15AE83F6018
+00000000000800000000D5FAC2F6C01C
+00000000000900000000F5FAC2F6C01C
+00000000000800000000D00AF0201120
+00000000000800000000F00AF0201120
+00000000000800000000F00AF0201120
+00000000000800000000F00AF0201120
+00000000000800000000F00AF0201120
+00000000000900000000F00AF0201120
+00000000000800000000D169D6785010
+00000000000900000000F169D6785010
+00000000000800000000DBDFB6D13014
+00000000000900000000FBDFB6D13014
+00000000000800000000DAD088DBD018
+00000000000900000000FAD088DBD018
+00000000000800000000D4BE2D07E01C
+00000000000900000000F4BE2D07E01C
+00000000000800000000D00F90301120
+00000000000800000000F00F90301120
+00000000000800000000F00F90301120
+00000000000800000000F00F90301120
+00000000000800000000F00F90301120
+00000000000900000000F00F90301120
+00000000000800000000DE962987A010
+00000000000900000000FE962987A010
+00000000000800000000D420492EC014
+00000000000900000000F420492EC014
+00000000000800000000D52F77242018
+00000000000900000000F52F77242018
+00000000000800000000DB41D2F8101C
+00000000000900000000FB41D2F8101C
+00000000000800000000D00060301120
+00000000000800000000F00060301120
+00000000000800000000F00060301120
+00000000000800000000F00060301120
+00000000000800000000F00060301120
+00000000000900000000F00060301120
+00000000000800000000D5BD3A140010
+00000000000900000000F5BD3A140010
+00000000000800000000D3347178D014
+00000000000900000000F3347178D014
+00000000000800000000DC3F09721018
+00000000000900000000FC3F09721018
+00000000000800000000D7F7A049401C
+00000000000900000000F7F7A049401C
+00000000000800000000D00480401120
+00000000000800000000F00480401120
+00000000000800000000F00480401120
+00000000000800000000F00480401120
+00000000000800000000F00480401120
+00000000000900000000F00480401120
+00000000000800000000DA42C5EBF010
+00000000000900000000FA42C5EBF010
+00000000000800000000DCCB8E872014
+00000000000900000000FCCB8E872014
+00000000000800000000D3C0F68DE018
+00000000000900000000F3C0F68DE018
+00000000000800000000D8085FB6B01C
+00000000000900000000F8085FB6B01C
+00000000000800000000D00B70401120
+00000000000800000000F00B70401120
+00000000000800000000F00B70401120
+00000000000800000000F00B70401120
+00000000000800000000F00B70401120
+00000000000900000000F00B70401120
+00000000000800000000D08868849010
+00000000000900000000F08868849010
+00000000000800000000D6ABEF3E0014
+00000000000900000000F6ABEF3E0014
+00000000000800000000D682DF0EC018
+00000000000900000000F682DF0EC018
+00000000000800000000DCCC7893001C
+00000000000900000000FCCC7893001C
+00000000000800000000D00C50501120
+00000000000800000000F00C50501120
+00000000000800000000F00C50501120
+00000000000800000000F00C50501120
+00000000000800000000F00C50501120
+00000000000900000000F00C50501120
+00000000000800000000DF77977B6010
+00000000000900000000FF77977B6010
+00000000000800000000D95410C1F014
+00000000000900000000F95410C1F014
+00000000000800000000D97D20F13018
+00000000000900000000F97D20F13018
+00000000000800000000D333876CF01C
+00000000000900000000F333876CF01C
+00000000000800000000D003A0501120
+00000000000800000000F003A0501120
+00000000000800000000F003A0501120
+00000000000800000000F003A0501120
+00000000000800000000F003A0501120
+00000000000900000000F003A0501120
+00000000000800000000D7AA3AD41010
+00000000000900000000F7AA3AD41010
+00000000000800000000D7D539140014
+00000000000900000000F7D539140014
+00000000000800000000D84125F43018
+00000000000900000000F84125F43018
+00000000000800000000DF641500401C
+00000000000900000000FF641500401C
+00000000000800000000D008E0601120
+00000000000800000000F008E0601120
+00000000000800000000F008E0601120
+00000000000800000000F008E0601120
+00000000000800000000F008E0601120
+00000000000900000000F008E0601120
+00000000000800000000D855C52BE010
+00000000000900000000F855C52BE010
+00000000000800000000D82AC6EBF014
+00000000000900000000F82AC6EBF014
+00000000000800000000D7BEDA0BC018
+00000000000900000000F7BEDA0BC018
+00000000000800000000D09BEAFFB01C
+00000000000900000000F09BEAFFB01C
+00000000000800000000D00710601120
+00000000000800000000F00710601120
+00000000000800000000F00710601120
+00000000000800000000F00710601120
+00000000000800000000F00710601120
+00000000000900000000F00710601120
+00000000000800000000DCA887E6C010
+00000000000900000000FCA887E6C010
+00000000000800000000DA108D379014
+00000000000900000000FA108D379014
+00000000000800000000D10EA98EA018
+00000000000900000000F10EA98EA018
+00000000000800000000D4D41A99801C
+00000000000900000000F4D41A99801C
+00000000000800000000D00000701120
+00000000000800000000F00000701120
+00000000000800000000F00000701120
+00000000000800000000F00000701120
+00000000000800000000F00000701120
+00000000000900000000F00000701120
+00000000000800000000D35778193010
+00000000000900000000F35778193010
+00000000000800000000D5EF72C86014
+00000000000900000000F5EF72C86014
+00000000000800000000DEF156715018
+00000000000900000000FEF156715018
+00000000000800000000DB2BE566701C
+00000000000900000000FB2BE566701C
+00000000000800000000D00FF0701120
+00000000000800000000F00FF0701120
+00000000000800000000F00FF0701120
+00000000000800000000F00FF0701120
+00000000000800000000F00FF0701120
+00000000000900000000F00FF0701120
+00000000000800000000D001E0000120
+00000000000800000000F001E0000120
+00000000000800000000F001E0000120
+00000000000800000000F001E0000120
+00000000000800000000F001E0000120
+00000000000900000000F001E0000120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000993FBFEC3E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000998711D84E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000974D32C6FE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000093F5BADD3E0000000013C
+00000000000800000000D00E10000120
+00000000000800000000F00E10000120
+00000000000800000000F00E10000120
+00000000000800000000F00E10000120
+00000000000800000000F00E10000120
+00000000000900000000F00E10000120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+0000000000096C04013CE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009678EE27BE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+0000000000098B2CD390E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009C0A4522CE0000000013C
+00000000000800000000D00590100120
+00000000000800000000F00590100120
+00000000000800000000F00590100120
+00000000000800000000F00590100120
+00000000000800000000F00590100120
+00000000000900000000F00590100120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000978CAE60DE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009E157421DE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009790A5302E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000093A9EDA4BE0000000013C
+00000000000800000000D00A60100120
+00000000000800000000F00A60100120
+00000000000800000000F00A60100120
+00000000000800000000F00A60100120
+00000000000800000000F00A60100120
+00000000000900000000F00A60100120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009873519F2E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+0000000000091EA8BDE2E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000986F5ACFDE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009C56125B4E0000000013C
+00000000000800000000D00500200120
+00000000000800000000F00500200120
+00000000000800000000F00500200120
+00000000000800000000F00500200120
+00000000000800000000F00500200120
+00000000000900000000F00500200120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009AD65165FE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+0000000000092208E3E5E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009EA517C09E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009A053D093E0000000013C
+00000000000800000000D00AF0200120
+00000000000800000000F00AF0200120
+00000000000800000000F00AF0200120
+00000000000800000000F00AF0200120
+00000000000800000000F00AF0200120
+00000000000900000000F00AF0200120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009529AE9A0E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009DDF71C1AE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000915AE83F6E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000095FAC2F6CE0000000013C
+00000000000800000000D00F90300120
+00000000000800000000F00F90300120
+00000000000800000000F00F90300120
+00000000000800000000F00F90300120
+00000000000800000000F00F90300120
+00000000000900000000F00F90300120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009169D6785E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009BDFB6D13E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009AD088DBDE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000094BE2D07EE0000000013C
+00000000000800000000D00060300120
+00000000000800000000F00060300120
+00000000000800000000F00060300120
+00000000000800000000F00060300120
+00000000000800000000F00060300120
+00000000000900000000F00060300120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009E962987AE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009420492ECE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000952F77242E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009B41D2F81E0000000013C
+00000000000800000000D00480400120
+00000000000800000000F00480400120
+00000000000800000000F00480400120
+00000000000800000000F00480400120
+00000000000800000000F00480400120
+00000000000900000000F00480400120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+0000000000095BD3A140E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+0000000000093347178DE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009C3F09721E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000097F7A0494E0000000013C
+00000000000800000000D00B70400120
+00000000000800000000F00B70400120
+00000000000800000000F00B70400120
+00000000000800000000F00B70400120
+00000000000800000000F00B70400120
+00000000000900000000F00B70400120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009A42C5EBFE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009CCB8E872E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+0000000000093C0F68DEE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000098085FB6BE0000000013C
+00000000000800000000D00C50500120
+00000000000800000000F00C50500120
+00000000000800000000F00C50500120
+00000000000800000000F00C50500120
+00000000000800000000F00C50500120
+00000000000900000000F00C50500120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000908868849E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+0000000000096ABEF3E0E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009682DF0ECE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009CCC78930E0000000013C
+00000000000800000000D003A0500120
+00000000000800000000F003A0500120
+00000000000800000000F003A0500120
+00000000000800000000F003A0500120
+00000000000800000000F003A0500120
+00000000000900000000F003A0500120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009F77977B6E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000995410C1FE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000997D20F13E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009333876CFE0000000013C
+00000000000800000000D008E0600120
+00000000000800000000F008E0600120
+00000000000800000000F008E0600120
+00000000000800000000F008E0600120
+00000000000800000000F008E0600120
+00000000000900000000F008E0600120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+0000000000097AA3AD41E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+0000000000097D539140E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000984125F43E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009F6415004E0000000013C
+00000000000800000000D00710600120
+00000000000800000000F00710600120
+00000000000800000000F00710600120
+00000000000800000000F00710600120
+00000000000800000000F00710600120
+00000000000900000000F00710600120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009855C52BEE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000982AC6EBFE00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+0000000000097BEDA0BCE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000909BEAFFBE0000000013C
+00000000000800000000D00000700120
+00000000000800000000F00000700120
+00000000000800000000F00000700120
+00000000000800000000F00000700120
+00000000000800000000F00000700120
+00000000000900000000F00000700120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009CA887E6CE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+000000000009A108D379E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000910EA98EAE00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+0000000000094D41A998E0000000013C
+00000000000800000000D00FF0700120
+00000000000800000000F00FF0700120
+00000000000800000000F00FF0700120
+00000000000800000000F00FF0700120
+00000000000800000000F00FF0700120
+00000000000900000000F00FF0700120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000935778193E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+0000000000095EF72C86E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+000000000009EF156715E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+000000000009B2BE5667E0000000013C
+00000000000800000000D00290100120
+00000000000800000000F00290100120
+00000000000800000000F00290100120
+00000000000800000000F00290100120
+00000000000800000000F00290100120
+00000000000900000000F00290100120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000981F3F151E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000D00030200120
+00000000000800000000F00030200120
+00000000000800000000F00030200120
+00000000000800000000F00030200120
+00000000000800000000F00030200120
+00000000000900000000F00030200120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009813B9C30E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000D00860200120
+00000000000800000000F00860200120
+00000000000800000000F00860200120
+00000000000800000000F00860200120
+00000000000800000000F00860200120
+00000000000900000000F00860200120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+000000000009817B0F1CE00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000D003C0600120
+00000000000800000000F003C0600120
+00000000000800000000F003C0600120
+00000000000800000000F003C0600120
+00000000000800000000F003C0600120
+00000000000900000000F003C0600120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000981DC1E59E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000D00520700120
+00000000000800000000F00520700120
+00000000000800000000F00520700120
+00000000000800000000F00520700120
+00000000000800000000F00520700120
+00000000000900000000F00520700120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000981B2DD02E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
 00000000000800000000C00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
-00000000000900000072E00000000200
+000000000009000000B8E00000000200
 00000000000800000000C00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
-000000000009000003AAE00000000208
+000000000009000005D0E00000000208
 00000000000800000000C00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
-0000000000090000028DE00000000210
+00000000000900000431E00000000210
 00000000000800000000C00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
-00000000000900000135E00000000218
+000000000009000001ECE00000000218
 00000000000800000000C00000000220
 00000000000800000000E00000000220
 00000000000800000000E00000000220
@@ -365,25 +1219,25 @@
 00000000000800000000E00000000240
 00000000000800000000E00000000240
 00000000000800000000E00000000240
-00000000000900000072E00000000240
+000000000009000000B8E00000000240
 00000000000800000000C00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
-0000000000090000037BE00000000248
+0000000000090000059EE00000000248
 00000000000800000000C00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
-00000000000900000275E00000000250
+00000000000900000419E00000000250
 00000000000800000000C00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
-0000000000090000012DE00000000258
+000000000009000001DEE00000000258
 00000000000800000000C00000000260
 00000000000800000000E00000000260
 00000000000800000000E00000000260
@@ -395,25 +1249,25 @@
 00000000000800000000E00000000280
 00000000000800000000E00000000280
 00000000000800000000E00000000280
-00000000000900000072E00000000280
+000000000009000000B8E00000000280
 00000000000800000000C00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
-0000000000090000037DE00000000288
+0000000000090000059DE00000000288
 00000000000800000000C00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
-00000000000900000279E00000000290
+0000000000090000041DE00000000290
 00000000000800000000C00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
-0000000000090000012FE00000000298
+000000000009000001BEE00000000298
 00000000000800000000C000000002A0
 00000000000800000000E000000002A0
 00000000000800000000E000000002A0
@@ -425,25 +1279,25 @@
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
-00000000000900000072E000000002C0
+000000000009000000B8E000000002C0
 00000000000800000000C000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
-00000000000900000392E000000002C8
+000000000009000005B4E000000002C8
 00000000000800000000C000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
-00000000000900000282E000000002D0
+00000000000900000426E000000002D0
 00000000000800000000C000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
-0000000000090000012DE000000002D8
+00000000000900000217E000000002D8
 00000000000800000000C000000002E0
 00000000000800000000E000000002E0
 00000000000800000000E000000002E0
