@@ -1,7 +1,9 @@
 # Zeravshan-JRE build
 
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 FLOW_THREADS ?= 8
-export FLOW_THREADS
+export FLOW_HOME PYTHON_EXE FLOW_THREADS
 STAGE := tclsh flow/lib/stage.tcl
 OPENROAD := openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
 

@@ -57,13 +57,44 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "jre_top_tb",
+    "files": [
+      "rtl/models/fakeram7_256x34.sv",
+      "rtl/models/fakeram_256x128.sv",
+      "rtl/models/fakeregfile_128x64.sv",
+      "tb/jre_stream_checker.sv",
+      "tb/jre_apb_checker.sv",
+      "tb/jre_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=normal",
+      "+test=beats",
+      "+test=loops",
+      "+test=blanking",
+      "+test=depth",
+      "+test=banks",
+      "+test=stalls",
+      "+test=rules",
+      "+test=apb",
+      "+test=resets",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/engine.py",
   "macros": [
     "fakeram7_256x34",
+    "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "jre_lane",
+    "jre_policy"
   ],
   "platform": "asap7",
   "flow": {
@@ -73,7 +104,7 @@
     ]
   },
   "goal": {
-    "figure": null,
+    "figure": "bench_cycles_per_beat",
     "claimed": null
   },
   "lineage": {

@@ -45,17 +45,40 @@ if {$::sdc_driver ne ""} {
 set_load 10 [all_outputs]
 
 # Port budgets from the mean clock arrival
-#   Every port meets a top channel register one wire away. In func the outside
-#   share is that register's clock-to-output or setup at SS, the channel wire
-#   with one repeater and the spread between the top's and the partition's
-#   clock arrival, 320 ps in all. That leaves 714 ps (67%) of the 1,066 ps
-#   period, less uncertainty, inside the partition. In shift both sides take
-#   40% of the 10 ns period.
+#   Every port meets the top's channel logic one wire away. Measured at the
+#   placed top (SS, ideal clocks), its registers reach partition inputs after
+#   98 to 146 ps (link registers), 256 ps (configuration) and 391 ps (stream
+#   slice output mux), so inputs get 420 ps. Partition outputs feed up to
+#   629 ps of top logic (status into the lane counters), so registered outputs
+#   get 600 ps, which leaves 434 ps (41%) inside for their flops.
+#   Ports on a combinational path through the partition (rst_n and
+#   cfg_enable into s_axis_tready and lkr_ready) and the scan ports keep
+#   320 ps on each side, so that such a path still has 40% of the
+#   period inside. In shift every port takes 40% of the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [dict get {func 320 shift 4000} $mode]
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs -add_delay
-set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs] -add_delay
+set through_inputs [get_ports {rst_n cfg_enable scan_en scan_in*}]
+set through_outputs [get_ports {s_axis_tready lkr_ready scan_out*}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $through_inputs $port] < 0} {
+        lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {[lsearch -exact $through_outputs $port] < 0} {
+        lappend data_outputs $port
+    }
+}
+set through_budget [dict get {func 320 shift 4000} $mode]
+set input_budget [dict get {func 420 shift 4000} $mode]
+set output_budget [dict get {func 600 shift 4000} $mode]
+set_input_delay {*}$outside -max $input_budget $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs -add_delay
+set_input_delay {*}$outside -max $through_budget $through_inputs
+set_input_delay {*}$outside -min 0 $through_inputs -add_delay
+set_output_delay {*}$outside -max $output_budget $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs -add_delay
+set_output_delay {*}$outside -max $through_budget $through_outputs
+set_output_delay {*}$outside -min 0 $through_outputs -add_delay

@@ -33,9 +33,58 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "jre_top_tb",
+    "files": [
+      "rtl/policy/jre_answer_fifo.sv",
+      "rtl/policy/jre_bank_arbiter.sv",
+      "rtl/policy/jre_bank_ram.sv",
+      "rtl/policy/jre_policy.sv",
+      "rtl/policy/jre_policy_bank.sv",
+      "rtl/policy/jre_policy_fifo.sv",
+      "rtl/policy/jre_policy_head_fifo.sv",
+      "rtl/policy/jre_policy_input.sv",
+      "rtl/policy/jre_policy_join.sv",
+      "rtl/policy/jre_probe_queue.sv",
+      "rtl/policy/jre_rule_port.sv",
+      "rtl/policy/jre_tag_compare.sv",
+      "rtl/top/jre_apb_slave.sv",
+      "rtl/top/jre_core_regs.sv",
+      "rtl/top/jre_lane_counters.sv",
+      "rtl/top/jre_link_regs.sv",
+      "rtl/top/jre_rule_sequencer.sv",
+      "rtl/top/jre_stream_path.sv",
+      "rtl/top/jre_top.sv",
+      "rtl/models/fakeram7_256x34.sv",
+      "rtl/models/fakeram_256x128.sv",
+      "rtl/models/fakeregfile_128x64.sv",
+      "tb/jre_stream_checker.sv",
+      "tb/jre_apb_checker.sv",
+      "tb/jre_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=normal",
+      "+test=beats",
+      "+test=loops",
+      "+test=blanking",
+      "+test=depth",
+      "+test=banks",
+      "+test=stalls",
+      "+test=rules",
+      "+test=apb",
+      "+test=resets",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/engine.py",
   "macros": [
     "fakeram7_256x34",
     "fakeregfile_128x64"

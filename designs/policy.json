@@ -30,9 +30,61 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "jre_top_tb",
+    "files": [
+      "rtl/lane/jre_blanker.sv",
+      "rtl/lane/jre_blanker_depth.sv",
+      "rtl/lane/jre_blanker_level.sv",
+      "rtl/lane/jre_blanker_mask.sv",
+      "rtl/lane/jre_classifier.sv",
+      "rtl/lane/jre_delay_ram.sv",
+      "rtl/lane/jre_event_queue.sv",
+      "rtl/lane/jre_key_hasher.sv",
+      "rtl/lane/jre_lane.sv",
+      "rtl/lane/jre_lookup_port.sv",
+      "rtl/lane/jre_path_stack.sv",
+      "rtl/lane/jre_path_tracker.sv",
+      "rtl/lane/jre_stack_ram.sv",
+      "rtl/lane/jre_string_classes.sv",
+      "rtl/lane/jre_string_prefix.sv",
+      "rtl/top/jre_apb_slave.sv",
+      "rtl/top/jre_core_regs.sv",
+      "rtl/top/jre_lane_counters.sv",
+      "rtl/top/jre_link_regs.sv",
+      "rtl/top/jre_rule_sequencer.sv",
+      "rtl/top/jre_stream_path.sv",
+      "rtl/top/jre_top.sv",
+      "rtl/models/fakeram7_256x34.sv",
+      "rtl/models/fakeram_256x128.sv",
+      "rtl/models/fakeregfile_128x64.sv",
+      "tb/jre_stream_checker.sv",
+      "tb/jre_apb_checker.sv",
+      "tb/jre_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=normal",
+      "+test=beats",
+      "+test=loops",
+      "+test=blanking",
+      "+test=depth",
+      "+test=banks",
+      "+test=stalls",
+      "+test=rules",
+      "+test=apb",
+      "+test=resets",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_policy"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/engine.py",
   "macros": [
     "fakeram_256x128"
   ],

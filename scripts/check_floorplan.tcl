@@ -1,6 +1,4 @@
 # Floorplan and scan check of a placed level
-#   BLOCK=lane openroad -exit scripts/check_floorplan.tcl
-# FLOORPLAN_FAULT names a Tcl file that is sourced before the checks, to show that a wrong setting fails.
 
 set block_name $::env(BLOCK)
 set out_dir build/$block_name
@@ -22,6 +20,7 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Apply a deliberately wrong setting or edit, to show that the check catches it
 if {[info exists ::env(FLOORPLAN_FAULT)]} {
     puts "check: sourcing $::env(FLOORPLAN_FAULT)"
     source $::env(FLOORPLAN_FAULT)
@@ -217,22 +216,31 @@ switch $level_name {
                 }
             }
         }
-        dict for {name box} $boxes {
-            foreach {edge distance} [list west [um [expr {[$box xMin] - [$die xMin]}]] east [um [expr {[$die xMax] - [$box xMax]}]] \
-                                         south [um [expr {[$box yMin] - [$die yMin]}]] north [um [expr {[$die yMax] - [$box yMax]}]]] {
-                if {$distance < 0 || ($distance > 10.0 && $distance < 100.0)} {
+        set edges {west {u_lane0 u_lane1} east {u_lane2 u_lane3} north {u_lane0 u_policy u_lane2} south {u_lane1 u_policy u_lane3}}
+        dict for {edge names} $edges {
+            foreach name $names {
+                if {![dict exists $boxes $name]} {
+                    continue
+                }
+                set box [dict get $boxes $name]
+                set distance [um [dict get [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+                    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]] $edge]]
+                if {$distance < 0 || $distance > 10.0} {
                     lappend problems [format "%s stands %.2f um from the %s die edge" $name $distance $edge]
                 }
             }
         }
-        set aspect [expr {double([$die dx]) / [$die dy]}]
-        if {$aspect < 1.8 || $aspect > 2.2} {
-            lappend problems [format "die aspect %.2f is outside 1.8 to 2.2" $aspect]
-        }
     }
 }
 verdict macros [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "[llength $macros_found] macros placed as planned"}]
+    [expr {[llength $problems] ? "[llength $problems] problems: [join [lrange $problems 0 5] {; }]" : "[llength $macros_found] macros placed as planned"}]
+
+# Die aspect of the top
+if {$level_name eq "top"} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    verdict aspect [expr {$aspect >= 1.8 && $aspect <= 2.2}] \
+        [format "die %.3f x %.3f um, aspect %.2f, planned 1.8 to 2.2" [um [$die dx]] [um [$die dy]] $aspect]
+}
 
 # Next scan flop or the scan output, looked for through repair buffers
 proc next_in_chain {net output} {

@@ -33,12 +33,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched in placement order"
 
-# Top channel register, channel wire and clock spread outside; 67% of the period stays inside
+# Ports on a combinational path through the partition keep 320 ps on each side
 [[timing.port]]
-name = ["s_axis_*", "m_axis_*", "lkq_*", "lkr_*", "cfg_*", "sts_*", "rst_n", "scan_*"]
+name = ["rst_n", "cfg_enable", "scan_*", "s_axis_tready", "lkr_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
+# Budgets from the placed top's channel paths; registered outputs leave 41% inside
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "lkq_*", "lkr_*", "cfg_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 against = "mean"

@@ -29,12 +29,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched in placement order"
 
-# Top channel register, channel wire and clock spread outside; 67% of the period stays inside
+# Ports on a combinational path through the partition keep 320 ps on each side
 [[timing.port]]
-name = ["lkq*", "lkr*", "rule_*", "rst_n", "scan_*"]
+name = ["rst_n", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
+# Budgets from the placed top's channel paths; registered outputs leave 41% inside
+[[timing.port]]
+name = ["lkq*", "lkr*", "rule_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 against = "mean"

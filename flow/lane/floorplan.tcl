@@ -2,8 +2,9 @@
 
 # Outline
 #   Two lanes and one channel stand as tall as the policy partition at the
-#   top, so the lane's die height is (policy die height - 10 um) / 2. With
-#   the policy at about 161 um that is about 75.5 um.
+#   top, so the lane's die height is (policy die height - 9.4 um) / 2,
+#   floored to a row. The channel then comes out between 9.4 and 9.94 um, under
+#   the 10 um limit. With the policy at about 161 um that is about 75.5 um.
 #   The core holds the scan netlist's cells grown by 8% (the low end of the
 #   8 to 24% seen from scan to routing, so that the routed figure cannot fall
 #   below 56%), the two SRAMs (375 + 281 um2) and the taps at the
@@ -15,7 +16,7 @@
 set growth 0.08
 set routed_util 0.56
 set margin 1.08
-set channel 10.0
+set channel 9.4
 
 source build/policy/outline.tcl
 set die_height [expr {floor((([lindex $policy_die 1] - $channel) / 2) / $row_height) * $row_height}]

@@ -12,6 +12,7 @@ if {[info exists ::env(RTL_FILES)]} {
 
 set macros {fakeram7_256x34 fakeregfile_128x64}
 set hard_blocks {}
+set inner_macros {}
 
 set clock_period_ps 1066
 set clock_gate_min_flops 4

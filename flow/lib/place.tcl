@@ -27,7 +27,7 @@ stitch_chains $scan_chains $async_ports
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap"
+repair_timing -setup -skip_last_gasp
 
 # Legalize
 detailed_placement -max_displacement {1000 400}

@@ -1,6 +1,4 @@
 # Stage runner with content hashes
-#   tclsh flow/lib/stage.tcl BLOCK STAGE...
-# A stage runs again only when the content of one of its inputs has changed.
 
 set block [lindex $argv 0]
 set stages [lrange $argv 1 end]
@@ -57,6 +55,7 @@ set table [dict create \
         [concat $out_dir/abstract/$top_module.lef [lmap corner {SS FF TT} {string cat $out_dir/abstract/${top_module}_$corner.lib}]]] \
 ]
 
+# Hash the content of every input, so that a stage reruns only when one of them really changed
 proc content_hash {files} {
     set lines {}
     foreach file $files {

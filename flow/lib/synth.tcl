@@ -12,7 +12,7 @@ set map_libs [cell_libs SS $vt_main]
 foreach lib $map_libs {
     yosys read_liberty -lib -overwrite $lib
 }
-foreach macro $macros {
+foreach macro [concat $macros $inner_macros] {
     yosys read_liberty -lib -overwrite $lib_dir/$macro.lib
 }
 
@@ -24,6 +24,19 @@ foreach module [concat $macros $hard_blocks] {
 yosys read_slang {*}$slang_args {*}$rtl_files
 yosys setattr -unset init
 yosys hierarchy -check -top $top_module
+
+# Drop parameters on hardened partitions, whose netlist is built once with the defaults
+foreach module $hard_blocks {
+    set cells [yosys tee -q -s result.string dump $top_module/t:$module]
+    set names {}
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+        puts "synth: dropping parameter $name on the $module instances"
+        yosys setparam -unset $name $top_module/t:$module
+    }
+}
 
 # Run the generic passes
 yosys synth -flatten -top $top_module -noabc -run :fine

@@ -50,7 +50,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Hand the outline to the other levels
 set outline [open $out_dir/outline.tcl w]
 puts $outline [format "set policy_die {%.3f %.3f}" $die_width $die_height]
-puts $outline [format "set policy_bank_row_height %.3f" [expr {$bank_height + $margin}]]
 close $outline
 
 # Place the banks west to east in bank order, flush with the north core edge

@@ -1,0 +1,99 @@
+# Top floorplan
+
+# Outline
+#   The policy stands in the middle, lanes 0 and 1 to its west and lanes 2
+#   and 3 to its east, mirrored so that every lane's link pins face it.
+#   Every gap, between partitions and to the die edge, is 9.5 um, so that
+#   snapping to sites, rows and tracks keeps it under the 10 um limit, and
+#   holds the top's own logic:
+#     width  = 9.5 + lane + 9.5 + policy + 9.5 + lane + 9.5
+#     height = 9.5 + policy + 9.5, with two lanes and a channel beside it
+#   With the planned 158 x 161 um policy and 98 x 75.5 um lanes that is
+#   about 394 x 181 um.
+set gap 9.5
+set margin 1.08
+source build/policy/outline.tcl
+source build/lane/outline.tcl
+lassign $policy_die policy_width policy_height
+lassign $lane_die lane_width lane_height
+
+set die_width [snap [expr {4 * $gap + 2 * $lane_width + $policy_width}] $site_width]
+set die_height [snap [expr {2 * $gap + $policy_height}] $row_height]
+puts [format "floorplan: top die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set outline [open $out_dir/outline.tcl w]
+puts $outline [format "set top_die {%.3f %.3f}" $die_width $die_height]
+close $outline
+
+# Place the partitions
+set west_x $gap
+set policy_x [expr {2 * $gap + $lane_width}]
+set east_x [expr {3 * $gap + $lane_width + $policy_width}]
+set low_y $gap
+set high_y [expr {$gap + $policy_height - $lane_height}]
+set plan [list \
+    u_lane0 $west_x $high_y R0 \
+    u_lane1 $west_x $low_y MX \
+    u_policy $policy_x $low_y R0 \
+    u_lane2 $east_x $high_y MY \
+    u_lane3 $east_x $low_y R180]
+foreach {name x y orient} $plan {
+    if {[$block findInst $name] eq "NULL"} {
+        error "floorplan: no partition $name"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    puts [format "floorplan: %s %s at %.3f %.3f" $name $orient $x $y]
+}
+
+# Pins
+#   Stream inputs on the west edge and outputs on the east edge, each stream
+#   at the height of the channel it runs in: streams 0 and 2 in the north
+#   channel, 1 and 3 in the south one. APB, interrupt, clocks, reset and test
+#   on the south edge.
+set half [expr {$die_height / 2}]
+set quarter [expr {$die_height / 4}]
+place_pin_row [ports_matching {s3_axis_*}] west 2 [expr {$quarter - 1}]
+place_pin_row [ports_matching {s1_axis_*}] west [expr {$quarter + 1}] [expr {$half - 1}]
+place_pin_row [ports_matching {s0_axis_*}] west [expr {$half + 1}] [expr {$half + $quarter - 1}]
+place_pin_row [ports_matching {s2_axis_*}] west [expr {$half + $quarter + 1}] [expr {$die_height - 2}]
+place_pin_row [ports_matching {m1_axis_*}] east 2 [expr {$quarter - 1}]
+place_pin_row [ports_matching {m3_axis_*}] east [expr {$quarter + 1}] [expr {$half - 1}]
+place_pin_row [ports_matching {m2_axis_*}] east [expr {$half + 1}] [expr {$half + $quarter - 1}]
+place_pin_row [ports_matching {m0_axis_*}] east [expr {$half + $quarter + 1}] [expr {$die_height - 2}]
+place_pin_row [ports_matching {apb_* irq clk rst_n scan_en test_mode scan_in* scan_out*}] south 2 [expr {$die_width - 2}]
+
+insert_taps
+
+# Power grid
+#   Rails and M5/M6 stripes feed the channels, M7 straps drop onto the
+#   partitions' M6 straps, and M8/M9 carry the supply from the bumps.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the M6 to M7 and M8 to M9 cuts apart, since pdngen's default arrays break the deck's via spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Reach each partition's M6 straps from the M7 straps above it
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {jre_lane jre_policy} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

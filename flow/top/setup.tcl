@@ -1,0 +1,26 @@
+# Engine top settings
+
+set top_module jre_top
+set level_name top
+
+# Take the whole RTL; the partitions stay black boxes in synthesis
+set rtl_files [lsort [glob -nocomplain rtl/common/*.sv rtl/lane/*.sv rtl/policy/*.sv rtl/top/*.sv]]
+set rtl_files [lsearch -all -inline -not -glob $rtl_files *_model.sv]
+if {[info exists ::env(RTL_FILES)]} {
+    set rtl_files $::env(RTL_FILES)
+}
+
+set macros {}
+set hard_blocks {jre_lane jre_policy}
+
+# SRAMs inside the partitions, read only so that their wrappers parse
+set inner_macros {fakeram7_256x34 fakeregfile_128x64 fakeram_256x128}
+
+set clock_period_ps 1066
+set clock_gate_min_flops 4
+
+# Own chains: four on clk and one on apb_pclk
+set scan_chains {clk {20 21 22 23} apb_pclk {24}}
+set async_ports {rst_n apb_presetn}
+
+set max_layer M7

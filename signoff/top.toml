@@ -1,0 +1,105 @@
+# Engine top sign-off
+include = "signoff/top.limits.toml"
+name = "top-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/top/synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "jre_lane"
+lef = "build/lane/abstract/jre_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/abstract/jre_lane_SS.lib", typical = "build/lane/abstract/jre_lane_TT.lib", fast = "build/lane/abstract/jre_lane_FF.lib" }
+
+[[macro]]
+name = "jre_policy"
+lef = "build/policy/abstract/jre_policy.lef"
+gds = "build/policy/final.gds"
+lib = { slow = "build/policy/abstract/jre_policy_SS.lib", typical = "build/policy/abstract/jre_policy_TT.lib", fast = "build/policy/abstract/jre_policy_FF.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the top's own chains are stitched in placement order"
+
+# APB scan chain in functional mode, 40% of the APB period
+[[timing.port]]
+name = ["scan_in[24]", "scan_out[24]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Core scan chains in functional mode, 40% of the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.426]
+output_ns = [0.0, 0.426]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset pin is sampled by its own two-flop synchronizer, which times assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives reset directly"
+
+# APB to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req"]
+reason = "four-phase request, synchronized into clk by u_core_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write", "u_apb_slave.rule_data"]
+reason = "held from the request until the acknowledge, and read only after the synchronized request rises"
+
+# Core to APB handshake and interrupt sources
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.ack", "u_core_regs.core_in_reset", "u_core_regs.error_flags"]
+reason = "acknowledge, core reset state and sticky interrupt sources, synchronized into apb_pclk by u_apb_slave.u_core_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_rdata", "u_core_regs.ack_err"]
+reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge rises"
