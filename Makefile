@@ -48,3 +48,6 @@ check-floorplan-lane check-floorplan-policy check-floorplan-top: check-floorplan
 	BLOCK=$* $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: check-floorplan-lane check-floorplan-policy check-floorplan-top
+
+# Verification and CI targets
+include mk/verify.mk

@@ -7,7 +7,11 @@ lane takes one document stream on a 64-bit AXI4-Stream, finds the path of every
 key, looks the path up in a shared table of 8,192 rules and returns the stream
 at the same length, with every matched value overwritten by a fill byte.
 
-The engine is built in ASAP7 at 937.5 MHz as three levels:
+The engine is built in ASAP7 at 937.5 MHz as three levels. The planned cells
+are the plan's estimates; the first synthesis gave about 20,000 for a lane,
+36,800 for the policy and 21,100 for the top's own logic (runs/queue-depth.rst).
+The policy's probe queues, answer FIFOs and row registers alone hold about
+9,600 flops, so it is near twice its estimate:
 
 ========  ==============  ===================  ==============  =============================================
 Level     Module          Instances            Planned cells   Macros
@@ -349,7 +353,7 @@ event pass at one a cycle.
 Event queue
 ~~~~~~~~~~~
 
-``EVENT_QUEUE_DEPTH`` entries (default 16, range 8 to 24), one write and one
+``EVENT_QUEUE_DEPTH`` entries (default 12, range 8 to 24), one write and one
 read a cycle. An entry written at the end of cycle t can be read in cycle t+1.
 
 Path tracker
@@ -622,8 +626,12 @@ Depths
   ahead of it, so 128 beats leave more than three times the margin for bank
   conflicts and downstream stalls. Documents longer than 128 beats stream
   through it.
-* Event queue, 16 entries: long enough to keep the tracker busy while the
-  classifier serializes a beat of up to 8 events.
+* Event queue, 12 entries: the plan gave 16 and allowed 8 to 24. At the first
+  synthesis a lane came to 20,437 cells with 16 entries, and each entry costs
+  about 98 cells, so 12 entries bring the lane nearest its 20,000-cell
+  estimate (runs/queue-depth.rst). Twelve entries still hold a whole beat of
+  eight events while the tracker waits for the request FIFO, and the sustained
+  workload gives the same cycles per beat at 11, 12 and 16 entries.
 * Result table, 32 tags: at one key a cycle and 12 cycles of lookup, 12 keys are
   in flight; 32 covers them with conflicts and keys queued in B2's beat.
 * Credits, 8 for each lane: the credit loop is six cycles (send in cycle 2,

@@ -33,3 +33,7 @@ signoff-bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-ci/$$level || exit 1; \
 	done
+
+# Everything that CI runs on a landing
+ci:
+	scripts/ci.sh

@@ -46,3 +46,29 @@ every cycle                                 command is pending, so later samples
 ==========================================  ==============================================
 
 The two whose reason is not yet known are listed as misses in the README.
+
+Lane and policy levels
+----------------------
+
+The same check on each partition's configuration, whose draw is taken from
+that partition's modules only, with the top's bench and vectors:
+
+.. code-block:: text
+
+   lane     PASS  coverage  3 of 3 items passed, 29 s
+            PASS  mutants   2 of 2 items passed, 103 s
+   policy   PASS  coverage  3 of 3 items passed, 21 s
+            PASS  mutants   2 of 2 items passed, 135 s
+
+Survivors of the lane: a string-state bit of B1, the inverted exit compare of a
+container value in B3, bit 3 of B3's keep mask, and the lookup port's output
+register loading when it does not send. Survivors of the policy: probe a's hit
+forced on lane 3's join (invisible at the top because a miss carries action 0,
+which does not redact), SRAM address bit 4 of bank 4 forced to 1, a bit of the
+join's probe b answer on lane 0, the rule port's pending flag, the join's
+output register loading without a take on lane 1, and bit 7 of the clear
+counter's reset value. Those that hold a register's value when it is not valid
+(the lookup port's output register, the join's action) are visible only while
+``valid`` is low, inside the partitions, where no bench compares them. The
+others are listed as misses until a run catches them or a proof shows them
+equivalent.
