@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a placed level
 #
-# usage: scripts/scan_shift.sh LEVEL [--netlist FILE]
+# usage: scripts/scan_shift.sh LEVEL [--netlist FILE] [--full]
 #   LEVEL is lane, policy or top. The netlist is written from build/LEVEL/place.odb
-#   into build/dft/LEVEL unless FILE is given.
+#   into build/dft/LEVEL unless FILE is given. By default only the cells that can
+#   reach a scan, clock or enable pin are simulated; --full keeps every cell.
 
 set -u
 
@@ -11,10 +12,12 @@ cd "$(dirname "$0")/.."
 
 level=""
 netlist=""
+full=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
-    -h|--help) sed -n '2,6p' "$0"; exit 0 ;;
+    --full) full=(--full); shift ;;
+    -h|--help) sed -n '2,8p' "$0"; exit 0 ;;
     lane|policy|top) level=$1; shift ;;
     *) echo "scan_shift: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -43,13 +46,23 @@ tally() {
 database=build/$level/place.odb
 if [ -n "$netlist" ]; then
   work=build/dft/$level-$(basename "$netlist" .v)
+  case "$(realpath -m "$netlist")" in
+    "$(realpath -m "$work")"/*) echo "scan_shift: keep $netlist outside $work, which is cleared" >&2; exit 2 ;;
+  esac
 else
   work=build/dft/$level
 fi
 rm -rf "$work"
 mkdir -p "$work"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 echo "scan_shift: $level, work folder $work"
+
+# Find the platform's cell models
+cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
+if [ ! -f "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" ]; then
+  echo "FAIL models: no ASAP7 cell models in $cells"
+  note 1
+  finish
+fi
 
 # Write the netlist and the master pin list from the placed database
 if [ ! -f "$database" ]; then
@@ -81,7 +94,8 @@ note 0
 
 # Trace the chains and write the testbench
 timeout 120 python3 scripts/scan_shift_tb.py --level "$level" --netlist "$written" \
-  --pins "$work/pins.txt" --out "$work" 2>&1 | tee "$work/trace.log"
+  --pins "$work/pins.txt" --out "$work" --sequential-models "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "${full[@]}" 2>&1 | tee "$work/trace.log"
 status=${PIPESTATUS[0]}
 tally "$work/trace.log"
 if [ $status -ne 0 ] && ! grep -q '^FAIL' "$work/trace.log"; then
@@ -95,7 +109,7 @@ fi
 
 # Compile with the platform's cell models and the project's SRAM models
 models=(rtl/models/*.sv)
-libraries=("$cells"/asap7sc7p5t_*.v "$cells/empty.v")
+libraries=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_*.v "$cells/empty.v" "$work/sequential_untimed.v")
 echo "compile: iverilog on ${#libraries[@]} cell model files, ${#models[@]} SRAM models"
 timeout 300 iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$work/scan_shift_tb.v" "$work/stubs.v" "${models[@]}" "${libraries[@]}" "$work/netlist_sim.v" \

@@ -14,7 +14,7 @@ PLAIN_REGISTER = re.compile(r"^(DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL|R)\b")
 
-# Chain map of the interface: top bits 19:0 pass through the partitions
+# Top chains 19:0 run through the partition pins, four a partition
 PARTITION_CHAINS = {**{index: (f"u_lane{index // 4}", index % 4) for index in range(16)},
                     **{16 + index: ("u_policy", index) for index in range(4)}}
 
@@ -93,14 +93,14 @@ class Netlist:
                     self.ports[name] = head
                     if head == "input":
                         for bit in self.expand(name):
-                            self.drivers[bit] = ("port", bit)
+                            self.drive(bit, ("port", bit))
         elif head == "assign":
             equals = tokens.index("=")
             left = self.expand(tokens[1]) if equals == 2 else []
             right = [token for token in tokens[equals + 1:] if token not in "{},"]
             right = [bit for token in right for bit in self.expand(token)]
             for target, source in zip(left, right):
-                self.drivers[target] = ("assign", source)
+                self.drive(target, ("assign", source))
         else:
             self.instance(tokens)
 
@@ -140,17 +140,33 @@ class Netlist:
         self.instances[name] = (master, connections)
         for pin, net in connections.items():
             if pins.get(pin) == "OUTPUT":
-                self.drivers[net] = ("pin", name, pin)
+                self.drive(net, ("pin", name, pin))
 
-    def back(self, net):
-        """Driver of a net, looking through assigns"""
+    def drive(self, net, driver):
+        self.drivers.setdefault(net, []).append(driver)
+
+    def describe(self, driver):
+        if driver[0] == "pin":
+            return f"{self.instances[driver[1]][0]} {driver[1]} pin {driver[2]}"
+        return f"{driver[0]} {driver[1]}"
+
+    def back(self, net, shorts=None):
+        """Driver of a net, looking through assigns; a shorted net is noted and its non-tie driver taken"""
         for _ in range(8):
-            driver = self.drivers.get(net)
+            if re.fullmatch(r"\d+'.*", net):
+                return ("constant", net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) > 1:
+                if shorts is not None:
+                    shorts.append(f"net {net} has {len(drivers)} drivers: "
+                                  + ", ".join(self.describe(driver) for driver in drivers))
+                logic = [driver for driver in drivers
+                         if not (driver[0] == "pin" and self.instances[driver[1]][0].startswith("TIE"))]
+                drivers = logic[:1] or drivers[:1]
+            driver = drivers[0] if drivers else None
             if driver is None or driver[0] != "assign":
                 return driver
             net = driver[1]
-            if re.fullmatch(r"\d+'.*", net):
-                return ("constant", net)
         return None
 
     def source_port(self, net, through_gates=False):
@@ -189,7 +205,7 @@ def trace_chain(netlist, index, level):
             chain["problems"].append(f"loop at net {net}")
             break
         seen.add(net)
-        driver = netlist.back(net)
+        driver = netlist.back(net, chain["problems"])
         if driver is None:
             chain["problems"].append(f"net {net} has no driver")
             break
@@ -248,6 +264,83 @@ def expected_clock(level, index):
     return "apb_pclk" if level == "top" and index == 24 else "clk"
 
 
+def shift_cone(netlist):
+    """Instances that can reach a scan, clock or enable pin of a register, or a scan_out port"""
+    targets = []
+    for name, (master, connections) in netlist.instances.items():
+        if SCAN_FLOP.match(master):
+            targets += [connections.get(pin) for pin in ("SI", "CLK", "SE")]
+        elif CLOCK_GATE.match(master):
+            targets += [connections.get(pin) for pin in ("ENA", "SE", "CLK")]
+        elif any(pin.startswith("scan_out[") for pin in netlist.masters[master]):
+            targets += [net for pin, net in connections.items()
+                        if pin in ("clk", "scan_en") or pin.startswith("scan_in[")]
+    targets += netlist.expand("scan_out")
+    kept = set()
+    pending = [net for net in targets if net]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for driver in netlist.drivers.get(net, []):
+            if driver[0] == "assign":
+                pending.append(driver[1])
+                continue
+            if driver[0] != "pin" or driver[1] in kept:
+                continue
+            instance = driver[1]
+            kept.add(instance)
+            master, connections = netlist.instances[instance]
+            if SCAN_FLOP.match(master) or PLAIN_REGISTER.match(master):
+                continue
+            pins = netlist.masters[master]
+            pending += [net for pin, net in connections.items() if pins.get(pin) == "INPUT"]
+    return kept | {name for name, (master, _) in netlist.instances.items()
+                   if SCAN_FLOP.match(master) or CLOCK_GATE.match(master)
+                   or any(pin.startswith("scan_out[") for pin in netlist.masters[master])}
+
+
+def write_simulation_netlist(path, text, netlist, kept):
+    """Copy the netlist with RVT models and, if a cone is given, only the instances in it"""
+    statements = text.split(";\n")
+    dropped = 0
+    if kept is not None:
+        selected = []
+        for statement in statements:
+            tokens = TOKEN.findall(statement[:400])
+            if (len(tokens) > 1 and tokens[0] in netlist.masters and tokens[1] in netlist.instances
+                    and tokens[1] not in kept):
+                dropped += 1
+                continue
+            selected.append(statement)
+        statements = selected
+    Path(path).write_text(VT_SUFFIX.sub("_ASAP7_75t_R", ";\n".join(statements)))
+    return dropped
+
+
+def write_untimed_models(source, target):
+    """Copy the sequential cell models without their timing section"""
+    modules = re.split(r"(?m)^(?=module )", Path(source).read_text())
+    written = []
+    for module in modules:
+        if not module.startswith("module "):
+            written.append(module)
+            continue
+        # Drop the timing checks, which do nothing without SDF and take most of a shift run in Icarus
+        module, count = re.subn(r"\t// Timing\n.*?\tendspecify\n", "", module, flags=re.S)
+        if count != 1:
+            raise SystemExit(f"models: no single timing section in {module.split('(')[0]}")
+        ports = re.search(r"\binput ([^;]+);", module).group(1).replace(" ", "").split(",")
+        assigns = "".join(f"\tassign delayed_{port} = {port};\n" for port in ports
+                          if re.search(rf"\bdelayed_{port}\b", module))
+        module = module.replace("\t// Function\n", "\t// Function\n" + assigns, 1)
+        written.append(module)
+    Path(target).write_text("".join(written))
+    return len(modules) - 1
+
+
 def write_stubs(path, netlist):
     """Partition stand-ins with one scan stage a chain"""
     lines = ["// Partition stand-ins for the scan shift check, written by scripts/scan_shift_tb.py", ""]
@@ -277,13 +370,12 @@ def write_testbench(path, netlist, chains, cycles):
              "`timescale 1ns/1ps",
              "module scan_shift_tb;",
              ""]
-    width = netlist.widths["scan_in"][0] + 1
     held = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "apb_presetn": 1}
     connections = []
     for name, direction in sorted(netlist.ports.items()):
         msb, lsb = netlist.widths.get(name, (0, 0))
         span = f"[{msb}:{lsb}] " if name in netlist.widths else ""
-        if name in ("scan_in",):
+        if name == "scan_in":
             lines.append(f"  reg {span}{name} = '0;")
         elif name in ("clk", "apb_pclk"):
             lines.append(f"  reg {name} = 1'b0;")
@@ -345,8 +437,10 @@ def write_testbench(path, netlist, chains, cycles):
               "        scan_in[port[chain]] = lfsr[chain][0];",
               "        lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};",
               "      end",
-              "      if (cycle % 1000 == 0)",
+              "      if (cycle % 1000 == 0) begin",
               "        $display(\"shift: cycle %0d of %0d\", cycle, CYCLES);",
+              "        $fflush;",
+              "      end",
               "      @(negedge clk);",
               "    end",
               ""]
@@ -371,6 +465,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--full", action="store_true", help="simulate every instance, not only the shift cone")
+    parser.add_argument("--sequential-models", required=True, help="the platform's sequential cell models")
     arguments = parser.parse_args()
     out = Path(arguments.out)
 
@@ -406,7 +502,7 @@ def main():
             text += " (" + "; ".join(chain["problems"][:3]) + ")"
         failures += not report(not chain["problems"], text)
 
-    # Every register must sit on a chain
+    # Count the registers left off the chains
     on_chain = {stage[1] for chain in chains for stage in chain["stages"] if stage[0] == "flop"}
     registers = [name for name, (master, _) in netlist.instances.items()
                  if SCAN_FLOP.match(master) or PLAIN_REGISTER.match(master)]
@@ -414,11 +510,18 @@ def main():
     failures += not report(not off_chain, f"coverage: {len(on_chain)} of {len(registers)} registers on chains"
                            + (f", first off chain {off_chain[0]}" if off_chain else ""))
 
-    # Simulation sources: Vt flavours map onto the RVT models
+    # Write the simulation netlist, with every Vt flavour on the RVT models
     out.mkdir(parents=True, exist_ok=True)
-    text = Path(arguments.netlist).read_text()
-    Path(out / "netlist_sim.v").write_text(VT_SUFFIX.sub("_ASAP7_75t_R", text))
+    kept = None if arguments.full else shift_cone(netlist)
+    dropped = write_simulation_netlist(out / "netlist_sim.v", Path(arguments.netlist).read_text(), netlist, kept)
+    if kept is None:
+        print(f"trace: simulating all {len(netlist.instances)} instances", flush=True)
+    else:
+        print(f"trace: simulating the shift cone, {len(netlist.instances) - dropped} of "
+              f"{len(netlist.instances)} instances", flush=True)
     write_stubs(out / "stubs.v", netlist)
+    count = write_untimed_models(arguments.sequential_models, out / "sequential_untimed.v")
+    print(f"trace: {count} sequential cell models copied without timing checks", flush=True)
     with open(out / "chains.txt", "w") as listing:
         for chain in chains:
             for position, stage in enumerate(chain["stages"]):

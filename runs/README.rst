@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each flow run that decided something. WNS, TNS and hold are at SS
+(hold at the stage's corner) in ``func`` mode; area is the standard-cell area
+without macros. A dash means the stage did not produce the figure. Records of
+each run are in runs/flow/, and the layout pictures in runs/layout/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+   * - place-1
+     - lane
+     - global placement
+     - -21.3
+     - -347.3
+     - 31.5
+     - -
+     - -
+     - 19,465
+   * - place-1
+     - policy
+     - global placement
+     - -85.6
+     - -851.1
+     - 31.7
+     - -
+     - -
+     - 36,730
+   * - place-1
+     - top
+     - global placement
+     - -158.2
+     - -12,373
+     - 41.1
+     - -
+     - -
+     - 20,411
+   * - place-2
+     - lane
+     - global placement
+     - +1.6
+     - 0
+     - 30.7
+     - -
+     - -
+     - 19,651
+   * - place-2
+     - policy
+     - global placement
+     - +23.0
+     - 0
+     - 30.4
+     - -
+     - -
+     - 36,826
+   * - place-2
+     - top
+     - global placement
+     - -58.9
+     - -1,283
+     - 40.9
+     - -
+     - -
+     - 20,399
+
+place-1 ran on the first RTL; the policy's rule request then enabled 128 data
+registers from the port's valid (fixed in the RTL by enabling them from the
+ready register), and the top's synchronized reset drove every register and
+five partitions from one flop. place-2 ran on the RTL as committed with the
+flow's first constraints; see runs/flow/placement.rst.
