@@ -165,7 +165,13 @@ proc stitch_chains {scan_chains async_ports} {
                     [$flop findITerm QN] connect $previous
                 }
             }
+            # Rename the port's old net, a tie that may still feed other loads,
+            # so the written netlist does not show the port with two drivers
+            set old_net [$scan_output getNet]
             $scan_output disconnect
+            if {$old_net ne "NULL" && [$old_net getName] eq [$scan_output getName]} {
+                $old_net rename "scan_out_${index}_tie"
+            }
             $scan_output connect $previous
             puts "stitch: chain $index on $clock, [llength $chain] flops"
         }
