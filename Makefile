@@ -9,6 +9,7 @@ OPENROAD := openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
 
 .PHONY: synth-lane synth-policy synth-top floorplan-lane floorplan-policy floorplan-top \
 	place-lane place-policy place-top abstract-lane abstract-policy flow \
+	cts-lane cts-policy route-lane route-policy gds-lane gds-policy views-lane views-policy \
 	check-floorplan-lane check-floorplan-policy check-floorplan-top check-floorplan
 
 # Synthesis alone
@@ -33,6 +34,19 @@ abstract-lane: place-lane
 
 abstract-policy: place-policy
 	$(STAGE) policy abstract
+
+# Partitions from the clock tree to their hand-off views
+cts-lane cts-policy: cts-%: place-%
+	$(STAGE) $* cts
+
+route-lane route-policy: route-%: cts-%
+	$(STAGE) $* groute droute
+
+gds-lane gds-policy: gds-%: route-%
+	$(STAGE) $* gds
+
+views-lane views-policy: views-%: route-%
+	$(STAGE) $* views
 
 # Top, with the partitions as placed abstracts
 floorplan-top: abstract-lane abstract-policy

@@ -204,6 +204,16 @@ Found during the build
        the acknowledge, which changes the handshake of both sides.
      - open; no run drives it
 
+   * - D2
+     - The policy synthesizes to about 36,000 cells, not 19,000. With its width
+       fixed by the bank row it is 208 um tall, and the die comes to
+       346 x 227 um, an aspect of 1.52 against 1.8 to 2.2.
+     - medium
+     - The policy is made wider than its bank row (185 um), with the banks
+       spread evenly along its north edge; the die is 399 x 197 um, aspect
+       2.03. No structure of the specification was cut to shrink the policy.
+     - floorplan check in CI (aspect, gaps, channels); runs/flow/floorplan.rst
+
 The first review also worked these cases through the plan and found that they
 hold: escapes and braces inside strings across beats, a CLOSE followed by a KEY
 taking its parent from a flop, spill and refill sharing one port, results kept in

@@ -137,22 +137,22 @@ Offset   Name             Access  Reset        Fields
 Core domain
 ~~~~~~~~~~~
 
-=================  ================  ======  ===========  ======================================
-Offset             Name              Access  Reset        Fields
-=================  ================  ======  ===========  ======================================
-0x100 + 4N         ``LANE_CFG``\ N   RW      0x0040_2A00  [0] enable, [15:8] fill byte,
-                                                          [24:16] depth limit (1 to 256)
-0x110              ``LANE_STATUS``   RO      0x0000_000F  [3:0] lane idle, one bit a lane
-0x114              ``ERR_STATUS``    RW1C    0            sticky error bits, as ``IRQ_STATUS``
-0x120              ``RULE_CMD``      WO      0            [0] 1 writes, 0 reads; [10:8] bank;
-                                                          [23:16] row
-0x130 + 4W         ``RULE_RDATA``\ W RO      0            row read by the last read command,
-                                                          word W (bits 32W+31 to 32W)
-0x200 + 0x40N +    counter C of      RO      0            low word; the read stores bits 47:32
-8C                 lane N                                 of the counter in ``CNT_HIGH``
-0x204 + 0x40N +    ``CNT_HIGH``      RO      0            bits 47:32 of the last counter whose
-8C                                                        low word was read
-=================  ================  ======  ===========  ======================================
+=================  ==================  ======  ===========  ======================================
+Offset             Name                Access  Reset        Fields
+=================  ==================  ======  ===========  ======================================
+0x100 + 4N         ``LANE_CFG``\ N     RW      0x0040_2A00  [0] enable, [15:8] fill byte,
+                                                            [24:16] depth limit (1 to 256)
+0x110              ``LANE_STATUS``     RO      0x0000_000F  [3:0] lane idle, one bit a lane
+0x114              ``ERR_STATUS``      RW1C    0            sticky error bits, as ``IRQ_STATUS``
+0x120              ``RULE_CMD``        WO      0            [0] 1 writes, 0 reads; [10:8] bank;
+                                                            [23:16] row
+0x130 + 4W         ``RULE_RDATA``\ W   RO      0            row read by the last read command,
+                                                            word W (bits 32W+31 to 32W)
+0x200 + 0x40N +    counter C of        RO      0            low word; the read stores bits 47:32
+8C                 lane N                                   of the counter in ``CNT_HIGH``
+0x204 + 0x40N +    ``CNT_HIGH``        RO      0            bits 47:32 of the last counter whose
+8C                                                          low word was read
+=================  ==================  ======  ===========  ======================================
 
 The counters C are 0 documents, 1 beats, 2 keys, 3 redacted values and 4 depth
 errors.

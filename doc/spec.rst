@@ -281,15 +281,15 @@ after its pin falls to the second rising edge after it rises. In ``test_mode``
 the core reset synchronizer is bypassed and ``rst_n`` drives the internal reset
 directly.
 
-================  ====================  ============================================
-Reset             Minimum low time      Why
-================  ====================  ============================================
-``rst_n``         24 ``clk`` cycles     two cycles for the synchronizer, one for
-                                        every flop, and the core-in-reset flag must
-                                        stay high over two ``apb_pclk`` edges
-``apb_presetn``   4 ``apb_pclk`` cycles two cycles for the synchronizer, one for
-                                        every flop, one for the access state
-================  ====================  ============================================
+================  ======================  ============================================
+Reset             Minimum low time        Why
+================  ======================  ============================================
+``rst_n``         24 ``clk`` cycles       two cycles for the synchronizer, one for
+                                          every flop, and the core-in-reset flag must
+                                          stay high over two ``apb_pclk`` edges
+``apb_presetn``   4 ``apb_pclk`` cycles   two cycles for the synchronizer, one for
+                                          every flop, one for the access state
+================  ======================  ============================================
 
 A core reset alone clears the lanes, the policy (which then empties the rule
 table), the top's stream slices, link registers, configuration registers,
@@ -437,20 +437,20 @@ Status
 
 ``sts_*`` are registered and appear one cycle after their cause.
 
-=====================  =====  ==================================================
-Signal                 Width  Counts in a cycle
-=====================  =====  ==================================================
-``sts_beat``           1      a beat loaded into CB
-``sts_key``            1      a KEY popped by the tracker
-``sts_escaped_key``    1      a KEY whose key contains a backslash, when popped
-``sts_doc``            1      an event with ``last`` popped by the tracker
-``sts_depth_error``    1      the first overflow of a document, at the tracker
-``sts_malformed``      1      a CLOSE at depth 0 dropped by the tracker
-``sts_protocol_error`` 1      a beat loaded into CB that breaks the rule
-``sts_match``          2      redacting results taken by B2 (0 to 3)
-``sts_idle``           1      level: every FIFO, stage and queue of the lane is
-                              empty, credits are 8 and ``outstanding`` is 0
-=====================  =====  ==================================================
+========================  =====  ==================================================
+Signal                    Width  Counts in a cycle
+========================  =====  ==================================================
+``sts_beat``              1      a beat loaded into CB
+``sts_key``               1      a KEY popped by the tracker
+``sts_escaped_key``       1      a KEY whose key contains a backslash, when popped
+``sts_doc``               1      an event with ``last`` popped by the tracker
+``sts_depth_error``       1      the first overflow of a document, at the tracker
+``sts_malformed``         1      a CLOSE at depth 0 dropped by the tracker
+``sts_protocol_error``    1      a beat loaded into CB that breaks the rule
+``sts_match``             2      redacting results taken by B2 (0 to 3)
+``sts_idle``              1      level: every FIFO, stage and queue of the lane is
+                                 empty, credits are 8 and ``outstanding`` is 0
+========================  =====  ==================================================
 
 Policy cycle model
 ------------------
@@ -650,11 +650,17 @@ cross the die run in the north and south channels with one register slice half
 way. Every gap between partitions and between a partition and the die edge is
 at most 10 um, and the top's own logic is placed in these channels.
 
-The outline follows one chain. The bank row (8 x 16.72 um + 8 gaps of 3 um,
-about 158 um) fixes the policy's width. The policy's height follows from its
-area at 56% utilization; two lanes and a channel fill that height, and the lane
-widths give the die's width. The figures are derived from the scan-swapped
-netlists in runs/ and stated in the floorplan record there.
+The outline follows one chain. The plan let the bank row (8 x 16.72 um + 8 gaps
+of 3 um, about 158 um) fix the policy's width. The policy came out at about
+36,000 cells, near twice its estimate, and a policy as wide as its bank row
+would then be 208 um tall and the die 346 x 227 um, an aspect of 1.52. So the
+policy is made wider than its bank row: its core is 185.0 x 175.5 um, and the
+eight banks are spread evenly along its north edge with 6.4 um gaps, which also
+gives their M4 pins more room to escape. Two lanes and a channel fill the
+policy's height, each lane's core is 84.9 x 81.8 um from its area at the
+utilization rule, and the die comes to 399.4 x 196.8 um (78,610 um2), an aspect
+of 2.03, with channels of 9.5 to 9.7 um. The derivation is in the floorplan
+record in runs/flow/.
 
 Utilization is the routed figure (cells, taps and macros over the core, fill and
 decap left out) and must be at least 56% in both partitions. Cores are sized
@@ -699,23 +705,23 @@ at the core file's end, and the APB inputs then hold their last values.
 
 Core line, 608 bits (152 hex digits), with ``N`` = 0 to 3:
 
-===================  =======================================================
-Bits                 Field
-===================  =======================================================
-75N+63 : 75N         ``sN_axis_tdata``
-75N+71 : 75N+64      ``sN_axis_tkeep``
-75N+72               ``sN_axis_tlast``
-75N+73               ``sN_axis_tvalid``
-75N+74               ``mN_axis_tready``
-300+75N+63 : 300+75N expected ``mN_axis_tdata``
-300+75N+71 : +64     expected ``mN_axis_tkeep``
-300+75N+72           expected ``mN_axis_tlast``
-300+75N+73           expected ``mN_axis_tvalid``
-300+75N+74           expected ``sN_axis_tready``
-600                  ``rst_n``
-601                  check: compare the expected outputs in this cycle
-607 : 602            0
-===================  =======================================================
+========================  =======================================================
+Bits                      Field
+========================  =======================================================
+75N+63 : 75N              ``sN_axis_tdata``
+75N+71 : 75N+64           ``sN_axis_tkeep``
+75N+72                    ``sN_axis_tlast``
+75N+73                    ``sN_axis_tvalid``
+75N+74                    ``mN_axis_tready``
+300+75N+63 : 300+75N      expected ``mN_axis_tdata``
+300+75N+71 : +64          expected ``mN_axis_tkeep``
+300+75N+72                expected ``mN_axis_tlast``
+300+75N+73                expected ``mN_axis_tvalid``
+300+75N+74                expected ``sN_axis_tready``
+600                       ``rst_n``
+601                       check: compare the expected outputs in this cycle
+607 : 602                 0
+========================  =======================================================
 
 APB line, 128 bits (32 hex digits):
 

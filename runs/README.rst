@@ -73,8 +73,54 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 20,399
 
+   * - place-3
+     - top
+     - global placement, die 399 x 197 um
+     - -278.3
+     - -2,831
+     - 19.1
+     - -
+     - -
+     - 20,577
+   * - route-1
+     - lane
+     - routed, GDS, signoff
+     - -0.1
+     - -0.1
+     - 6.2
+     - 0
+     - 0
+     - 22,746
+   * - route-2
+     - lane
+     - routed, GDS, signoff
+     - +2.2
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 23,022
+   * - route-1
+     - policy
+     - routed, GDS, signoff
+     - -31.9
+     - -349.4
+     - -11.0
+     - 0
+     - 0
+     - 44,670
+
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
 ready register), and the top's synchronized reset drove every register and
 five partitions from one flop. place-2 ran on the RTL as committed with the
 flow's first constraints; see runs/flow/placement.rst.
+
+place-3 ran after the policy was made wider than its bank row to bring the die
+to an aspect of 2.03; the edge slices then met their port budgets, and the
+top's worst paths became the synchronized core reset into the partitions.
+route-1 of the lane failed on the unbuffered ``scan_en``, one setup endpoint,
+clock-pin slew and IR drop; route-2 buffered ``scan_en``, kept a 5 ps setup
+margin and halved the M5/M6 strap pitch, and fails only the clock-pin slew.
+The routed figures are signoff's own (setup at SS, hold at FF); see
+runs/flow/routing.rst and the sign-off records there.

@@ -138,7 +138,8 @@ proc flush_edges {inst} {
     global core
     set box [$inst getBBox]
     set edges {}
-    if {abs([$box yMax] - [$core yMax]) <= 2} { lappend edges north }
+    # Within one M4 pitch, to which the banks are snapped for their pins
+    if {abs([$box yMax] - [$core yMax]) <= 48} { lappend edges north }
     if {abs([$box yMin] - [$core yMin]) <= 2} { lappend edges south }
     if {abs([$box xMax] - [$core xMax]) <= 2} { lappend edges east }
     if {abs([$box xMin] - [$core xMin]) <= 2} { lappend edges west }
@@ -172,11 +173,19 @@ switch $level_name {
             }
             lappend row [list [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
         }
+        # Gaps west of each bank, the first one to the core edge, spread evenly and at least 3 um
         set row [lsort -integer -index 0 $row]
-        for {set index 1} {$index < [llength $row]} {incr index} {
-            set gap [um [expr {[lindex $row $index 0] - [lindex $row [expr {$index - 1}] 1]}]]
-            if {abs($gap - 3.0) > 0.06} {
-                lappend problems [format "gap of %.3f um between banks %d and %d" $gap [expr {$index - 1}] $index]
+        set gaps {}
+        set previous [$core xMin]
+        foreach span $row {
+            lappend gaps [um [expr {[lindex $span 0] - $previous}]]
+            set previous [lindex $span 1]
+        }
+        if {[llength $gaps]} {
+            set narrowest [tcl::mathfunc::min {*}$gaps]
+            set widest [tcl::mathfunc::max {*}$gaps]
+            if {$narrowest < 3.0 || $widest - $narrowest > 0.06} {
+                lappend problems [format "bank gaps from %.3f to %.3f um, planned even and at least 3 um" $narrowest $widest]
             }
         }
         if {[llength $macros_found] != 8} {

@@ -27,6 +27,12 @@ model = ["rtl/models/fakeram7_256x34.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The lane redacts on action[0] alone; the policy stores and returns the other bits (specification, Blanking)
+[[allow]]
+what = "unread_input"
+names = ["lkr_action[1]", "lkr_action[2]", "lkr_action[3]", "lkr_action[4]", "lkr_action[5]", "lkr_action[6]"]
+reason = "action[6:1] are stored in the rule table and returned, and the lane ignores them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

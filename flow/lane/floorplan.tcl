@@ -4,14 +4,14 @@
 #   Two lanes and one channel stand as tall as the policy partition at the
 #   top, so the lane's die height is (policy die height - 9.4 um) / 2,
 #   floored to a row. The channel then comes out between 9.4 and 9.94 um, under
-#   the 10 um limit. With the policy at about 161 um that is about 75.5 um.
+#   the 10 um limit. With the policy at about 178 um that is about 84 um.
 #   The core holds the scan netlist's cells grown by 8% (the low end of the
 #   8 to 24% seen from scan to routing, so that the routed figure cannot fall
 #   below 56%), the two SRAMs (375 + 281 um2) and the taps at the
 #   specification's 56%:
 #     area  = (cells x 1.08 + 656 + taps) / 0.56
 #     width = area / core height, snapped to sites of 0.054 um
-#   With 20,000 cells of about 0.14 um2 that is about 7,300 um2 and 98 um.
+#   With 20,500 cells of about 0.14 um2 that is about 6,950 um2 and 85 um.
 #   The die adds 1.08 um on every side.
 set growth 0.08
 set routed_util 0.56
@@ -55,13 +55,18 @@ if {$stack eq "NULL" || $delay_line eq "NULL"} {
     error "floorplan: lane needs one fakeram7_256x34 and one fakeregfile_128x64"
 }
 
+# Snap a macro's origin down to the M4 pitch, on which its pins lie, since off-track pins left the detailed router without a path (DRT-0255)
+proc on_m4_pitch {y} {
+    return [expr {round(floor($y / 0.048 + 1e-6) * 48)}]
+}
+
 # Place the stack in the north-east corner beside the path tracker, pins facing west
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 set stack_width [expr {[[$stack getMaster] getWidth] / double($dbu)}]
 set stack_height [expr {[[$stack getMaster] getHeight] / double($dbu)}]
 $stack setOrient R0
-$stack setLocation [expr {round(($core_right - $stack_width) * $dbu)}] [expr {round(($core_top - $stack_height) * $dbu)}]
+$stack setLocation [expr {round(($core_right - $stack_width) * $dbu)}] [on_m4_pitch [expr {$core_top - $stack_height}]]
 $stack setPlacementStatus FIRM
 
 # Place the delay line mid-way along the north edge, between the input and output pins
@@ -69,7 +74,7 @@ set delay_width [expr {[[$delay_line getMaster] getWidth] / double($dbu)}]
 set delay_height [expr {[[$delay_line getMaster] getHeight] / double($dbu)}]
 set delay_x [expr {round(($margin + ($core_width - $delay_width) / 2) / 0.054) * 0.054}]
 $delay_line setOrient R0
-$delay_line setLocation [expr {round($delay_x * $dbu)}] [expr {round(($core_top - $delay_height) * $dbu)}]
+$delay_line setLocation [expr {round($delay_x * $dbu)}] [on_m4_pitch [expr {$core_top - $delay_height}]]
 $delay_line setPlacementStatus FIRM
 
 # Pins

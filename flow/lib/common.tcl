@@ -3,6 +3,7 @@
 set block_name $::env(BLOCK)
 set out_dir build/$block_name
 source flow/lib/platform.tcl
+source flow/lib/guards.tcl
 source flow/$block_name/setup.tcl
 
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
@@ -41,12 +42,47 @@ proc read_libs {corner} {
     }
 }
 
-# Read the level's SDC in one mode
+# Read several corners into one session, slow first for setup, fast for hold
+proc read_corners {corners} {
+    global lib_dir macros hard_blocks
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [cell_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+        foreach module $hard_blocks {
+            read_liberty -corner $corner [lindex [block_views $module $corner] 1]
+        }
+    }
+}
+
+# Slack figures of the loaded corners, in ps
+proc slack_summary {} {
+    set fields {}
+    foreach scene [sta::scenes] {
+        set name $scene
+        lappend fields [format "%s setup %.1f tns %.1f hold %.1f" $name \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    return [join $fields ", "]
+}
+
+# Read the level's SDC in one mode, with a faulty extra SDC if one is given
 proc read_constraints {mode} {
     global level_name
     set ::env(SIGNOFF_MODE) $mode
     set ::SIGNOFF_MODE $mode
-    read_sdc constraints/$level_name.sdc
+    set files [list constraints/$level_name.sdc]
+    if {[info exists ::env(FLOW_FAULT)] && [file extension $::env(FLOW_FAULT)] eq ".sdc"} {
+        puts "guard: applying fault $::env(FLOW_FAULT)"
+        lappend files $::env(FLOW_FAULT)
+    }
+    guarded_read_sdc $files
 }
 
 proc save_stage {name} {

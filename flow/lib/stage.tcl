@@ -12,7 +12,7 @@ source flow/$block/setup.tcl
 
 set timeout_seconds [expr {[info exists ::env(FLOW_STAGE_TIMEOUT)] ? $::env(FLOW_STAGE_TIMEOUT) : 5400}]
 set openroad "openroad -exit -no_splash -no_init -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]"
-set common {flow/lib/platform.tcl flow/lib/common.tcl}
+set common {flow/lib/platform.tcl flow/lib/common.tcl flow/lib/guards.tcl}
 set sdc constraints/$level_name.sdc
 
 # Inputs from other levels
@@ -53,10 +53,26 @@ set table [dict create \
     abstract [list [lmap corner {SS FF TT} {string cat "env ABSTRACT_CORNER=$corner " $openroad " flow/lib/abstract.tcl"}] \
         [concat flow/lib/abstract.tcl $common flow/$block/setup.tcl $sdc $out_dir/place.odb] \
         [concat $out_dir/abstract/$top_module.lef [lmap corner {SS FF TT} {string cat $out_dir/abstract/${top_module}_$corner.lib}]]] \
+    cts [list [list "$openroad flow/lib/cts.tcl" "$openroad flow/lib/repair.tcl" "$openroad flow/lib/shift_hold.tcl"] \
+        [concat flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/shift_hold.tcl $common flow/$block/setup.tcl flow/$block/clock.tcl \
+            $sdc $out_dir/place.odb $view_inputs] \
+        [list $out_dir/cts.odb]] \
+    groute [list [list "$openroad flow/lib/groute.tcl"] \
+        [concat flow/lib/groute.tcl $common flow/$block/setup.tcl $sdc $out_dir/cts.odb $view_inputs] \
+        [list $out_dir/groute.odb]] \
+    droute [list [list "$openroad flow/lib/droute.tcl"] \
+        [concat flow/lib/droute.tcl $common flow/$block/setup.tcl $out_dir/groute.odb $view_inputs] \
+        [list $out_dir/final.odb $out_dir/final.def $out_dir/final.v $out_dir/final.spef]] \
+    gds [list [list "tclsh flow/lib/gds.tcl $block"] \
+        [concat flow/lib/gds.tcl flow/lib/platform.tcl flow/$block/setup.tcl $out_dir/final.def] \
+        [list $out_dir/final.gds]] \
+    views [list [lmap corner {SS FF TT} {string cat "env VIEW_CORNER=$corner " $openroad " flow/lib/views.tcl"}] \
+        [concat flow/lib/views.tcl $common flow/$block/setup.tcl $sdc $out_dir/final.odb $out_dir/final.spef] \
+        [concat [lmap suffix {.lef .v .spef _SS.lib _FF.lib _TT.lib} {string cat $out_dir/views/$top_module$suffix}]]] \
 ]
 
 # Hash the content of every input, so that a stage reruns only when one of them really changed
-proc content_hash {files} {
+proc content_hash {files {fault 0}} {
     set lines {}
     foreach file $files {
         if {![file exists $file]} {
@@ -66,6 +82,9 @@ proc content_hash {files} {
     }
     if {[info exists ::env(RTL_FILES)]} {
         lappend lines "RTL_FILES $::env(RTL_FILES)"
+    }
+    if {$fault && [info exists ::env(FLOW_FAULT)]} {
+        lappend lines "FLOW_FAULT $::env(FLOW_FAULT) [lindex [exec sha256sum $::env(FLOW_FAULT)] 0]"
     }
     set scratch [file join $::out_dir logs .hash_input]
     set channel [open $scratch w]
@@ -79,7 +98,7 @@ foreach stage $stages {
         error "stage: unknown stage $stage"
     }
     lassign [dict get $table $stage] command inputs outputs
-    set hash [content_hash $inputs]
+    set hash [content_hash $inputs [expr {$stage eq "place"}]]
     set stamp $out_dir/$stage.hash
     set current 1
     if {![file exists $stamp]} {
@@ -107,7 +126,7 @@ foreach stage $stages {
     set log $out_dir/logs/$stage.log
     puts "stage: $block $stage started [clock format [clock seconds] -format %H:%M:%S], log in $log"
     set start [clock seconds]
-    set pattern {^(synth|scan|floorplan|place|stitch|report|abstract|picture|flow):|ERROR|Error|error:}
+    set pattern {^(synth|scan|floorplan|place|stitch|report|abstract|picture|flow|guard|clock|route|finish|gds|views):|ERROR|Error|error:}
     set steps [lmap step $command {string cat "timeout $timeout_seconds " $step}]
     set script "set -o pipefail; export BLOCK=$block; ( [join $steps { && }] ) 2>&1 | tee $log | { grep --line-buffered -E '$pattern' || true; }"
     if {[catch {exec bash -c $script >@ stdout 2>@ stderr} message]} {

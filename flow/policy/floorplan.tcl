@@ -1,20 +1,24 @@
 # Policy floorplan
 
 # Outline
-#   The eight banks (fakeram_256x128, 16.72 x 84 um) stand in one row along
-#   the north edge, each with a 3 um gap on its west side for its M4 pins:
-#   8 x 16.72 + 8 x 3 = 157.76 um, snapped to 2,922 sites = 157.788 um wide.
+#   The banks (fakeram_256x128, 16.72 x 84 um) stand in one row along the
+#   north edge, but the core is wider than the row, so that the top comes out
+#   near 2:1. With the policy core W wide and A in area, the die is
+#     height = 2 x 9.5 + A / W + 2.16
+#     width  = 4 x 9.5 + W + 2.16 + 2 x lane width
+#   and the lanes take the height left beside the policy. At 36,800 cells
+#   (A about 32,800 um2, lanes about 86 um wide) a 185 um core gives a die of
+#   about 397 x 199 um (2.0), against 1.52 for the 157.8 um bank row alone.
 #   The core holds the scan netlist's cells grown by 8% (the low end of the
 #   8 to 24% seen from scan to routing, so that the routed figure cannot fall
 #   below 56%), the banks and the taps at the specification's 56%:
 #     area   = (cells x 1.08 + 11,236 + taps) / 0.56
-#     height = area / 157.788, snapped to rows of 0.27 um
-#   With 19,000 cells of about 0.14 um2 this gives about 25,300 um2 and 160 um.
+#     height = area / width, snapped to rows of 0.27 um
 #   The die adds 1.08 um on every side.
 set growth 0.08
 set routed_util 0.56
 set margin 1.08
-set bank_gap 3.0
+set planned_width 185.0
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -29,7 +33,13 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-set core_width [snap [expr {8 * ($bank_width + $bank_gap)}] $site_width]
+# Spread the banks evenly, each with its gap on the west side for its M4 pins
+set core_width [snap $planned_width $site_width]
+set bank_pitch [expr {floor($core_width / 8 / $site_width + 1e-6) * $site_width}]
+set bank_gap [expr {$bank_pitch - $bank_width}]
+if {$bank_gap < 3.0} {
+    error "floorplan: bank gap of $bank_gap um is under 3 um"
+}
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu) / $dbu}]
 set core_height 0.0
@@ -53,7 +63,7 @@ puts $outline [format "set policy_die {%.3f %.3f}" $die_width $die_height]
 close $outline
 
 # Place the banks west to east in bank order, flush with the north core edge
-set core_right [expr {$margin + $core_width}]
+# Each bank sits up to 0.048 um below the edge, on a multiple of the M4 pitch, since its pins lie on that pitch and off-track pins left the detailed router without a path (DRT-0255).
 set core_top [expr {$margin + $core_height}]
 set index 0
 set bank_by_name {}
@@ -62,12 +72,12 @@ foreach bank $banks {
 }
 foreach name [lsort -dictionary [dict keys $bank_by_name]] {
     set bank [dict get $bank_by_name $name]
-    set x [expr {$core_right - (8 - $index) * ($bank_width + $bank_gap) + $bank_gap}]
-    set y [expr {$core_top - $bank_height}]
+    set x [expr {$margin + $index * $bank_pitch + $bank_gap}]
+    set y [expr {floor(($core_top - $bank_height) / 0.048 + 1e-6) * 0.048}]
     $bank setOrient R0
     $bank setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $bank setPlacementStatus FIRM
-    puts [format "floorplan: %s at %.3f %.3f" [$bank getName] $x $y]
+    puts [format "floorplan: %s at %.3f %.3f, gap %.3f um" [$bank getName] $x $y $bank_gap]
     incr index
 }
 
@@ -89,5 +99,7 @@ place_pin_row [lreverse [link_pins 3]] east 2 [expr {$band_middle - 1}]
 # Rule port, clock, reset and scan on the south edge
 place_pin_row [ports_matching {rule_req_* rule_rsp_* clk rst_n scan_*}] south 2 [expr {$die_width - 2}]
 
-insert_taps
+# Insert taps and end caps, with no rows left in the bank gaps
+# Rows there are only 2.4 um long between the 2 um halos, and the grid's VSS stripes miss some of them, so the gaps are kept for the banks' pin escapes alone.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $bank_gap -halo_width_y 2
 source flow/lib/partition_grid.tcl

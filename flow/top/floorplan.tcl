@@ -8,8 +8,8 @@
 #   holds the top's own logic:
 #     width  = 9.5 + lane + 9.5 + policy + 9.5 + lane + 9.5
 #     height = 9.5 + policy + 9.5, with two lanes and a channel beside it
-#   With the planned 158 x 161 um policy and 98 x 75.5 um lanes that is
-#   about 394 x 181 um.
+#   With a 187 x 178 um policy and 87 x 84 um lanes that is about
+#   399 x 197 um (2.03).
 set gap 9.5
 set margin 1.08
 source build/policy/outline.tcl
@@ -97,3 +97,57 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {jre_lane j
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Edge slices
+#   Each stream's edge slice is pinned in the channel between its pins and
+#   the lanes, so that the 480 ps (parser) and 430 ps (DMA) budgets are not
+#   spent on a wire across the die. Its flops stand fixed on a grid there
+#   through global placement, which pulls the logic they load and drive after
+#   them, and placement frees them again for legalization. Regions of 8 um
+#   width made the global placer diverge (GPL-0305). The flops are pinned
+#   after the grid is built, since pdngen cuts the rails around fixed cells.
+proc pin_slice {pattern x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] == 0} {
+        error "floorplan: no cells match $pattern"
+    }
+    set columns 4
+    set rows [expr {int(ceil([llength $cells] / double($columns)))}]
+    set step_x [expr {($x1 - $x0) / $columns}]
+    set step_y [expr {($y1 - $y0) / $rows}]
+    set orients {}
+    foreach row [$block getRows] {
+        dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    set index 0
+    foreach inst [lsort -dictionary $cells] {
+        set x [expr {$x0 + ($index % $columns) * $step_x}]
+        set y [expr {round(($y0 + ($index / $columns) * $step_y) / 0.27) * 270}]
+        $inst setOrient [dict get $orients $y]
+        $inst setLocation [expr {round($x / 0.054) * 54}] $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    puts [format "floorplan: %d cells of %s pinned in %.1f %.1f %.1f %.1f" [llength $cells] $pattern $x0 $y0 $x1 $y1]
+}
+set bands [list 3 [list 2 [expr {$quarter - 1}]] 1 [list [expr {$quarter + 1}] [expr {$half - 1}]] \
+    0 [list [expr {$half + 1}] [expr {$half + $quarter - 1}]] 2 [list [expr {$half + $quarter + 1}] [expr {$die_height - 2}]]]
+foreach {stream band} $bands {
+    lassign $band low high
+    pin_slice [format {g_lane_paths\\\[%d\\\].u_stream_path.u_west_slice.*} $stream] \
+        [expr {$margin + 0.5}] $low [expr {$gap - 2.0}] $high
+}
+set bands [list 1 [list 2 [expr {$quarter - 1}]] 3 [list [expr {$quarter + 1}] [expr {$half - 1}]] \
+    2 [list [expr {$half + 1}] [expr {$half + $quarter - 1}]] 0 [list [expr {$half + $quarter + 1}] [expr {$die_height - 2}]]]
+foreach {stream band} $bands {
+    lassign $band low high
+    pin_slice [format {g_lane_paths\\\[%d\\\].u_stream_path.u_east_slice.*} $stream] \
+        [expr {$die_width - $gap + 2.5}] $low [expr {$die_width - $margin - 0.5}] $high
+}

@@ -1,0 +1,112 @@
+# Clock tree and timing repair
+
+source flow/lib/common.tcl
+
+# Build the tree at SS alone, since the builder finds no master for a fast-corner dummy load (CTS-0118)
+read_db $out_dir/place.odb
+read_libs SS
+read_constraints func
+source $platform_dir/setRC.tcl
+source flow/$block_name/clock.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set block [ord::get_db_block]
+
+# Take the macro clock pins off the net, so that the tree builder sees registers only
+set macro_clock_net {}
+foreach iterm $macro_clock_pins {
+    dict set macro_clock_net $iterm [$iterm getNet]
+    $iterm disconnect
+}
+puts "clock: [llength $macro_clock_pins] macro clock pins held off the tree"
+
+# Build the register tree
+# Keep leaf clusters small, since the automatic choice (30 sinks, 50 um) left two clock pins at 62 ps of slew at TT, over the limit of 60
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] -sink_clustering_enable \
+    -sink_clustering_size 14 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
+
+# Whether a clock net reaches its port through buffers alone, with no clock gate on the way
+proc ungated {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Hang each macro clock pin on the nearest ungated leaf buffer of the tree
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$driver ne "NULL" && $sinks > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
+            lappend leaves [list $net $driver]
+        }
+    }
+    return $leaves
+}
+set leaves [leaf_nets]
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 1] getAvgXY] found lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [lindex $leaf 0]
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no leaf net for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Read the SDC again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree
+file mkdir $out_dir/reports
+set report $out_dir/reports/cts_tree.txt
+set channel [open $report w]
+puts $channel "Clock tree at SS, func mode, placement parasitics"
+close $channel
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_clock_skew
+puts "clock: tree built, [slack_summary]"
+
+detailed_placement
+guard_supply
+save_stage cts

@@ -1,0 +1,44 @@
+# Global route
+
+source flow/lib/common.tcl
+
+read_db $out_dir/cts.odb
+read_corners {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# Route signals from M2 and the clock from M4, up to the level's top layer
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+file mkdir $out_dir/reports
+global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
+    -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+puts "route: global route done"
+
+# Time on the routes, repair what they broke, and route the repairs
+estimate_parasitics -global_routing
+puts "route: global route, [slack_summary]"
+# Setup keeps 5 ps over its target, since the extracted lane read 0.1 ps worse than its global routes
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: global route after repair, [slack_summary]"
+
+set report $out_dir/reports/groute_timing.txt
+set channel [open $report w]
+puts $channel "Timing at global route, SS and FF corners, func mode"
+close $channel
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+report_clock_skew >> $report
+
+guard_supply
+save_stage groute
