@@ -110,6 +110,25 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 0
      - 44,670
 
+   * - record-1
+     - lane
+     - whole signoff run, SIGNOFF OPEN
+     - +2.2
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 23,022
+   * - record-1
+     - policy
+     - whole signoff run, SIGNOFF OPEN
+     - -31.9
+     - -349.4
+     - -11.0
+     - 0
+     - 0
+     - 44,670
+
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
 ready register), and the top's synchronized reset drove every register and
@@ -124,3 +143,7 @@ clock-pin slew and IR drop; route-2 buffered ``scan_en``, kept a 5 ps setup
 margin and halved the M5/M6 strap pitch, and fails only the clock-pin slew.
 The routed figures are signoff's own (setup at SS, hold at FF); see
 runs/flow/routing.rst and the sign-off records there.
+
+record-1 is the pair of recorded sign-off runs on the databases of commit
+d664116 (runs/signoff-record.rst); the lane has one open item (clock-pin slew),
+the policy four kinds (setup, hold, clock slew, electrical).
