@@ -10,6 +10,7 @@ OPENROAD := openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
 .PHONY: synth-lane synth-policy synth-top floorplan-lane floorplan-policy floorplan-top \
 	place-lane place-policy place-top abstract-lane abstract-policy flow \
 	cts-lane cts-policy route-lane route-policy gds-lane gds-policy views-lane views-policy \
+	cts-top route-top gds-top signoff signoff-lane signoff-policy signoff-top bump-sources \
 	check-floorplan-lane check-floorplan-policy check-floorplan-top check-floorplan
 
 # Synthesis alone
@@ -48,14 +49,41 @@ gds-lane gds-policy: gds-%: route-%
 views-lane views-policy: views-%: route-%
 	$(STAGE) $* views
 
-# Top, with the partitions as placed abstracts
-floorplan-top: abstract-lane abstract-policy
+# Top, on the routed partitions' hand-off views
+floorplan-top: views-lane views-policy
 	$(STAGE) top synth scan floorplan
 
 place-top: floorplan-top
 	$(STAGE) top place report
 
-flow: place-top
+cts-top: place-top
+	$(STAGE) top cts
+
+route-top: cts-top
+	$(STAGE) top groute droute
+
+gds-top: route-top
+	$(STAGE) top gds
+
+flow: gds-lane gds-policy gds-top
+
+# Sign-off of every level, and the project's own checks of what it does not measure
+# Each run writes build/signoff/<level>-base, where the top finds each partition's power
+signoff-lane signoff-policy signoff-top: signoff-%: gds-%
+	signoff run signoff/$*.toml
+
+# Regenerate the top's bump feed points (committed) from its floorplan
+bump-sources: floorplan-top
+	$(OPENROAD) scripts/bump_sources.tcl
+
+signoff: flow bump-sources
+	$(MAKE) signoff-lane signoff-policy
+	$(MAKE) signoff-top
+	$(MAKE) check-floorplan own-checks
+	scripts/scan_shift.sh lane
+	scripts/scan_shift.sh policy
+	scripts/scan_shift.sh top
+	scripts/reset_xcheck.sh
 
 # Floorplan and scan targets of each placed level
 check-floorplan-lane check-floorplan-policy check-floorplan-top: check-floorplan-%:

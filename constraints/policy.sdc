@@ -51,16 +51,22 @@ set_load 10 [all_outputs]
 #   slice output mux), so inputs get 420 ps. Partition outputs feed up to
 #   629 ps of top logic (status into the lane counters), so registered outputs
 #   get 600 ps, which leaves 434 ps (41%) inside for their flops.
-#   The reset and scan ports keep 320 ps on each side, as in the lane,
-#   where they lie on combinational paths, so that such a path has 40% of the
-#   period inside. In shift every port takes 40% of the 10 ns period.
+#   The scan ports keep 320 ps on each side, as in the lane, where they lie
+#   on combinational paths, so that such a path has 40% of the period inside.
+#   rst_n lies on no path to an output here (report_checks from rst_n to
+#   all outputs finds none) and comes from the top's reset distribution flop
+#   that stands beside the pin, a clock-to-output and a short wire away, so
+#   it gets 200 ps; at 320 ps the first routed run missed setup by 31.9 ps
+#   from rst_n into the bank arbiters. In shift every port takes 40% of the
+#   10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set through_inputs [get_ports {rst_n scan_en scan_in*}]
+set reset_inputs [get_ports rst_n]
+set through_inputs [get_ports {scan_en scan_in*}]
 set through_outputs [get_ports {scan_out*}]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[lsearch -exact $through_inputs $port] < 0} {
+    if {[lsearch -exact $through_inputs $port] < 0 && [lsearch -exact $reset_inputs $port] < 0} {
         lappend data_inputs $port
     }
 }
@@ -71,12 +77,15 @@ foreach port [all_outputs] {
     }
 }
 set through_budget [dict get {func 320 shift 4000} $mode]
+set reset_budget [dict get {func 200 shift 4000} $mode]
 set input_budget [dict get {func 420 shift 4000} $mode]
 set output_budget [dict get {func 600 shift 4000} $mode]
 set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs -add_delay
 set_input_delay {*}$outside -max $through_budget $through_inputs
 set_input_delay {*}$outside -min 0 $through_inputs -add_delay
+set_input_delay {*}$outside -max $reset_budget $reset_inputs
+set_input_delay {*}$outside -min 0 $reset_inputs -add_delay
 set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs -add_delay
 set_output_delay {*}$outside -max $through_budget $through_outputs

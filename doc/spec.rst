@@ -275,16 +275,25 @@ Resets
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each passes
 through a two-flop synchronizer in its own domain for both assertion and
 release, and every flop behind it takes reset as a synchronous input, so reset
-reaches every flop as a timed signal and no flop has an asynchronous clear. The
-internal reset of a domain is therefore active from the second rising edge
-after its pin falls to the second rising edge after it rises. In ``test_mode``
-the core reset synchronizer is bypassed and ``rst_n`` drives the internal reset
-directly.
+reaches every flop as a timed signal and no flop has an asynchronous clear.
+Behind the core synchronizer stand 22 distribution flops, one for each lane,
+the policy, the register block, each lane's link registers and each stream
+slice; each is placed beside the partition pin or register group that it
+drives, so that the reset of each group starts a short wire away rather than
+at one flop that drives the whole die. The distribution flops all sample the
+synchronizer's second stage, so every group leaves reset in the same cycle.
+The core's internal reset is therefore active from the third rising edge of
+``clk`` after ``rst_n`` falls to the third rising edge after it rises, and the
+APB domain's from the second rising edge of ``apb_pclk`` after
+``apb_presetn`` falls to the second after it rises. In ``test_mode`` the core
+reset synchronizer and its distribution flops are bypassed and ``rst_n``
+drives the internal reset directly.
 
 ================  ======================  ============================================
 Reset             Minimum low time        Why
 ================  ======================  ============================================
-``rst_n``         24 ``clk`` cycles       two cycles for the synchronizer, one for
+``rst_n``         24 ``clk`` cycles       three cycles for the synchronizer and the
+                                          distribution flops, one for
                                           every flop, and the core-in-reset flag must
                                           stay high over two ``apb_pclk`` edges
 ``apb_presetn``   4 ``apb_pclk`` cycles   two cycles for the synchronizer, one for

@@ -389,7 +389,8 @@ class Core:
     def __init__(self, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH):
         self.lanes = [Lane(eco, event_queue_depth) for _ in range(4)]
         self.policy = Policy()
-        self.reset_sync = [None, None]
+        # Two synchronizer stages, then the distribution flops
+        self.reset_sync = [None, None, None]
         self.req_sync = [0, 0]
         self.ack_rdata = 0
         self.ack_err = 0
@@ -458,14 +459,14 @@ class Core:
         reset = self.reset_active
 
         # Reset and request synchronizers sample at the edge
-        self.reset_sync = [pins["rst_n"], self.reset_sync[0]]
+        self.reset_sync = [pins["rst_n"], self.reset_sync[0], self.reset_sync[1]]
         req_now = self.req_sync[1]
         self.req_sync = [apb.req, self.req_sync[0]]
 
         if reset or reset is None:
             self.reset_seen = self.reset_seen or bool(reset)
             self.reset_state()
-            self.reset_active = None if self.reset_sync[1] is None else not self.reset_sync[1]
+            self.reset_active = None if self.reset_sync[2] is None else not self.reset_sync[2]
             return
 
         # Values at the start of the cycle
@@ -591,7 +592,7 @@ class Core:
         self.lkr_ready_link = [True] * 4
 
         self.core_in_reset = 0
-        self.reset_active = not self.reset_sync[1]
+        self.reset_active = not self.reset_sync[2]
 
 
 class ApbView:

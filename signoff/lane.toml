@@ -74,3 +74,8 @@ against = "mean"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Macro power for the drop: 2 mW for each SRAM other than a 256x128 bank
+[power]
+macro_mw.fakeram7_256x34 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0

@@ -64,3 +64,7 @@ against = "mean"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Macro power for the drop: 4 mW for each 256x128 bank
+[power]
+macro_mw.fakeram_256x128 = 4.0

@@ -1,5 +1,5 @@
 # Engine top sign-off
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top.power.toml"]
 name = "top-$variant"
 design = "design.json"
 
@@ -22,15 +22,15 @@ sdc = ["constraints/top.sdc"]
 # Hardened partitions
 [[macro]]
 name = "jre_lane"
-lef = "build/lane/abstract/jre_lane.lef"
+lef = "build/lane/views/jre_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/abstract/jre_lane_SS.lib", typical = "build/lane/abstract/jre_lane_TT.lib", fast = "build/lane/abstract/jre_lane_FF.lib" }
+lib = { slow = "build/lane/views/jre_lane_SS.lib", typical = "build/lane/views/jre_lane_TT.lib", fast = "build/lane/views/jre_lane_FF.lib" }
 
 [[macro]]
 name = "jre_policy"
-lef = "build/policy/abstract/jre_policy.lef"
+lef = "build/policy/views/jre_policy.lef"
 gds = "build/policy/final.gds"
-lib = { slow = "build/policy/abstract/jre_policy_SS.lib", typical = "build/policy/abstract/jre_policy_TT.lib", fast = "build/policy/abstract/jre_policy_FF.lib" }
+lib = { slow = "build/policy/views/jre_policy_SS.lib", typical = "build/policy/views/jre_policy_TT.lib", fast = "build/policy/views/jre_policy_FF.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

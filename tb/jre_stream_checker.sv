@@ -32,6 +32,8 @@ module jre_stream_checker (
   localparam int QUEUE_DEPTH   = 1024;
   localparam int HISTORY_DEPTH = 256;
   localparam int PRINT_LIMIT   = 10;
+  // Core reset: two synchronizer stages and a distribution stage (specification, Resets)
+  localparam int RESET_LATENCY = 3;
 
   // Beats accepted at the input and not yet taken at the output
   logic [63:0] queue_data    [0:QUEUE_DEPTH-1];
@@ -240,9 +242,9 @@ module jre_stream_checker (
       low_run++;
       since_rise = 0;
       armed      = 1'b1;
-      if (low_run >= 4 && m_tvalid !== 1'b0)
+      if (low_run >= RESET_LATENCY + 2 && m_tvalid !== 1'b0)
         fail("m_axis_tvalid high during core reset");
-      if (low_run >= 4 && s_tready !== 1'b0)
+      if (low_run >= RESET_LATENCY + 2 && s_tready !== 1'b0)
         fail("s_axis_tready high during core reset");
     end else begin
       if (low_run > 0) begin
@@ -253,16 +255,17 @@ module jre_stream_checker (
         since_rise++;
       end
 
-      // Check the reset state in the two cycles after release
-      if (last_low_run >= 4 && since_rise <= 1) begin
+      // Check the reset state in the cycles after release
+      if (last_low_run >= RESET_LATENCY + 2 && since_rise <= RESET_LATENCY - 1) begin
         if (m_tvalid !== 1'b0) fail("m_axis_tvalid high while the core reset is released");
         if (s_tready !== 1'b0) fail("s_axis_tready high while the core reset is released");
       end
     end
 
     // Drop everything in flight from the pin's fall until the internal reset has acted.
-    // The synchronizer holds the internal reset two cycles past the pin's rise.
-    if (!rst_n || since_rise <= 1) begin
+    // The synchronizer and the distribution flops hold the internal reset
+    // RESET_LATENCY cycles past the pin's rise.
+    if (!rst_n || since_rise <= RESET_LATENCY - 1) begin
       clear_tracking();
     end else begin
       if (armed) begin

@@ -9,10 +9,11 @@ source flow/$block_name/setup.tcl
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
 
-# Hardened partitions come in as their placed abstracts
+# Hardened partitions come in as the hand-off views of their routed databases,
+# each corner's Liberty written in a session of its own
 proc block_views {module corner} {
     set level [dict get {jre_lane lane jre_policy policy} $module]
-    return [list build/$level/abstract/$module.lef build/$level/abstract/${module}_$corner.lib]
+    return [list build/$level/views/$module.lef build/$level/views/${module}_$corner.lib]
 }
 
 proc read_lefs {} {
@@ -92,3 +93,19 @@ proc save_stage {name} {
 }
 
 suppress_message STA 1212
+
+# Open a database with the tree built, timed at SS and FF with propagated clocks
+proc open_timed {odb mode {clock_plan 1}} {
+    global platform_dir block_name dont_use max_layer
+    read_db $odb
+    read_corners {SS FF}
+    set ::clock_tree_built 1
+    read_constraints $mode
+    source $platform_dir/setRC.tcl
+    if {$clock_plan} {
+        source flow/$block_name/clock.tcl
+    }
+    set_dont_use $dont_use
+    set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+    set_propagated_clock [all_clocks]
+}

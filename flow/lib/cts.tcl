@@ -69,9 +69,28 @@ proc leaf_nets {} {
     }
     return $leaves
 }
+# Give each macro a clock buffer of its own beside its clock pins, fed from
+# the net that feeds the nearest leaf buffer. An SRAM clock pin loads 25 fF,
+# fifty times a flop's, and hung on a leaf net it took that net's flops to
+# 77 ps of slew at TT (limit 60) in the lane's second run; as a sibling of the
+# leaf buffer the macro is clocked at about the leaf flops' time.
 set leaves [leaf_nets]
+set pins_of_macro [dict create]
 foreach iterm $macro_clock_pins {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend pins_of_macro [$iterm getInst] $iterm
+}
+set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set index 0
+dict for {inst iterms} $pins_of_macro {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / [llength $iterms]}]
+    set y [expr {$sy / [llength $iterms]}]
     set best {}
     set best_distance 1e18
     foreach leaf $leaves {
@@ -79,16 +98,37 @@ foreach iterm $macro_clock_pins {
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best [lindex $leaf 0]
+            set best $leaf
         }
     }
     if {$best eq ""} {
-        error "clock: no leaf net for [[$iterm getInst] getName]"
+        error "clock: no leaf net for [$inst getName]"
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {$best_distance / 1000.0}]]
+    set parent [[[[lindex $best 1] getInst] findITerm A] getNet]
+    # Stand the buffer 3 um outside the macro edge nearest the pins; detailed placement legalizes it
+    set box [$inst getBBox]
+    set margin 3000
+    set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] gap bx by
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    $buffer setLocation [expr {int($bx)}] [expr {int($by)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    puts [format "clock: %s on clkbuf_macro_%d, fed from %s beside leaf %s (%.1f um away)" [$inst getName] $index \
+        [$parent getName] [[lindex $best 0] getName] [expr {$best_distance / 1000.0}]]
+    incr index
 }
+global_connect
 
 # Read the SDC again, so that port budgets count from the built tree
 set ::clock_tree_built 1

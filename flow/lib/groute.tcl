@@ -2,16 +2,9 @@
 
 source flow/lib/common.tcl
 
-read_db $out_dir/cts.odb
-read_corners {SS FF}
-set ::clock_tree_built 1
-read_constraints func
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_propagated_clock [all_clocks]
+open_timed $out_dir/cts.odb func 0
 
 # Route signals from M2 and the clock from M4, up to the level's top layer
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 file mkdir $out_dir/reports
 global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
@@ -22,9 +15,9 @@ puts "route: global route done"
 estimate_parasitics -global_routing
 puts "route: global route, [slack_summary]"
 # Setup keeps 5 ps over its target, since the extracted lane read 0.1 ps worse than its global routes
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 8}] -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

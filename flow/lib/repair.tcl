@@ -2,15 +2,7 @@
 
 source flow/lib/common.tcl
 
-read_db $out_dir/cts.odb
-read_corners {SS FF}
-set ::clock_tree_built 1
-read_constraints func
-source $platform_dir/setRC.tcl
-source flow/$block_name/clock.tcl
-set_dont_use $dont_use
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_propagated_clock [all_clocks]
+open_timed $out_dir/cts.odb func
 estimate_parasitics -placement
 puts "clock: func before repair, [slack_summary]"
 
@@ -21,10 +13,15 @@ repair_design
 set_case_analysis 0 $held
 
 # Repair setup at SS and hold at FF, then legalize
-# Hold keeps 8 ps over its target, since a partition reads 4 to 6 ps worse in the top, and the SRAM inputs alone need about five buffers each.
-repair_design
+# Hold keeps a margin over its target (setup.tcl: hold_margin, 8 ps unless set),
+# since a partition reads 4 to 6 ps worse in the top, and the SRAM inputs alone
+# need about five buffers each. Slew and capacitance keep 10% in hand for the
+# routed wire, since the policy's first routed run left one gate output at
+# 23.91 fF against its 23.04 fF limit at FF after repair at placement.
+set margin_of_hold [expr {[info exists hold_margin] ? $hold_margin : 8}]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin $margin_of_hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

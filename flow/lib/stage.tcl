@@ -25,7 +25,7 @@ foreach module $hard_blocks {
     set other [dict get {jre_lane lane jre_policy policy} $module]
     lappend outline_inputs build/$other/outline.tcl
     foreach corner {SS} {
-        lappend view_inputs build/$other/abstract/$module.lef build/$other/abstract/${module}_$corner.lib
+        lappend view_inputs build/$other/views/$module.lef build/$other/views/${module}_$corner.lib
     }
 }
 

@@ -133,6 +133,24 @@ proc stitch_chains {scan_chains async_ports} {
         }
         set chains [order_by_place $members [llength $indices]]
         foreach index $indices chain $chains {
+            set scan_input [$block findBTerm "scan_in\[$index\]"]
+            set scan_output [$block findBTerm "scan_out\[$index\]"]
+            if {$scan_input eq "NULL" || $scan_output eq "NULL"} {
+                error "stitch: no port scan_in\[$index\] or scan_out\[$index\]"
+            }
+
+            # End the chain at whichever end of its band lies nearer its scan_out
+            # pin, since scan_out is timed in func mode too and the top's first
+            # placement missed it by 49 ps over a wire across the die
+            set pin [$scan_output getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            lassign [[lindex $chain 0] getLocation] first_x first_y
+            lassign [[lindex $chain end] getLocation] last_x last_y
+            if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+                set chain [lreverse $chain]
+            }
+
             # Move a synchronizer's first stage away from the chain's end
             set last [expr {[llength $chain] - 1}]
             for {set position $last} {$position >= 0 && [lindex $chain $position] in $firsts} {incr position -1} {}
@@ -145,11 +163,6 @@ proc stitch_chains {scan_chains async_ports} {
                 lappend chain $keep
             }
 
-            set scan_input [$block findBTerm "scan_in\[$index\]"]
-            set scan_output [$block findBTerm "scan_out\[$index\]"]
-            if {$scan_input eq "NULL" || $scan_output eq "NULL"} {
-                error "stitch: no port scan_in\[$index\] or scan_out\[$index\]"
-            }
             set previous [$scan_input getNet]
             if {$previous eq "NULL"} {
                 set previous [odb::dbNet_create $block "scan_in_$index"]

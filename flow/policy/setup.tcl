@@ -22,3 +22,7 @@ set scan_chains {clk {0 1 2 3}}
 
 set max_layer M6
 set async_ports {}
+
+# Hold repair margin at placement parasitics: the first routed run read 19 ps
+# worse at FF than the repair's estimate (-11.0 ps against +8 ps)
+set hold_margin 20

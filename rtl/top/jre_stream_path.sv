@@ -5,7 +5,9 @@ module jre_stream_path #(
   parameter int OUTPUT_SLICES = 1
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  // Resets of the west slice, the channel slice and the east slice, each
+  // from its own distribution flop
+  input  logic [2:0]  rst_n,
 
   input  logic [63:0] s_axis_tdata,
   input  logic [7:0]  s_axis_tkeep,
@@ -43,7 +45,7 @@ module jre_stream_path #(
   // West edge slice
   jre_beat_fifo #(.WIDTH(BEAT_WIDTH)) u_west_slice (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[0]),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
     .in_data   ({s_axis_tlast, s_axis_tkeep, s_axis_tdata}),
@@ -58,7 +60,7 @@ module jre_stream_path #(
 
     jre_beat_fifo #(.WIDTH(BEAT_WIDTH)) u_input_channel_slice (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n[1]),
       .in_valid  (west_valid),
       .in_ready  (west_ready),
       .in_data   (west_data),
@@ -78,7 +80,7 @@ module jre_stream_path #(
   if (OUTPUT_SLICES > 1) begin : g_output_channel
     jre_beat_fifo #(.WIDTH(BEAT_WIDTH)) u_output_channel_slice (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n[1]),
       .in_valid  (lane_m_tvalid),
       .in_ready  (lane_m_tready),
       .in_data   ({lane_m_tlast, lane_m_tkeep, lane_m_tdata}),
@@ -95,7 +97,7 @@ module jre_stream_path #(
   // East edge slice
   jre_beat_fifo #(.WIDTH(BEAT_WIDTH)) u_east_slice (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[2]),
     .in_valid  (outbound_valid),
     .in_ready  (outbound_ready),
     .in_data   (outbound_data),

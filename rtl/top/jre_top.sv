@@ -69,10 +69,24 @@ module jre_top (
 );
 
   // Reset synchronizers
-  logic core_rst_n;
-  logic apb_rst_n;
+  // The core reset leaves its synchronizer through 22 distribution flops, one
+  // for each lane, the policy, the register block, each lane's link
+  // registers and each stream slice, which the floorplan places beside them
+  localparam int RESET_LANE    = 0;
+  localparam int RESET_POLICY  = 4;
+  localparam int RESET_REGS    = 5;
+  localparam int RESET_LINK    = 6;
+  localparam int RESET_WEST    = 10;
+  localparam int RESET_CHANNEL = 14;
+  localparam int RESET_EAST    = 18;
+  localparam int RESET_COPIES  = 22;
 
-  jre_reset_sync u_core_reset_sync (
+  logic [RESET_COPIES-1:0] core_rst_n;
+  logic                    apb_rst_n;
+
+  jre_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n_pin (rst_n),
     .test_mode (test_mode),
@@ -166,7 +180,8 @@ module jre_top (
       .OUTPUT_SLICES (lane >= 2 ? 1 : 2)
     ) u_stream_path (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         ({core_rst_n[RESET_EAST + lane], core_rst_n[RESET_CHANNEL + lane],
+                       core_rst_n[RESET_WEST + lane]}),
       .s_axis_tdata  (s_tdata[lane]),
       .s_axis_tkeep  (s_tkeep[lane]),
       .s_axis_tlast  (s_tlast[lane]),
@@ -191,7 +206,7 @@ module jre_top (
 
     jre_link_regs u_link_regs (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (core_rst_n[RESET_LINK + lane]),
       .lane_lkq_valid    (lane_lkq_valid[lane]),
       .lane_lkq_path     (lane_lkq_path[lane]),
       .lane_lkq_tag      (lane_lkq_tag[lane]),
@@ -216,7 +231,7 @@ module jre_top (
   // Lane 0
   jre_lane u_lane0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_LANE + 0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
     .scan_out           (scan_out[3:0]),
@@ -256,7 +271,7 @@ module jre_top (
   // Lane 1
   jre_lane u_lane1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_LANE + 1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
     .scan_out           (scan_out[7:4]),
@@ -296,7 +311,7 @@ module jre_top (
   // Lane 2
   jre_lane u_lane2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_LANE + 2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
     .scan_out           (scan_out[11:8]),
@@ -336,7 +351,7 @@ module jre_top (
   // Lane 3
   jre_lane u_lane3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_LANE + 3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
     .scan_out           (scan_out[15:12]),
@@ -386,7 +401,7 @@ module jre_top (
 
   jre_policy u_policy (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[RESET_POLICY]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
     .scan_out       (scan_out[19:16]),
@@ -475,7 +490,7 @@ module jre_top (
 
   jre_core_regs u_core_regs (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_REGS]),
     .req                 (req),
     .req_addr            (req_addr),
     .req_wdata           (req_wdata),

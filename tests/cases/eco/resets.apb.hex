@@ -240,16 +240,6 @@
 00000000000800000000F00402A0010C
 00000000000800000000F00402A0010C
 00000000000B00000000F00402A0010C
-00000000000800000000C0000000010C
-00000000000800000000E0000000010C
-00000000000800000000E0000000010C
-00000000000800000000E0000000010C
-00000000000800000000E0000000010C
-00000000000900402A00E0000000010C
-00000000000800000000D00402A0010C
-00000000000800000000F00402A0010C
-00000000000800000000F00402A0010C
-00000000000B00000000F00402A0010C
 00000000000800000000800000000000
 00000000000800000000C0000000010C
 00000000000800000000E0000000010C
@@ -345,7 +335,6 @@
 00000000000800000000F00402A0010C
 00000000000800000000F00402A0010C
 00000000000B00000000F00402A0010C
-00000000000800000000800000000000
 00000000000800000000C0000000010C
 00000000000800000000E0000000010C
 00000000000800000000E0000000010C
@@ -462,6 +451,20 @@
 00000000000800000000F00402A0010C
 00000000000800000000F00402A0010C
 00000000000900000000F00402A0010C
+00000000000800000000800000000000
+00000000000800000000C0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000800000000E0000000010C
+00000000000900402A00E0000000010C
+00000000000800000000D00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000800000000F00402A0010C
+00000000000900000000F00402A0010C
+00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000C0000000010C
 00000000000800000000E0000000010C
