@@ -98,9 +98,15 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[24]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[24]}] -add_delay
 
 # Core reset
-# rst_n is asserted asynchronously and enters only its two-flop synchronizer, so it is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1066 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {$mode eq "func"} {
+    # rst_n is asserted asynchronously and enters only its two-flop synchronizer, so it is bounded to one core period and has no hold check.
+    set_max_delay -ignore_clock_latency 1066 -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    # In test mode the tester drives rst_n past the synchronizer, as an input timed to clk like the other test pins
+    set_input_delay {*}$core_outside -max 4000 [get_ports rst_n]
+    set_input_delay {*}$core_outside -min 0 [get_ports rst_n] -add_delay
+}
 
 # Clock crossings
 # The APB handshake crosses through two-flop synchronizers, and its held data is read only after them. Each direction is bounded to one core period and has no hold check.

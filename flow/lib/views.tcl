@@ -18,7 +18,30 @@ file mkdir $out_dir/views
 write_timing_model -library_name ${top_module}_$corner $out_dir/views/${top_module}_$corner.lib
 puts "views: wrote $out_dir/views/${top_module}_$corner.lib"
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/views/$top_module.lef
+    # Block M1 to M5 whole but give M6 its real shapes. The global router
+    # also closes the layer above a macro's top blockage, so a whole M6
+    # blockage left the top no M7 over the partitions and no path across the
+    # policy (35,638 overflows after 10 iterations, against 1,519 after 30).
+    write_abstract_lef -bloat_occupied_layers $out_dir/views/$top_module.bloated.lef
+    write_abstract_lef $out_dir/views/$top_module.real.lef
+    set channel [open $out_dir/views/$top_module.real.lef]
+    set real [read $channel]
+    close $channel
+    set obstructions [string range $real [string first "\n  OBS\n" $real] end]
+    if {![regexp {    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $obstructions -> shapes]} {
+        error "views: no M6 blockage in the real abstract"
+    }
+    set channel [open $out_dir/views/$top_module.bloated.lef]
+    set bloated [read $channel]
+    close $channel
+    if {[regsub {(  OBS\n(?:[^\n]*\n)*?    LAYER M6 ;\n)     RECT [^\n]*\n} $bloated "\\1$shapes" merged] != 1} {
+        error "views: no whole M6 blockage in the bloated abstract"
+    }
+    set channel [open $out_dir/views/$top_module.lef w]
+    puts -nonewline $channel $merged
+    close $channel
+    file delete $out_dir/views/$top_module.bloated.lef $out_dir/views/$top_module.real.lef
+    puts "views: M6 blockage as [regexp -all {RECT} $shapes] real shapes"
     write_verilog $out_dir/views/$top_module.v
     file copy -force $out_dir/final.spef $out_dir/views/$top_module.spef
     puts "views: wrote $out_dir/views/$top_module.lef, .v and .spef"
