@@ -41,7 +41,7 @@ cts-lane cts-policy: cts-%: place-%
 	$(STAGE) $* cts
 
 route-lane route-policy: route-%: cts-%
-	$(STAGE) $* groute droute
+	$(STAGE) $* groute droute finish
 
 gds-lane gds-policy: gds-%: route-%
 	$(STAGE) $* gds
@@ -60,7 +60,7 @@ cts-top: place-top
 	$(STAGE) top cts
 
 route-top: cts-top
-	$(STAGE) top groute droute
+	$(STAGE) top groute droute finish
 
 gds-top: route-top
 	$(STAGE) top gds
@@ -93,3 +93,9 @@ check-floorplan: check-floorplan-lane check-floorplan-policy check-floorplan-top
 
 # Verification and CI targets
 include mk/verify.mk
+
+# The project's own checks of what signoff does not measure
+include mk/own_checks.mk
+
+.PHONY: own-checks
+own-checks: flat-timing clock-skew slvt-share

@@ -681,7 +681,9 @@ Power and IR drop
 
 Partitions route signals on M1 to M6 and keep their supply at or below M6. The
 top routes on M1 to M7 and carries power on M8 and M9, dropping to the
-partitions' M6 straps through M7. The static IR-drop limit of 3% for each rail
+partitions' M6 straps through M7. Over a partition the top routes on M7, and on
+M6 between the partition's own M6 shapes, which the partition's view gives
+exactly. M1 to M5 of a partition are closed to the top. The static IR-drop limit of 3% for each rail
 is shared out, since the drops of the levels add: 2.5% for the top and 0.5%
 inside each partition, fed from its pins. Each rail has its own bump array at a
 50 um pitch, tightened to about 35 um over the bank row, which dissipates

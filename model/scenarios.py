@@ -123,6 +123,40 @@ def scalar_endings(lane, key="n"):
     return documents
 
 
+def aligned(head, tail, position):
+    """`head` + `tail`, indented so that the first byte of `tail` lies at `position` of its beat."""
+    return (" " * ((position - len(head)) % 8) + head + tail).encode()
+
+
+def boundary_values():
+    """Short redacted values and their edges placed at every byte position of a beat."""
+    documents = []
+    for position in range(8):
+        # A scalar run that stops for one byte and starts again, with that byte at each position
+        for stop in (" ", ","):
+            documents.append(aligned('{"n":12', stop + '34,"id":5}', position))
+
+        # Brackets inside a string of a redacted container, at each position
+        for bracket in "}{][":
+            documents.append(aligned('{"user":{"s":"', bracket + '"},"id":"x"}', position))
+
+        # Small containers whose first CLOSE lies 1 to 7 bytes after their OPEN
+        for inner in range(7):
+            documents.append(aligned('{"a":', "[" + "1" * inner + '],"id":1}', position))
+            if inner < 6:
+                documents.append(aligned('{"a":', "[[" + "1" * inner + ']],"id":1}', position))
+    return documents_to_beats(documents)
+
+
+def cut_inside_values():
+    """Documents cut off inside a redacted string or container, with 1 to 7 kept bytes in the tlast beat."""
+    documents = []
+    for kept in range(1, 8):
+        documents.append(raw_beats([('{"ssn":"', 0xFF, False), ("abcdefg"[:kept], (1 << kept) - 1, True)]))
+        documents.append(raw_beats([('{"a":[1,', 0xFF, False), ("2,[3,4]"[:kept], (1 << kept) - 1, True)]))
+    return documents
+
+
 def documents_to_beats(documents):
     return [split_beats(document) for document in documents]
 
@@ -163,6 +197,15 @@ def read_row(bank, row):
         result = yield ("read", RULE_RDATA + 4 * word)
         words.append(result[0] if result else 0)
     return words
+
+
+def read_back(rows, errors, label="expected"):
+    """Read each (bank, row, value) back and note every row that differs."""
+    for bank, row, value in rows:
+        words = yield from read_row(bank, row)
+        got = sum(word << (32 * i) for i, word in enumerate(words))
+        if got != value:
+            errors.append(f"bank {bank} row {row} read back {got:#034x}, {label} {value:#034x}")
 
 
 def read_counters(lanes=range(4), counters=range(5), high=False):
@@ -564,6 +607,7 @@ class Blanking(Scenario):
             documents = subtree + cut + long_values[lane % 3:] + long_documents[lane % 3:lane % 3 + 2] + cut
             generator.shuffle(documents)
             self.documents[lane] = documents_to_beats(documents + scalar_endings(lane) + cut)
+            self.documents[lane] += boundary_values() + cut_inside_values()
         fills = (0x2A, 0x20, 0x7B, 0x22)
         self.cfg = [lane_cfg(1, fills[lane], 64) for lane in range(4)]
         self.sinks = stalls_on_every_lane(0.15, 4)
@@ -624,6 +668,12 @@ class Depth(Scenario):
             b'{"k":"after deep"}',
         ])
         self.cfg = [lane_cfg(1, 0x2A, limit) for limit in self.limits]
+
+        # Extra CLOSEs in the second beat rebase the depth that lane 0 carried out of the first
+        # beat, and the redacted value after them passes the limit of 3 in its second beat. Each
+        # beat stays below the limit on its own, so only the carried depth finds the overflow byte.
+        for opening in ("[1,2,3,4", "[[1,2,34"):
+            self.documents[0] += documents_to_beats([opening + ']]],"ssn":[[    [[[[    ]]]]]]'])
 
         # Limit sweep: each lane takes every limit once, with the overflow byte at every position
         self.phases = []
@@ -889,18 +939,28 @@ class Rules(Scenario):
                 row = generator.randrange(256)
             value = generator.getrandbits(128)
             random_rows += [(bank, row, value), (bank, row ^ 0xFF, value ^ ((1 << 128) - 1))]
+
+        # Rows one address bit away from a base row on every bank, written after the base row.
+        # A stuck address bit lands one of these writes on the base row, so reading it back
+        # finds the fault.
+        used |= {(bank, row) for bank, row, _ in random_rows}
+        walking = []
+        for bank in range(8):
+            base = generator.randrange(256)
+            while any((bank, base ^ mask) in used for mask in (0, 1, 2, 4, 8, 16, 32, 64, 128)):
+                base = generator.randrange(256)
+            walking.append((bank, base, generator.getrandbits(128)))
+            walking += [(bank, base ^ (1 << bit), generator.getrandbits(128)) for bit in range(8)]
+        bases = walking[::9]
+
         for lane in range(4):
             yield ("call", send_documents(lane, self.late_documents[lane]))
-        yield from write_rows(random_rows, staging)
+        yield from write_rows(random_rows + walking, staging)
         own_rows = [(bank, row, self.table.row_value((bank, row)))
                     for bank, row in sorted({place for place, _ in self.table.slots})]
-        for bank, row, value in random_rows + own_rows:
-            words = yield from read_row(bank, row)
-            got = sum(word << (32 * i) for i, word in enumerate(words))
-            if got != value:
-                self.read_back_errors.append(f"bank {bank} row {row} read back {got:#034x}, wrote {value:#034x}")
-        self.notes.append(f"read-back of {len(random_rows)} random rows and {len(own_rows)} rule rows: "
-                          f"{len(self.read_back_errors)} differ")
+        yield from read_back(random_rows + bases + own_rows, self.read_back_errors, "wrote")
+        self.notes.append(f"read-back of {len(random_rows)} random rows, {len(bases)} base rows and "
+                          f"{len(own_rows)} rule rows: {len(self.read_back_errors)} differ")
 
         yield from self.epilogue(bench)
 
@@ -1115,13 +1175,15 @@ class Resets(Scenario):
         yield ("set", "go")
         generator = random.Random(self.seed)
 
-        # APB reset alone in mid-traffic, then its first access
+        # APB reset alone in mid-traffic, then its first access. Every APB reset clears RULE_DATA,
+        # so the staging copy follows it for the rule reloads below.
         yield ("idle", 20)
         yield ("reset", 4)
         yield ("idle", 1)
         result = yield ("read", LANE_CFG + 4)
         self.notes.append(f"first access after an APB reset: {result}")
         yield ("write", RULE_DATA, 0x5A5A5A5A)
+        staging[:] = [0x5A5A5A5A, 0, 0, 0]
 
         # Core reset alone in mid-traffic
         yield ("idle", 10)
@@ -1135,6 +1197,7 @@ class Resets(Scenario):
             yield ("call", lambda b: b.schedule_core_reset(
                 b.engine.apb_cycle * 10000 + 5000 + generator.randint(0, 9000), 24))
             yield ("reset", 4)
+            staging[:] = [0, 0, 0, 0]
             yield from self.restore(bench, staging)
 
         # Core reset in each cycle of the handshake; writes keep the completion data 0
@@ -1159,6 +1222,34 @@ class Resets(Scenario):
             self.sweep_apb.append((offset, result))
         yield ("read", ERR_STATUS)
 
+        # Rows 0 and 255 of every bank, the first and last rows that the table clear empties.
+        # The APB resets above cleared RULE_DATA, so the staging copy starts from zeros.
+        staging[:] = [0, 0, 0, 0]
+        edge_rows = [(bank, row, generator.getrandbits(128) | (1 << 31))
+                     for bank in range(8) for row in (0, 255)]
+        yield from write_rows(edge_rows, staging)
+
+        # Stage a row and reset the core; its write then waits in the core for the clear to end
+        pending = (6, 0x5A, generator.getrandbits(128))
+        for word in range(4):
+            yield ("write", RULE_DATA + 4 * word, (pending[2] >> (32 * word)) & 0xFFFFFFFF)
+        yield ("core_reset", 24)
+        yield ("until", lambda b: b.engine.apb.cir_sync[1] == 1)
+        yield from wait_core_ready(bench)
+
+        # An APB reset clears RULE_DATA while the write waits. The core must write the words it
+        # took when the command started, and software waits 300 cycles before the next access.
+        yield ("access_reset", 1, RULE_CMD, 1 | (pending[0] << 8) | (pending[1] << 16), 5, 4)
+        yield ("until", lambda b: b.master.reset_pulse is None)
+        staging[:] = [0, 0, 0, 0]
+        yield ("idle", 40)
+
+        # Read back the pending row and the cleared rows
+        self.table_errors = []
+        yield from read_back([pending] + [(bank, row, 0) for bank, row, _ in edge_rows], self.table_errors)
+        self.notes.append(f"rule rows after a core reset and an APB reset during a write: "
+                          f"{len(self.table_errors)} of {len(edge_rows) + 1} differ")
+
     def check(self, bench):
         errors = [offset for offset, error in self.sweep_core if error]
         self.notes.append(f"core reset sweep: {len(self.sweep_core)} offsets, PSLVERR at core-cycle offsets "
@@ -1168,7 +1259,7 @@ class Resets(Scenario):
         retries = sum(1 for r in self.first_accesses if r and r[1])
         self.notes.append(f"first accesses after core resets: {len(self.first_accesses)}, "
                           f"{retries} answered PSLVERR")
-        return []
+        return self.table_errors
 
 
 class Workload(Scenario):

@@ -29,9 +29,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched in placement order"
 
+# The reset comes from the top's distribution flop beside the pin
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
+
 # Ports on a combinational path through the partition keep 320 ps on each side
 [[timing.port]]
-name = ["rst_n", "scan_*"]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]

@@ -109,3 +109,14 @@ proc open_timed {odb mode {clock_plan 1}} {
     set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
     set_propagated_clock [all_clocks]
 }
+
+# Count the markers in a detailed router's report
+proc route_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $markers
+}

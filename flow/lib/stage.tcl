@@ -62,6 +62,9 @@ set table [dict create \
         [list $out_dir/groute.odb]] \
     droute [list [list "$openroad flow/lib/droute.tcl"] \
         [concat flow/lib/droute.tcl $common flow/$block/setup.tcl $out_dir/groute.odb $view_inputs] \
+        [list $out_dir/route.odb]] \
+    finish [list [list "$openroad flow/lib/finish.tcl"] \
+        [concat flow/lib/finish.tcl $common flow/$block/setup.tcl $sdc $out_dir/route.odb $view_inputs] \
         [list $out_dir/final.odb $out_dir/final.def $out_dir/final.v $out_dir/final.spef]] \
     gds [list [list "tclsh flow/lib/gds.tcl $block"] \
         [concat flow/lib/gds.tcl flow/lib/platform.tcl flow/$block/setup.tcl $out_dir/final.def] \
@@ -126,7 +129,7 @@ foreach stage $stages {
     set log $out_dir/logs/$stage.log
     puts "stage: $block $stage started [clock format [clock seconds] -format %H:%M:%S], log in $log"
     set start [clock seconds]
-    set pattern {^(synth|scan|floorplan|place|stitch|report|abstract|picture|flow|guard|clock|route|finish|gds|views):|ERROR|Error|error:}
+    set pattern {^(synth|scan|floorplan|place|stitch|report|abstract|picture|flow|guard|clock|route|finish|gds|views|eco):|ERROR|Error|error:}
     set steps [lmap step $command {string cat "timeout $timeout_seconds " $step}]
     set script "set -o pipefail; export BLOCK=$block; ( [join $steps { && }] ) 2>&1 | tee $log | { grep --line-buffered -E '$pattern' || true; }"
     if {[catch {exec bash -c $script >@ stdout 2>@ stderr} message]} {

@@ -458,30 +458,141 @@
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
 00000000000800000000C00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
 00000000000800000000E00000000200
-0000000000090000005DE00000000200
+00000000000900000103E00000000200
 00000000000800000000C00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
-0000000000090000093CE00000000208
+00000000000900000B60E00000000208
 00000000000800000000C00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
-0000000000090000027BE00000000210
+000000000009000003D9E00000000210
 00000000000800000000C00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
-00000000000900000097E00000000218
+0000000000090000013DE00000000218
 00000000000800000000C00000000220
 00000000000800000000E00000000220
 00000000000800000000E00000000220
@@ -493,25 +604,25 @@
 00000000000800000000E00000000240
 00000000000800000000E00000000240
 00000000000800000000E00000000240
-0000000000090000005CE00000000240
+00000000000900000102E00000000240
 00000000000800000000C00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
-0000000000090000086FE00000000248
+00000000000900000A93E00000000248
 00000000000800000000C00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
-00000000000900000286E00000000250
+000000000009000003E4E00000000250
 00000000000800000000C00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
-00000000000900000097E00000000258
+0000000000090000013DE00000000258
 00000000000800000000C00000000260
 00000000000800000000E00000000260
 00000000000800000000E00000000260
@@ -523,25 +634,25 @@
 00000000000800000000E00000000280
 00000000000800000000E00000000280
 00000000000800000000E00000000280
-0000000000090000005AE00000000280
+00000000000900000100E00000000280
 00000000000800000000C00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
-000000000009000003DAE00000000288
+000000000009000005FEE00000000288
 00000000000800000000C00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
-00000000000900000164E00000000290
+000000000009000002C2E00000000290
 00000000000800000000C00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
-0000000000090000007EE00000000298
+00000000000900000124E00000000298
 00000000000800000000C000000002A0
 00000000000800000000E000000002A0
 00000000000800000000E000000002A0
@@ -553,25 +664,25 @@
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
 00000000000800000000E000000002C0
-0000000000090000005DE000000002C0
+00000000000900000103E000000002C0
 00000000000800000000C000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
-00000000000900000937E000000002C8
+00000000000900000B5BE000000002C8
 00000000000800000000C000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
-0000000000090000027BE000000002D0
+000000000009000003D9E000000002D0
 00000000000800000000C000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
-00000000000900000097E000000002D8
+0000000000090000013DE000000002D8
 00000000000800000000C000000002E0
 00000000000800000000E000000002E0
 00000000000800000000E000000002E0

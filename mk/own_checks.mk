@@ -1,0 +1,30 @@
+# Own checks: flat timing, clock skew, Vt share
+
+STA := sta -no_splash -exit -threads $(FLOW_THREADS)
+OWN_CORNERS := SS TT FF
+FLAT_TARGETS := flat-timing-SS flat-timing-FF
+PARTITION_SKEW_TARGETS := $(foreach level,lane policy,$(addprefix clock-skew-$(level)-,$(OWN_CORNERS)))
+TOP_SKEW_TARGETS := $(addprefix clock-skew-top-,$(OWN_CORNERS))
+SLVT_TARGETS := slvt-share-lane slvt-share-policy slvt-share-top
+
+.PHONY: flat-timing clock-skew slvt-share $(FLAT_TARGETS) $(PARTITION_SKEW_TARGETS) $(TOP_SKEW_TARGETS) $(SLVT_TARGETS)
+
+# Views run first, so that the flat run prints both
+flat-timing: $(FLAT_TARGETS)
+
+$(FLAT_TARGETS): flat-timing-%:
+	CORNER=$* FLAT_MODE=views $(STA) scripts/flat_timing.tcl
+	CORNER=$* FLAT_MODE=flat $(STA) scripts/flat_timing.tcl
+
+clock-skew: $(PARTITION_SKEW_TARGETS) $(TOP_SKEW_TARGETS)
+
+$(PARTITION_SKEW_TARGETS): clock-skew-%:
+	LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(OPENROAD) scripts/clock_skew.tcl
+
+$(TOP_SKEW_TARGETS): clock-skew-top-%:
+	LEVEL=top CORNER=$* $(STA) scripts/clock_skew.tcl
+
+slvt-share: $(SLVT_TARGETS)
+
+$(SLVT_TARGETS): slvt-share-%:
+	LEVEL=$* $(OPENROAD) scripts/slvt_share.tcl

@@ -1,0 +1,462 @@
+Own checks: flat timing, clock skew and Vt share
+=================================================
+
+Three scripts measure what the sign-off tool does not report. They time the
+whole engine in one STA session with the partitions' routed netlists and
+parasitics, they measure clock latency and skew at the registers on each
+partition's ports, and they count the share of each threshold-voltage flavour.
+Each run takes one corner, writes a summary under ``build/own-checks/`` and
+prints it. A run exits non-zero on a missing or empty input, an empty
+environment variable, a database of the wrong level, a failed link, a SPEF that
+annotates nothing or carries names that match nothing, and a figure that it
+cannot read.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script and tool
+     - Default inputs
+     - Summary in ``build/own-checks/``
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl`` in sta, SS and FF, the views run first
+     - ``build/top/final.{v,spef}``, ``build/{lane,policy}/final.{v,spef}``,
+       ``build/{lane,policy}/views``
+     - ``flat_timing_<mode>_<corner>.txt`` and ``.rpt``
+   * - ``clock-skew``
+     - ``scripts/clock_skew.tcl``, in openroad for the partitions and in sta
+       for the top, at SS, TT and FF
+     - ``build/{lane,policy}/final.{odb,spef}`` and the flat inputs
+     - ``clock_skew_<level>_<corner>.txt``
+   * - ``slvt-share``
+     - ``scripts/slvt_share.tcl`` in openroad
+     - ``build/<level>/final.odb``
+     - ``slvt_share_<level>_<database>.txt``
+
+The targets are in ``mk/own_checks.mk``. Each corner is a target of its own
+(``flat-timing-SS``, ``clock-skew-policy-TT``, ``slvt-share-top``), so ``make
+-j2 flat-timing`` runs SS and FF side by side. Pass ``FLOW_THREADS=4`` to stay
+within four threads for one run at a time.
+
+You can point any input elsewhere with ``TOP_NETLIST``, ``TOP_SPEF``,
+``LANE_NETLIST``, ``LANE_SPEF``, ``POLICY_NETLIST``, ``POLICY_SPEF``,
+``LANE_VIEWS``, ``POLICY_VIEWS`` (folders), ``LANE_DB``, ``POLICY_DB`` and
+``TOP_DB``. ``FLAT_MODE=views`` replaces the partitions' netlists and SPEF by
+their hand-off Liberty, which is what the top's flow times against.
+
+Inputs of this record
+---------------------
+
+The routed top did not exist yet, so the top was taken from its database after
+the clock tree (``build/top/cts.odb`` of 23 December, 01:01), with a netlist
+and a SPEF of placement estimates written from it. The partitions were being
+routed again during these runs, so their files were copied into
+``build/own-checks/inputs/`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files
+     - Written
+   * - lane
+     - ``final.odb``, ``final.v``, ``final.spef``, views
+     - 22 December, 23:38 (views to 23:39)
+   * - policy
+     - ``final.odb``, ``final.v``, ``final.spef``, views
+     - 22 December, 23:26 to 23:28
+   * - top
+     - ``cts.odb``, and ``place.odb`` for the Vt share
+     - 23 December, 01:01 and 00:55
+
+The stand-in was written in a scratch openroad session, with the clock wires
+on M5 as in the top's clock plan::
+
+    read_db build/own-checks/inputs/top/cts.odb
+    foreach lib [cell_libs SS] { read_liberty $lib }
+    read_liberty build/own-checks/inputs/lane/views/jre_lane_SS.lib
+    read_liberty build/own-checks/inputs/policy/views/jre_policy_SS.lib
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    write_verilog build/own-checks/standin/top_cts.v
+    estimate_parasitics -placement -spef_file build/own-checks/standin/top_cts.spef
+
+The checks were then run with the copies and the stand-in named on the command
+line::
+
+    I=build/own-checks/inputs
+    make -f Makefile -f mk/own_checks.mk flat-timing clock-skew slvt-share FLOW_THREADS=4 \
+      TOP_NETLIST=build/own-checks/standin/top_cts.v TOP_SPEF=build/own-checks/standin/top_cts.spef \
+      TOP_DB=$I/top/cts.odb LANE_DB=$I/lane/final.odb POLICY_DB=$I/policy/final.odb \
+      LANE_NETLIST=$I/lane/final.v LANE_SPEF=$I/lane/final.spef \
+      POLICY_NETLIST=$I/policy/final.v POLICY_SPEF=$I/policy/final.spef \
+      LANE_VIEWS=$I/lane/views POLICY_VIEWS=$I/policy/views
+
+Flat timing
+-----------
+
+The flat session reads the standard cells and the three SRAMs' typical views
+of one corner, the lane's netlist once and the policy's, and links
+``jre_top`` with no black boxes. Fill, decap and tap cells get empty modules
+from the kit's LEF classes (``CORE SPACER``, ``CORE WELLTAP``). The lane's
+SPEF is read under each of ``u_lane0`` to ``u_lane3`` and the policy's under
+``u_policy`` with ``read_spef -path``, then the top's. The top SDC is read in
+func mode with the clock tree built and propagated clocks. The SRAMs get the
+partitions' 0.90 and 1.10 cell derate again, because the top SDC names no
+SRAM.
+
+.. list-table:: Top on the stand-in, in ps
+   :header-rows: 1
+
+   * - Figure
+     - Flat, SS
+     - Views, SS
+     - Flat, FF
+     - Views, FF
+   * - Setup WNS
+     - -142.5
+     - +6.0
+     - +134.2
+     - +216.1
+   * - Setup TNS
+     - -9,333.2
+     - 0
+     - 0
+     - 0
+   * - Setup violations
+     - 248
+     - 0
+     - 0
+     - 0
+   * - Hold WNS
+     - -124.0
+     - +16.7
+     - -114.5
+     - +1.3
+   * - Hold THS
+     - -65,924.0
+     - 0
+     - -111,819.0
+     - 0
+   * - Hold violations
+     - 1,322
+     - 0
+     - 1,893
+     - 0
+
+.. list-table:: Worst slack of the endpoints in each part, flat, in ps
+   :header-rows: 1
+
+   * - Endpoints in
+     - Setup, SS
+     - Hold, FF
+   * - ``u_lane0`` to ``u_lane3``
+     - +8.2, +20.8, -45.1, -24.1
+     - +2.5, +2.6, +2.4, +2.4
+   * - ``u_policy``
+     - -81.0
+     - -11.0
+   * - top
+     - -142.5
+     - -114.5
+
+Inside the partitions the flat figures agree with the partitions' own runs.
+Hold in ``u_policy`` at FF is -11.0 ps, as in the policy's sign-off run
+(Policy sign-off run), and the lanes read +2.4 to +2.6 ps against +5.7 and
++6.2 ps alone (Lane sign-off runs). The worst endpoints in there are
+register-to-register and register-to-SRAM paths.
+
+Paths that cross a partition edge or a top port differ by 100 ps and more
+between the two modes, for three reasons.
+
+**Port budgets.** The top SDC takes its port budgets from the mean clock
+arrival of every register. In the flat session that mean covers the 24,000
+partition flops, which the top's tree clocks early, so the reference moves
+from 345.4 ps to 235.5 ps at FF. The worst FF hold endpoints at the top are
+its stream-input slices::
+
+    views:  345.4  345.4   clock network delay (propagated)    ...   1.4   slack (MET)
+    flat:   235.5  235.5   clock network delay (propagated)    ... -108.5   slack (VIOLATED)
+
+The worst setup endpoints at SS are top outputs (``m1_axis_tdata[39]``,
+-142.5 ps) for the same reason. Sign-off reads the layout flat, so its budgets
+may follow the flat mean too. That has not been checked.
+
+**Boundary parasitics.** sta keeps one parasitic network for each net, and the top
+SPEF, read last, replaces the partition side of every net that crosses an
+edge. The summary counts 1,442 such drivers. A partition output then has no
+wire at all (``u_lane0/sts_malformed``: wire capacitance 0.00), and the lane's
+own 9.5 fF of clock wire behind its ``clk`` pin is lost. The views keep both.
+The top hold path ``u_lane0/sts_malformed`` to ``u_core_regs.error_flags[8]``
+at FF shows the size:
+
+.. list-table:: Hold path from ``u_lane0`` at FF, in ps
+   :header-rows: 1
+
+   * - Step
+     - Flat
+     - Views
+     - Difference
+   * - Top tree to the lane (root input, view pin)
+     - 94.9
+     - 145.2
+     - 50.3
+   * - Lane, clock pin to output pin
+     - 192.4
+     - 227.5
+     - 35.1
+   * - Top wire and ``_27340_`` (OA21)
+     - 12.3
+     - 53.0
+     - 40.7
+   * - Slack
+     - -114.5
+     - +11.5
+     - 126.0
+
+The 40.7 ps come from the missing top-side wire in the flat session. Part
+of the 50.3 ps is the missing lane-side clock wire. The 35.1 ps are the view's
+single clock-to-output value (226 ps at FF), which the top uses for early and
+late paths. Flat hold across the edges is therefore too pessimistic by up to
+about 90 ps on this path, and the view too optimistic by about 35 ps. You need
+one flat SPEF with the two halves of each boundary net joined, or the routed
+top's own flat extraction, before you use these flat figures across the
+edges.
+
+**Clock arrival.** The top's tree reaches the partitions' flops 100 to 210 ps
+before the top's own registers beside them (next section). Even with the
+50 ps above taken off, that is the main cause of the flat hold misses into
+the top.
+
+Clock latency and skew
+----------------------
+
+A port register is a flop whose D pin an input port reaches, or whose output
+reaches an output port, through at most two logic cells. Buffers, inverters
+and delay cells (``BUF*``, ``INV*``, ``HB*``) are not counted, paths are
+followed for 24 cells at most, and arcs that a constant disables
+(``scan_en`` in func mode) are not followed. The clock, reset and scan ports
+are left out, because the synchronous reset reaches every flop in two levels.
+The walk follows the timing graph, so in the flat session it starts at the
+leaf pins on either side of each partition pin and stays on its side. Latency
+is the arrival of the rising edge of ``clk`` at each register's clock pin,
+including the SDC's port driver. Late arrivals are given, and skew is their
+spread within the group.
+
+.. list-table:: Partitions on their own routed databases, in ps
+   :header-rows: 1
+
+   * - Level, corner
+     - Port registers
+     - Latency min, max, mean
+     - Skew
+     - All registers, mean and skew
+   * - lane, SS
+     - 335
+     - 255.8, 276.0, 266.4
+     - 20.2
+     - 255.5, 87.7
+   * - lane, TT
+     - 335
+     - 186.7, 203.7, 196.1
+     - 17.0
+     - 188.5, 68.1
+   * - lane, FF
+     - 335
+     - 147.2, 163.5, 156.4
+     - 16.3
+     - 150.4, 58.4
+   * - policy, SS
+     - 1,568
+     - 316.5, 377.5, 343.9
+     - 61.0
+     - 351.6, 146.7
+   * - policy, TT
+     - 1,568
+     - 234.9, 281.8, 255.9
+     - 46.9
+     - 261.3, 128.5
+   * - policy, FF
+     - 1,568
+     - 189.4, 228.5, 206.0
+     - 39.1
+     - 210.0, 118.9
+
+Of the lane's port registers, 212 face inputs and 124 outputs. For the
+policy the figures are 1,410 and 190. The flat session finds the same 335 and
+1,568 registers behind each instance.
+
+.. list-table:: Top on the stand-in, flat, mean late latency in ps
+   :header-rows: 1
+
+   * - Corner
+     - Port registers of u_lane0 to u_lane3
+     - Top registers beside them
+     - Port registers of u_policy
+     - Top registers beside it
+     - Top minus partition
+   * - SS
+     - 410.0, 440.1, 471.0, 471.0
+     - 599.1, 612.3, 600.4, 611.8
+     - 403.9
+     - 616.2
+     - 129.4 to 212.3
+   * - TT
+     - 307.9, 330.1, 352.0, 352.0
+     - 461.3, 472.6, 462.5, 472.3
+     - 298.4
+     - 476.8
+     - 110.5 to 178.4
+   * - FF
+     - 249.8, 267.4, 285.8, 285.8
+     - 381.6, 391.5, 382.9, 391.4
+     - 238.5
+     - 395.8
+     - 97.2 to 157.4
+
+Skew within each lane's port registers stays 16 to 20 ps, and within the
+policy's 54 to 75 ps, as alone. The top's registers beside a partition spread
+over 62 to 96 ps. The 3,408 registers of the top on ``clk`` average 611.4 ps at
+SS (``apb_pclk`` registers are left out). Note that the partitions' figures in
+the flat session lack the clock wire behind each partition pin, as explained
+above. At FF the lane's pin sits about 50 ps later in the views run, which
+still leaves the top's registers 50 to 110 ps behind the partitions.
+
+Vt share
+--------
+
+Fill, decap and tap cells and the macros and partitions are left out. Areas are
+the cell outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, database
+     - Cells
+     - SLVT
+     - LVT
+     - RVT
+     - SLVT area
+   * - lane, ``final.odb``
+     - 23,022
+     - 325 (1.4%)
+     - 20,191 (87.7%)
+     - 2,506 (10.9%)
+     - 40.5 um2 (1.2%)
+   * - policy, ``final.odb``
+     - 44,670
+     - 496 (1.1%)
+     - 37,687 (84.4%)
+     - 6,487 (14.5%)
+     - 43.2 um2 (0.6%)
+   * - top, ``cts.odb``
+     - 23,988
+     - 78 (0.3%)
+     - 19,488 (81.2%)
+     - 4,422 (18.4%)
+     - 13.0 um2 (0.4%)
+   * - top, ``place.odb``
+     - 20,464
+     - 39 (0.2%)
+     - 19,039 (93.0%)
+     - 1,386 (6.8%)
+     - 6.5 um2 (0.2%)
+
+Failure demonstrations
+----------------------
+
+Each script was run once or more on a bad input. Every run below exited
+non-zero with the message shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script, input
+     - Message
+   * - ``flat_timing.tcl``, ``LANE_SPEF=build/own-checks/no_such.spef``
+     - ``flat: FAIL missing or empty input: lane_spef build/own-checks/no_such.spef``
+   * - ``flat_timing.tcl``, default inputs before the top is routed
+     - ``flat: FAIL missing or empty input: top_netlist build/top/final.v, top_spef build/top/final.spef``
+   * - ``flat_timing.tcl``, the policy's netlist as ``LANE_NETLIST``
+     - ``flat: FAIL jre_top did not link: module jre_lane not found for instance u_lane0; ...`` (all four lanes)
+   * - ``flat_timing.tcl`` in views mode, the lane's SPEF as ``TOP_SPEF``
+     - ``flat: FAIL build/own-checks/inputs/lane/final.spef has 337599 names that match nothing``
+   * - ``flat_timing.tcl`` in views mode, a SPEF cut to its header and one
+       unknown net
+     - ``flat: FAIL build/own-checks/demos/no_nets.spef annotates nothing``
+   * - ``clock_skew.tcl``, ``LANE_DB=`` (empty)
+     - ``skew: FAIL LANE_DB is set but empty``
+   * - ``clock_skew.tcl``, the policy's database as ``LANE_DB``
+     - ``skew: FAIL build/own-checks/inputs/policy/final.odb holds jre_policy, not jre_lane``
+   * - ``clock_skew.tcl``, the policy's SPEF as ``LANE_SPEF``
+     - ``skew: FAIL build/own-checks/inputs/policy/final.spef has 5006 names that match nothing``
+   * - ``clock_skew.tcl``, ``LEVEL=top`` in openroad
+     - ``skew: FAIL LEVEL=top runs in sta``
+   * - ``slvt_share.tcl``, ``TOP_DB=`` (empty)
+     - ``vt: FAIL TOP_DB is set but empty``
+   * - ``slvt_share.tcl``, default top database
+     - ``vt: FAIL missing or empty database 'build/top/final.odb'``
+   * - ``slvt_share.tcl``, the lane's database as ``POLICY_DB``
+     - ``vt: FAIL build/own-checks/inputs/lane/final.odb holds jre_lane, not jre_policy``
+   * - ``slvt_share.tcl``, a database cut to 20 MB
+     - ``vt: FAIL cannot read build/own-checks/demos/truncated.odb: ORD-0054``
+
+With the cut database, openroad crashes on its way out after the message
+(exit code 139). Every other run exits with 1. For example::
+
+    $ env CORNER=SS LANE_NETLIST=build/own-checks/inputs/policy/final.v \
+        sta -no_splash -exit -threads 4 scripts/flat_timing.tcl
+    ...
+    flat: FAIL jre_top did not link: module jre_lane not found for instance u_lane0; module jre_lane
+    not found for instance u_lane1; module jre_lane not found for instance u_lane2; module jre_lane
+    not found for instance u_lane3
+
+Run times
+---------
+
+All runs used four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Memory
+   * - Flat timing, one corner (160,762 leaf cells)
+     - 85 to 100 s, 70 s of it loading
+     - 2.7 GB
+   * - Views timing, one corner
+     - 13 s
+     - 0.6 GB
+   * - Clock skew of the lane, of the policy, one corner
+     - 16 to 18 s, 25 to 28 s
+     - 1.2 GB for the policy
+   * - Clock skew of the top, one corner
+     - 74 to 78 s
+     -
+   * - Vt share, one level
+     - 1 to 4 s
+     -
+   * - ``make flat-timing``, ``clock-skew``, ``slvt-share`` in a row
+     - 212 s, 366 s, 5 s
+     -
+
+What is not measured
+--------------------
+
+* The routed top. Every top figure here comes from the database after the
+  clock tree with placement parasitics. Run the targets again without the
+  stand-in variables once ``build/top/final.{v,spef,odb}`` exist.
+* Partitions routed after 22 December, 23:38. They were being rerun during
+  these measurements.
+* The far side of each boundary net in the flat session (1,442 drivers), as
+  explained above. No stitched SPEF exists yet.
+* Flat timing at TT (``CORNER=TT`` runs, but ``make flat-timing`` covers SS
+  and FF only), shift mode and the ``apb_pclk`` domain.
+* Falling-edge latency. Every register measured is clocked on the rising edge
+  of ``clk``.
+* Whether sign-off's flat read of the top takes the same mean clock arrival as
+  the flat session here.
