@@ -682,13 +682,16 @@ Power and IR drop
 Partitions route signals on M1 to M6 and keep their supply at or below M6. The
 top routes on M1 to M7 and carries power on M8 and M9, dropping to the
 partitions' M6 straps through M7. Over a partition the top routes on M7, and on
-M6 between the partition's own M6 shapes, which the partition's view gives
-exactly. M1 to M5 of a partition are closed to the top. The static IR-drop limit of 3% for each rail
+M6 between the partition's own M6 shapes, which the partition's view lists and
+the top blocks exactly. M1 to M5 of a partition are closed to the top. The static IR-drop limit of 3% for each rail
 is shared out, since the drops of the levels add: 2.5% for the top and 0.5%
 inside each partition, fed from its pins. Each rail has its own bump array at a
 50 um pitch, tightened to about 35 um over the bank row, which dissipates
-32 mW in about 13,000 um2 (2.5 W/mm2). Macro power for the drop is 4 mW for
-each ``fakeram_256x128`` and 2 mW for each other macro.
+32 mW in about 13,000 um2 (2.5 W/mm2). VSS bumps sit half a pitch east of the
+VDD bumps. Each bump stands on its rail's nearest M9 strap, which moves it by up
+to 12.5 um from the ideal array, and is fed at three points 6 um apart under its
+16 um pad. Macro power for the drop is 4 mW for each ``fakeram_256x128`` and
+2 mW for each other macro.
 
 Verification
 ------------
@@ -776,18 +779,23 @@ Run                    What it drives
 ``test=loops``         CLOSE then KEY, sibling subtrees deeper than the stack's flop
                        cache, a document one ``}`` short and one with an extra ``}``
 ``test=blanking``      subtree blanking, values longer than the delay line, documents
-                       longer than 128 beats, a key cut off before its value
+                       longer than 128 beats, a key cut off before its value, redacted
+                       scalars and small containers at every byte position, brackets in
+                       a redacted string, documents cut off inside a redacted value
 ``test=depth``         nesting at, one above and far above the depth limit, nesting past
-                       the limit in a beat that holds no key with the lane idle
+                       the limit in a beat that holds no key with the lane idle, CLOSEs
+                       below depth 0 ahead of a redacted array past the limit
 ``test=banks``         all four lanes on one bank, key-dense traffic on all four lanes
 ``test=stalls``        random downstream stalls and upstream gaps
 ``test=rules``         rule writes during traffic, a row rewritten to delete a rule,
-                       read-back, a lookup meeting a write on its row
+                       read-back, a lookup meeting a write on its row, rows one address
+                       bit from a base row in every bank
 ``test=apb``           every register, access errors, counters, the interrupt
 ``test=resets``        each reset alone in mid-traffic and the first access after each
                        ends, both together, at the minimum length, from a random start,
                        in each cycle of the APB-to-core handshake, an access pending
-                       when the core enters reset
+                       when the core enters reset, a rule write waiting out the table
+                       clear while an APB reset clears its staging words
 ``test=workload``      the sustained workload; prints ``FIGURE cycles_per_beat``
 =====================  =====================================================================
 

@@ -120,3 +120,20 @@ proc route_markers {report} {
     close $channel
     return $markers
 }
+
+# Extract the routed database into a SPEF. The extractor takes via
+# resistance from the technology, which has none, so set the platform's
+# cut resistances (ohms) first, as sign-off does.
+proc extract_routed {spef} {
+    global platform_dir
+    set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    dict for {layer ohms} $cuts {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}

@@ -2,21 +2,43 @@
 
 source flow/lib/common.tcl
 
-open_timed $out_dir/route.odb func 0
+# One corner a pass, as sign-off times them: the port budgets follow the
+# register nearest the mean clock arrival, and with SS and FF loaded together
+# that register differs, which read the lane's input paths 10 ps better than
+# sign-off did. SS repairs setup, FF repairs hold, and both repair slew and
+# capacitance.
+set corner $::env(FINISH_CORNER)
+set inputs [dict get {SS route FF eco} $corner]
+read_db $out_dir/$inputs.odb
+read_libs $corner
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
+set side [dict get {SS max FF min} $corner]
 
-# Extract the routes and time on them at SS and FF
+# Setup is repaired up to 12 ps, since sign-off picked another register
+# near the mean clock arrival as the port budgets' reference and read the
+# lane's input paths 9.9 ps worse than this session (-2.8 against +7.1 ps)
+set target [dict get {SS 12 FF 0} $corner]
+
+# Extract the routes and time on them. The extraction runs on a snapshot in
+# a session of its own, since extract_parasitics drops the router's patches,
+# and the repair route in this session then found most nets broken (DRT-0206).
 proc time_routed {} {
-    global out_dir platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/reports/finish.spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $out_dir/reports/finish.spef
-    }
+    global out_dir corner threads
+    set snapshot $out_dir/reports/finish_$corner.odb
+    write_db $snapshot
+    exec env EXTRACT_ODB=$snapshot EXTRACT_SPEF=$out_dir/reports/finish_$corner.spef \
+        openroad -exit -no_splash -no_init -threads $threads flow/lib/extract.tcl >@ stdout 2>@ stderr
+    read_spef $out_dir/reports/finish_$corner.spef
+    file delete $snapshot
 }
 
-# Each net's pins, so that a round can tell which nets it changed
+# Each net's pins and their cells, so that a round can tell which nets it changed
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -26,25 +48,32 @@ proc net_pins {block} {
         set names {}
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@$x,$y"
         }
         dict set pins [$net getName] [lsort $names]
     }
     return $pins
 }
 
+proc violations {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 # Repair what the extracted routes still miss, in at most two rounds, and
 # route only the nets that a round touched. Unchanged cells are locked
-# around legalization, so that only new and resized cells move.
+# around legalization, so that only new and resized cells move. Setup repair
+# only swaps Vt and sizes cells: the incremental global route did not see the
+# nets of swapped pins, which the detailed router then found broken
+# (DRT-0206), and buffering stopped on the routes' parasitics (RSZ-0074).
+file mkdir $out_dir/reports
 set rounds 2
 for {set round 1} {$round <= $rounds} {incr round} {
     time_routed
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set slews [sta::max_slew_violation_count]
-    set loads [sta::max_capacitance_violation_count]
-    puts "finish: round $round on extracted routes, [slack_summary], $slews slew and $loads capacitance violations"
-    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    lassign [violations] slews loads
+    puts "finish: $corner round $round on extracted routes, [slack_summary], $slews slew and $loads capacitance violations"
+    if {$slack >= $target && $slews == 0 && $loads == 0} {
         break
     }
 
@@ -57,10 +86,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$slews > 0 || $loads > 0} {
         repair_design -slew_margin 5 -cap_margin 5
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 5 -repair_tns 100
+    if {$slack < $target && $side eq "max"} {
+        repair_timing -setup -setup_margin [expr {$target + 3}] -repair_tns 100 \
+            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     }
-    if {$hold < 0} {
+    if {$slack < $target && $side eq "min"} {
         repair_timing -hold -hold_margin 5 -max_buffer_percent 10
     }
 
@@ -90,18 +120,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
             incr touched
         }
     }
-    puts "finish: round $round rerouting $touched nets"
+    puts "finish: $corner round $round rerouting $touched nets"
     global_route -end_incremental
     detailed_route -output_drc $out_dir/reports/finish_drc.rpt -verbose 1
     set markers [route_markers $out_dir/reports/finish_drc.rpt]
-    puts "finish: round $round detailed route left $markers markers"
+    puts "finish: $corner round $round detailed route left $markers markers"
     if {$markers > 0} {
         error "finish: $markers DRC markers after the repair route, see $out_dir/reports/finish_drc.rpt"
     }
     if {$round == $rounds} {
         time_routed
-        puts "finish: after round $round, [slack_summary], [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+        lassign [violations] slews loads
+        puts "finish: $corner after round $round, [slack_summary], $slews slew and $loads capacitance violations"
     }
+}
+
+if {$corner eq "SS"} {
+    save_stage eco
+    exit
 }
 
 # Fill every free site with plain fillers of each Vt, since decap next to routed wires can break spacing
@@ -116,6 +152,5 @@ write_verilog $out_dir/final.v
 puts "finish: wrote $out_dir/final.def and $out_dir/final.v"
 
 # Extract parasitics for the views and the reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+extract_routed $out_dir/final.spef
 puts "finish: wrote $out_dir/final.spef"

@@ -25,7 +25,8 @@ foreach module $hard_blocks {
     set other [dict get {jre_lane lane jre_policy policy} $module]
     lappend outline_inputs build/$other/outline.tcl
     foreach corner {SS} {
-        lappend view_inputs build/$other/views/$module.lef build/$other/views/${module}_$corner.lib
+        lappend view_inputs build/$other/views/$module.lef build/$other/views/${module}_$corner.lib \
+            build/$other/views/${module}_m6.txt
     }
 }
 
@@ -63,15 +64,15 @@ set table [dict create \
     droute [list [list "$openroad flow/lib/droute.tcl"] \
         [concat flow/lib/droute.tcl $common flow/$block/setup.tcl $out_dir/groute.odb $view_inputs] \
         [list $out_dir/route.odb]] \
-    finish [list [list "$openroad flow/lib/finish.tcl"] \
-        [concat flow/lib/finish.tcl $common flow/$block/setup.tcl $sdc $out_dir/route.odb $view_inputs] \
+    finish [list [list "env FINISH_CORNER=SS $openroad flow/lib/finish.tcl" "env FINISH_CORNER=FF $openroad flow/lib/finish.tcl"] \
+        [concat flow/lib/finish.tcl flow/lib/extract.tcl $common flow/$block/setup.tcl $sdc $out_dir/route.odb $view_inputs] \
         [list $out_dir/final.odb $out_dir/final.def $out_dir/final.v $out_dir/final.spef]] \
     gds [list [list "tclsh flow/lib/gds.tcl $block"] \
         [concat flow/lib/gds.tcl flow/lib/platform.tcl flow/$block/setup.tcl $out_dir/final.def] \
         [list $out_dir/final.gds]] \
     views [list [lmap corner {SS FF TT} {string cat "env VIEW_CORNER=$corner " $openroad " flow/lib/views.tcl"}] \
         [concat flow/lib/views.tcl $common flow/$block/setup.tcl $sdc $out_dir/final.odb $out_dir/final.spef] \
-        [concat [lmap suffix {.lef .v .spef _SS.lib _FF.lib _TT.lib} {string cat $out_dir/views/$top_module$suffix}]]] \
+        [concat [lmap suffix {.lef .v .spef _SS.lib _FF.lib _TT.lib _m6.txt} {string cat $out_dir/views/$top_module$suffix}]]] \
 ]
 
 # Hash the content of every input, so that a stage reruns only when one of them really changed

@@ -18,10 +18,13 @@ file mkdir $out_dir/views
 write_timing_model -library_name ${top_module}_$corner $out_dir/views/${top_module}_$corner.lib
 puts "views: wrote $out_dir/views/${top_module}_$corner.lib"
 if {$corner eq "SS"} {
-    # Block M1 to M5 whole but give M6 its real shapes. The global router
-    # also closes the layer above a macro's top blockage, so a whole M6
-    # blockage left the top no M7 over the partitions and no path across the
-    # policy (35,638 overflows after 10 iterations, against 1,519 after 30).
+    # Block M1 to M5 whole and leave M6 to a list of the partition's real
+    # M6 shapes, which the top turns into routing blockages of its own. The
+    # global router also closes the layer above a macro's top blockage, so a
+    # whole M6 blockage left the top no M7 over the partitions and no path
+    # across the policy (35,638 overflows after 10 iterations), and real M6
+    # shapes in the view still closed M7 above them (1,328 after 30); as the
+    # top's own blockages they route with no overflow.
     write_abstract_lef -bloat_occupied_layers $out_dir/views/$top_module.bloated.lef
     write_abstract_lef $out_dir/views/$top_module.real.lef
     set channel [open $out_dir/views/$top_module.real.lef]
@@ -31,17 +34,22 @@ if {$corner eq "SS"} {
     if {![regexp {    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $obstructions -> shapes]} {
         error "views: no M6 blockage in the real abstract"
     }
+    set channel [open $out_dir/views/${top_module}_m6.txt w]
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {RECT +(\S+) +(\S+) +(\S+) +(\S+) ;} $shapes] {
+        puts $channel "$x0 $y0 $x1 $y1"
+    }
+    close $channel
     set channel [open $out_dir/views/$top_module.bloated.lef]
     set bloated [read $channel]
     close $channel
-    if {[regsub {(  OBS\n(?:[^\n]*\n)*?    LAYER M6 ;\n)     RECT [^\n]*\n} $bloated "\\1$shapes" merged] != 1} {
+    if {[regsub {(  OBS\n(?:[^\n]*\n)*?)    LAYER M6 ;\n     RECT [^\n]*\n} $bloated {\1} merged] != 1} {
         error "views: no whole M6 blockage in the bloated abstract"
     }
     set channel [open $out_dir/views/$top_module.lef w]
     puts -nonewline $channel $merged
     close $channel
     file delete $out_dir/views/$top_module.bloated.lef $out_dir/views/$top_module.real.lef
-    puts "views: M6 blockage as [regexp -all {RECT} $shapes] real shapes"
+    puts "views: M6 left to [regexp -all {RECT} $shapes] real shapes in $out_dir/views/${top_module}_m6.txt"
     write_verilog $out_dir/views/$top_module.v
     file copy -force $out_dir/final.spef $out_dir/views/$top_module.spef
     puts "views: wrote $out_dir/views/$top_module.lef, .v and .spef"

@@ -98,6 +98,44 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Partition M6
+#   Each partition's real M6 shapes become routing blockages of the top, so
+#   that the top routes M6 between them and M7 over the whole partition
+#   (views.tcl explains why the view itself leaves M6 open).
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set level [dict get {jre_lane lane jre_policy policy} [$master getName]]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [$inst getOrient]
+    set channel [open build/$level/views/[$master getName]_m6.txt]
+    set shapes 0
+    while {[gets $channel line] >= 0} {
+        lassign [lmap value $line {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        switch $orient {
+            R0 {set corners [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
+            MX {set corners [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
+            MY {set corners [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
+            R180 {set corners [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
+            default {error "floorplan: [$inst getName] in orientation $orient"}
+        }
+        odb::dbObstruction_create $block $m6 {*}$corners
+        incr shapes
+    }
+    close $channel
+    if {$shapes == 0} {
+        error "floorplan: no M6 shapes for [$inst getName]"
+    }
+    puts "floorplan: [$inst getName] M6 blocked by $shapes shapes"
+}
+
 # Edge slices
 #   Each stream's edge slice is pinned in the channel between its pins and
 #   the lanes, so that the 480 ps (parser) and 430 ps (DMA) budgets are not

@@ -1,0 +1,74 @@
+Top global routing over the partitions
+======================================
+
+The top's first global route, on the partitions' views written with
+``write_abstract_lef -bloat_occupied_layers``, did not converge. After ten
+congestion iterations (``build/top/cts.odb``, 3 threads) it still had::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        471039   196775      41.77%       5 /  1 / 19378
+    M3        580135   201258      34.69%       1 /  3 /  5432
+    M4        445140   148641      33.39%       4 /  0 /  9958
+    M7        274508     1781       0.65%       0 /  0 /     0
+
+The overflowing gcells lay over the policy, with capacity 0, on nets such as
+a configuration bus from the west channel to lane 2 and buffered wires from
+the south channel to the north one. M7 carried almost nothing: the route
+guides held 20 M7 segments in the whole design, and ``net883`` crossed the
+policy on M3, where the view blocks every track.
+
+Cause
+-----
+
+The global router closes the layer above a macro's top blockage as well. The
+views block M1 to M6 over the whole partition, so M7 lost its capacity over
+every partition too. Three trials on the same placement show it:
+
+.. list-table:: M7 resources of the global router (original)
+   :header-rows: 1
+
+   * - Views
+     - M6 resources
+     - M7 resources
+   * - M1 to M6 blocked whole
+     - 412,094
+     - 406,903
+   * - partitions removed
+     - 2,091,496
+     - 1,913,811
+   * - M6 blockage left out of the view
+     - 962,264
+     - 1,913,811
+   * - M6 as the partitions' real shapes in the view
+     - 797,019
+     - 1,307,863
+   * - M6 left out of the view, the real shapes as top blockages
+     - 822,168
+     - 1,913,811
+
+Fix
+---
+
+The views (``flow/lib/views.tcl``) now block M1 to M5 whole and leave M6 to a
+list of the partition's real M6 shapes (``<module>_m6.txt`` beside the LEF).
+The top's floorplan turns each shape into a routing blockage of the top,
+transformed by the partition's orientation (966 shapes for the five
+instances), since blockages of the top's own do not close the layer above.
+The top then routes M7 over the partitions and M6 between their M6 shapes.
+
+.. list-table:: Overflow after 30 iterations, same placement
+   :header-rows: 1
+
+   * - Views
+     - Total overflow
+   * - M6 as real shapes in the view
+     - 1,328 (M7 1,008, over the policy's logic band)
+   * - M6 as top blockages
+     - 0
+
+Lowering the M7 adjustment from 0.25 to 0 left 1,395 overflows, since the
+overflowing gcells had no M7 capacity to scale.
+
+Not checked yet: detailed routing and DRC of the top on these blockages, and
+the coupling of top wires over a partition to the partition's own wires,
+which neither level's extraction sees.
