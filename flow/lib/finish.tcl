@@ -56,6 +56,45 @@ proc net_pins {block} {
     return $pins
 }
 
+# Put a buffer beside the loads that the extracted routes leave over the
+# slew limit, one for each net, since repair_design judges a net by its own
+# wire estimate and passed the policy's reset nets at 343 ps against 320
+proc split_slow_loads {} {
+    global block out_dir
+    set report $out_dir/reports/finish_slew.txt
+    report_check_types -max_slew -violators -no_line_splits > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set pins_of [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict lappend pins_of [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    dict for {net pins} $pins_of {
+        set sx 0
+        set sy 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set location [list [expr {$sx / [llength $pins] / double($dbu)}] [expr {$sy / [llength $pins] / double($dbu)}]]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
+            -buffer_name slew_split_$index -net_name slew_split_net_$index
+        incr index
+    }
+    puts "finish: split the slow loads of $index nets"
+}
+
 proc violations {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -85,6 +124,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     if {$slews > 0 || $loads > 0} {
         repair_design -slew_margin 5 -cap_margin 5
+    }
+    if {$slews > 0} {
+        split_slow_loads
     }
     if {$slack < $target && $side eq "max"} {
         repair_timing -setup -setup_margin [expr {$target + 3}] -repair_tns 100 \
