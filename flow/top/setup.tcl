@@ -24,3 +24,7 @@ set scan_chains {clk {20 21 22 23} apb_pclk {24}}
 set async_ports {rst_n apb_presetn}
 
 set max_layer M7
+
+# One round of routed repair, since each detailed route of the top takes
+# about 20 minutes
+set finish_rounds 1
