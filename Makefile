@@ -80,9 +80,9 @@ signoff: flow bump-sources
 	$(MAKE) signoff-lane signoff-policy
 	$(MAKE) signoff-top
 	$(MAKE) check-floorplan own-checks
-	scripts/scan_shift.sh lane
-	scripts/scan_shift.sh policy
-	scripts/scan_shift.sh top
+	scripts/scan_shift.sh lane --netlist build/lane/final.v
+	scripts/scan_shift.sh policy --netlist build/policy/final.v
+	scripts/scan_shift.sh top --netlist build/top/final.v
 	scripts/reset_xcheck.sh
 
 # Floorplan and scan targets of each placed level

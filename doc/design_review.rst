@@ -213,6 +213,17 @@ Found during the build
        spread evenly along its north edge; the die is 399 x 197 um, aspect
        2.03. No structure of the specification was cut to shrink the policy.
      - floorplan check in CI (aspect, gaps, channels); runs/flow/floorplan.rst
+   * - D3
+     - One synchronizer flop drove the core reset of about 2,000 top registers
+       and five partitions, through a buffer chain across the die, and on
+       through each lane's ``rst_n`` to ``s_axis_tready`` path; the top missed
+       setup by 278.3 ps at placement.
+     - high
+     - A third stage of 22 distribution flops, one for each partition, link
+       register set and stream slice, all sampling the synchronizer's second
+       stage, so every group leaves reset in the same cycle. The reset latency
+       is three ``clk`` edges; the minimum length stays 24 cycles.
+     - ``test=resets``; ``scripts/reset_xcheck.sh``; runs/flow/reset-distribution.rst
 
 The first review also worked these cases through the plan and found that they
 hold: escapes and braces inside strings across beats, a CLOSE followed by a KEY
