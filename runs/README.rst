@@ -129,6 +129,70 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 0
      - 44,670
 
+   * - place-4
+     - top
+     - global placement, reset distribution flops
+     - +1.6
+     - 0
+     - 40.8
+     - -
+     - -
+     - 20,464
+   * - place-5
+     - lane
+     - global placement
+     - -2.9
+     - -5.8
+     - 31.9
+     - -
+     - -
+     - 19,639
+   * - place-5
+     - policy
+     - global placement
+     - +1.1
+     - 0
+     - 39.3
+     - -
+     - -
+     - 36,699
+   * - place-5
+     - top
+     - global placement, routed partitions' views
+     - -40.4
+     - -74.9
+     - 40.8
+     - -
+     - -
+     - 20,463
+   * - record-2
+     - lane
+     - routed repair, whole signoff run, SIGNOFF PASS
+     - +5.3
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 22,960
+   * - record-2
+     - policy
+     - routed repair, whole signoff run, SIGNOFF PASS
+     - +20.8
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 52,055
+   * - route-1
+     - top
+     - global route (34 iterations), detailed route
+     - -125.0 (global route)
+     - -370.2
+     - 24.7
+     - 0
+     - 6
+     - -
+
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
 ready register), and the top's synchronized reset drove every register and
@@ -147,3 +211,13 @@ runs/flow/routing.rst and the sign-off records there.
 record-1 is the pair of recorded sign-off runs on the databases of commit
 d664116 (runs/signoff-record.rst); the lane has one open item (clock-pin slew),
 the policy four kinds (setup, hold, clock slew, electrical).
+
+place-4 ran with the core reset's distribution flops (runs/flow/reset-distribution.rst)
+on the earlier partition views. place-5 is this pass's flow from the same RTL,
+with the views that leave M6 to the top (runs/flow/top-routing.rst). record-2 is
+the pair of recorded sign-off runs after the routed repair stage
+(runs/flow/routed-repair.rst, runs/signoff-record.rst). route-1 of the top
+reached global route with no overflow after 34 iterations; its worst paths run
+from mid-die ``scan_in`` ports to lane 1 over a 470 ps wire, and detailed
+routing left six M6 shorts and spacing markers against the partitions' M6
+shapes over the policy.
