@@ -45,6 +45,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# APB registers are 32-bit words (interface, Register map)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address and every register is a 32-bit word, so bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -72,15 +78,20 @@ load_ff = 10.0
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "apb_presetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset pin is sampled by its own two-flop synchronizer, which times assertion and release"
+reason = "the core reset pin is sampled by its own two-flop synchronizer, which times assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "the APB reset pin is sampled by its own two-flop synchronizer in every mode, since test_mode bypasses only the core's"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_presetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives reset directly"
+reason = "test_mode bypasses the core reset synchronizer so that the tester drives the core reset directly"
 
 # APB to core handshake
 [[crossing]]
@@ -90,7 +101,7 @@ reason = "four-phase request, synchronized into clk by u_core_regs.u_req_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write", "u_apb_slave.rule_data"]
+from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write", "u_apb_slave.rule_data*"]
 reason = "held from the request until the acknowledge, and read only after the synchronized request rises"
 
 # Core to APB handshake and interrupt sources

@@ -460,3 +460,67 @@ What is not measured
   of ``clk``.
 * Whether sign-off's flat read of the top takes the same mean clock arrival as
   the flat session here.
+
+Routed top
+----------
+
+The same scripts ran on the routed top (``build/top/final.{v,spef,odb}``,
+built by the flow of commit 3d7fdd0) with the routed partitions, through
+``make flat-timing-SS flat-timing-FF clock-skew-top-SS slvt-share-top
+FLOW_THREADS=3``. Each flat corner took about two minutes.
+
+.. list-table:: Flat timing against the top's timing on the views, in ps
+   :header-rows: 1
+
+   * - Figure
+     - Flat
+     - Views
+   * - Setup WNS at SS
+     - -91.3
+     - -119.9
+   * - Setup TNS at SS (endpoints)
+     - -1,738.4 (65)
+     - -1,987.3 (75)
+   * - Hold WNS at SS
+     - -55.4
+     - +20.5
+   * - Setup WNS at FF
+     - +107.9
+     - +157.2
+   * - Hold WNS at FF (endpoints)
+     - -71.1 (1,417)
+     - +0.4 (0)
+
+The flat hold misses run from a partition's output registers into the top's
+registers next to it, for example from lane 2's ``m_axis_tdata[51]`` into its
+east slice at FF::
+
+    234.9   clock network delay at the lane's flop
+    324.1   data arrival time at the slice
+    377.0   clock network delay at the slice
+    -66.8   slack (VIOLATED)
+
+The top's tree clocks its own registers 76 to 162 ps after the port registers
+of the partitions beside them (SS, means of each group):
+
+======================  =================  ==========================  ==========
+Partition               Port registers     Top registers next to it    Offset
+======================  =================  ==========================  ==========
+u_lane0                 430.0              542.8                       112.7
+u_lane1                 430.0              557.7                       127.7
+u_lane2                 451.6              558.1                       106.6
+u_lane3                 489.7              565.2                       75.5
+u_policy                429.3              591.2                       161.9
+======================  =================  ==========================  ==========
+
+The views see none of this, so the top's own run, and sign-off, which times
+the top by the same views, pass these paths. The tree builder balanced the
+partitions' clock pins by the insertion delay of their views, and added five
+delay buffers (161 ps) ahead of the top's register tree. The next pass must
+clock the top's registers with the partitions' registers, for example by
+hanging each partition's clock pin on the top's register tree at the level
+whose arrival plus the partition's mean insertion matches the top's leaves,
+and be judged flat. Part of the flat figures still rests on the boundary nets'
+missing partition halves (1,539 drivers unannotated).
+
+SLVT share of the routed top: 261 cells (1.0%), 46.5 um2 (1.2%).
