@@ -64,7 +64,28 @@ place_pin_row [ports_matching {m1_axis_*}] east 2 [expr {$quarter - 1}]
 place_pin_row [ports_matching {m3_axis_*}] east [expr {$quarter + 1}] [expr {$half - 1}]
 place_pin_row [ports_matching {m2_axis_*}] east [expr {$half + 1}] [expr {$half + $quarter - 1}]
 place_pin_row [ports_matching {m0_axis_*}] east [expr {$half + $quarter + 1}] [expr {$die_height - 2}]
-place_pin_row [ports_matching {apb_* irq clk rst_n scan_en test_mode scan_in* scan_out*}] south 2 [expr {$die_width - 2}]
+# Each lane's scan ports stand on the south edge below its own side, since
+# scan_in is timed in func mode too and the first routed top missed setup by
+# 125 ps on a 470 ps wire from a mid-die scan_in to lane 1
+set west_scan {}
+set east_scan {}
+set middle_scan {}
+for {set bit 0} {$bit < 25} {incr bit} {
+    set pair [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+    if {$bit < 8} {
+        lappend west_scan {*}$pair
+    } elseif {$bit < 16} {
+        lappend east_scan {*}$pair
+    } else {
+        lappend middle_scan {*}$pair
+    }
+}
+set policy_west [expr {2 * $gap + $lane_width}]
+set policy_east [expr {$policy_west + $policy_width}]
+place_pin_row $west_scan south 2 [expr {$policy_west - 2}]
+place_pin_row $east_scan south [expr {$policy_east + 2}] [expr {$die_width - 2}]
+place_pin_row [concat [ports_matching {apb_* irq clk rst_n scan_en test_mode}] $middle_scan] south \
+    [expr {$policy_west + 2}] [expr {$policy_east - 2}]
 
 insert_taps
 
@@ -96,13 +117,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {jre_lane jre_policy} -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# Keep the core grid's M5 and M6 stripes off the partitions, whose views leave
+# M6 open: in the first routed top they ran over the lanes and shorted VDD to
+# VSS through them. A whole M6 blockage stands over each partition while
+# pdngen runs, and gives way to the real shapes after it.
+set m6 [[ord::get_db_tech] findLayer M6]
+set whole {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend whole [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 pdngen
+foreach obstruction $whole {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Partition M6
 #   Each partition's real M6 shapes become routing blockages of the top, so
 #   that the top routes M6 between them and M7 over the whole partition
 #   (views.tcl explains why the view itself leaves M6 open).
-set m6 [[ord::get_db_tech] findLayer M6]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {

@@ -72,3 +72,47 @@ overflowing gcells had no M7 capacity to scale.
 Not checked yet: detailed routing and DRC of the top on these blockages, and
 the coupling of top wires over a partition to the partition's own wires,
 which neither level's extraction sees.
+
+Second pass of the floorplan
+----------------------------
+
+The first whole sign-off run of the routed top found an LVS short from VDD
+to VSS through lanes 0 and 1: with M6 left out of the views, pdngen ran the
+top's M5 and M6 core stripes over the partitions (32 VSS M6 stripes over each
+lane). The floorplan now stands a whole M6 blockage over each partition
+while pdngen runs and replaces it by the real shapes after it; the M6 stripes
+over the partitions fall to none, and the M6-to-M7 vias onto each lane's
+straps stay (240 VDD and 248 VSS over lane 0). The same pass puts the scan
+ports of lanes 0 and 1 on the south edge west of the policy and those of
+lanes 2 and 3 east of it, since the first route missed setup by 125 ps on a
+470 ps wire from a mid-die ``scan_in`` to lane 1.
+
+``FLOW_THREADS=10 tclsh flow/lib/stage.tcl top floorplan place report cts
+groute``:
+
+.. list-table:: Top, SS, func
+   :header-rows: 1
+
+   * - Stage
+     - First pass (ps)
+     - Second pass (ps)
+   * - global placement WNS
+     - -40.4
+     - -78.1 (the APB held address into the read data, a two-period bound)
+   * - global route WNS, before repair
+     - -844.0
+     - -484.0
+   * - global route WNS, after repair
+     - -125.0
+     - +5.1
+   * - global route hold after repair (SS, FF)
+     - +24.7, +8.0
+     - +12.1, +8.0
+   * - overflow after 34 and 33 iterations
+     - 0
+     - 0
+
+The placement figure of the second pass is 25 ps outside the 5% rule; global
+route repair met it. Detailed routing, the routed repair and sign-off of the
+second pass had not run when this record was written; the figures of the
+top in the README come from the first pass.
