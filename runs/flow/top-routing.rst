@@ -113,6 +113,34 @@ groute``:
      - 0
 
 The placement figure of the second pass is 25 ps outside the 5% rule; global
-route repair met it. Detailed routing, the routed repair and sign-off of the
-second pass had not run when this record was written; the figures of the
-top in the README come from the first pass.
+route repair met it. Detailed routing of the second pass
+(``stage.tcl top droute finish gds``, 12 threads) left 10 markers, which
+fresh guides did not clear, and the extracted routes read far worse than the
+global route's estimate:
+
+.. list-table:: Second pass, finish stage on its own extraction
+   :header-rows: 1
+
+   * - Step
+     - SS setup (ps)
+     - SS TNS (ps)
+     - Hold (ps)
+     - Slew misses
+     - Markers
+   * - after detailed route
+     - -59.3
+     - -488.8
+     - +12.6 (SS)
+     - 23
+     - 10
+   * - after one round of repair
+     - -62.8
+     - -122.7
+     - +13.2 (SS), -4.7 (FF)
+     - 6
+     - 19
+
+The estimate at global route was 64 ps optimistic for the top, against 8 ps
+for the lane. The FF pass was still running when this record was written,
+and the second pass has no GDS or sign-off run yet; the figures of the top in
+the README come from the first pass.
