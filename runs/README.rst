@@ -193,6 +193,34 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 6
      - -
 
+   * - signoff-1
+     - top
+     - first whole signoff run, SIGNOFF FAIL (misses in signoff/pending)
+     - -119.9
+     - -1,885
+     - 0.4
+     - 0
+     - 1 router, 10 deck
+     - 20,463
+   * - place-6
+     - top
+     - global placement, second floorplan pass
+     - -78.1
+     - -180.1
+     - 21.0
+     - -
+     - -
+     - 20,432
+   * - route-2
+     - top
+     - global route, detailed route, one round of routed repair
+     - -62.8 (extracted)
+     - -122.7
+     - 13.2 (SS), -4.7 (FF)
+     - 0
+     - 19
+     - -
+
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
 ready register), and the top's synchronized reset drove every register and
@@ -221,3 +249,13 @@ reached global route with no overflow after 34 iterations; its worst paths run
 from mid-die ``scan_in`` ports to lane 1 over a 470 ps wire, and detailed
 routing left six M6 shorts and spacing markers against the partitions' M6
 shapes over the policy.
+
+signoff-1 is ``signoff run signoff/top.toml -j 8`` on route-1's database
+(flow of commit 3d7fdd0); runs/signoff-record.rst has its check lines and
+signoff/pending its misses. place-6 and route-2 are the second pass of the
+top's floorplan (commit 3a49654: no core stripes over the partitions, scan
+ports by their partitions). Its placement misses the 5% rule by 25 ps on the
+APB held address into the read data, its global route after repair read
++5.1 ps, and its extracted routes -59.3 ps before and -62.8 ps after one
+round of repair (runs/flow/top-routing.rst). It has no GDS or sign-off run
+yet. runs/layout/top_place.png is place-6; top_route.png is route-1.
