@@ -688,8 +688,8 @@ is shared out, since the drops of the levels add: 2.5% for the top and 0.5%
 inside each partition, fed from its pins. Each rail has its own bump array at a
 50 um pitch, tightened to about 35 um over the bank row, which dissipates
 32 mW in about 13,000 um2 (2.5 W/mm2). VSS bumps sit half a pitch east of the
-VDD bumps. Each bump stands on its rail's nearest M9 strap, which moves it by up
-to 12.5 um from the ideal array, and is fed at three points 6 um apart under its
+VDD bumps. Each bump stands on its rail's nearest M9 strap (12.5 um pitch for
+each rail), which moves it by up to 6.25 um from the ideal array, and is fed at three points 6 um apart under its
 16 um pad. Macro power for the drop is 4 mW for each ``fakeram_256x128`` and
 2 mW for each other macro.
 

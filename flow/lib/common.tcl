@@ -84,6 +84,12 @@ proc read_constraints {mode} {
         lappend files $::env(FLOW_FAULT)
     }
     guarded_read_sdc $files
+
+    # Cap the fanout that repair leaves, where the level asks for it
+    global repair_fanout
+    if {[info exists repair_fanout]} {
+        set_max_fanout $repair_fanout [current_design]
+    }
 }
 
 proc save_stage {name} {

@@ -14,9 +14,10 @@ puts "route: global route done"
 # Time on the routes, repair what they broke, and route the repairs
 estimate_parasitics -global_routing
 puts "route: global route, [slack_summary]"
-# Setup keeps 5 ps over its target, since the extracted lane read 0.1 ps worse than its global routes
+# Setup keeps 5 ps over its target unless the level asks for more, since the
+# extracted lane read 0.1 ps worse than its global routes
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin [expr {[info exists groute_setup_margin] ? $groute_setup_margin : 5}] -repair_tns 100
 repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 8}] -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,25 @@ read_constraints func
 file mkdir $out_dir/views
 write_timing_model -library_name ${top_module}_$corner $out_dir/views/${top_module}_$corner.lib
 puts "views: wrote $out_dir/views/${top_module}_$corner.lib"
+
+# Give the clock pin the registers' mean clock latency as its insertion delay.
+# The writer spans every clock sink, SRAM pins included, and the top's tree
+# builder balanced its own registers against that latest sink, which clocked
+# them 52 to 98 ps after the partitions' registers at SS.
+set view $out_dir/views/${top_module}_$corner.lib
+set insertion [format %.5f [mean_clock_arrival clk]]
+set channel [open $view]
+set text [read $channel]
+close $channel
+set count [regsub -all {(_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[^"]*("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[^"]*} \
+    $text "\\1$insertion\\2$insertion" text]
+if {$count != 2} {
+    error "views: $count clock tree path groups in $view, not 2"
+}
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "views: clock insertion delay $insertion ps in $view"
 if {$corner eq "SS"} {
     # Block M1 to M5 whole and leave M6 to a list of the partition's real
     # M6 shapes, which the top turns into routing blockages of its own. The

@@ -103,8 +103,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# Lay M8 and M9 at a quarter of the bump pitch. At half of it the first
+# routed top dropped 3.97% of VDD at the policy, against 2.5%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -138,6 +140,12 @@ foreach obstruction $whole {
 #   Each partition's real M6 shapes become routing blockages of the top, so
 #   that the top routes M6 between them and M7 over the whole partition
 #   (views.tcl explains why the view itself leaves M6 open).
+# Widen each blockage in x to whole router gcells (0.57 um from the die
+# origin) and 0.1 um past them. The global router leaves the gcell that holds
+# a blockage's x edge open, and its M6 guides ended there with no room for a
+# V6 landing, which left all ten markers of the second pass over the policy.
+set gcell [expr {round(0.57 * $dbu)}]
+set landing [expr {round(0.1 * $dbu)}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -161,7 +169,10 @@ foreach inst [$block getInsts] {
             R180 {set corners [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
             default {error "floorplan: [$inst getName] in orientation $orient"}
         }
-        odb::dbObstruction_create $block $m6 {*}$corners
+        lassign $corners left bottom right top
+        set left [expr {max([$box xMin], ($left / $gcell) * $gcell - $landing)}]
+        set right [expr {min([$box xMax], (($right + $gcell - 1) / $gcell) * $gcell + $landing)}]
+        odb::dbObstruction_create $block $m6 $left $bottom $right $top
         incr shapes
     }
     close $channel

@@ -25,6 +25,15 @@ set async_ports {rst_n apb_presetn}
 
 set max_layer M7
 
+# Cap repair's fanout at 16. The held APB address drives about 400 read-mux
+# loads around the channels, and repair_design buffered that net as a chain
+# of 25 repeaters (placement -78.1 ps at SS); with the cap it builds a tree.
+set repair_fanout 16
+
+# Repair setup at global route to 40 ps, since the second floorplan pass read
+# +5.1 ps there and -59.3 ps on its extracted routes
+set groute_setup_margin 40
+
 # One round of routed repair, since each detailed route of the top takes
 # about 20 minutes
 set finish_rounds 1

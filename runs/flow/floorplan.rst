@@ -205,7 +205,8 @@ Partitions carry M1 and M2 rails, M5 stripes (0.12 um, 5.4 um pitch) and M6
 straps (0.288 um, 5.4 um pitch), which are their supply pins. The SRAMs' M4
 bars join the M5 stripes above them in a macro grid with a 2 um halo. The top
 repeats the rails and M5/M6 stripes in its channels and adds M7 straps
-(0.544 um, 10.8 um pitch), M8 and M9 (1.6 um, 25 um pitch). The M7 straps land
+(0.544 um, 10.8 um pitch), M8 and M9 (1.6 um, 12.5 um pitch, 25 um until the
+first routed top dropped 3.97% of VDD at the policy). The M7 straps land
 on the partitions' M6 straps through a macro grid. M6 to M7 vias use a cut
 pitch of 0.34 x 0.08 um and M8 to M9 vias 0.114 um, since the default arrays
 break the deck's via spacing. Bumps and the drop analysis come with routing.
