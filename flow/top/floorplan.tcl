@@ -140,12 +140,6 @@ foreach obstruction $whole {
 #   Each partition's real M6 shapes become routing blockages of the top, so
 #   that the top routes M6 between them and M7 over the whole partition
 #   (views.tcl explains why the view itself leaves M6 open).
-# Widen each blockage in x to whole router gcells (0.57 um from the die
-# origin) and 0.1 um past them. The global router leaves the gcell that holds
-# a blockage's x edge open, and its M6 guides ended there with no room for a
-# V6 landing, which left all ten markers of the second pass over the policy.
-set gcell [expr {round(0.57 * $dbu)}]
-set landing [expr {round(0.1 * $dbu)}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -169,10 +163,7 @@ foreach inst [$block getInsts] {
             R180 {set corners [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
             default {error "floorplan: [$inst getName] in orientation $orient"}
         }
-        lassign $corners left bottom right top
-        set left [expr {max([$box xMin], ($left / $gcell) * $gcell - $landing)}]
-        set right [expr {min([$box xMax], (($right + $gcell - 1) / $gcell) * $gcell + $landing)}]
-        odb::dbObstruction_create $block $m6 $left $bottom $right $top
+        odb::dbObstruction_create $block $m6 {*}$corners
         incr shapes
     }
     close $channel
