@@ -10,15 +10,18 @@ source scripts/own_common.tcl
 
 # Pick one corner a process, since several corners in one session mix their
 # clock latencies. FLAT_MODE=views reads the partitions' hand-off Liberty in
-# place of their netlists and SPEF, as the top's flow does.
+# place of their netlists and SPEF, as the top's flow does. FLAT_MODE=reference
+# is the views session that a flat run starts to find the SDC's reference
+# registers.
 set corner [setting CORNER ""]
 if {$corner ni {SS TT FF}} {
     fail "CORNER must be SS, TT or FF, not '$corner'"
 }
-set session_mode [setting FLAT_MODE flat]
-if {$session_mode ni {flat views}} {
-    fail "FLAT_MODE must be flat or views, not '$session_mode'"
+set requested_mode [setting FLAT_MODE flat]
+if {$requested_mode ni {flat views reference}} {
+    fail "FLAT_MODE must be flat, views or reference, not '$requested_mode'"
 }
+set session_mode [expr {$requested_mode eq "reference" ? "views" : $requested_mode}]
 set out_dir [setting OWN_CHECKS_DIR build/own-checks]
 file mkdir $out_dir
 
@@ -35,10 +38,9 @@ if {$session_mode eq "flat"} {
     dict set inputs lane_spef [setting LANE_SPEF build/lane/final.spef]
     dict set inputs policy_netlist [setting POLICY_NETLIST build/policy/final.v]
     dict set inputs policy_spef [setting POLICY_SPEF build/policy/final.spef]
-} else {
-    dict set inputs lane_view [setting LANE_VIEWS build/lane/views]/jre_lane_$corner.lib
-    dict set inputs policy_view [setting POLICY_VIEWS build/policy/views]/jre_policy_$corner.lib
 }
+dict set inputs lane_view [setting LANE_VIEWS build/lane/views]/jre_lane_$corner.lib
+dict set inputs policy_view [setting POLICY_VIEWS build/policy/views]/jre_policy_$corner.lib
 set missing {}
 dict for {key path} $inputs {
     if {![file isfile $path] || [file size $path] == 0} {
@@ -48,7 +50,7 @@ dict for {key path} $inputs {
 if {[llength $missing]} {
     fail "missing or empty input: [join $missing {, }]"
 }
-note "$session_mode session at $corner"
+note "$requested_mode session at $corner"
 dict for {key path} $inputs {
     note [format "  %-15s %s (%s)" $key $path [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1]]
 }
@@ -127,20 +129,52 @@ if {[llength $wrong]} {
 }
 note "linked jre_top: [sta::network_leaf_instance_count] leaf cells, partitions as [expr {$session_mode eq "flat" ? "netlists" : "views"}]"
 
-# Count the drivers that no SPEF has reached yet
-proc unannotated_drivers {} {
+# List the partition pins whose flat net has leaf pins or ports on both sides
+proc edge_pins {partitions} {
+    set found {}
+    foreach partition $partitions {
+        foreach pin [get_pins $partition/*] {
+            set inside 0
+            set outside 0
+            set connected [$pin connected_pin_iterator]
+            while {[$connected has_next]} {
+                set other [$connected next]
+                if {![$other is_leaf] && ![$other is_top_level_port]} {
+                    continue
+                }
+                if {[string match $partition/* [get_full_name $other]]} {
+                    incr inside
+                } else {
+                    incr outside
+                }
+            }
+            $connected finish
+            if {$inside && $outside} {
+                lappend found [list $partition [get_name [$pin port]]]
+            }
+        }
+    }
+    return $found
+}
+
+# Count the drivers that no SPEF has reached, and those it reaches in part
+proc annotation_counts {} {
     sta::redirect_string_begin
     report_parasitic_annotation
     set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         fail "unparsed report_parasitic_annotation: [string range $text 0 200]"
     }
-    return $count
+    return [list $unannotated $partial]
 }
 
-# Read one SPEF and require that it annotates drivers
-proc read_parasitics {path {instance ""}} {
-    set before [unannotated_drivers]
+# Read one SPEF and require that it annotates drivers. The edge nets' SPEF
+# reaches drivers that are annotated in part already, so it is judged by the
+# partial count.
+proc read_parasitics {path {instance ""} {measure unannotated}} {
+    set index [expr {$measure eq "partial" ? 1 : 0}]
+    set before [lindex [annotation_counts] $index]
     set arguments [expr {$instance eq "" ? {} : [list -path $instance]}]
     sta::redirect_string_begin
     set code [catch {read_spef {*}$arguments $path} message]
@@ -149,16 +183,58 @@ proc read_parasitics {path {instance ""}} {
         fail "read_spef $arguments $path: $message"
     }
     set warnings [regexp -all -line {^Warning} $text]
-    set after [unannotated_drivers]
+    set after [lindex [annotation_counts] $index]
     set annotated [expr {$before - $after}]
-    note [format "  %-9s %s: %d drivers annotated, %d warnings, %d left" \
-        [expr {$instance eq "" ? "top" : $instance}] $path $annotated $warnings $after]
+    if {$measure eq "partial"} {
+        set label edges
+        set outcome completed
+    } else {
+        set label [expr {$instance eq "" ? "top" : $instance}]
+        set outcome annotated
+    }
+    note [format "  %-9s %s: %d drivers %s, %d warnings, %d left" $label $path $annotated $outcome $warnings $after]
     if {$annotated <= 0} {
         fail "$path annotates nothing[expr {$instance eq "" ? "" : " under $instance"}]"
     }
     if {$warnings} {
         puts [join [lrange [split [string trim $text] \n] 0 4] \n]
         fail "$path has $warnings names that match nothing[expr {$instance eq "" ? "" : " under $instance"}]"
+    }
+}
+
+# Join the two halves of every edge net. sta keeps one parasitic network for a
+# flat net, found under its top net, so each SPEF alone leaves the far side of
+# an edge net bare.
+if {$session_mode eq "flat"} {
+    set pins_file $out_dir/flat_edge_pins_$corner.txt
+    set edges_spef $out_dir/flat_edges_$corner.spef
+    set found [edge_pins $partitions]
+    set channel [open $pins_file w]
+    foreach pin $found {
+        puts $channel [join $pin " "]
+    }
+    close $channel
+    note "joining the halves of the nets on [llength $found] partition pins"
+    set command [list [setting PYTHON_EXE python3] scripts/stitch_spef.py --top [dict get $inputs top_spef] \
+        --pins $pins_file --output $edges_spef]
+    foreach name $partitions {
+        set key [expr {[string match u_lane* $name] ? "lane_spef" : "policy_spef"}]
+        lappend command --partition $name=[dict get $inputs $key]
+    }
+    file delete $edges_spef
+    set pipe [open |[concat $command [list 2>@1]] r]
+    set last ""
+    set joined_nets 0
+    while {[gets $pipe line] >= 0} {
+        note "  $line"
+        regexp {^stitch: FAIL (.*)$} $line -> last
+        regexp {^stitch: wrote (\d+) flat nets} $line -> joined_nets
+    }
+    if {[catch {close $pipe} message]} {
+        fail "scripts/stitch_spef.py: [expr {$last eq "" ? [string trim $message] : $last}]"
+    }
+    if {![file isfile $edges_spef] || $joined_nets == 0} {
+        fail "scripts/stitch_spef.py joined no net into $edges_spef"
     }
 }
 
@@ -170,25 +246,101 @@ if {$session_mode eq "flat"} {
     read_parasitics [dict get $inputs policy_spef] u_policy
 }
 read_parasitics [dict get $inputs top_spef]
-set left_unannotated [unannotated_drivers]
-
-# Count the drivers whose net the SPEF reaches in part. sta keeps one parasitic
-# network a net, so a net that crosses a partition edge keeps only the side in
-# the top SPEF, which is read last.
-sta::redirect_string_begin
-report_parasitic_annotation
-set text [sta::redirect_string_end]
-if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial_drivers]} {
-    fail "unparsed report_parasitic_annotation: [string range $text 0 200]"
+if {$session_mode eq "flat"} {
+    read_parasitics $edges_spef "" partial
 }
+lassign [annotation_counts] left_unannotated partial_drivers
 note "$left_unannotated drivers unannotated, $partial_drivers partially annotated"
 
+# Stop on any edge net that is still annotated in part
+if {$partial_drivers} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    regexp {partially unannotated drivers\.\s*(.*)$} $text -> listed
+    fail "$partial_drivers drivers are annotated in part, first [join [lrange [split [string trim $listed] \n] 0 5] {;}]"
+}
+
+# Find the SDC's port budget references
+set sdc_file constraints/top.sdc
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+set reference_names [regexp -all -inline {set (\w+) \[at_mean_arrival (\w+)\]} $sdc_text]
+if {![llength $reference_names]} {
+    fail "$sdc_file takes no reference from at_mean_arrival"
+}
+
+# Take the flat run's references from a views session. at_mean_arrival picks
+# the register nearest the mean clock arrival of every register in the
+# session, and in the flat session that mean would run over the partitions'
+# flops, which the top's own analysis never sees.
+if {$session_mode eq "flat"} {
+    note "finding the reference registers in a views session"
+    set saved_mode $::env(FLAT_MODE)
+    set ::env(FLAT_MODE) reference
+    set pipe [open |[list [info nameofexecutable] -no_splash -exit -threads [sta::thread_count] scripts/flat_timing.tcl 2>@1] r]
+    set ::env(FLAT_MODE) $saved_mode
+    set references {}
+    set last ""
+    while {[gets $pipe line] >= 0} {
+        if {[regexp {^\S+: (.*)$} $line -> message]} {
+            note "  views: $message"
+            regexp {^FAIL (.*)$} $message -> last
+            if {[regexp {^reference (\S+) (\S+)$} $message -> clock pin]} {
+                dict set references $clock $pin
+            }
+        }
+    }
+    if {[catch {close $pipe} message]} {
+        fail "views session for the references: [expr {$last eq "" ? [string trim $message] : $last}]"
+    }
+    set flat_sdc $out_dir/top_flat_$corner.sdc
+    set text $sdc_text
+    foreach {match variable clock} $reference_names {
+        if {![dict exists $references $clock]} {
+            fail "the views session gave no reference register for $clock"
+        }
+        set pin [dict get $references $clock]
+        if {[llength [get_pins -quiet $pin]] != 1} {
+            fail "reference pin $pin of the views session is not in the flat netlist"
+        }
+        set call "\[at_mean_arrival $clock\]"
+        if {[regexp -all ***=$call $text] != 1} {
+            fail "$sdc_file has [regexp -all ***=$call $text] calls '$call', not one"
+        }
+        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    }
+    set channel [open $flat_sdc w]
+    puts $channel "# Run-time copy of $sdc_file with the views session's references, written by scripts/flat_timing.tcl"
+    puts -nonewline $channel $text
+    close $channel
+} else {
+    set flat_sdc $sdc_file
+}
+
 # Read the top constraints in func mode with propagated clocks
-note "reading constraints/top.sdc"
+note "reading $flat_sdc"
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
-read_sdc constraints/top.sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+
+# Name the register behind each reference
+set reference_pins {}
+foreach {match variable clock} $reference_names {
+    set words [set ::$variable]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+        fail "$variable in $sdc_file has no reference pin: $words"
+    }
+    set pin [get_full_name [lindex $words $index+1]]
+    dict set reference_pins $clock $pin
+    note "reference $clock $pin"
+}
+if {$requested_mode eq "reference"} {
+    exit 0
+}
 
 # Repeat the partitions' derate for the SRAMs, since their one typical view
 # serves every corner and the top SDC names no SRAM
@@ -284,6 +436,12 @@ dict for {key path} $inputs {
 lappend lines "leaf_cells [sta::network_leaf_instance_count]"
 lappend lines "unannotated_drivers $left_unannotated"
 lappend lines "partially_annotated_drivers $partial_drivers"
+if {$session_mode eq "flat"} {
+    lappend lines "joined_edge_nets $joined_nets"
+}
+dict for {clock pin} $reference_pins {
+    lappend lines [format "reference %s %s %.1f" $clock $pin [get_property [get_pins $pin] arrival_max_rise]]
+}
 lappend lines "endpoints $endpoint_count"
 foreach key {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations} {
     set value [dict get $figures $key]

@@ -8,8 +8,8 @@ partition's ports, and they count the share of each threshold-voltage flavour.
 Each run takes one corner, writes a summary under ``build/own-checks/`` and
 prints it. A run exits non-zero on a missing or empty input, an empty
 environment variable, a database of the wrong level, a failed link, a SPEF that
-annotates nothing or carries names that match nothing, and a figure that it
-cannot read.
+annotates nothing or carries names that match nothing, a partition-edge net
+whose two halves cannot be joined, and a figure that it cannot read.
 
 Running the checks
 ------------------
@@ -44,8 +44,10 @@ within four threads for one run at a time.
 You can point any input elsewhere with ``TOP_NETLIST``, ``TOP_SPEF``,
 ``LANE_NETLIST``, ``LANE_SPEF``, ``POLICY_NETLIST``, ``POLICY_SPEF``,
 ``LANE_VIEWS``, ``POLICY_VIEWS`` (folders), ``LANE_DB``, ``POLICY_DB`` and
-``TOP_DB``. ``FLAT_MODE=views`` replaces the partitions' netlists and SPEF by
-their hand-off Liberty, which is what the top's flow times against.
+``TOP_DB``, and the output folder with ``OWN_CHECKS_DIR``. ``FLAT_MODE=views``
+replaces the partitions' netlists and SPEF by their hand-off Liberty, which is
+what the top's flow times against. A flat run needs the views too, because it
+takes the SDC's reference registers from a views session of its own.
 
 Inputs of this record
 ---------------------
@@ -103,10 +105,12 @@ of one corner, the lane's netlist once and the policy's, and links
 ``jre_top`` with no black boxes. Fill, decap and tap cells get empty modules
 from the kit's LEF classes (``CORE SPACER``, ``CORE WELLTAP``). The lane's
 SPEF is read under each of ``u_lane0`` to ``u_lane3`` and the policy's under
-``u_policy`` with ``read_spef -path``, then the top's. The top SDC is read in
+``u_policy`` with ``read_spef -path``, then the top's, then the joined
+partition-edge nets (see Partition-edge nets below). The top SDC is read in
 func mode with the clock tree built and propagated clocks. The SRAMs get the
 partitions' 0.90 and 1.10 cell derate again, because the top SDC names no
-SRAM.
+SRAM. The figures in this section were taken before the edge nets were
+joined and before the reference registers were taken from the views.
 
 .. list-table:: Top on the stand-in, in ps
    :header-rows: 1
@@ -365,6 +369,164 @@ the cell outlines.
      - 1,386 (6.8%)
      - 6.5 um2 (0.2%)
 
+Partition-edge nets
+-------------------
+
+A net that crosses a partition edge has two halves. The partition's SPEF
+holds the wire from the partition's cells to its port, and the top's SPEF
+holds the wire from the top's cells to the partition pin. sta keeps one
+parasitic network for each flat net, so the flat session used to time every
+edge net on one half only. A partition output kept the partition half
+(``u_lane2/output193/Y`` saw 0.9 fF, where the top SPEF alone has 25.2 fF and
+54.6 ps of top wire). A net driven from the top kept the top half and reached
+the loads inside the partition with no delay, and that includes the clock
+(0.0 ps from ``wire3493`` and ``delaybuf_14_clk`` to each lane's first clock
+buffer).
+
+The flat run now lists every partition pin whose flat net has leaf pins or
+ports on both sides, 1,443 pins on the pass-1 inputs.
+``scripts/stitch_spef.py`` takes the top's net on each pin and the partition's
+net on the port, renames the partition's nodes into the instance
+(``u_lane2/output193:Y``), merges the pin node with the port node, and writes
+one net for each of the 1,442 flat nets to ``flat_edges_<corner>.spef`` in the
+output folder. That file is read after the top's SPEF. Coupling capacitance is
+grounded at the net's own node, as ``read_spef`` does by default. Each joined
+net is written under its top net's name, because sta finds a flat net's
+parasitics there. A net written under the partition's inner name
+(``u_lane2/m_axis_tdata[51]``) is read without a warning and never used.
+
+The run stops with a message when a listed pin has no net in the top SPEF or
+no net on the port in the partition SPEF, when a flat net runs through a
+partition from one top net to another, and when any driver is still annotated
+in part after the joined nets are read. After the joined nets, the partly
+annotated drivers drop from 1,442 to 0. ``u_lane2/output193/Y`` drives 25.2 fF
+and reaches ``_32100_/A1`` 56.2 ps later at FF (0.0 ps before), and
+``wire3493/Y`` reaches ``u_lane2/delaybuf_11_clk/A`` 36.1 ps later (0.0 ps
+before).
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+The top SDC sets its port delays against the register nearest the mean clock
+arrival (``at_mean_arrival``). In the flat session that mean ran over the
+partitions' flops too and picked
+``u_policy/g_bank[6].u_bank.g_queue[2].u_queue.read_pointer[1]$_SDFFE_PN0P_``
+at FF (237.8 ps on the hold path), where the top's own analysis picks a top
+register (316.7 ps). The flat run now starts a views session of the same
+corner (``FLAT_MODE=reference``, about 20 s), lets the SDC's own call choose
+the register there, and reads a run-time copy of the SDC
+(``top_flat_<corner>.sdc``) in which each ``[at_mean_arrival CLOCK]`` is
+replaced by that register's clock pin. This was preferred to a mean over the
+top's own registers in the flat session, because the choice stays with the
+SDC's code and the design the top is analysed on. The run fails if the SDC
+does not hold exactly one such call for each clock, or if the register is
+missing from the flat netlist.
+
+.. list-table:: Registers chosen, late clock arrival in ps
+   :header-rows: 1
+
+   * - Corner, clock
+     - Register
+     - Views
+     - Flat
+   * - SS, ``clk``
+     - ``g_lane_paths[2].u_stream_path.u_east_slice.entry[41]$_SDFFE_PN0P_``
+     - 567.1
+     - 567.1
+   * - FF, ``clk``
+     - ``g_lane_paths[2].u_stream_path.g_input_channel.u_input_channel_slice.entry[74]$_SDFFE_PN0P_``
+     - 357.9
+     - 357.9
+
+For ``apb_pclk`` the views session picks ``u_apb_slave.rule_data1[24]$_SDFFE_PN0P_``
+at SS and ``u_apb_slave.rule_data2[25]$_SDFFE_PN0P_`` at FF.
+
+Results
+~~~~~~~
+
+The inputs are the routed top of the first floorplan pass (``final.v`` and
+``final.spef``, 23 December, 06:18) and the partitions of 23 December (lane
+``final.v``, ``final.spef`` and views 04:38 to 04:39, policy 05:16 to 05:18),
+copied to ``build/own-checks/pass1-inputs/`` first. The figures after the change come
+from::
+
+    I=build/own-checks/pass1-inputs
+    make flat-timing FLOW_THREADS=4 OWN_CHECKS_DIR=build/own-checks/pass1 \
+      TOP_NETLIST=$I/top/final.v TOP_SPEF=$I/top/final.spef \
+      LANE_NETLIST=$I/lane/final.v LANE_SPEF=$I/lane/final.spef \
+      POLICY_NETLIST=$I/policy/final.v POLICY_SPEF=$I/policy/final.spef \
+      LANE_VIEWS=$I/lane/views POLICY_VIEWS=$I/policy/views
+
+The figures before it come from the previous script on the same inputs.
+
+.. list-table:: Flat before, flat after and views, in ps
+   :header-rows: 1
+
+   * - Figure
+     - SS, before
+     - SS, after
+     - SS, views
+     - FF, before
+     - FF, after
+     - FF, views
+   * - Setup WNS
+     - -91.3
+     - -119.8
+     - -119.9
+     - +107.9
+     - +66.0
+     - +157.2
+   * - Setup TNS
+     - -1,738.4
+     - -35,563.1
+     - -1,987.3
+     - 0
+     - 0
+     - 0
+   * - Setup endpoints failing
+     - 65
+     - 523
+     - 75
+     - 0
+     - 0
+     - 0
+   * - Hold WNS
+     - -55.4
+     - +16.7
+     - +20.5
+     - -71.1
+     - -10.4
+     - -22.7
+   * - Hold TNS
+     - -2,517.8
+     - 0
+     - 0
+     - -33,464.9
+     - -10.4
+     - -72.8
+   * - Hold endpoints failing
+     - 191
+     - 0
+     - 0
+     - 1,417
+     - 1
+     - 26
+
+The two changes were made together, so the table does not separate them.
+The flat hold misses into the top are gone except for
+``u_policy/rule_rsp_data[3]`` into ``u_core_regs.u_rule_sequencer.read_data[3]``
+(-10.4 ps at FF, -71.1 ps before). Setup at SS is now much worse flat than on
+the views. The worst paths run from top registers into the lanes over long top
+wires whose delay to the loads inside the partition used to be zero, for
+example ``u_core_regs.cfg_depth_limit[31]`` into ``u_lane3`` (-114.8 ps), with
+391.5 ps from ``wire2778/Y`` to the output of ``u_lane3/input5``, and
+``scan_in[4]`` into ``u_lane1`` (-119.8 ps) through 9.1 kOhm of top wire. The
+views pass the first path through the same pin (``u_lane3/cfg_depth_limit[4]``)
+with +13.5 ps, against 279.5 ps of top wire and the view's 332.5 ps setup
+arc. How much of the difference comes from the lane-side wire, the view's arc
+and the clock offset between the top's and the lane's registers has not been
+split.
+
 Failure demonstrations
 ----------------------
 
@@ -387,6 +549,15 @@ non-zero with the message shown.
    * - ``flat_timing.tcl`` in views mode, a SPEF cut to its header and one
        unknown net
      - ``flat: FAIL build/own-checks/demos/no_nets.spef annotates nothing``
+   * - ``flat_timing.tcl`` at FF, a lane SPEF without the net on port
+       ``m_axis_tdata[51]`` as ``LANE_SPEF``
+     - ``flat: FAIL scripts/stitch_spef.py: 4 edge pins cannot be joined, first
+       u_lane0/m_axis_tdata[51]: build/own-checks/demos/lane_without_tdata51.spef has no
+       net on port m_axis_tdata[51]``
+   * - ``stitch_spef.py`` alone, a top SPEF without ``net3488`` (the clock into
+       ``u_lane2``)
+     - ``stitch: FAIL 1 edge pins cannot be joined, first u_lane2/clk: no net of
+       the top SPEF reaches the pin``
    * - ``clock_skew.tcl``, ``LANE_DB=`` (empty)
      - ``skew: FAIL LANE_DB is set but empty``
    * - ``clock_skew.tcl``, the policy's database as ``LANE_DB``
@@ -428,6 +599,10 @@ All runs used four threads.
    * - Flat timing, one corner (160,762 leaf cells)
      - 85 to 100 s, 70 s of it loading
      - 2.7 GB
+   * - Flat timing on the routed top with the edge nets joined, one corner
+       (169,029 leaf cells)
+     - 109 to 113 s, about 10 s of it joining and 20 s finding the references
+     -
    * - Views timing, one corner
      - 13 s
      - 0.6 GB
@@ -452,8 +627,8 @@ What is not measured
   stand-in variables once ``build/top/final.{v,spef,odb}`` exist.
 * Partitions routed after 22 December, 23:38. They were being rerun during
   these measurements.
-* The far side of each boundary net in the flat session (1,442 drivers), as
-  explained above. No stitched SPEF exists yet.
+* The boundary figures on the stand-in. The edge nets were joined later, on
+  the routed top only (Partition-edge nets).
 * Flat timing at TT (``CORNER=TT`` runs, but ``make flat-timing`` covers SS
   and FF only), shift mode and the ``apb_pclk`` domain.
 * Falling-edge latency. Every register measured is clocked on the rising edge
@@ -520,7 +695,10 @@ delay buffers (161 ps) ahead of the top's register tree. The next pass must
 clock the top's registers with the partitions' registers, for example by
 hanging each partition's clock pin on the top's register tree at the level
 whose arrival plus the partition's mean insertion matches the top's leaves,
-and be judged flat. Part of the flat figures still rests on the boundary nets'
-missing partition halves (1,539 drivers unannotated).
+and be judged flat. These flat figures still lack the far half of every
+boundary net and use the flat mean for the port budgets. Both are corrected
+in the next section. The 1,539 drivers that stay unannotated are the outputs
+of the clock trees' dummy load cells (``clkload*``) and two unused APB address
+ports, which drive no wire.
 
 SLVT share of the routed top: 261 cells (1.0%), 46.5 um2 (1.2%).
