@@ -220,6 +220,33 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 0
      - 19
      - -
+   * - record-3
+     - policy
+     - rebuilt by the flow of faba5f9, whole signoff run, SIGNOFF PASS
+     - +14.4
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 51,996
+   * - place-7
+     - top
+     - global placement, third pass
+     - -7.7
+     - -8.5
+     - 22.5
+     - -
+     - -
+     - 20,432
+   * - cts-7
+     - top
+     - clock tree and repair, third pass
+     - +2.9
+     - 0
+     - 8.7 (SS), 8.0 (FF)
+     - -
+     - -
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -258,4 +285,11 @@ ports by their partitions). Its placement misses the 5% rule by 25 ps on the
 APB held address into the read data, its global route after repair read
 +5.1 ps, and its extracted routes -59.3 ps before and -62.8 ps after one
 round of repair (runs/flow/top-routing.rst). It has no GDS or sign-off run
-yet. runs/layout/top_place.png is place-6; top_route.png is route-1.
+yet. runs/layout/top_place.png is place-7; top_route.png is route-1.
+
+record-3 is ``signoff run signoff/policy.toml -j 3 --record`` on the policy
+that the flow of commit faba5f9 rebuilt. place-7 and cts-7 are the top's
+third pass (commits faba5f9 and 65145ab, runs/flow/top-routing.rst): repair's
+fanout cap took the held APB address from a chain of 25 repeaters to a tree,
+and the views' insertion delay at the registers' mean took the top's tree
+from 21 delay buffers to 11.

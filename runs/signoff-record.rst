@@ -1,11 +1,14 @@
 Recorded sign-off runs of the partitions
 ========================================
 
-Both partitions were judged on the routed databases that the flow of commit
-41b60c8 built (the lane's finish stage ran before the slow-load split was
-added to it, which takes no effect on the lane), with
-``signoff run signoff/<level>.toml -j <3 or 4> --record``. Each run wrote its
-figures into runs/signoff.csv. Both end ``SIGNOFF PASS``.
+The lane was judged on the routed database that the flow of commit 41b60c8
+built (the lane's finish stage ran before the slow-load split was added to
+it, which takes no effect on the lane; the flow of commit faba5f9 rebuilds
+the same database and GDS). The policy was judged again on the database that
+the flow of commit faba5f9 built, which differs from its first recorded one
+in the routed repair stage. Each run is
+``signoff run signoff/<level>.toml -j <3 or 4> --record`` and wrote its figures
+into runs/signoff.csv. Both end ``SIGNOFF PASS``.
 
 Lane (``build/signoff/lane-base``)::
 
@@ -45,7 +48,7 @@ Lane (``build/signoff/lane-base``)::
    PASS  structure    7 of 7 items passed, 17 s
    SIGNOFF PASS lane-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Policy (``build/signoff/policy-base``)::
+Policy (``build/signoff/policy-base``, commit faba5f9's flow)::
 
    N/A   antenna      the kit has no antenna rules
    N/A   faults       no [[fault]] is listed for this run
@@ -54,33 +57,33 @@ Policy (``build/signoff/policy-base``)::
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   record       13 figures were written to runs/signoff.csv, not compared
-   PASS  bench        14 of 14 items passed, 52 s
-   PASS  clocks       10 of 10 items passed, 588 s
-   PASS  constrained  19 of 19 items passed, 587 s
-   PASS  corners      11 of 11 items passed, 305 s
-   PASS  coverage     3 of 3 items passed, 177 s
-   PASS  crossings    2 of 2 items passed, 83 s
+   PASS  bench        14 of 14 items passed, 404 s
+   PASS  clocks       10 of 10 items passed, 1029 s
+   PASS  constrained  19 of 19 items passed, 1029 s
+   PASS  corners      11 of 11 items passed, 416 s
+   PASS  coverage     3 of 3 items passed, 567 s
+   PASS  crossings    2 of 2 items passed, 64 s
    PASS  design       14 of 14 items passed, 1 s
-   PASS  drc          3 of 3 items passed, 1322 s
-   PASS  electrical   13 of 13 items passed, 303 s
-   PASS  equiv        6 of 6 items passed, 82 s
-   PASS  exceptions   3 of 3 items passed, 587 s
-   PASS  gatesim      22 of 22 items passed, 978 s
-   PASS  grid         7 of 7 items passed, 80 s
-   PASS  ir           2 of 2 items passed, 849 s
+   PASS  drc          3 of 3 items passed, 1611 s
+   PASS  electrical   13 of 13 items passed, 414 s
+   PASS  equiv        6 of 6 items passed, 63 s
+   PASS  exceptions   3 of 3 items passed, 1029 s
+   PASS  gatesim      22 of 22 items passed, 1147 s
+   PASS  grid         7 of 7 items passed, 232 s
+   PASS  ir           2 of 2 items passed, 829 s
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  lvs          7 of 7 items passed, 235 s
-   PASS  macros       7 of 7 items passed, 432 s
-   PASS  mutants      2 of 2 items passed, 1348 s
-   PASS  parasitics   3 of 3 items passed, 305 s
-   PASS  placement    4 of 4 items passed, 57 s
-   PASS  power        3 of 3 items passed, 664 s
-   PASS  routing      6 of 6 items passed, 564 s
-   PASS  rtl          6 of 6 items passed, 228 s
-   PASS  sdc          20 of 20 items passed, 588 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  slack        36 of 36 items passed, 306 s
-   PASS  structure    6 of 6 items passed, 34 s
+   PASS  lvs          7 of 7 items passed, 237 s
+   PASS  macros       7 of 7 items passed, 560 s
+   PASS  mutants      2 of 2 items passed, 1653 s
+   PASS  parasitics   3 of 3 items passed, 415 s
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  power        3 of 3 items passed, 685 s
+   PASS  routing      6 of 6 items passed, 735 s
+   PASS  rtl          6 of 6 items passed, 320 s
+   PASS  sdc          20 of 20 items passed, 1029 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  slack        36 of 36 items passed, 416 s
+   PASS  structure    6 of 6 items passed, 29 s
    SIGNOFF PASS policy-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Figures of the two runs:
@@ -88,17 +91,17 @@ Figures of the two runs:
 =========================  ==============  ==============
 Figure                     Lane            Policy
 =========================  ==============  ==============
-Setup slack at SS          +5.3 ps         +20.8 ps
-Hold slack at FF           +5.7 ps         +4.4 ps
+Setup slack at SS          +5.3 ps         +14.4 ps
+Hold slack at FF           +5.7 ps         +8.0 ps
 Cells at synthesis         20,507          36,254
-Cell area                  3,353.9 um2     8,114.2 um2
-Power (TT, workload)       18.5 mW         60.1 mW
-Wire length                105,070 um      459,610 um
+Cell area                  3,353.9 um2     8,111.5 um2
+Power (TT, workload)       18.5 mW         60.2 mW
+Wire length                105,070 um      463,521 um
 Utilization                58.2%           59.8%
-Static IR drop             0.273%          0.235%
-Clock-pin slew at TT       24.4 ps         29.2 ps
-Port register skew (SS)    26.5 ps         27.2 ps
-Placed cells               22,960          52,055
+Static IR drop             0.273%          0.128%
+Clock-pin slew at TT       24.4 ps         30.8 ps
+Port register skew (SS)    26.5 ps         26.1 ps
+Placed cells               22,960          51,996
 =========================  ==============  ==============
 
 Power and IR drop rest on the fakeram views and the macro power of the

@@ -13,15 +13,15 @@ lane-base,synth_cells,20507
 lane-base,timed_endpoints,15414
 lane-base,wire_length_um,105070
 policy-base,bench_cycles_per_beat,1.1804
-policy-base,cell_area_um2,8114.24
+policy-base,cell_area_um2,8111.5
 policy-base,core_area_um2,32468.2
 policy-base,die_area_um2,33251.6
 policy-base,excepted_endpoints,0
 policy-base,exceptions,2
-policy-base,hold_slack_ns,0.004362
+policy-base,hold_slack_ns,0.007973
 policy-base,period_ns,1.066
-policy-base,power_mw,60.1091
-policy-base,setup_slack_ns,0.020827
+policy-base,power_mw,60.1576
+policy-base,setup_slack_ns,0.014398
 policy-base,synth_cells,36254
 policy-base,timed_endpoints,41842
-policy-base,wire_length_um,459609
+policy-base,wire_length_um,463521

@@ -144,3 +144,84 @@ The estimate at global route was 64 ps optimistic for the top, against 8 ps
 for the lane. The FF pass was still running when this record was written,
 and the second pass has no GDS or sign-off run yet; the figures of the top in
 the README come from the first pass.
+
+Third pass
+----------
+
+The third pass (commits faba5f9 and 65145ab) keeps the second pass's
+floorplan and changes five things, each from a report of the second pass or
+of the first routed top:
+
+* Repair caps fanout at 16 at the top. The held APB address (``req_addr[3]``)
+  drives about 400 read-mux loads in the channels, and ``repair_design``
+  buffered it as a chain of 25 repeaters of 30 ps each, which was the whole
+  -78.1 ps miss at placement.
+* M8 and M9 straps go from 25 um to 12.5 um pitch for the IR drop over the
+  policy (3.97% of VDD in the first routed top). The bump feed points are
+  regenerated from the new straps (``make bump-sources``).
+* The views give each partition's clock pin the mean clock latency of its
+  registers as insertion delay (lane 212.0 ps, policy 303.1 ps at SS). The
+  writer gave the span over every clock sink, SRAM pins included, and the
+  tree builder balanced the top's registers against it, which clocked them
+  52 to 98 ps after the partitions' registers. The tree now adds 11 delay
+  buffers instead of 21.
+* The top SDC times early paths through a view at 0.88 of its arcs. A view's
+  clock-to-output arc holds the partition's late arrival, and the
+  partition's own early arrivals are 0.878 to 0.895 of it, so the default
+  0.95 read hold 7% optimistic at the partition outputs.
+* Global route repairs the top's setup to 40 ps, since the second pass read
+  +5.1 ps at global route and -59.3 ps on its extracted routes.
+
+``FLOW_THREADS=8 tclsh flow/lib/stage.tcl top floorplan place report cts
+groute droute finish gds``:
+
+.. list-table:: Top, SS, func
+   :header-rows: 1
+
+   * - Stage
+     - Second pass (ps)
+     - Third pass (ps)
+   * - global placement WNS
+     - -78.1
+     - -7.7
+   * - after the clock tree and repair, setup (SS), hold (SS, FF)
+     - -
+     - +2.9, +8.7, +8.0
+
+A trial of the third pass also widened each partition M6 blockage in x to
+whole router gcells plus 0.1 um, since every router marker of the second
+pass stood in the gcell that holds a blockage edge, where no V6 landing fits.
+It closed M6 over the policy: the global router's first passes left 986
+gcells of horizontal overflow there with no capacity at all, and its overflow
+passes then detoured the crossing nets, so setup at global route read
+-852.5 ps before repair and -635.2 ps after it. The widening was taken out
+(commit 65145ab), and the markers at the blockage edges stay open.
+
+With the real shapes back, the third pass's global route was still removing
+overflow after 66 passes (50 minutes at 8 threads, against 33 passes for the
+second pass) and was stopped. A short global route of the same database (three
+overflow passes, ``-allow_congestion``) shows where the demand lies, in
+overflowed horizontal edges:
+
+.. list-table:: Horizontal overflow after three passes
+   :header-rows: 1
+
+   * - Region
+     - Edges with no capacity
+     - Edges over capacity
+   * - over the policy (M6 between its shapes)
+     - 881
+     - 501
+   * - the south channel under the policy (APB slave, registers, rule sequencer)
+     - 0
+     - 509
+   * - the channels between lanes and policy
+     - 90
+     - 0
+
+Its estimate on those routes reads -26.4 ps at SS and -8.8 ps of hold at FF
+before repair, so the placement itself is close; the cost comes from the
+overflow passes' detours. The top needs more horizontal room across the
+policy, for example M6 tracks that the policy leaves free in bands for the
+top, and a wider south channel. Neither is built, and the third pass has no
+routed figures.
