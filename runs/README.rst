@@ -247,6 +247,24 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - -
      - -
+   * - route-3w
+     - top
+     - global route, third pass with M6 blockages widened to gcells (reverted)
+     - -635.2 (after repair)
+     - -14,453.6
+     - -
+     - 0 after 39 passes
+     - -
+     - -
+   * - route-3
+     - top
+     - global route, third pass, stopped after 66 overflow passes
+     - -26.4 (three-pass estimate, before repair)
+     - -350.1
+     - -8.8 (FF)
+     - 881 + 501 over the policy, 509 south channel (three passes)
+     - -
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -292,4 +310,8 @@ that the flow of commit faba5f9 rebuilt. place-7 and cts-7 are the top's
 third pass (commits faba5f9 and 65145ab, runs/flow/top-routing.rst): repair's
 fanout cap took the held APB address from a chain of 25 repeaters to a tree,
 and the views' insertion delay at the registers' mean took the top's tree
-from 21 delay buffers to 11.
+from 21 delay buffers to 11. route-3w widened the partitions' M6 blockages to whole
+gcells, which closed M6 over the policy, and was reverted (commit 65145ab).
+route-3 is the same pass on the real shapes; its global route was stopped
+after 66 overflow passes, and a three-pass route of its database gives the
+overflow and timing figures of its row (runs/flow/top-routing.rst).

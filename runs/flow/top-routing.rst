@@ -188,13 +188,25 @@ groute droute finish gds``:
      - -
      - +2.9, +8.7, +8.0
 
+From build/top/reports/place_summary.txt and build/top/logs/cts.log::
+
+    top: wns -7.7 ps, tns -8.5 ps, hold 22.5 ps, 20432 cells (0.0% SLVT), utilization 85.2%
+    [INFO CTS-0036]  inserted 11 delay buffers
+    clock: func before repair, SS setup -49.2 tns -1397.5 hold -68.4, FF setup 229.2 tns 0.0 hold -79.3
+    clock: func after repair, SS setup 2.9 tns 0.0 hold 8.7, FF setup 255.9 tns 0.0 hold 8.0
+
 A trial of the third pass also widened each partition M6 blockage in x to
 whole router gcells plus 0.1 um, since every router marker of the second
 pass stood in the gcell that holds a blockage edge, where no V6 landing fits.
 It closed M6 over the policy: the global router's first passes left 986
 gcells of horizontal overflow there with no capacity at all, and its overflow
 passes then detoured the crossing nets, so setup at global route read
--852.5 ps before repair and -635.2 ps after it. The widening was taken out
+-852.5 ps before repair and -635.2 ps after it (groute.log)::
+
+    route: global route, SS setup -852.5 tns -263748.0 hold -368.0, FF setup -344.3 tns -24459.8 hold -331.0
+        final |       0 |    1389 |      348 |     17 |   323 |    +0.1% | -635.214 |   -14453.6 |  -157209.7 |   1806 | u_core_regs.g_counters\[1\].u_counters.keys\[42\]$_SDFF_PN0_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+ The widening was taken out
 (commit 65145ab), and the markers at the blockage edges stay open.
 
 With the real shapes back, the third pass's global route was still removing
