@@ -43,9 +43,13 @@ if {$corner eq "SS"} {
     # whole M6 blockage left the top no M7 over the partitions and no path
     # across the policy (35,638 overflows after 10 iterations), and real M6
     # shapes in the view still closed M7 above them (1,328 after 30); as the
-    # top's own blockages they route with no overflow.
+    # top's own blockages they route with no overflow. The shapes are the
+    # wires themselves (bloat factor 0): the writer's default bloats each by
+    # ten pitches and merges them, which covered 56% of the policy's M6 and
+    # left 432 of 2,761 sampled rows (64 nm apart) open across it, where the
+    # wires and the partition's straps cover 24% and leave 2,175.
     write_abstract_lef -bloat_occupied_layers $out_dir/views/$top_module.bloated.lef
-    write_abstract_lef $out_dir/views/$top_module.real.lef
+    write_abstract_lef -bloat_factor 0 $out_dir/views/$top_module.real.lef
     set channel [open $out_dir/views/$top_module.real.lef]
     set real [read $channel]
     close $channel
