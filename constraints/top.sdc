@@ -28,10 +28,10 @@ set_timing_derate -late -net_delay 1.05
 
 # Partition views
 # A view's clock-to-output arcs hold the partition's late arrival, and its
-# early arrivals are 0.878 to 0.895 of them, so early paths take 0.88 of an arc.
+# early arrivals are 0.830 to 0.892 of them at 10 fF, so early paths take 0.83 of an arc.
 set partition_views [get_lib_cells -quiet {*/jre_lane */jre_policy}]
 if {[llength $partition_views]} {
-    set_timing_derate -early -cell_delay 0.88 $partition_views
+    set_timing_derate -early -cell_delay 0.83 $partition_views
 }
 
 # Test controls

@@ -163,7 +163,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set before [net_pins $block]
     global_route -start_incremental
     if {$slews > 0 || $loads > 0} {
+        set held [expr {[info exists free_test_controls] ? [get_ports -quiet {scan_en test_mode}] : {}}]
+        if {[llength $held]} {
+            unset_case_analysis $held
+        }
         repair_design -slew_margin 5 -cap_margin 5
+        if {[llength $held]} {
+            set_case_analysis 0 $held
+        }
     }
     if {$slews > 0} {
         split_slow_loads

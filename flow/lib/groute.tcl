@@ -16,7 +16,14 @@ estimate_parasitics -global_routing
 puts "route: global route, [slack_summary]"
 # Setup keeps 5 ps over its target unless the level asks for more, since the
 # extracted lane read 0.1 ps worse than its global routes
+set held [expr {[info exists free_test_controls] ? [get_ports -quiet {scan_en test_mode}] : {}}]
+if {[llength $held]} {
+    unset_case_analysis $held
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {[llength $held]} {
+    set_case_analysis 0 $held
+}
 repair_timing -setup -setup_margin [expr {[info exists groute_setup_margin] ? $groute_setup_margin : 5}] -repair_tns 100
 repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 8}] -max_buffer_percent 40
 detailed_placement

@@ -30,6 +30,13 @@ set max_layer M7
 # of 25 repeaters (placement -78.1 ps at SS); with the cap it builds a tree.
 set repair_fanout 16
 
+# Free the test controls for repair_design at global route and after routing
+# too, as after the clock tree. Under func mode's case analysis test_mode holds
+# the reset bypass constant, and repair_design skipped its nets: rst_n and
+# test_mode each reached 16 reset muxes across the die through one buffer, at
+# 2.27 ns of slew on the extracted routes.
+set free_test_controls 1
+
 # Repair setup at global route to 40 ps, since the second floorplan pass read
 # +5.1 ps there and -59.3 ps on its extracted routes
 set groute_setup_margin 40

@@ -237,3 +237,71 @@ overflow passes' detours. The top needs more horizontal room across the
 policy, for example M6 tracks that the policy leaves free in bands for the
 top, and a wider south channel. Neither is built, and the third pass has no
 routed figures.
+
+Fourth pass
+-----------
+
+The third pass's overflow over the policy came from the views, not from the
+design. ``write_abstract_lef`` bloats each shape by ten pitches and merges
+the result unless it is given a bloat factor, so the policy's M6 blockages at
+the top covered 56% of its area, where its own M6 wires and straps cover
+24%. Sampled every 64 nm across the policy, 432 of 2,761 horizontal rows were
+open against 2,175 with the shapes as drawn. The views now write the M6
+shapes with ``-bloat_factor 0`` (commit 5df3aa2); nothing else changed.
+
+``FLOW_THREADS=8 tclsh flow/lib/stage.tcl top floorplan place report cts
+groute droute finish gds``:
+
+.. list-table:: Top, fourth pass
+   :header-rows: 1
+
+   * - Stage
+     - SS setup (ps)
+     - Hold (ps)
+     - Overflow or markers
+   * - global placement
+     - +4.5
+     - 21.2
+     - -
+   * - clock tree and repair
+     - +4.6
+     - 9.6 (SS), 7.9 (FF)
+     - -
+   * - global route, after repair
+     - +40.1
+     - 10.3 (SS), 8.0 (FF)
+     - 0 after 26 overflow passes (7 minutes)
+   * - detailed route
+     - -
+     - -
+     - 0 markers (13 minutes)
+   * - routed repair, one round at each corner
+     - +3.8
+     - 12.5 (SS), 5.3 (FF)
+     - 0 markers
+
+From build/top/logs/groute.log and the stage log::
+
+    Total          3779403        761517           20.15%             0 /  0 /  0
+    route: global route after repair, SS setup 40.1 tns 0.0 hold 10.3, FF setup 218.5 tns 0.0 hold 8.0
+    finish: SS after round 1, default setup 3.8 tns 0.0 hold 12.5, 35 slew and 0 capacitance violations
+    finish: FF after round 1, default setup 201.9 tns 0.0 hold 5.3, 20 slew and 0 capacitance violations
+
+``signoff run signoff/top.toml -j 8`` on this database passes setup, hold,
+routing, IR drop (VDD 1.749%, VSS 1.711% at u_policy, against 2.5%) and LVS,
+so four pending rows of the first pass are stale. It fails slew on 23 pins at
+SS (worst ``_25312_/B`` 2.053 ns against 320 ps) and finds eight M4 spacing
+markers (M4.S.2) in the windows that its deck ran.
+
+The slew misses are the reset bypass. ``rst_n`` and ``test_mode`` each reach
+16 reset muxes across the die (x from 7 to 392 um) through one buffer, and
+repair_design skipped both nets at global route and after routing, since the
+func mode's case analysis holds ``test_mode``. With the controls free, as the
+repair after the clock tree already runs, one repair_design on the routed
+database took those nets from 1,885 ps to 155 ps and the count of slew misses
+from 81 to 24 (placement estimate). The split of slow loads after routing
+made them worse, since it put one buffer at the centroid of loads on both
+sides of the policy. The eight M4 markers lie on the policy's macro grid over
+bank 5, at its VIA45 vias (policy coordinates x 123.07 to 123.11 um, y 100.66
+to 107.57 um, every 2.304 um). They are inside the policy, whose own run did
+not draw that window.
