@@ -277,10 +277,8 @@ if {![llength $reference_names]} {
 # flops, which the top's own analysis never sees.
 if {$session_mode eq "flat"} {
     note "finding the reference registers in a views session"
-    set saved_mode $::env(FLAT_MODE)
-    set ::env(FLAT_MODE) reference
-    set pipe [open |[list [info nameofexecutable] -no_splash -exit -threads [sta::thread_count] scripts/flat_timing.tcl 2>@1] r]
-    set ::env(FLAT_MODE) $saved_mode
+    set pipe [open |[list env FLAT_MODE=reference [info nameofexecutable] -no_splash -exit \
+        -threads [sta::thread_count] scripts/flat_timing.tcl 2>@1] r]
     set references {}
     set last ""
     while {[gets $pipe line] >= 0} {
