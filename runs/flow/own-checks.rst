@@ -702,3 +702,61 @@ of the clock trees' dummy load cells (``clkload*``) and two unused APB address
 ports, which drive no wire.
 
 SLVT share of the routed top: 261 cells (1.0%), 46.5 um2 (1.2%).
+
+Fifth pass
+----------
+
+``make flat-timing clock-skew-top-SS clock-skew-top-TT clock-skew-top-FF
+slvt-share-top FLOW_THREADS=3`` on the fifth-pass top (flow of commit
+0d74f7e), whose views carry derated, slew-indexed input checks
+(runs/flow/top-routing.rst). The top's clock-skew target first stopped on an
+unset ``FLAT_MODE`` in the reference session that it shares with flat
+timing; the session now gets its mode on its own command line.
+
+.. list-table:: Flat timing against the top's timing on the views, in ps
+   :header-rows: 1
+
+   * - Figure
+     - Flat
+     - Views
+   * - Setup WNS at SS (endpoints)
+     - -21.1 (8)
+     - -28.6 (6)
+   * - Setup TNS at SS
+     - -79.7
+     - -120.6
+   * - Hold WNS at SS
+     - +1.1
+     - +22.7
+   * - Setup WNS at FF
+     - +197.3
+     - +197.3
+   * - Hold WNS at FF (endpoints)
+     - -20.8 (882)
+     - +4.5 (0)
+
+Setup on the views now reads within 7.5 ps of flat timing, where the first
+routed top read -119.9 ps on the views against -119.8 ps flat with seven
+times the endpoints. The worst flat setup path runs from
+``u_lane1/sts_depth_error`` into the top's depth-error counter, and the flat
+hold misses run into lanes 0 (-20.8 ps), 1 (-14.1 ps) and 2 (-0.3 ps).
+
+The skew script gives the cause. Lanes 0 and 1 are clocked far later than the
+views say, since their clock pins see a 409.5 ps slew from a repeater in the
+south channel (runs/flow/top-routing.rst, Fifth pass). Latency at SS, late,
+means of each group (build/own-checks/clock_skew_top_SS.txt):
+
+======================  =================  ==========================  ==========
+Partition               Port registers     Top registers next to it    Offset
+======================  =================  ==========================  ==========
+u_lane0                 668.9              460.7                       -208.2
+u_lane1                 656.7              482.1                       -174.6
+u_lane2                 536.0              473.3                       -62.7
+u_lane3                 529.6              485.4                       -44.2
+u_policy                626.8              506.7                       -120.1
+======================  =================  ==========================  ==========
+
+The SLVT share of the routed top is 2.6% of cells (713 of 27,773,
+build/own-checks/slvt_share_top_final.txt). Scan shift passes on every chain
+of the routed top's netlist (``scripts/scan_shift.sh top --netlist
+build/top/final.v``, 54 passed, 0 failed).

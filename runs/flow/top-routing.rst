@@ -305,3 +305,98 @@ sides of the policy. The eight M4 markers lie on the policy's macro grid over
 bank 5, at its VIA45 vias (policy coordinates x 123.07 to 123.11 um, y 100.66
 to 107.57 um, every 2.304 um). They are inside the policy, whose own run did
 not draw that window.
+
+Fifth pass
+----------
+
+The fifth pass (commit 0d74f7e) rebuilds the top from synthesis on new
+partition views and frees the test controls for its routed repair:
+
+* Each view's setup and hold checks on an input are measured in the
+  partition's own derated session and written as tables over the input's
+  slew (5 to 320 ps). The writer gave nominal scalars at zero slew, so the
+  views' hold checks were 10 to 27 ps short and their setup checks short by
+  the slew of a long top wire. At zero slew the checks moved as follows
+  (views stage log):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Partition, corner
+       - Hold, median and largest (ps)
+       - Setup, median and largest (ps)
+     * - lane, SS
+       - +17.0, +20.8
+       - +16.9, +41.1
+     * - lane, FF
+       - +10.0, +12.6
+       - +9.8, +26.1
+     * - policy, SS
+       - +21.2, +27.0
+       - +22.2, +49.0
+     * - policy, FF
+       - +12.8, +16.5
+       - +13.2, +40.0
+
+  The lane's ``lkq_ready`` hold check at FF reads 94.7 ps, as the
+  partition's own ``report_checks`` gives it, against 84.9 ps before. The
+  views fail when a port's check cannot be measured or replaced
+  (``tests/faults/views_hold_removed.tcl``)::
+
+      Error: views_hold_removed.tcl, 18 views: no scalar hold group for lkq_ready in build/flow-faults/views/jre_lane_FF.lib
+
+* Early paths through a view take 0.83 of its arcs. Measured at 10 fF, the
+  partitions' early arrivals are 0.830 to 0.892 of the arcs, which carry the
+  late derate.
+* repair_design at global route and after routing frees ``scan_en`` and
+  ``test_mode`` at the top, as the repair after the clock tree does.
+
+.. list-table:: Top, fifth pass
+   :header-rows: 1
+
+   * - Stage
+     - SS setup (ps)
+     - Hold (ps)
+     - Overflow or markers
+   * - global placement
+     - -19.9
+     - 15.9
+     - -
+   * - clock tree and repair
+     - +8.8
+     - 8.3 (SS), 8.1 (FF)
+     - -
+   * - global route, after repair (48 minutes)
+     - -169.9
+     - -28.2 (SS), -111.5 (FF)
+     - 0 after 30 overflow passes
+   * - detailed route
+     - -
+     - -
+     - 0 markers (16 minutes)
+   * - routed repair, one round at each corner
+     - -28.6
+     - 21.3 (SS), 4.5 (FF)
+     - 0 markers, 4 slew misses at SS (35 before)
+
+The reset bypass nets now meet the slew limit. The remaining setup misses are
+six lane ``cfg_depth_limit`` inputs, where the derated, slew-indexed view asks
+363 ps of setup at SS. The worst path shows two further faults of this pass
+(SS, extracted)::
+
+    1278.71 ^ wire3441/Y (BUFx16f_ASAP7_75t_SL)
+    1401.94 ^ u_lane0/clk (jre_lane)          slew 409.51
+     538.50 v u_core_regs.cfg_depth_limit[6]$_SDFFE_PN1P_/QN
+    1042.84 ^ u_lane0/cfg_depth_limit[6] (jre_lane)   after 18 hold buffers
+     -28.59   slack (VIOLATED)
+
+The top's clock reaches lanes 0 and 1 through a repeater that the repair
+after the clock tree placed in the south channel (wire3441, 145 um from
+``u_lane0/clk``), so the clock pin sees a 409.5 ps slew. The view's insertion
+delay is a figure at a sharp edge, so the lane's own tree then runs later
+than the view says, which flat timing shows as hold misses into lanes 0 and 1
+at FF (runs/flow/own-checks.rst). The top's repair padded the
+``cfg_depth_limit`` paths with 18 hold buffers against the early view, and
+setup then misses. The split of slow loads after routing also put a buffer
+on the clock root (``slew_split_210514``), since it does not skip clock nets.
+None of the three is fixed in this pass.
