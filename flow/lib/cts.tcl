@@ -130,6 +130,11 @@ dict for {inst iterms} $pins_of_macro {
 }
 global_connect
 
+# A level's own step on the built tree (the top's partition clock pins)
+if {[llength [info procs after_clock_tree]]} {
+    after_clock_tree
+}
+
 # Read the SDC again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints func

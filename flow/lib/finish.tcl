@@ -75,6 +75,12 @@ proc split_slow_loads {} {
         if {$pin eq "" || [get_property $pin direction] ne "input"} {
             continue
         }
+        # Leave the clock network to its tree: the fifth pass of the top put a
+        # split buffer on the clock root, between the port and the tree's root buffer
+        if {[get_property $pin is_clock]} {
+            puts "finish: left the slow clock pin [get_full_name $pin] to the tree"
+            continue
+        }
         dict lappend pins_of [get_full_name [get_nets -of_objects $pin]] $pin
     }
     set dbu [$block getDbUnitsPerMicron]

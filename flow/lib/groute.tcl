@@ -20,7 +20,8 @@ set held [expr {[info exists free_test_controls] ? [get_ports -quiet {scan_en te
 if {[llength $held]} {
     unset_case_analysis $held
 }
-repair_design -slew_margin 10 -cap_margin 10
+# Slew keeps 10% in hand for the detailed routes unless the level asks for more
+repair_design -slew_margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 10}] -cap_margin 10
 if {[llength $held]} {
     set_case_analysis 0 $held
 }

@@ -41,6 +41,11 @@ set free_test_controls 1
 # +5.1 ps there and -59.3 ps on its extracted routes
 set groute_setup_margin 40
 
+# Repair slew at global route to 20% under the limit, since with 10% the
+# fifth pass left four pins at SS up to 352.6 ps against 320 ps on its
+# extracted routes, each at the end of a long top wire
+set groute_slew_margin 20
+
 # One round of routed repair, since each detailed route of the top takes
 # about 20 minutes
 set finish_rounds 1
