@@ -18,10 +18,10 @@ policy-base,core_area_um2,32468.2
 policy-base,die_area_um2,33251.6
 policy-base,excepted_endpoints,0
 policy-base,exceptions,2
-policy-base,hold_slack_ns,0.007973
+policy-base,hold_slack_ns,0.007944
 policy-base,period_ns,1.066
 policy-base,power_mw,60.1576
 policy-base,setup_slack_ns,0.014398
 policy-base,synth_cells,36254
 policy-base,timed_endpoints,41842
-policy-base,wire_length_um,463521
+policy-base,wire_length_um,463520
