@@ -99,3 +99,10 @@ include mk/own_checks.mk
 
 .PHONY: own-checks
 own-checks: flat-timing clock-skew slvt-share
+
+# A routed ECO step on a copy of the finished top, outside the flow
+# (runs/flow/top-routing.rst, Sixth pass)
+.PHONY: eco-top-trial
+eco-top-trial:
+	mkdir -p build/top-eco
+	BLOCK=top ECO_OUT=build/top-eco $(OPENROAD) flow/lib/eco.tcl

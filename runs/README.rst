@@ -265,6 +265,105 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 881 + 501 over the policy, 509 south channel (three passes)
      - -
      - -
+   * - route-4
+     - top
+     - fourth pass, views with M6 shapes unbloated, routed to GDS
+     - +3.8
+     - 0
+     - 5.3 (FF)
+     - 0 after 26 passes
+     - 0
+     - -
+   * - signoff-4
+     - top
+     - whole signoff run on route-4
+     - pass
+     - 0
+     - pass
+     - -
+     - 8 deck markers (M4.S.2)
+     - -
+   * - place-8
+     - top
+     - global placement, fifth pass (derated, slew-indexed views)
+     - -19.9
+     - -
+     - 15.9
+     - -
+     - -
+     - -
+   * - cts-8
+     - top
+     - clock tree and repair, fifth pass
+     - +8.8
+     - 0
+     - 8.3 (SS), 8.1 (FF)
+     - -
+     - -
+     - -
+   * - route-5
+     - top
+     - fifth pass, routed to GDS
+     - -28.6
+     - -120.3
+     - 4.5 (FF)
+     - 0 after 30 passes
+     - 0
+     - -
+   * - signoff-5
+     - top
+     - whole signoff run on route-5
+     - -28.6
+     - -120.6
+     - 4.5 (FF)
+     - -
+     - 8 deck markers (M4.S.2)
+     - -
+   * - record-4
+     - lane, policy
+     - rebuilt from an empty build folder by the flow of 6c7c1dc, SIGNOFF PASS
+     - +5.3, +14.4
+     - 0
+     - 5.7, 7.9
+     - 0
+     - 0
+     - 22,960, 51,996
+   * - place-9
+     - top
+     - global placement, sixth pass
+     - +13.0
+     - 0
+     - 21.6
+     - -
+     - -
+     - 20,438
+   * - cts-9
+     - top
+     - clock tree with partition clock chains, and repair
+     - +1.3
+     - 0
+     - 15.1 (SS), 8.0 (FF)
+     - -
+     - -
+     - -
+   * - route-6
+     - top
+     - sixth pass, routed to GDS
+     - -82.6
+     - -750.8
+     - -4.6 (FF)
+     - 0 after 27 passes
+     - 0
+     - -
+   * - signoff-6
+     - top
+     - whole signoff run on route-6
+     - -82.6
+     - -750.6
+     - -4.6 (FF)
+     - -
+     - 0 deck markers
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -303,7 +402,7 @@ ports by their partitions). Its placement misses the 5% rule by 25 ps on the
 APB held address into the read data, its global route after repair read
 +5.1 ps, and its extracted routes -59.3 ps before and -62.8 ps after one
 round of repair (runs/flow/top-routing.rst). It has no GDS or sign-off run
-yet. runs/layout/top_place.png is place-7; top_route.png is route-1.
+yet.
 
 record-3 is ``signoff run signoff/policy.toml -j 3 --record`` on the policy
 that the flow of commit faba5f9 rebuilt. place-7 and cts-7 are the top's
@@ -315,3 +414,14 @@ gcells, which closed M6 over the policy, and was reverted (commit 65145ab).
 route-3 is the same pass on the real shapes; its global route was stopped
 after 66 overflow passes, and a three-pass route of its database gives the
 overflow and timing figures of its row (runs/flow/top-routing.rst).
+
+route-4 and signoff-4 are the fourth pass (commit 5df3aa2), whose views give
+the top the partitions' M6 shapes as drawn; route-5 and signoff-5 the fifth
+(commit 0d74f7e), on views with derated, slew-indexed input checks
+(runs/flow/top-routing.rst). record-4 is the pair of recorded sign-off runs
+of both partitions on the grid that leaves no supply via at an SRAM's pin
+edge (runs/signoff-record.rst). place-9 to signoff-6 are the sixth pass
+(commit 6c7c1dc): the partition clock pins on repeater chains, DRC clean, and
+setup lost on the configuration nets that cross the policy
+(runs/flow/top-routing.rst, Sixth pass). runs/layout/top_place.png is
+place-9 and top_route.png route-6.

@@ -1,89 +1,93 @@
 Recorded sign-off runs of the partitions
 ========================================
 
-The lane was judged on the routed database that the flow of commit 41b60c8
-built (the lane's finish stage ran before the slow-load split was added to
-it, which takes no effect on the lane; the flow of commit faba5f9 rebuilds
-the same database and GDS). The policy was judged again on the database that
-the flow of commit faba5f9 built, which differs from its first recorded one
-in the routed repair stage. Each run is
-``signoff run signoff/<level>.toml -j <3 or 4> --record`` and wrote its figures
-into runs/signoff.csv. Both end ``SIGNOFF PASS``.
+Both partitions were judged again on the databases that the flow of commit
+6c7c1dc built from an empty build folder, whose partition grid leaves no
+supply via at an SRAM's pin edge (runs/flow/top-routing.rst, Sixth pass).
+The lane's clock tree and global route ran before that commit's changes to
+the clock-tree and global-route scripts, which act at the top alone (a hook
+that only the top's clock plan defines, and a slew margin that only the top's
+settings set).
+Each run is ``signoff run signoff/<level>.toml -j <4 or 5> --record`` and wrote
+its figures into runs/signoff.csv. Both end ``SIGNOFF PASS``, with the same
+figures as the runs before them (lane on the flow of commit 41b60c8, policy on
+that of faba5f9) but for the policy's hold slack, 7.944 ps against 7.973 ps,
+and its wire length, 1 um shorter.
 
 Lane (``build/signoff/lane-base``)::
 
-   N/A   antenna      the kit has no antenna rules
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   frozen       the configuration freezes nothing
-   N/A   goals        no [[goal]] has a bound
-   N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   record       13 figures were written to runs/signoff.csv, not compared
-   PASS  bench        14 of 14 items passed, 290 s
-   PASS  clocks       10 of 10 items passed, 489 s
-   PASS  constrained  19 of 19 items passed, 489 s
-   PASS  corners      11 of 11 items passed, 375 s
-   PASS  coverage     3 of 3 items passed, 297 s
-   PASS  crossings    2 of 2 items passed, 35 s
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  drc          3 of 3 items passed, 776 s
-   PASS  electrical   13 of 13 items passed, 375 s
-   PASS  equiv        6 of 6 items passed, 44 s
-   PASS  exceptions   3 of 3 items passed, 489 s
-   PASS  gatesim      22 of 22 items passed, 690 s
-   PASS  grid         7 of 7 items passed, 96 s
-   PASS  ir           2 of 2 items passed, 336 s
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  lvs          7 of 7 items passed, 74 s
-   PASS  macros       11 of 11 items passed, 336 s
-   PASS  mutants      2 of 2 items passed, 814 s
-   PASS  parasitics   3 of 3 items passed, 375 s
-   PASS  placement    4 of 4 items passed, 186 s
-   PASS  power        3 of 3 items passed, 290 s
-   PASS  routing      6 of 6 items passed, 184 s
-   PASS  rtl          7 of 7 items passed, 796 s
-   PASS  sdc          20 of 20 items passed, 489 s
-   PASS  size         2 of 2 items passed, 16 s
-   PASS  slack        36 of 36 items passed, 375 s
-   PASS  structure    7 of 7 items passed, 17 s
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  grid         7 of 7 items passed, 33 s
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  equiv        6 of 6 items passed, 47 s
+   PASS  crossings    2 of 2 items passed, 70 s
+   PASS  lvs          7 of 7 items passed, 70 s
+   PASS  electrical   13 of 13 items passed, 174 s
+   PASS  parasitics   3 of 3 items passed, 174 s
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  corners      11 of 11 items passed, 174 s
+   PASS  routing      6 of 6 items passed, 287 s
+   PASS  bench        14 of 14 items passed, 289 s
+   PASS  macros       11 of 11 items passed, 323 s
+   PASS  exceptions   3 of 3 items passed, 343 s
+   PASS  constrained  19 of 19 items passed, 343 s
+   PASS  clocks       10 of 10 items passed, 343 s
+   PASS  sdc          20 of 20 items passed, 344 s
+   PASS  power        3 of 3 items passed, 353 s
+   PASS  ir           2 of 2 items passed, 396 s
+   PASS  coverage     3 of 3 items passed, 418 s
+   PASS  gatesim      22 of 22 items passed, 572 s
+   PASS  rtl          7 of 7 items passed, 611 s
+   PASS  drc          3 of 3 items passed, 627 s
+   PASS  mutants      2 of 2 items passed, 645 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lane-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Policy (``build/signoff/policy-base``, commit faba5f9's flow)::
+Policy (``build/signoff/policy-base``)::
 
-   N/A   antenna      the kit has no antenna rules
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   frozen       the configuration freezes nothing
-   N/A   goals        no [[goal]] has a bound
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   record       13 figures were written to runs/signoff.csv, not compared
-   PASS  bench        14 of 14 items passed, 404 s
-   PASS  clocks       10 of 10 items passed, 1029 s
-   PASS  constrained  19 of 19 items passed, 1029 s
-   PASS  corners      11 of 11 items passed, 416 s
-   PASS  coverage     3 of 3 items passed, 567 s
-   PASS  crossings    2 of 2 items passed, 64 s
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  drc          3 of 3 items passed, 1611 s
-   PASS  electrical   13 of 13 items passed, 414 s
-   PASS  equiv        6 of 6 items passed, 63 s
-   PASS  exceptions   3 of 3 items passed, 1029 s
-   PASS  gatesim      22 of 22 items passed, 1147 s
-   PASS  grid         7 of 7 items passed, 232 s
-   PASS  ir           2 of 2 items passed, 829 s
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  lvs          7 of 7 items passed, 237 s
-   PASS  macros       7 of 7 items passed, 560 s
-   PASS  mutants      2 of 2 items passed, 1653 s
-   PASS  parasitics   3 of 3 items passed, 415 s
-   PASS  placement    4 of 4 items passed, 72 s
-   PASS  power        3 of 3 items passed, 685 s
-   PASS  routing      6 of 6 items passed, 735 s
-   PASS  rtl          6 of 6 items passed, 320 s
-   PASS  sdc          20 of 20 items passed, 1029 s
-   PASS  size         2 of 2 items passed, 27 s
-   PASS  slack        36 of 36 items passed, 416 s
-   PASS  structure    6 of 6 items passed, 29 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    6 of 6 items passed, 24 s
+   PASS  bench        14 of 14 items passed, 31 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 55 s
+   PASS  crossings    2 of 2 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 101 s
+   PASS  coverage     3 of 3 items passed, 115 s
+   PASS  rtl          6 of 6 items passed, 213 s
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  routing      6 of 6 items passed, 316 s
+   PASS  parasitics   3 of 3 items passed, 336 s
+   PASS  macros       7 of 7 items passed, 337 s
+   PASS  electrical   13 of 13 items passed, 337 s
+   PASS  slack        36 of 36 items passed, 338 s
+   PASS  corners      11 of 11 items passed, 338 s
+   PASS  power        3 of 3 items passed, 415 s
+   PASS  exceptions   3 of 3 items passed, 565 s
+   PASS  constrained  19 of 19 items passed, 566 s
+   PASS  clocks       10 of 10 items passed, 566 s
+   PASS  sdc          20 of 20 items passed, 566 s
+   PASS  ir           2 of 2 items passed, 625 s
+   PASS  gatesim      22 of 22 items passed, 778 s
+   PASS  drc          3 of 3 items passed, 1075 s
+   PASS  mutants      2 of 2 items passed, 1099 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS policy-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Figures of the two runs:
@@ -92,11 +96,11 @@ Figures of the two runs:
 Figure                     Lane            Policy
 =========================  ==============  ==============
 Setup slack at SS          +5.3 ps         +14.4 ps
-Hold slack at FF           +5.7 ps         +8.0 ps
+Hold slack at FF           +5.7 ps         +7.9 ps
 Cells at synthesis         20,507          36,254
 Cell area                  3,353.9 um2     8,111.5 um2
 Power (TT, workload)       18.5 mW         60.2 mW
-Wire length                105,070 um      463,521 um
+Wire length                105,070 um      463,520 um
 Utilization                58.2%           59.8%
 Static IR drop             0.273%          0.128%
 Clock-pin slew at TT       24.4 ps         30.8 ps
@@ -163,3 +167,53 @@ partitions. structure and crossings failed on two configuration slips
 a probe run (``--only structure,crossings --out build/signoff/top-probe``)
 passes after the fix. Hold is +0.4 ps; power 146.7 mW at TT with each lane at
 its own run's 18.5 mW. Figures on the fakeram views are estimates.
+
+
+Top, sixth pass
+---------------
+
+``signoff run signoff/top.toml -j 8`` on the sixth-pass top (flow of commit
+6c7c1dc, runs/flow/top-routing.rst), not recorded, since it fails::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 16 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  parasitics   3 of 3 items passed, 88 s
+   OPEN  electrical   9 of 13 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 91 s
+   FAIL  slack        27 of 30 items passed, 93 s
+   PASS  crossings    9 of 9 items passed, 96 s
+   PASS  corners      11 of 11 items passed, 100 s
+   PASS  grid         7 of 7 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 127 s
+   PASS  rtl          6 of 6 items passed, 176 s
+   PASS  routing      6 of 6 items passed, 191 s
+   PASS  constrained  19 of 19 items passed, 384 s
+   PASS  clocks       16 of 16 items passed, 386 s
+   PASS  exceptions   3 of 3 items passed, 403 s
+   PASS  macros       11 of 11 items passed, 434 s
+   PASS  gatesim      22 of 22 items passed, 521 s
+   PASS  sdc          21 of 21 items passed, 542 s
+   PASS  power        4 of 4 items passed, 542 s
+   PASS  ir           2 of 2 items passed, 724 s
+   PASS  mutants      2 of 2 items passed, 877 s
+   PASS  lvs          7 of 7 items passed, 1059 s
+   FAIL  drc          3 of 4 items passed, 1992 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL top-base (not signed off): 26 passed; failed: drc, slack; open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The failures: setup -82.6 ps at SS on 31 of 8,038 endpoints (-750.6 ps in
+all), hold -4.6 ps at FF on one scan input (func and shift), and the pending
+row of the M4 markers, under which nothing fails now. Open: slew at two pins
+at SS (wire2781/A 367.0 ps) and one at TT, and the record. Figures: die
+78,611 um2, cell area 3,857.1 um2, wire length 438,900 um, power 146.62 mW
+(TT, on the fakeram views: an estimate).

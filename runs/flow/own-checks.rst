@@ -760,3 +760,101 @@ The SLVT share of the routed top is 2.6% of cells (713 of 27,773,
 build/own-checks/slvt_share_top_final.txt). Scan shift passes on every chain
 of the routed top's netlist (``scripts/scan_shift.sh top --netlist
 build/top/final.v``, 54 passed, 0 failed).
+
+Sixth pass
+----------
+
+``make -j4 flat-timing clock-skew-top-SS clock-skew-top-TT clock-skew-top-FF
+slvt-share-top FLOW_THREADS=3 OWN_CHECKS_DIR=build/own-checks/pass6`` on the
+sixth-pass top (flow of commit 6c7c1dc), whose partition clock pins hang on
+repeater chains (runs/flow/top-routing.rst, Sixth pass).
+
+.. list-table:: Flat timing against the top's timing on the views, in ps
+   :header-rows: 1
+
+   * - Figure
+     - Flat
+     - Views
+   * - SS setup, worst
+     - -77.1
+     - -82.6
+   * - SS setup, total
+     - -10,204.5
+     - -750.6
+   * - SS setup, failing endpoints
+     - 193
+     - 31
+   * - SS hold, worst
+     - +9.0
+     - +9.0
+   * - FF setup, worst
+     - +148.8
+     - +149.0
+   * - FF hold, worst (failing endpoints)
+     - -4.6 (1)
+     - -4.6 (1)
+
+The flat session's worst setup path ends inside lane 2 (``u_tracker.path[24]``,
+-77.1 ps), through ``u_lane2/input8``, which takes 478.1 ps behind the
+configuration net that crosses the policy with 1 ns of slew; the flat
+failures are the lane-internal endpoints behind those slow inputs, which the
+views count once at the pin. The hold misses into lanes 0 to 2 of the fifth
+pass (882 endpoints, -20.8 ps) are gone: the only hold miss, flat and on the
+views, is the top's scan input of ``g_lane_paths[1].u_stream_path.u_west_slice.read_pointer``.
+
+Clock skew at SS (``clock_skew_top_SS.txt``), mean latency in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Its port registers
+     - Top registers next to it
+     - Offset (top minus partition)
+   * - u_lane0
+     - 667.6
+     - 494.5
+     - -173.0
+   * - u_lane1
+     - 655.2
+     - 510.6
+     - -144.6
+   * - u_lane2
+     - 604.6
+     - 507.1
+     - -97.5
+   * - u_lane3
+     - 594.2
+     - 513.0
+     - -81.2
+   * - u_policy
+     - 639.2
+     - 529.6
+     - -109.6
+
+At FF the offsets are -112.4, -89.0, -45.7, -31.9 and -68.0 ps. Against the
+fifth pass (SS: lanes 0 and 1 208.2 and 174.6 ps, lanes 2 and 3 62.7 and
+44.2 ps, the policy 120.1 ps later than the top) lanes 0 and 1 and the policy
+moved toward the top's registers and lanes 2 and 3 away from them, by the
+routed delay of the chains.
+
+SLVT share of the routed top: 696 cells (2.5%), 91.5 um2 (2.4%).
+``make check-floorplan-top``: 7 passed, 0 failed.
+
+Scan shift through the routed top netlist
+(``scripts/scan_shift.sh top --netlist build/top/final.v``): 53 passed, 1
+failed. Chain 20 (852 flops on clk) traces correctly but mismatches from the
+first bit that crosses the whole chain (842 of 1,705 compares)::
+
+    shift: chain 20 first mismatch after 853 shifts, scan_out 0, expected 1
+    FAIL shift chain 20: length 852, clock clk, 1705 compares, 842 mismatches
+
+The cause is not found. Ruled out by reading the netlist: every one of the
+852 flops has its SE pin on the ``scan_en`` tree through buffers alone, and
+the clock gate in front of 33 of them (``clock_gate_0``, the APB read data)
+has its SE pin on that tree too. Ruled out by a probe: all 112 flops behind
+``slew_split_010476``, the routed repair's split buffer on a register-tree
+net, are on chain 20, but a copy of the netlist with that buffer replaced
+by a wire fails the same way (53 passed, 1 failed, first mismatch after 853
+shifts). Sign-off's shift-mode hold passes on chain 20's paths; its one
+hold miss (-4.6 ps at FF) is on chain 21, which shifts correctly.

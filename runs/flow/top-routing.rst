@@ -400,3 +400,126 @@ at FF (runs/flow/own-checks.rst). The top's repair padded the
 setup then misses. The split of slow loads after routing also put a buffer
 on the clock root (``slew_split_210514``), since it does not skip clock nets.
 None of the three is fixed in this pass.
+
+Sixth pass
+----------
+
+The sixth pass (commit 6c7c1dc) rebuilds every level from an empty build
+folder, with three changes:
+
+* The partitions' grid leaves out each VIA45 within 0.25 um of an SRAM's pin
+  edge. The eight M4 markers of the fourth and fifth passes lay at the west
+  end of policy bank 5's supply bars, where an M5 stripe crossed the bar ends:
+  the SRAMs' M4 signal pins end 0.024 um inside that edge and the bars start
+  at 0.048 um, and every 2.304 um a pin lies on a bar's track, so the via's M4
+  stood 0.024 um from the router's wire on the pin, where M4.S.2 asks for
+  0.040 um. The lane had stripes at both of its SRAMs' pin edges too, which
+  its sampled windows had not drawn. The floorplan dropped 219 vias in the
+  policy and 55 in the lane (floorplan logs), and fails when an SRAM would
+  keep none; with the band widened to 20 um it stopped with
+  ``floorplan: no VIA45 left on g_bank\[0\].u_bank.u_ram.u_sram after dropping those at its pin edge``.
+  Both partitions sign off again, IR drop unchanged (runs/signoff-record.rst).
+* The top's clock plan gives each partition's clock pin a chain of repeaters
+  from the tree builder's driver, one every 70 um with the last 3 um outside
+  the partition, and then delay buffers at the last repeater's input until the
+  pin's offset from the mean arrival at the top's registers is within 5 ps of
+  the builder's or later (cts log)::
+
+      clock: u_lane0/clk -177.0 ps from the registers' mean (the builder's -190.6), 2 delay buffers, slew 22.8 ps
+      clock: u_lane1/clk -183.6 ps from the registers' mean (the builder's -200.4), 2 delay buffers, slew 22.8 ps
+      clock: u_lane2/clk -187.8 ps from the registers' mean (the builder's -202.2), 0 delay buffers, slew 22.2 ps
+      clock: u_lane3/clk -197.2 ps from the registers' mean (the builder's -212.1), 1 delay buffers, slew 22.0 ps
+      clock: u_policy/clk -277.1 ps from the registers' mean (the builder's -277.2), 0 delay buffers, slew 30.4 ps
+
+  The tree builder's own macro clusters (``-macro_clustering_size 1``) were
+  tried first and changed nothing: with six sinks its macro tree has no level,
+  and the root drives every partition through long-wire repeaters.
+* The routed repair's split of slow loads leaves clock pins alone, and the
+  top repairs slew at global route to 20% under the limit.
+
+``FLOW_THREADS=8 tclsh flow/lib/stage.tcl top synth scan floorplan place
+report cts groute droute finish gds`` (the clock-tree stage run a second
+time with the chains, 189 s):
+
+.. list-table:: Top, sixth pass
+   :header-rows: 1
+
+   * - Stage
+     - SS setup (ps)
+     - Hold (ps)
+     - Overflow or markers
+   * - global placement
+     - +13.0
+     - 21.6
+     - -
+   * - clock tree and repair
+     - +1.3
+     - 15.1 (SS), 8.0 (FF)
+     - -
+   * - global route, before and after repair (47 minutes)
+     - -435.3, then -73.2
+     - -116.9 and -121.2, then 10.0 (SS) and 7.7 (FF)
+     - 0 after 27 overflow passes
+   * - detailed route
+     - -
+     - -
+     - 0 markers (15 minutes)
+   * - routed repair, one round at each corner
+     - -82.6
+     - 7.4 (SS), -4.6 (FF)
+     - 0 markers, 2 slew misses at SS (19 before)
+
+``signoff run signoff/top.toml -j 8`` on this database ends SIGNOFF FAIL:
+26 checks pass, DRC among them (no marker on the 160 windows that the deck
+ran, where the fourth and fifth passes had eight), with IR drop, LVS,
+routing and clocks; it fails setup (-82.6 ps at SS on 31 of 8,038 endpoints,
+-750.6 ps in all), hold (-4.6 ps at FF on one scan input) and the pending
+row of the M4 markers, which nothing fails under now; slew is open on two
+pins (wire2781/A 367.0 ps at SS) and the record on the top's first pass.
+
+The worst setup paths are the configuration registers' nets to lanes 2 and
+3 (sign-off's own report)::
+
+     596.3 v wire2808/Y (BUFx16f_ASAP7_75t_SL)
+     942.2 v u_lane2/cfg_depth_limit[7] (jre_lane)      346.0 ps on one net, slew 1,041.6 ps
+    -492.6     library setup time
+     -82.6     slack (VIOLATED)
+
+The repeater stands by the configuration registers, west of the policy, and
+the net (72.7 fF) then crosses the policy to lane 2 with nothing on the way,
+so the pin sees 1,042 ps of slew (1,140 ps at ``u_lane3/cfg_fill[6]`` in the
+ECO step's session below) and the view's
+setup check, whose table ends at 320 ps, rises with it. The views give their
+inputs no max_transition, so sign-off's slew check does not judge these pins.
+The next group, lane 2's status outputs into its counters (-44.9 ps), runs
+from a clock branch that carries a split buffer of the routed repair
+(``slew_split_310479``, 42.2 ps): the repair tests a pin's Liberty clock
+attribute, which a clock buffer's input does not carry.
+
+The chains keep the partitions' clock pins at 22 to 34 ps of slew on the
+extracted routes (fifth pass: up to 409.5 ps), but the branches then run
+later than the tree builder balanced them on placement estimates::
+
+    registers' mean 514.9
+    u_lane0/clk -90.8 ps from the registers' mean, slew 22.1     (builder: -190.6)
+    u_lane1/clk -103.3 ps from the registers' mean, slew 22.4    (builder: -200.4)
+    u_lane2/clk -153.9 ps from the registers' mean, slew 22.1    (builder: -202.2)
+    u_lane3/clk -164.0 ps from the registers' mean, slew 21.7    (builder: -212.1)
+    u_policy/clk -195.4 ps from the registers' mean, slew 33.9   (builder: -277.1)
+
+(SS, the routed repair's SS database and extraction.) So the offsets are
+to be measured again on global-route parasitics and the delay buffers set
+there, before the repair at global route pads hold against them.
+
+A routed ECO step (flow/lib/eco.tcl) ran once on a copy of this database,
+``ECO_OUT=build/top-eco``: it buffered 52 inputs whose slew was over the
+limit or, at a partition pin, over 150 ps, halfway along each net, then
+repaired setup with every move, rerouted 120 nets (0 markers) and extracted.
+TNS at SS went from -750.6 to -200.3 ps and lane 2's counter paths closed,
+but the worst path went from -82.6 to -95.5 ps (``u_lane3/cfg_fill[6]``):
+the buffers meant for the middle of the nets over the policy were legalized
+into channels far from their nets. The step is not part of the flow, and
+sign-off judged the database before it. A first version that also took the
+split buffers off the clock nets was stopped: without them the clock pins
+of the tree's dummy loads, a clock gate and link registers went over the
+slew limit.
