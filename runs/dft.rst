@@ -21,6 +21,13 @@ chain whose flops are not on ``scan_en``, whose clock is not the one of the
 interface chain map, or that meets a net with two drivers, and it fails the
 level when a register is left off the chains.
 
+The cells are the platform's models with their timing sections removed, so
+the clock trees are zero-delay; each storage cell's outputs switch 10 ps
+after its clock, and clock gates switch at once, so that every flop takes
+its neighbour's value from before the edge however many cells its tree
+clocks it through. Without that delay the routed top's chain 20 failed
+behind its clock gate (runs/flow/own-checks.rst, Sixth pass).
+
 ========  =====================================  =========  ===================  ========
 Level     Chains and lengths                     Clock      Result               Run time
 ========  =====================================  =========  ===================  ========

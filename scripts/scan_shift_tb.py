@@ -336,6 +336,18 @@ def write_untimed_models(source, target):
         assigns = "".join(f"\tassign delayed_{port} = {port};\n" for port in ports
                           if re.search(rf"\bdelayed_{port}\b", module))
         module = module.replace("\t// Function\n", "\t// Function\n" + assigns, 1)
+        # Give each storage cell's outputs 10 ps of clock-to-output delay. The
+        # clock cells are zero-delay, so an edge reaches every flop in the same
+        # time step; with outputs that change in that step too, a flop that its
+        # tree clocks through more cells (behind a clock gate, say) takes its
+        # neighbour's new value. Clock gates keep zero delay, so that a gated
+        # clock still arrives in the same time step.
+        if not module.startswith("module ICG"):
+            outputs = re.search(r"\boutput ([^;]+);", module).group(1).replace(" ", "").split(",")
+            for port in outputs:
+                module, delayed = re.subn(rf"\t(buf|not) \({port},", rf"\t\1 #0.01 ({port},", module)
+                if delayed != 1:
+                    raise SystemExit(f"models: no single output gate for {port} in {module.split('(')[0]}")
         written.append(module)
     Path(target).write_text("".join(written))
     return len(modules) - 1

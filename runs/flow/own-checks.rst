@@ -842,19 +842,33 @@ SLVT share of the routed top: 696 cells (2.5%), 91.5 um2 (2.4%).
 ``make check-floorplan-top``: 7 passed, 0 failed.
 
 Scan shift through the routed top netlist
-(``scripts/scan_shift.sh top --netlist build/top/final.v``): 53 passed, 1
-failed. Chain 20 (852 flops on clk) traces correctly but mismatches from the
-first bit that crosses the whole chain (842 of 1,705 compares)::
+(``scripts/scan_shift.sh top --netlist build/top/final.v``) first gave 53
+passed, 1 failed. Chain 20 (852 flops on clk) traced correctly but
+mismatched from the first bit that crossed the whole chain (842 of 1,705
+compares)::
 
     shift: chain 20 first mismatch after 853 shifts, scan_out 0, expected 1
     FAIL shift chain 20: length 852, clock clk, 1705 compares, 842 mismatches
 
-The cause is not found. Ruled out by reading the netlist: every one of the
-852 flops has its SE pin on the ``scan_en`` tree through buffers alone, and
-the clock gate in front of 33 of them (``clock_gate_0``, the APB read data)
-has its SE pin on that tree too. Ruled out by a probe: all 112 flops behind
-``slew_split_010476``, the routed repair's split buffer on a register-tree
-net, are on chain 20, but a copy of the netlist with that buffer replaced
-by a wire fails the same way (53 passed, 1 failed, first mismatch after 853
-shifts). Sign-off's shift-mode hold passes on chain 20's paths; its one
-hold miss (-4.6 ps at FF) is on chain 21, which shifts correctly.
+Every flop's SE pin is on the ``scan_en`` tree through buffers alone
+(read from the netlist), and a copy of the netlist without the split buffer
+on a register-tree net (``slew_split_010476``, 112 of chain 20's flops
+behind it) failed the same way. Chain 20 holds the 33 flops behind the
+clock gate ``clock_gate_0`` (the APB read data), whose tree reaches them
+through 17 cells against 10 or 11 for their neighbours. In a copy of the
+netlist whose 33 gated flops take the clock net of the ungated flop before
+them on the chain, all 54 chains pass. The simulation's cells were all
+zero-delay, so a flop that its tree clocks through more cells took its
+neighbour's new value in the same time step. The script now gives each
+storage cell's outputs 10 ps of clock-to-output delay (clock gates keep none),
+and the routed top passes 54 of 54 chains. A cut ``SI`` pin on chain 20
+(``u_core_regs.ack_rdata[12]``) and an ``SE`` pin tied to 0 on the same flop
+still fail, with exit 1::
+
+    FAIL trace chain 20: length 175, clock clk, 0 inverters, inverting (\u_core_regs.ack_rdata[12]$_SDFF_PP0_ has an unconnected input on the chain)
+    FAIL shift chain 20: length 175, clock clk, 2382 compares, 2382 mismatches
+    51 passed, 3 failed
+
+    FAIL trace chain 20: length 852, clock clk, 0 inverters, non-inverting (SE of \u_core_regs.ack_rdata[12]$_SDFF_PP0_ is not on scan_en)
+    FAIL shift chain 20: length 852, clock clk, 1705 compares, 1705 mismatches
+    52 passed, 2 failed
