@@ -364,6 +364,15 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0 deck markers
      - -
+   * - eco-1
+     - top
+     - routed ECO step on a copy of route-6, outside the flow
+     - -95.5
+     - -200.3
+     - 9.0 (SS)
+     - -
+     - 0
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -423,5 +432,7 @@ of both partitions on the grid that leaves no supply via at an SRAM's pin
 edge (runs/signoff-record.rst). place-9 to signoff-6 are the sixth pass
 (commit 6c7c1dc): the partition clock pins on repeater chains, DRC clean, and
 setup lost on the configuration nets that cross the policy
-(runs/flow/top-routing.rst, Sixth pass). runs/layout/top_place.png is
+(runs/flow/top-routing.rst, Sixth pass). eco-1 is flow/lib/eco.tcl as ``make eco-top-trial`` runs it, at 6 threads,
+on a copy of route-6: it lowered TNS but worsened the
+worst path, so it stays outside the flow and sign-off judged route-6. runs/layout/top_place.png is
 place-9 and top_route.png route-6.
