@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# Outline at RTL freeze: the policy's die from its core at the utilization rule
+[[goal]]
+figure = "die_area_um2"
+max = 33252

@@ -79,3 +79,8 @@ against = "mean"
 [[goal]]
 figure = "bench_cycles_per_beat"
 max = 1.2
+
+# Outline at RTL freeze: the die from the partitions and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 78611
