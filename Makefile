@@ -98,7 +98,7 @@ include mk/verify.mk
 include mk/own_checks.mk
 
 .PHONY: own-checks
-own-checks: flat-timing clock-skew slvt-share
+own-checks: flat-timing clock-skew slvt-share long-nets
 
 # A routed ECO step on a copy of the finished top, outside the flow
 # (runs/flow/top-routing.rst, Sixth pass)
@@ -106,3 +106,11 @@ own-checks: flat-timing clock-skew slvt-share
 eco-top-trial:
 	mkdir -p build/top-eco
 	BLOCK=top ECO_OUT=build/top-eco $(OPENROAD) flow/lib/eco.tcl
+
+# Layout pictures of each level from its GDS, the top with the partitions in place
+.PHONY: pictures
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x34.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+pictures:
+	for level in lane policy top; do \
+	  $(PYTHON_EXE) flow/lib/gds_picture.py build/$$level/final.gds runs/layout/$${level}_gds.png $(PICTURE_LEFS) || exit 1; \
+	done

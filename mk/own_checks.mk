@@ -7,7 +7,7 @@ PARTITION_SKEW_TARGETS := $(foreach level,lane policy,$(addprefix clock-skew-$(l
 TOP_SKEW_TARGETS := $(addprefix clock-skew-top-,$(OWN_CORNERS))
 SLVT_TARGETS := slvt-share-lane slvt-share-policy slvt-share-top
 
-.PHONY: flat-timing clock-skew slvt-share $(FLAT_TARGETS) $(PARTITION_SKEW_TARGETS) $(TOP_SKEW_TARGETS) $(SLVT_TARGETS)
+.PHONY: flat-timing clock-skew slvt-share long-nets $(FLAT_TARGETS) $(PARTITION_SKEW_TARGETS) $(TOP_SKEW_TARGETS) $(SLVT_TARGETS)
 
 # Views run first, so that the flat run prints both
 flat-timing: $(FLAT_TARGETS)
@@ -28,3 +28,8 @@ slvt-share: $(SLVT_TARGETS)
 
 $(SLVT_TARGETS): slvt-share-%:
 	LEVEL=$* $(OPENROAD) scripts/slvt_share.tcl
+
+# Every top net of 100 um or more, with its slew at SS
+long-nets:
+	NET_DB=build/top/final.odb NET_LENGTHS=build/own-checks/net_lengths.txt openroad -python -exit -no_splash scripts/net_lengths.py
+	$(OPENROAD) scripts/long_nets.tcl

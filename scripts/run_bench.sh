@@ -4,6 +4,7 @@
 # usage: scripts/run_bench.sh [--cases DIR] [--no-build] [RUN ...]
 #   RUN names a vector set (normal, beats, ...); with none given, every run is played.
 #   BENCH_SOURCES replaces the design file list, e.g. to try a partial build.
+#   BENCH_OUT moves the build and results folder from build/tb.
 
 set -u
 
@@ -27,7 +28,7 @@ while [ $# -gt 0 ]; do
 done
 [ ${#runs[@]} -eq 0 ] && runs=("${runs_all[@]}")
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 obj=$out/obj
 logs=$out/logs
 mkdir -p "$logs"
