@@ -2,8 +2,9 @@
 module jre_blanker (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [7:0]  cfg_fill,
-  input  logic [8:0]  cfg_depth_limit,
+  input  logic [7:0]  fill_in,
+  input  logic [8:0]  doc_limit,
+  input  logic [10:0] doc_headroom,
   input  logic        write,
   input  logic [63:0] write_data,
   input  logic [7:0]  write_keep,
@@ -281,8 +282,12 @@ module jre_blanker (
     end
   end
 
-  assign b2_limit_now = b2_first ? cfg_depth_limit : b2_limit;
-  assign b2_headroom_now = b2_first ? 11'd0 - {2'd0, cfg_depth_limit} : b2_headroom;
+  // Take the copies at the document's first beat from the classifier's
+  // registers, which a later document may already have reloaded. That reload
+  // gives the same value, because the limit changes only while the lane is
+  // idle and the lane is not idle while this beat is in flight.
+  assign b2_limit_now = b2_first ? doc_limit : b2_limit;
+  assign b2_headroom_now = b2_first ? doc_headroom : b2_headroom;
 
   jre_blanker_depth u_depth (
     .open          (b2_open),
@@ -410,7 +415,9 @@ module jre_blanker (
     blank = value & b3_keep & ~b3_overflow_mask;
   end
 
-  assign fill = b3_first ? cfg_fill : b3_fill;
+  // Take the fill at the document's first beat from the input register. For the
+  // same reason it still holds the value it had at the beat's load.
+  assign fill = b3_first ? fill_in : b3_fill;
   assign error_fill = b3_doc_error || b3_error;
 
   always_comb begin

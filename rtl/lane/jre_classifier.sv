@@ -2,6 +2,7 @@
 module jre_classifier (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [8:0]  depth_limit,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic [7:0]  in_keep,
@@ -15,9 +16,15 @@ module jre_classifier (
   output logic [2:0]  event_type,
   output logic        event_last,
   output logic        event_escaped,
-  output logic [31:0] event_hash
+  output logic        event_beyond,
+  output logic [31:0] event_hash,
+  output logic [8:0]  doc_limit,
+  output logic [10:0] doc_headroom
 );
 
+  localparam logic [2:0] EVENT_OBJECT = 3'd1;
+  localparam logic [2:0] EVENT_ARRAY = 3'd2;
+  localparam logic [2:0] EVENT_CLOSE = 3'd3;
   localparam logic [2:0] EVENT_END = 3'd4;
 
   logic [1:0]      string_state;
@@ -56,6 +63,9 @@ module jre_classifier (
   logic            one_left;
   logic            emit;
   logic            done;
+
+  logic            doc_first;
+  logic [8:0]      depth;
 
   jre_string_prefix u_prefix (
     .data   (in_data),
@@ -143,6 +153,40 @@ module jre_classifier (
     .key_hash    (event_hash),
     .key_escaped (event_escaped)
   );
+
+  // mark a document's first beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      doc_first <= 1'b1;
+    end else if (load) begin
+      doc_first <= in_last;
+    end
+  end
+
+  // copy the limit and the blanker's headroom
+  always_ff @(posedge clk) begin
+    if (load && doc_first) begin
+      doc_limit <= depth_limit;
+      doc_headroom <= 11'd0 - {2'd0, depth_limit};
+    end
+  end
+
+  // count depth over the emitted events
+  always_ff @(posedge clk) begin
+    if (!rst_n || (emit && event_last)) begin
+      depth <= 9'd0;
+    end else if (emit) begin
+      if ((event_type == EVENT_OBJECT || event_type == EVENT_ARRAY) && depth != 9'd511) begin
+        depth <= depth + 9'd1;
+      end
+      if (event_type == EVENT_CLOSE && depth != 9'd0) begin
+        depth <= depth - 9'd1;
+      end
+    end
+  end
+
+  // mark an OPEN at or past the limit and a CLOSE past it
+  assign event_beyond = (event_type == EVENT_CLOSE) ? depth > doc_limit : depth >= doc_limit;
 
   // carry the string state across beats
   always_ff @(posedge clk) begin

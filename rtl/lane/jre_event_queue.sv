@@ -1,7 +1,7 @@
 // Event queue
 module jre_event_queue #(
   parameter int DEPTH = 16,
-  parameter int WIDTH = 37
+  parameter int WIDTH = 38
 ) (
   input  logic             clk,
   input  logic             rst_n,

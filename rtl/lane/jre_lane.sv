@@ -70,6 +70,19 @@ module jre_lane #(
 
   assign s_axis_tready = input_ready && cfg_enable;
 
+  // Configuration registers
+
+  logic [8:0] depth_limit_in;
+  logic [7:0] fill_in;
+
+  // One stage is enough. When the enable and a new limit arrive together, the
+  // first beat enters the input FIFO at the end of that cycle and is loaded a
+  // cycle later at the earliest, when these registers already hold the new values.
+  always_ff @(posedge clk) begin
+    depth_limit_in <= cfg_depth_limit;
+    fill_in <= cfg_fill;
+  end
+
   // Classifier
 
   logic        delay_room;
@@ -80,11 +93,15 @@ module jre_lane #(
   logic [2:0]  event_type;
   logic        event_last;
   logic        event_escaped;
+  logic        event_beyond;
   logic [31:0] event_hash;
+  logic [8:0]  doc_limit;
+  logic [10:0] doc_headroom;
 
   jre_classifier u_classifier (
     .clk           (clk),
     .rst_n         (rst_n),
+    .depth_limit   (depth_limit_in),
     .in_valid      (input_valid),
     .in_data       (input_data),
     .in_keep       (input_keep),
@@ -98,7 +115,10 @@ module jre_lane #(
     .event_type    (event_type),
     .event_last    (event_last),
     .event_escaped (event_escaped),
-    .event_hash    (event_hash)
+    .event_beyond  (event_beyond),
+    .event_hash    (event_hash),
+    .doc_limit     (doc_limit),
+    .doc_headroom  (doc_headroom)
   );
 
   // Event queue
@@ -107,20 +127,21 @@ module jre_lane #(
   logic [2:0]  head_type;
   logic        head_last;
   logic        head_escaped;
+  logic        head_beyond;
   logic [31:0] head_hash;
   logic        head_pop;
 
   jre_event_queue #(
     .DEPTH (EVENT_QUEUE_DEPTH),
-    .WIDTH (37)
+    .WIDTH (38)
   ) u_events (
     .clk        (clk),
     .rst_n      (rst_n),
     .write      (event_write),
-    .write_data ({event_type, event_last, event_escaped, event_hash}),
+    .write_data ({event_type, event_last, event_escaped, event_beyond, event_hash}),
     .read       (head_pop),
     .head_valid (head_valid),
-    .head_data  ({head_type, head_last, head_escaped, head_hash}),
+    .head_data  ({head_type, head_last, head_escaped, head_beyond, head_hash}),
     .room       (queue_room)
   );
 
@@ -143,11 +164,11 @@ module jre_lane #(
   jre_path_tracker u_tracker (
     .clk                (clk),
     .rst_n              (rst_n),
-    .cfg_depth_limit    (cfg_depth_limit),
     .event_valid        (head_valid),
     .event_type         (head_type),
     .event_last         (head_last),
     .event_escaped      (head_escaped),
+    .event_beyond       (head_beyond),
     .event_hash         (head_hash),
     .event_pop          (head_pop),
     .request_full       (request_full),
@@ -203,8 +224,9 @@ module jre_lane #(
   jre_blanker u_blanker (
     .clk             (clk),
     .rst_n           (rst_n),
-    .cfg_fill        (cfg_fill),
-    .cfg_depth_limit (cfg_depth_limit),
+    .fill_in         (fill_in),
+    .doc_limit       (doc_limit),
+    .doc_headroom    (doc_headroom),
     .write           (load),
     .write_data      (input_data),
     .write_keep      (input_keep),

@@ -2,11 +2,11 @@
 module jre_path_tracker (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [8:0]  cfg_depth_limit,
   input  logic        event_valid,
   input  logic [2:0]  event_type,
   input  logic        event_last,
   input  logic        event_escaped,
+  input  logic        event_beyond,
   input  logic [31:0] event_hash,
   output logic        event_pop,
   input  logic        request_full,
@@ -35,17 +35,12 @@ module jre_path_tracker (
   logic [31:0] path;
   logic [1:0]  path_type;
   logic [31:0] key_path;
-  logic [8:0]  limit;
-  logic        doc_start;
   logic        doc_overflowed;
   logic [4:0]  tag;
 
   logic        is_key;
   logic        is_open;
   logic        is_close;
-  logic [8:0]  limit_now;
-  logic        below_limit;
-  logic        within_limit;
   logic        at_root;
   logic        push;
   logic        pop;
@@ -60,19 +55,12 @@ module jre_path_tracker (
   assign is_close = event_type == EVENT_CLOSE;
   assign event_pop = event_valid && !(is_key && (request_full || outstanding_full));
 
-  // depth compare
-  always_comb begin
-    limit_now = doc_start ? cfg_depth_limit : limit;
-    below_limit = depth < limit_now;
-    within_limit = depth <= limit_now;
-    at_root = depth == 9'd0;
-  end
-
   // push and pop select
   always_comb begin
-    push = event_pop && is_open && below_limit;
-    pop = event_pop && is_close && !at_root && within_limit;
-    overflow = event_pop && is_open && !below_limit;
+    at_root = depth == 9'd0;
+    push = event_pop && is_open && !event_beyond;
+    pop = event_pop && is_close && !at_root && !event_beyond;
+    overflow = event_pop && is_open && event_beyond;
     malformed = event_pop && is_close && at_root;
   end
 
@@ -112,16 +100,6 @@ module jre_path_tracker (
       tag <= 5'd0;
     end else if (request_write) begin
       tag <= tag + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      limit <= 9'd0;
-      doc_start <= 1'b1;
-    end else if (event_pop) begin
-      limit <= limit_now;
-      doc_start <= event_last;
     end
   end
 
