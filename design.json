@@ -33,6 +33,7 @@
     "rtl/policy/jre_tag_compare.sv",
     "rtl/top/jre_apb_slave.sv",
     "rtl/top/jre_core_regs.sv",
+    "rtl/top/jre_lane_cfg.sv",
     "rtl/top/jre_lane_counters.sv",
     "rtl/top/jre_link_regs.sv",
     "rtl/top/jre_rule_sequencer.sv",

@@ -107,8 +107,8 @@ reason = "held from the request until the acknowledge, and read only after the s
 # Core to APB handshake and interrupt sources
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.ack", "u_core_regs.core_in_reset", "u_core_regs.error_flags"]
-reason = "acknowledge, core reset state and sticky interrupt sources, synchronized into apb_pclk by u_apb_slave.u_core_sync"
+from = ["u_core_regs.ack", "u_core_regs.busy", "u_core_regs.core_in_reset", "u_core_regs.error_flags"]
+reason = "acknowledge, busy flag, core reset state and sticky interrupt sources, synchronized into apb_pclk by u_apb_slave.u_core_sync"
 
 [[crossing]]
 scheme = "qualified"

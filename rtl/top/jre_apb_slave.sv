@@ -23,6 +23,7 @@ module jre_apb_slave (
   output logic         req_write,
   output logic [127:0] rule_data,
   input  logic         ack,
+  input  logic         busy,
   input  logic [31:0]  ack_rdata,
   input  logic         ack_err,
   input  logic         core_in_reset,
@@ -37,16 +38,18 @@ module jre_apb_slave (
 
   // Synchronize the core signals
   logic        ack_sync;
+  logic        busy_sync;
   logic        core_in_reset_sync;
   logic [11:0] irq_status;
 
   // Keep these synchronizers out of the APB reset, so that the first access
-  // after the reset sees the core's acknowledge, reset flag and error bits.
-  jre_sync2 #(.WIDTH(14)) u_core_sync (
+  // after the reset sees the core's acknowledge, busy flag, reset flag and
+  // error bits.
+  jre_sync2 #(.WIDTH(15)) u_core_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     ({error_flags, core_in_reset, ack}),
-    .q     ({irq_status, core_in_reset_sync, ack_sync})
+    .d     ({error_flags, busy, core_in_reset, ack}),
+    .q     ({irq_status, busy_sync, core_in_reset_sync, ack_sync})
   );
 
   // Classify the access
@@ -79,7 +82,7 @@ module jre_apb_slave (
             state <= DONE;
             done_err <= 1'b1;
             done_rdata <= '0;
-          end else if (core_access && !ack_sync) begin
+          end else if (core_access && !ack_sync && !busy_sync) begin
             state <= REQ;
             req <= 1'b1;
             req_addr <= paddr[11:2];

@@ -13,6 +13,7 @@ module jre_core_regs (
   input  logic             req_write,
   input  logic [127:0]     rule_data,
   output logic             ack,
+  output logic             busy,
   output logic [31:0]      ack_rdata,
   output logic             ack_err,
   output logic             core_in_reset,
@@ -26,9 +27,7 @@ module jre_core_regs (
   input  logic [3:0]       lane_depth_error,
   input  logic [3:0]       lane_protocol_error,
   input  logic [3:0]       lane_malformed,
-  output logic [3:0]       cfg_enable,
-  output logic [3:0][7:0]  cfg_fill,
-  output logic [3:0][8:0]  cfg_depth_limit,
+  output logic [3:0]       cfg_load,
 
   output logic             rule_req_valid,
   input  logic             rule_req_ready,
@@ -103,11 +102,14 @@ module jre_core_regs (
   assign err_clear = act && req_write && is_err_status;
 
   // Check a lane configuration write
-  logic [7:0] new_fill;
-  logic [8:0] new_limit;
-  logic       limit_invalid;
-  logic       cfg_changes;
-  logic       cfg_rejected;
+  logic [3:0]      cfg_enable;
+  logic [3:0][7:0] cfg_fill;
+  logic [3:0][8:0] cfg_depth_limit;
+  logic [7:0]      new_fill;
+  logic [8:0]      new_limit;
+  logic            limit_invalid;
+  logic            cfg_changes;
+  logic            cfg_rejected;
 
   assign new_fill = req_wdata[15:8];
   assign new_limit = req_wdata[24:16];
@@ -116,16 +118,22 @@ module jre_core_regs (
   assign cfg_rejected = limit_invalid || (cfg_changes && (cfg_enable[cfg_lane] || !lane_idle[cfg_lane]));
 
   // Lane configuration
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_enable <= '0;
-      cfg_fill <= {4{8'h2A}};
-      cfg_depth_limit <= {4{9'd64}};
-    end else if (cfg_write && !cfg_rejected) begin
-      cfg_enable[cfg_lane] <= req_wdata[0];
-      cfg_fill[cfg_lane] <= new_fill;
-      cfg_depth_limit[cfg_lane] <= new_limit;
-    end
+  // These registers serve read-back and the change check. The lane pins are
+  // driven by copies beside the lanes, which cfg_load loads in the same cycle.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_cfg_regs
+    assign cfg_load[lane] = cfg_write && !cfg_rejected && cfg_lane == lane;
+
+    jre_lane_cfg u_cfg_regs (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .load            (cfg_load[lane]),
+      .new_enable      (req_wdata[0]),
+      .new_fill        (new_fill),
+      .new_depth_limit (new_limit),
+      .enable          (cfg_enable[lane]),
+      .fill            (cfg_fill[lane]),
+      .depth_limit     (cfg_depth_limit[lane])
+    );
   end
 
   // Sticky error bits
@@ -229,13 +237,32 @@ module jre_core_regs (
   end
 
   // Acknowledge
+  logic ack_set;
+  logic ack_clear;
+
+  assign ack_set = (act && !rule_start) || rule_done;
+  assign ack_clear = ack && !req_sync && !ack_set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
-    end else if ((act && !rule_start) || rule_done) begin
+    end else if (ack_set) begin
       ack <= 1'b1;
-    end else if (ack && !req_sync) begin
+    end else if (ack_clear) begin
       ack <= 1'b0;
+    end
+  end
+
+  // Hold busy from the request edge until the acknowledge falls. The APB side
+  // starts no request while it is high, so a command still running after an
+  // APB reset alone finishes before the next access reaches the core.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (act) begin
+      busy <= 1'b1;
+    end else if (ack_clear) begin
+      busy <= 1'b0;
     end
   end
 

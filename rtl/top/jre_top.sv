@@ -156,6 +156,7 @@ module jre_top (
   logic [3:0]       policy_lkr_ready;
 
   // Lane configuration and status
+  logic [3:0]       cfg_load;
   logic [3:0]       cfg_enable;
   logic [3:0][7:0]  cfg_fill;
   logic [3:0][8:0]  cfg_depth_limit;
@@ -459,6 +460,7 @@ module jre_top (
   logic         req_write;
   logic [127:0] rule_data;
   logic         ack;
+  logic         busy;
   logic [31:0]  ack_rdata;
   logic         ack_err;
   logic         core_in_reset;
@@ -482,6 +484,7 @@ module jre_top (
     .req_write     (req_write),
     .rule_data     (rule_data),
     .ack           (ack),
+    .busy          (busy),
     .ack_rdata     (ack_rdata),
     .ack_err       (ack_err),
     .core_in_reset (core_in_reset),
@@ -497,6 +500,7 @@ module jre_top (
     .req_write           (req_write),
     .rule_data           (rule_data),
     .ack                 (ack),
+    .busy                (busy),
     .ack_rdata           (ack_rdata),
     .ack_err             (ack_err),
     .core_in_reset       (core_in_reset),
@@ -509,9 +513,7 @@ module jre_top (
     .lane_depth_error    (sts_depth_error),
     .lane_protocol_error (sts_protocol_error),
     .lane_malformed      (sts_malformed),
-    .cfg_enable          (cfg_enable),
-    .cfg_fill            (cfg_fill),
-    .cfg_depth_limit     (cfg_depth_limit),
+    .cfg_load            (cfg_load),
     .rule_req_valid      (rule_req_valid),
     .rule_req_ready      (rule_req_ready),
     .rule_req_write      (rule_req_write),
@@ -522,6 +524,26 @@ module jre_top (
     .rule_rsp_ready      (rule_rsp_ready),
     .rule_rsp_data       (rule_rsp_data)
   );
+
+  // Lane configuration copies
+  // Drive each lane's configuration pins from a copy placed beside the lane,
+  // because the register block sits west of the policy and its nets to lanes 2
+  // and 3 would cross it. A copy loads with the register block's own from the
+  // same strobe and held write data, and its reset comes from the lane's
+  // distribution flop, which leaves reset in the same cycle as the block's.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_cfg
+    jre_lane_cfg u_lane_cfg (
+      .clk             (clk),
+      .rst_n           (core_rst_n[RESET_LANE + lane]),
+      .load            (cfg_load[lane]),
+      .new_enable      (req_wdata[0]),
+      .new_fill        (req_wdata[15:8]),
+      .new_depth_limit (req_wdata[24:16]),
+      .enable          (cfg_enable[lane]),
+      .fill            (cfg_fill[lane]),
+      .depth_limit     (cfg_depth_limit[lane])
+    );
+  end
 
   // Own chains are stitched in the flow
   assign scan_out[24:20] = '0;
