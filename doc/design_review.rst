@@ -199,11 +199,16 @@ Found during the build
        sequencer is still busy; a new ``RULE_CMD`` replaces the pending one, and
        the old command's completion gives one extra acknowledge pulse.
      - medium
-     - Not fixed. The specification tells software to wait 300 ``clk`` cycles
-       after an APB reset before a core access. A fix needs a busy line beside
-       the acknowledge, which changes the handshake of both sides.
-     - open; no run drives it
-
+     - Fixed. The core keeps a busy flag from the cycle in which it acts to the
+       cycle in which it drops ``ack``, and the flag crosses to the APB side
+       through a two-flop synchronizer without reset, as ``ack`` does. The APB side starts a request only when the
+       synchronized ``ack`` and ``busy`` are both low, so an access made after
+       an APB reset waits for the command to finish. Normal accesses keep their
+       timing because ``ack`` and ``busy`` fall in the same cycle
+       (specification, APB crossing).
+     - ``test=resets`` (an APB reset of minimum length in each cycle of a rule
+       read command and of a rule write waiting out the table clear, each
+       followed by a core access in the first cycle after the reset)
    * - D2
      - The policy synthesizes to about 36,000 cells, not 19,000. With its width
        fixed by the bank row it is 208 um tall, and the die comes to
@@ -224,6 +229,33 @@ Found during the build
        stage, so every group leaves reset in the same cycle. The reset latency
        is three ``clk`` edges; the minimum length stays 24 cycles.
      - ``test=resets``; ``scripts/reset_xcheck.sh``; runs/flow/reset-distribution.rst
+   * - E1
+     - The tracker copied ``cfg_depth_limit`` at a document's first event and
+       the blanker at its first beat. A document started with a beat of
+       spaces, then the lane was disabled, seen idle and its limit changed
+       from 4 to 1. The tracker (ECO revision) then suppressed a key whose
+       result the blanker waited for, and every later key took its
+       predecessor's result.
+     - high
+     - One copy point: every unit takes its copy of the limit at the load of
+       the document's first beat, as the reference model does (specification,
+       Depth limit).
+     - ``test=depth`` in both revisions (the limit changed from 4 to 1 and from
+       1 to 4 in mid-document, each followed by a matched key, and later
+       documents that must take their own results)
+   * - E2
+     - The depth paths started at the ``cfg_depth_limit`` pins, so the
+       configuration nets that cross the top fed the tracker's depth compare
+       and the blanker directly. The lane's first sign-off run missed setup
+       from ``cfg_depth_limit[8]`` into the path stack's flop cache (Lane
+       sign-off runs, First run), and the top's worst setup paths end at lane
+       ``cfg_depth_limit`` pins (Top global routing over the partitions, Sixth
+       pass).
+     - medium
+     - The limit and the blanker's headroom come from registers, so every depth
+       path starts at a flop and the lane's configuration inputs end at flops.
+       The ECO revision needs the same registers.
+     - lane and top sign-off timing; ``test=depth``
 
 The first review also worked these cases through the plan and found that they
 hold: escapes and braces inside strings across beats, a CLOSE followed by a KEY

@@ -161,7 +161,9 @@ A write to ``LANE_CFG``\ N completes with ``PSLVERR`` and has no effect when it
 changes the fill byte or the depth limit while lane N is enabled or not idle,
 or when the depth limit is 0 or above 256. To change them, clear ``enable``,
 wait until ``LANE_STATUS`` shows the lane idle, then write the new values; the
-same write may set ``enable`` again.
+same write may set ``enable`` again. A lane can be idle in the middle of a
+document. A new depth limit then applies from the next document, since every
+unit of the lane keeps the copy it took at the document's first beat.
 
 A write to ``RULE_CMD`` completes when the policy has answered. A write command
 writes ``RULE_DATA0`` to ``RULE_DATA3`` into the row; a read command loads the
@@ -183,8 +185,12 @@ several lanes on one bank                  Round robin from the bank's pointer; 
                                            is served by the same read. Others wait.
 APB access to a core register during a     Completes with ``PSLVERR``, no effect.
 core reset, or pending when it starts
-APB reset during a core access             The core finishes the access; the APB side
-                                           starts no request until the acknowledge is low.
+APB reset during a core access             The core finishes the access, with the words
+                                           it took when it acted, and the APB side never
+                                           takes its acknowledge. An access made after the
+                                           reset, even in its first cycle, waits with
+                                           ``apb_pready`` low until the core's acknowledge
+                                           and busy flag are both low, then runs normally.
 counter read and increment in one cycle    The read returns the value before that cycle's
                                            increment.
 ``ERR_STATUS`` clear and a new error in    The bit stays set.
@@ -197,5 +203,5 @@ one cycle
                                            up to two beats (four for lanes 2 and 3).
 two APB accesses                           APB allows one at a time; the next starts after
                                            the previous one completed and the core's
-                                           acknowledge is low.
+                                           acknowledge and busy flag are low.
 =========================================  =================================================

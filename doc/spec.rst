@@ -150,11 +150,14 @@ of the array's key.
 Depth limit
 ~~~~~~~~~~~
 
-``cfg_depth_limit`` (1 to 256) bounds nesting. Each unit takes its own copy
-``L`` at the first byte (or event) of each document; software changes it only
-while the lane is disabled and idle. The first OPEN of a document found at
-depth ``d >= L`` is the overflow byte. The classifier, the tracker and the
-blanker each count depth from the same bytes, so they agree on it exactly.
+``cfg_depth_limit`` (1 to 256) bounds nesting. Every unit takes its copy ``L``
+at one point, the load of the document's first beat into the classifier, and
+keeps it to ``tlast``. Software changes the limit only while the lane is
+disabled and idle. A lane can be idle in the middle of a document (after a
+first beat of whitespace, for example), and the new limit then applies from the
+next document. The first OPEN of a document found at depth ``d >= L`` is the
+overflow byte. The classifier, the tracker and the blanker each count depth
+from the same bytes against the same ``L``, so they agree on it exactly.
 
 Base revision: the overflowing OPEN is not pushed, the lane pulses
 ``sts_depth_error`` once for the document, and from the overflow byte to
@@ -188,7 +191,7 @@ first later byte that is not whitespace or null starts the value:
 
 Every byte of a blanked value from its first byte to its last, quotes,
 brackets and whitespace inside it included, is replaced by the
-document's fill byte (``cfg_fill``, copied at the document's first byte). Keys
+document's fill byte (``cfg_fill``, copied at the load of the document's first beat). Keys
 inside a blanked container still take their results; blanking is the union of
 all blanked values, so nested matches change nothing. The blanker is disarmed
 and every value ends at ``tlast``. A key colon whose value never starts (a
@@ -315,9 +318,12 @@ performed.
 An APB reset alone clears the APB-side registers (``IRQ_ENABLE``, the rule
 staging registers, the access state machine) and drops ``irq``. The core keeps
 running and keeps its configuration, counters and rule table. An access that
-the core is performing finishes in the core; its acknowledge is dropped when the
-core sees the request low. After the reset the APB side starts no request until
-it sees the core's acknowledge low.
+the core is performing finishes in the core, with the words it took when it
+acted, and its acknowledge is dropped when the core sees the request low.
+After the reset the APB side starts no request until it sees both the core's
+acknowledge and its busy flag low. An access made right after the reset
+therefore waits until a rule command still running in the core has finished,
+and then runs normally.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``sN_axis_tready`` and the lanes' ``s_axis_tready`` are low, ``mN_axis_tvalid``
@@ -371,8 +377,10 @@ Path tracker
 In cycle t the tracker pops the head event when ``eq_count > 0`` and the head is
 not a KEY that must wait. A KEY waits while ``rq_count == 8`` or
 ``outstanding == 32``. It processes the popped event as in the byte model in the
-same cycle: event decode, path-hash mix, stack-top select and depth compare form
-one loop that drives the path register, the stack write and the lookup request.
+same cycle: event decode, path-hash mix and stack-top select form one loop that
+drives the path register, the stack write and the lookup request. The compare
+with the depth limit is made in the classifier as the event is emitted, and the
+event carries its result (an OPEN at or past the limit, a CLOSE past it).
 A KEY is written with ``key_path`` and its tag into the request FIFO at the end
 of the cycle; the tag is the key's number in the lane modulo 32.
 ``outstanding`` counts keys popped and not yet taken by the blanker.
@@ -537,12 +545,13 @@ handshake:
 
 * APB side, in the access phase of a core access: if the synchronized
   core-in-reset flag is high, the access completes in the next cycle with
-  ``PSLVERR``. Otherwise, once the synchronized acknowledge is low, it latches
-  address, data and direction and raises ``req``. When the synchronized
-  acknowledge is high it captures the core's read data and error bit, drops
-  ``req`` and completes in the next cycle (``apb_pready`` high for one cycle). If
-  the core-in-reset flag rises while it waits, it drops ``req`` and completes
-  with ``PSLVERR``.
+  ``PSLVERR``. Otherwise, once the synchronized acknowledge and the
+  synchronized busy flag are both low, it latches address, data and direction
+  and raises ``req``. While either is high, the access waits with
+  ``apb_pready`` low. When the synchronized acknowledge is high it captures the
+  core's read data and error bit, drops ``req`` and completes in the next cycle
+  (``apb_pready`` high for one cycle). If the core-in-reset flag rises while it
+  waits, it drops ``req`` and completes with ``PSLVERR``.
 * Core side: ``req`` passes a two-flop synchronizer. The core acts in the cycle
   in which the synchronized ``req`` is high and was low in the cycle before; the
   previous-value flop resets to 1, so a request that is already high when the
@@ -550,22 +559,27 @@ handshake:
   end of that cycle; a rule command raises it when the policy's response has
   been taken. ``ack`` falls at the end of the first cycle in which the
   synchronized ``req`` is low.
+* The busy flag is a core register, cleared by the core reset. It is set
+  at the end of the cycle in which the core acts and cleared at the end of the
+  cycle in which ``ack`` falls. In every normal access ``ack`` and ``busy`` fall
+  in the same cycle, so the flag adds no wait. It is high while ``ack`` is low
+  only during a rule command.
 * Address, write data and the rule staging words are held by the APB side while
   ``req`` is high; read data and the error bit are held by the core while ``ack``
   is high. The core-in-reset flag is a core register loaded with 1 at the end of
   every cycle in which the core's internal reset is active and with 0 otherwise;
   it and the sticky error bits reach the APB side through two-flop
   synchronizers.
-* The data synchronizers (``req``, ``ack``, the core-in-reset flag and the
-  sticky bits) have no reset, so that two cycles after any reset they show the
-  other domain's true value. A request synchronizer cleared by the core's reset
-  would show a request that is still high as a new rise.
+* The data synchronizers (``req``, ``ack``, ``busy``, the core-in-reset flag
+  and the sticky bits) have no reset, so that two cycles after any reset they
+  show the other domain's true value. A request synchronizer cleared by the
+  core's reset would show a request that is still high as a new rise.
 * A rule command that is still running when the APB domain alone is reset
-  finishes in the core, and its acknowledge is dropped when the core sees
-  ``req`` low. An access that the APB side starts before that command finishes
-  is not covered by the handshake: software waits 300 ``clk`` cycles after an
-  APB reset before it accesses a core register. This is a known weakness of
-  the plan's handshake, listed in the design review table.
+  finishes in the core, and its acknowledge falls once the core sees ``req``
+  low. The APB side has no access in flight after its reset and never takes
+  that acknowledge. An access that arrives after the reset waits until the
+  core has dropped both ``ack`` and ``busy``, and then runs normally, so
+  software may access a core register in the first cycle after an APB reset.
 
 The interrupt runs on ``apb_pclk``: ``irq`` is a register loaded with the OR of
 the synchronized sticky error bits masked by ``IRQ_ENABLE``.
@@ -784,7 +798,9 @@ Run                    What it drives
                        a redacted string, documents cut off inside a redacted value
 ``test=depth``         nesting at, one above and far above the depth limit, nesting past
                        the limit in a beat that holds no key with the lane idle, CLOSEs
-                       below depth 0 ahead of a redacted array past the limit
+                       below depth 0 ahead of a redacted array past the limit, the limit
+                       changed from 4 to 1 and from 1 to 4 in mid-document after a first
+                       beat of spaces
 ``test=banks``         all four lanes on one bank, key-dense traffic on all four lanes
 ``test=stalls``        random downstream stalls and upstream gaps
 ``test=rules``         rule writes during traffic, a row rewritten to delete a rule,
@@ -795,7 +811,10 @@ Run                    What it drives
                        ends, both together, at the minimum length, from a random start,
                        in each cycle of the APB-to-core handshake, an access pending
                        when the core enters reset, a rule write waiting out the table
-                       clear while an APB reset clears its staging words
+                       clear while an APB reset clears its staging words, an APB reset
+                       of minimum length in each cycle of a rule read command and of a
+                       rule write waiting out the table clear, each followed by a core
+                       access in the first cycle after the reset
 ``test=workload``      the sustained workload; prints ``FIGURE cycles_per_beat``
 =====================  =====================================================================
 

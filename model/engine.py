@@ -419,6 +419,7 @@ class Core:
         self.rule_req = (False, False, 0, 0, 0)
         self.req_previous = 1
         self.ack = 0
+        self.busy = 0
         self.core_in_reset = 1
 
     # Port values in the current cycle
@@ -489,12 +490,14 @@ class Core:
             errors |= (sts[n]["depth_error"] << n) | (sts[n]["protocol_error"] << (4 + n)) \
                 | (sts[n]["malformed"] << (8 + n))
 
-        # Act on a rising edge of the synchronized request
+        # Act on a rising edge of the synchronized request and hold busy until ack falls
         act = req_now and not self.req_previous
         self.req_previous = req_now
         ack_next = self.ack
+        busy_next = self.busy or act
         if self.ack and not req_now:
             ack_next = 0
+            busy_next = 0
         err_next = self.err_status | errors
         if act:
             address = apb.address & 0xFFC
@@ -517,8 +520,8 @@ class Core:
                     limit = (apb.wdata >> 16) & 0x1FF
                     old_enable, old_fill, old_limit = cfg[n]
                     changes = fill != old_fill or limit != old_limit
-                    busy = old_enable or not sts[n]["idle"]
-                    if limit == 0 or limit > 256 or (changes and busy):
+                    lane_busy = old_enable or not sts[n]["idle"]
+                    if limit == 0 or limit > 256 or (changes and lane_busy):
                         error = True
                     else:
                         self.lane_cfg[n] = (enable, fill, limit)
@@ -542,6 +545,7 @@ class Core:
             self.ack_err = 0
             ack_next = 1
         self.ack = ack_next
+        self.busy = int(busy_next)
 
         # Counters add the lanes' status
         for n in range(4):
@@ -605,6 +609,7 @@ class ApbSide:
     def __init__(self):
         self.reset_sync = [None, None]
         self.ack_sync = [0, 0]
+        self.busy_sync = [0, 0]
         self.cir_sync = [1, 1]
         self.sticky_sync = [0, 0]
         self.reset_active = None
@@ -656,9 +661,11 @@ class ApbSide:
         # Synchronizers sample at the edge
         self.reset_sync = [pins["presetn"], self.reset_sync[0]]
         ack_now = self.ack_sync[1]
+        busy_now = self.busy_sync[1]
         cir_now = self.cir_sync[1]
         sticky_now = self.sticky_sync[1]
         self.ack_sync = [core.ack, self.ack_sync[0]]
+        self.busy_sync = [core.busy, self.busy_sync[0]]
         self.cir_sync = [core.core_in_reset, self.cir_sync[0]]
         self.sticky_sync = [core.err_status, self.sticky_sync[0]]
 
@@ -692,7 +699,7 @@ class ApbSide:
                 self.state = "done"
                 self.err = 1
                 self.rdata = 0
-            elif not ack_now:
+            elif not ack_now and not busy_now:
                 self.address = address
                 self.wdata = pins["pwdata"]
                 self.write = bool(pins["pwrite"])

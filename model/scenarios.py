@@ -265,6 +265,7 @@ class Scenario:
         self.cfg = [lane_cfg(1) for _ in range(4)]
         self.table = RuleTable()
         self.notes = []
+        self.marks = {}
         self.build()
 
     def build(self):
@@ -289,6 +290,19 @@ class Scenario:
 
     def check(self, bench):
         return []
+
+    def mark(self, label):
+        """Note the core and APB cycles over which a part of the run is played."""
+        def action(bench):
+            engine = bench.engine
+            now = (engine.core_cycle, engine.apb_cycle)
+            start = self.marks.pop(label, None)
+            if start is None:
+                self.marks[label] = now
+            else:
+                self.notes.append(f"{label}: core cycles {start[0]} to {now[0]}, "
+                                  f"APB cycles {start[1]} to {now[1]}")
+        return action
 
     def apb_script(self, bench):
         staging = [0, 0, 0, 0]
@@ -636,7 +650,8 @@ def depth_probe(limit, top, variant, position):
 
 class Depth(Scenario):
     name = "depth"
-    description = "nesting at, one above and far above the depth limit, a sweep of limits on every lane"
+    description = ("nesting at, one above and far above the depth limit, a sweep of limits on every lane, "
+                   "a limit changed in mid-document")
     seed = 15
     limits = (3, 1, 8, 256)
     sweep = (1, 2, 7, 8, 9, 15, 16, 17, 31, 32, 33, 63, 64, 100, 255, 256)
@@ -669,6 +684,15 @@ class Depth(Scenario):
         ])
         self.cfg = [lane_cfg(1, 0x2A, limit) for limit in self.limits]
 
+        # ECO only, on lane 1 at limit 1: commas inside a string and between elements past the
+        # overflow byte, each filling a beat, and a redacted array 600 levels deep, past B3's
+        # 9-bit nesting count (design review E3, E4)
+        if self.eco:
+            self.documents[1] += documents_to_beats([
+                '{"k":[",,,,,,,,,",[],,,,,,,,,,,,,[],"x\\",",1]}',
+                '{"ssn":' + "[" * 600 + "]" * 600 + "}",
+                '{"ssn":"after the deep array"}'])
+
         # Extra CLOSEs in the second beat rebase the depth that lane 0 carried out of the first
         # beat, and the redacted value after them passes the limit of 3 in its second beat. Each
         # beat stays below the limit on its own, so only the carried depth finds the overflow byte.
@@ -689,6 +713,22 @@ class Depth(Scenario):
                 documents.append(b'{"ssn":"clean","a":{"k":1}}')
                 settings.append((lane_cfg(1, fill, limit), documents_to_beats(documents)))
             self.phases.append(settings)
+
+        # Finish a document begun with a beat of spaces, then send three more, for each pair of
+        # limits (before, after the change). The first beat's limit holds to the document's end.
+        self.spaces = raw_beats([(" " * 8, 0xFF, False)])[0]
+        self.limit_change_documents = {
+            (4, 1): documents_to_beats([
+                '{"ssn":"m1","b":{"k":"x","id":"z"},"a":{"ssn":"y"}}',
+                '{"id":"n1","ssn":"n2","k":"n3"}',
+                '{"a":{"ssn":"o1"},"ssn":"o2"}',
+                '{"ssn":"own"}']),
+            (1, 4): documents_to_beats([
+                '{"ssn":"m1","b":{"k":"x","id":"z"},"a":{"ssn":"y"},"k":"w"}',
+                '{"id":"n1","ssn":"n2","k":"n3"}',
+                '{"a":{"a":{"ssn":"o1"}},"b":{"k":"o2"}}',
+                '{"ssn":"own"}']),
+        }
 
         # Overflow in a beat with no key, sent to an idle lane
         self.idle_document = raw_beats([('{"ssn":"', 0xFF, False), ('x","k":[', 0xFF, False),
@@ -753,9 +793,47 @@ class Depth(Scenario):
         result = yield ("read", ERR_STATUS)
         self.notes.append(f"ERR_STATUS after the sweep: {result[0]:#05x}")
         yield from read_counters(counters=(0, 2, 3, 4))
+        yield ("write", ERR_STATUS, 0xFFF)
+
+        # Change the limit in mid-document, after a first beat of spaces, with the lane disabled
+        # and seen idle. Lanes 0 and 1 go from 4 to 1 and lanes 2 and 3 from 1 to 4, then the
+        # other way round.
+        self.limit_change_rejected = 0
+        for phase in range(2):
+            label = f"depth limit change in mid-document, phase {phase}"
+            limits = [(4, 1) if (lane < 2) == (phase == 0) else (1, 4) for lane in range(4)]
+            yield ("until", lambda b: all(lane_quiet(b, lane) for lane in range(4)))
+            yield ("call", self.mark(label))
+            for lane in range(4):
+                yield ("write", LANE_CFG + 4 * lane, current[lane] & ~1)
+                current[lane] = lane_cfg(1, 0x2A, limits[lane][0])
+                yield ("write", LANE_CFG + 4 * lane, current[lane])
+            for lane in range(4):
+                yield ("call", send_documents(lane, [[self.spaces]]))
+            yield ("until", lambda b: all(lane_quiet(b, lane) for lane in range(4)))
+            for lane in range(4):
+                yield ("write", LANE_CFG + 4 * lane, current[lane] & ~1)
+            result = yield ("read", LANE_STATUS)
+            self.notes.append(f"{label}: LANE_STATUS {result[0]:#x} after the first beat")
+            for lane in range(4):
+                current[lane] = lane_cfg(1, 0x2A, limits[lane][1])
+                result = yield ("write", LANE_CFG + 4 * lane, current[lane])
+                self.limit_change_rejected += result[1]
+                yield ("call", send_documents(lane, self.limit_change_documents[limits[lane]]))
+            yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+            yield ("call", self.mark(label))
+            result = yield ("read", ERR_STATUS)
+            self.notes.append(f"{label}: ERR_STATUS {result[0]:#05x}")
+            yield from read_counters(counters=(2, 3, 4))
+            yield ("write", ERR_STATUS, 0xFFF)
 
     def check(self, bench):
-        return [f"{self.sweep_rejected} LANE_CFG writes of the sweep rejected"] if self.sweep_rejected else []
+        errors = []
+        if self.sweep_rejected:
+            errors.append(f"{self.sweep_rejected} LANE_CFG writes of the sweep rejected")
+        if self.limit_change_rejected:
+            errors.append(f"{self.limit_change_rejected} LANE_CFG writes of the mid-document limit change rejected")
+        return errors
 
 
 def keys_on_banks(bank_a, bank_b, count, prefix):
@@ -1139,7 +1217,7 @@ class Apb(Scenario):
 
 class Resets(Scenario):
     name = "resets"
-    description = "each reset alone and together, at minimum length, across the APB handshake"
+    description = "each reset alone and together, at minimum length, across the APB handshake and rule commands"
     seed = 20
     expect_byte_model = False
 
@@ -1238,11 +1316,11 @@ class Resets(Scenario):
         yield from wait_core_ready(bench)
 
         # An APB reset clears RULE_DATA while the write waits. The core must write the words it
-        # took when the command started, and software waits 300 cycles before the next access.
+        # took when the command started. The read-back starts in the first cycle after the reset
+        # and must wait for the core to finish the write.
         yield ("access_reset", 1, RULE_CMD, 1 | (pending[0] << 8) | (pending[1] << 16), 5, 4)
         yield ("until", lambda b: b.master.reset_pulse is None)
         staging[:] = [0, 0, 0, 0]
-        yield ("idle", 40)
 
         # Read back the pending row and the cleared rows
         self.table_errors = []
@@ -1250,7 +1328,76 @@ class Resets(Scenario):
         self.notes.append(f"rule rows after a core reset and an APB reset during a write: "
                           f"{len(self.table_errors)} of {len(edge_rows) + 1} differ")
 
+        # Sweep an APB reset over each cycle of a rule read command, with a core read in the first
+        # cycle after the reset. Each step reads its own row, which shows whether the command ran.
+        sweep_rows = [(bank, 0x40 + bank, generator.getrandbits(128)) for bank in range(8)]
+        yield from write_rows(sweep_rows, staging)
+        yield ("call", self.mark("APB reset across a rule read command"))
+        self.sweep_command = []
+        for offset in itertools.count():
+            bank, row, value = sweep_rows[offset % len(sweep_rows)]
+            result = yield ("access_reset", 1, RULE_CMD, (bank << 8) | (row << 16), offset, 4)
+            yield ("until", lambda b: b.master.reset_pulse is None)
+            first = yield ("read", RULE_RDATA)
+            second = yield ("read", RULE_RDATA + 4)
+            self.sweep_command.append((offset, result, (first[0], second[0]), value))
+            if result is not None:
+                break
+        staging[:] = [0, 0, 0, 0]
+        yield ("call", self.mark("APB reset across a rule read command"))
+
+        # Sweep an APB reset over each cycle of a rule write that waits out the table clear after
+        # a core reset, with a read command of the same row in the first cycle after the APB reset
+        yield ("call", self.mark("APB reset across a rule write waiting for the table clear"))
+        self.sweep_clear = []
+        for offset in itertools.count():
+            bank, row, value = offset % 8, 0x80 + offset, generator.getrandbits(128)
+            for word in range(4):
+                yield ("write", RULE_DATA + 4 * word, (value >> (32 * word)) & 0xFFFFFFFF)
+            yield ("core_reset", 24)
+            yield ("until", lambda b: b.engine.apb.cir_sync[1] == 1)
+            yield from wait_core_ready(bench)
+            result = yield ("access_reset", 1, RULE_CMD, 1 | (bank << 8) | (row << 16), offset, 4)
+            yield ("until", lambda b: b.master.reset_pulse is None)
+            words = yield from read_row(bank, row)
+            got = sum(word << (32 * i) for i, word in enumerate(words))
+            self.sweep_clear.append((offset, result, got, value))
+            if result is not None:
+                break
+        yield ("call", self.mark("APB reset across a rule write waiting for the table clear"))
+
+    @staticmethod
+    def sweep_errors(label, steps):
+        """Each step reads its own command's row, or the value before it if the command never ran."""
+        errors = []
+        ran = []
+        for offset, result, got, value, old in steps:
+            # Require the command from offset 2 on: the APB side raises the request at the end
+            # of the access phase, and its reset acts from the second edge after apb_presetn falls
+            if got == value:
+                ran.append(offset)
+            elif got != old or offset >= 2:
+                errors.append(f"{label}: reset at offset {offset} read {got:#x}, expected {value:#x}")
+        if not steps or steps[-1][1] is None:
+            errors.append(f"{label}: no command completed ahead of its reset")
+        return errors, ran
+
     def check(self, bench):
+        mask = (1 << 64) - 1
+        steps = []
+        old = 0
+        for offset, result, (first, second), value in self.sweep_command:
+            got = first | (second << 32)
+            steps.append((offset, result, got, value & mask, old))
+            old = got
+        command_errors, command_ran = self.sweep_errors("rule read sweep", steps)
+        clear_errors, clear_ran = self.sweep_errors(
+            "table clear sweep", [step + (0,) for step in self.sweep_clear])
+        for label, sweep, ran in (("rule read", self.sweep_command, command_ran),
+                                  ("table clear", self.sweep_clear, clear_ran)):
+            self.notes.append(f"{label} sweep: APB reset at offsets 0..{sweep[-1][0]}, the command ran "
+                              f"from offset {ran[0] if ran else '-'}, completed ahead of the reset at "
+                              f"offset {sweep[-1][0]}")
         errors = [offset for offset, error in self.sweep_core if error]
         self.notes.append(f"core reset sweep: {len(self.sweep_core)} offsets, PSLVERR at core-cycle offsets "
                           f"{errors[0] if errors else '-'}..{errors[-1] if errors else '-'}")
@@ -1259,7 +1406,7 @@ class Resets(Scenario):
         retries = sum(1 for r in self.first_accesses if r and r[1])
         self.notes.append(f"first accesses after core resets: {len(self.first_accesses)}, "
                           f"{retries} answered PSLVERR")
-        return self.table_errors
+        return self.table_errors + command_errors + clear_errors
 
 
 class Workload(Scenario):

@@ -102,6 +102,18 @@ def eco_revision_fails_closed_after_the_overflow_byte():
 
 
 @case
+def depth_limit_is_taken_at_the_first_beat():
+    # The limit falls from 4 to 1 after a first beat of spaces; the next document takes the 1
+    beats = [(int.from_bytes(b" " * 8, "little"), 0xFF, False)]
+    beats += split_beats(b'{"b":{"k":"x"}}') + split_beats(b'{"b":{"k":"y"}}')
+    configs = [(STAR, 4)] + [(STAR, 1)] * (len(beats) - 1)
+    run = run_lane(beats, lookup_in(table((["b", "k"], 1), (["k"], 1))), False, configs=configs)
+    got = join_beats(run.beats)
+    assert got == b" " * 8 + b'{"b":{"k":***}}{"b":{"k":"y"}}', got
+    assert run.depth_errors == 1, run.depth_errors
+
+
+@case
 def protocol_error_fills_to_tlast():
     beats = [(int.from_bytes(b'{"id":1,', "little"), 0xFF, False),
              (int.from_bytes(b'"ssn":"x', "little"), 0x7F, False),
