@@ -27,7 +27,7 @@ module jre_core_regs (
   input  logic [3:0]       lane_depth_error,
   input  logic [3:0]       lane_protocol_error,
   input  logic [3:0]       lane_malformed,
-  output logic [3:0]       cfg_load,
+  output logic [3:0]       cfg_select,
 
   output logic             rule_req_valid,
   input  logic             rule_req_ready,
@@ -119,14 +119,16 @@ module jre_core_regs (
 
   // Lane configuration
   // These registers serve read-back and the change check. The lane pins are
-  // driven by copies beside the lanes, which cfg_load loads in the same cycle.
+  // driven by copies beside the lanes, which make the same check on the same
+  // write and load in the same cycle.
   for (genvar lane = 0; lane < 4; lane++) begin : g_cfg_regs
-    assign cfg_load[lane] = cfg_write && !cfg_rejected && cfg_lane == lane;
+    assign cfg_select[lane] = cfg_write && cfg_lane == lane;
 
     jre_lane_cfg u_cfg_regs (
       .clk             (clk),
       .rst_n           (rst_n),
-      .load            (cfg_load[lane]),
+      .write           (cfg_select[lane]),
+      .idle            (lane_idle[lane]),
       .new_enable      (req_wdata[0]),
       .new_fill        (new_fill),
       .new_depth_limit (new_limit),

@@ -4,7 +4,8 @@ module jre_lane_cfg (
   input  logic       clk,
   input  logic       rst_n,
 
-  input  logic       load,
+  input  logic       write,
+  input  logic       idle,
   input  logic       new_enable,
   input  logic [7:0] new_fill,
   input  logic [8:0] new_depth_limit,
@@ -12,6 +13,15 @@ module jre_lane_cfg (
   output logic [7:0] fill,
   output logic [8:0] depth_limit
 );
+
+  logic changes;
+  logic rejected;
+  logic load;
+
+  // Check the write against this lane alone
+  assign changes = new_fill != fill || new_depth_limit != depth_limit;
+  assign rejected = new_depth_limit == 9'd0 || new_depth_limit > 9'd256 || (changes && (enable || !idle));
+  assign load = write && !rejected;
 
   // Kept, so that synthesis never merges a lane's copy into the register
   // block's, whose load and data inputs are the same nets

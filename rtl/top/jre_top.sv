@@ -156,7 +156,7 @@ module jre_top (
   logic [3:0]       policy_lkr_ready;
 
   // Lane configuration and status
-  logic [3:0]       cfg_load;
+  logic [3:0]       cfg_select;
   logic [3:0]       cfg_enable;
   logic [3:0][7:0]  cfg_fill;
   logic [3:0][8:0]  cfg_depth_limit;
@@ -513,7 +513,7 @@ module jre_top (
     .lane_depth_error    (sts_depth_error),
     .lane_protocol_error (sts_protocol_error),
     .lane_malformed      (sts_malformed),
-    .cfg_load            (cfg_load),
+    .cfg_select          (cfg_select),
     .rule_req_valid      (rule_req_valid),
     .rule_req_ready      (rule_req_ready),
     .rule_req_write      (rule_req_write),
@@ -529,13 +529,16 @@ module jre_top (
   // Drive each lane's configuration pins from a copy placed beside the lane,
   // because the register block sits west of the policy and its nets to lanes 2
   // and 3 would cross it. A copy loads with the register block's own from the
-  // same strobe and held write data, and its reset comes from the lane's
-  // distribution flop, which leaves reset in the same cycle as the block's.
+  // same write and held write data, and checks it against its own values and
+  // its lane's idle flag, so that the flag does not travel to the register
+  // block and back. Its reset comes from the lane's distribution flop, which
+  // leaves reset in the same cycle as the block's.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_cfg
     jre_lane_cfg u_lane_cfg (
       .clk             (clk),
       .rst_n           (core_rst_n[RESET_LANE + lane]),
-      .load            (cfg_load[lane]),
+      .write           (cfg_select[lane]),
+      .idle            (sts_idle[lane]),
       .new_enable      (req_wdata[0]),
       .new_fill        (req_wdata[15:8]),
       .new_depth_limit (req_wdata[24:16]),
