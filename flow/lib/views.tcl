@@ -111,6 +111,82 @@ foreach slew $slews {
 }
 set_input_transition 0 $ports
 
+# Read one limit check on the net of a port, as rows of pin, limit and value
+proc net_limits {port check} {
+    set name [get_full_name $port]
+    set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    if {[llength $net] != 1} {
+        error "views: no net found for port $name"
+    }
+    sta::redirect_string_begin
+    report_check_types -$check -net $net -max_count 100000 -no_line_splits -digits 5
+    set report [sta::redirect_string_end]
+    set rows {}
+    foreach {all pin limit value} [regexp -all -inline -line {^(\S+) +(-?[0-9.]+) +(-?[0-9.]+) +-?[0-9.]+ \((?:MET|VIOLATED)\)$} $report] {
+        lappend rows [list $pin $limit $value]
+    }
+    return $rows
+}
+
+# Check that the view is in the session's units, ps and fF
+if {![regexp {\n  time_unit +: "1ps";} $text] || ![regexp {\n  capacitive_load_unit \(1,fF\);} $text]} {
+    error "views: $view is not in ps and fF"
+}
+
+# Find the last load of the writer's tables
+set load_end 0
+foreach {all index} [regexp -all -inline {variable_1 : total_output_net_capacitance;\s+index_1\("([^"]*)"\)} $text] {
+    set load_end [tcl::mathfunc::max $load_end {*}[split [string map {" " ""} $index] ,]]
+}
+if {$load_end == 0} {
+    error "views: no load index in $view"
+}
+
+# Give each input the tightest slew limit among its loads, which sign-off
+# held the partition to, and never more than the last slew of the check
+# tables. The top otherwise judges no slew at a partition pin.
+set slew_end [lindex $slews end]
+set max_transitions {}
+set unloaded 0
+foreach port [all_inputs] {
+    set limits [lmap row [net_limits $port max_slew] {lindex $row 1}]
+    if {![llength $limits]} {
+        incr unloaded
+    }
+    dict set max_transitions [get_full_name $port] [format %.5f [tcl::mathfunc::min $slew_end {*}$limits]]
+}
+set values [lsort -real [dict values $max_transitions]]
+puts [format "views: max_transition %s to %s ps on %d inputs, %d of them with no load at the tables' end" \
+    [lindex $values 0] [lindex $values end] [llength $values] $unloaded]
+
+# Give each output the capacitance that its driver's limit leaves beside
+# the partition's own wire and pins. The SDC's port load is part of the
+# net's capacitance in this session, so it is added back.
+set max_capacitances {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set outside [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+    set rows [net_limits $port max_capacitance]
+    if {![llength $rows]} {
+        error "views: no capacitance limit on the net of $name"
+    }
+    set limit [tcl::mathfunc::min $load_end {*}[lmap row $rows {expr {[lindex $row 1] - [lindex $row 2] + $outside}}]]
+    if {$limit <= 0} {
+        error "views: no capacitance left for the top on $name"
+    }
+    dict set max_capacitances $name [format %.5f $limit]
+}
+set values [lsort -real [dict values $max_capacitances]]
+puts [format "views: max_capacitance %s to %s fF on %d outputs" [lindex $values 0] [lindex $values end] [llength $values]]
+
+# State where the derates are, since the top applies its own to the arcs.
+# The writer ignores set_timing_derate, while the check tables above were
+# measured with the SDC's derates and the top's cell derates leave checks alone.
+set note "Setup and hold tables include the partition's derates. Clock-to-output and combinational arcs include none."
+if {[regsub {\n  comment +: "";} $text "\n  comment : \"$note\";" text] != 1} {
+    error "views: no empty library comment in $view"
+}
+
 # Add the table template ahead of the writer's
 set index [join [lmap slew $slews {format %.5f $slew}] ", "]
 set template "\n  lu_table_template(constraint_slew) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  }"
@@ -125,9 +201,23 @@ lappend starts [string length $text]
 set pieces [list [string range $text 0 [lindex $starts 0]-1]]
 set shifts {hold {} setup {}}
 set replaced {}
+set limited {}
 foreach start [lrange $starts 0 end-1] end [lrange $starts 1 end] {
     set piece [string range $text $start $end-1]
     regexp {pin\("([^"]+)"\)} $piece -> name
+
+    # Add the port's limit after its direction
+    foreach {limits direction attribute} [list $max_transitions input max_transition $max_capacitances output max_capacitance] {
+        if {![dict exists $limits $name]} {
+            continue
+        }
+        set head [string map [list DIRECTION $direction] {^(\n *pin\("[^"]+"\) \{\n( *)direction : DIRECTION;\n)}]
+        if {[regsub $head $piece "\\1\\2$attribute : [dict get $limits $name];\n" piece] != 1} {
+            error "views: no $direction direction at the head of pin $name in $view"
+        }
+        lappend limited $name
+    }
+
     set found [regexp -all {timing_type : (?:setup|hold)_rising;} $piece]
     if {$found == 0} {
         lappend pieces $piece
@@ -160,6 +250,13 @@ foreach start [lrange $starts 0 end-1] end [lrange $starts 1 end] {
     lappend pieces $piece
 }
 set text [join $pieces ""]
+
+# Fail on a port that did not get its limit exactly once
+foreach name [concat [dict keys $max_transitions] [dict keys $max_capacitances]] {
+    if {[llength [lsearch -all -exact $limited $name]] != 1} {
+        error "views: [llength [lsearch -all -exact $limited $name]] limits written for pin $name in $view, not 1"
+    }
+}
 
 # Fail on a measured port that the writer gave no check
 foreach name [lsort -unique [lmap key [dict keys $tables] {lindex $key 0}]] {
