@@ -165,14 +165,27 @@ Base revision: the overflowing OPEN is not pushed, the lane pulses
 Keys after the overflow are still looked up (their paths are not meaningful)
 and their results are taken in order, but they blank nothing.
 
-ECO revision (fail-closed): the overflowing OPEN sets a sticky flag in the
-tracker, which issues no lookup for any later key of the document. The blanker
-takes no result for a key colon at or after the overflow byte, does not wait for
-one, and from the overflow byte to ``tlast`` overwrites every byte that is not
-whitespace, a null byte or a structural character outside a string. Keys are
-overwritten too: telling a key from an array element needs a type bit for each
-level, which a change of one flop cannot add, so the fail-closed reading of
-"every later value" is every later string and scalar.
+ECO revision (fail-closed): the overflowing OPEN sets the tracker's sticky
+overflow flag, and the tracker issues no lookup for any later key of the
+document. Such a key gets no tag and no result slot, but it still counts in
+``sts_key`` and still waits while the request FIFO or the result table is full.
+The blanker takes no result for a key colon at or after the overflow byte, does
+not wait for one, and from the overflow byte to ``tlast`` overwrites every byte
+that is not whitespace, a null byte or a structural character outside a string.
+Keys are overwritten too: telling a key from an array element needs a type bit
+for each level, which a change of one flop cannot add, so the fail-closed
+reading of "every later value" is every later string and scalar. To tell a
+comma or bracket inside a string from one outside, B3 keeps one string-state
+bit of its own, carried across beats and cleared at ``tlast``.
+
+A value that is being blanked at the overflow byte runs to ``tlast``: past the
+overflow byte no CLOSE ends it, and every byte of it is overwritten, whitespace
+and structure included. Only a container value can be open there, because the
+overflow byte is an OPEN outside a string. With ``L`` = 1 and ``ssn`` redacted,
+``{"ssn":`` followed by 600 ``[``, 600 ``]`` and ``}`` is overwritten from the
+first ``[`` to the final ``}``. The blanker's nesting count (9 bits) would wrap
+at 512 levels while the depth saturates at 511, and this rule keeps that
+difference from reaching the output.
 
 Blanking
 ~~~~~~~~
@@ -535,6 +548,20 @@ Link registers
 ``lkq*`` from each lane to the policy, ``lkr*`` from the policy to each lane,
 and each ready in the other direction pass through one register in the
 channel, reset to 0.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane's ``cfg_enable``, ``cfg_fill`` and ``cfg_depth_limit`` pins are driven
+by a copy of its ``LANE_CFG`` fields placed in the channel beside the lane. The
+copy takes the same write in the same cycle as the register block's own
+registers, which serve read-back, and makes the same check against its own
+values and its lane's ``sts_idle``, so both hold the same values in every cycle.
+The register block sits by the APB pins on the south edge, and without the
+copies its nets to lanes 2 and 3 would cross the policy, where no repeater can
+be placed. Inside the lane, ``cfg_fill`` and ``cfg_depth_limit`` end at
+registers, and the classifier takes the document's copies from them at the
+load of its first beat.
 
 APB crossing
 ~~~~~~~~~~~~
