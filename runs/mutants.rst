@@ -6,82 +6,88 @@ logic, and plays the eleven bench runs on each. The lane and policy draws take
 their mutants from that partition's modules only and play the top's bench and
 vectors. A lane mutant is in the ``jre_lane`` module, so it is in all four
 lanes. The figures below come from these commands, run from the repository root
-on the committed vectors:
+at revision 3b4f00a on the committed vectors:
 
 .. code-block:: text
 
-   signoff run signoff/top.toml --only mutants --out build/mutants-work/top
-   signoff run signoff/lane.toml --only mutants --out build/mutants-work/lane
-   signoff run signoff/policy.toml --only mutants --out build/mutants-work/policy
+   signoff run signoff/top.toml --only mutants -j 2 --out build/m/top2
+   signoff run signoff/lane.toml --only mutants -j 2 --out build/m/lane2
+   signoff run signoff/policy.toml --only mutants -j 2 --out build/m/policy2
 
 .. code-block:: text
 
-   top     PASS  mutants  2 of 2 items passed, 425 s
-           all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
-           control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
-   lane    PASS  mutants  2 of 2 items passed, 60 s
+   top     PASS  mutants  2 of 2 items passed, 896 s
+           all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+           control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   lane    PASS  mutants  2 of 2 items passed, 98 s
            all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
            control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
-   policy  PASS  mutants  2 of 2 items passed, 112 s
+   policy  PASS  mutants  2 of 2 items passed, 163 s
            all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
            control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 =======  ======================  ======================
-Draw     Before (all, control)   After (all, control)
+Draw     Before (all, control)   Now (all, control)
 =======  ======================  ======================
-top      27 of 30, 17 of 20      29 of 30, 18 of 20
-lane     27 of 30, 19 of 20      30 of 30, 19 of 20
-policy   27 of 30, 17 of 20      28 of 30, 18 of 20
+top      29 of 30, 18 of 20      28 of 30, 17 of 20
+lane     30 of 30, 19 of 20      30 of 30, 19 of 20
+policy   28 of 30, 18 of 20      28 of 30, 18 of 20
 =======  ======================  ======================
 
-The bench still passes all eleven runs on the unchanged RTL, and the runs take
-3.9 s together.
+The top's draw moved with the busy flag and the configuration copies beside
+the lanes. Two of its survivors are new: the register block's ``cfg_select``
+(top 10) and the ``!lkq_valid`` term of lane 3's idle flag (top 92). The other
+survivors are those of the earlier draws under new numbers: the path stack was
+top 13 and is again, the join's take was top 101 and is top 103, the blanker's
+limit copy was top 103 and is top 104, and the lookup port's output register
+was lane 103 and is lane 102.
 
-Survivors now caught
---------------------
+Survivors caught earlier
+------------------------
 
-Each of these mutants was first applied by hand to a scratch copy of the RTL,
-in the instance that the draw names, and the bench was played on it. The draws
-above then confirmed the catch.
+These survivors of the earlier draws were caught before the draws above, and
+their numbers are those of the earlier draws. Each mutant was first applied by
+hand to a scratch copy of the RTL, in the instance that the draw names, and the
+bench was played on it. The draw then confirmed the catch.
 
-=========================================  ============  ==================================================
-Mutant (draw and number)                   Caught by     How
-=========================================  ============  ==================================================
-Blanker mask, ``!keep[7]`` stuck at 1, so  ``blanking``  A redacted scalar stops for one byte and starts
-byte 7 never ends a scalar run on lane 3                 again, with that byte at every position of a beat.
-(top 6)                                                  With the mutant the run carries over the beat
-                                                         boundary and the next scalar bytes are filled.
-Blanker depth, bit 3 of the carried depth  ``depth``     Two documents on lane 0 (limit 3) have CLOSEs
-inverted on lane 0 (top 12)                              below depth 0 in their second beat, then a
-                                                         redacted array that passes the limit in a later
-                                                         beat. The dropped CLOSEs rebase the carried depth.
-                                                         The mutant keeps its carried value instead, counts
-                                                         the array one or two levels too shallow and fills
-                                                         the bytes after the overflow byte.
-Rule sequencer, staging words sampled in   ``resets``    After a core reset a rule write waits for the
-every cycle (top 106)                                    table clear, and an APB reset clears ``RULE_DATA``
-                                                         meanwhile. The command must write the words it
-                                                         took at its start; the mutant writes zeros.
-B1 string classes, ``state_before[2][1]``  ``blanking``  A bracket inside a string of a redacted container
-stuck at 0 (lane 20)                                     is placed at every byte. At byte 2 the mutant
-                                                         counts it as structural and ends or extends the
-                                                         container.
-Mask exit compare inverted for a           ``blanking``  Small redacted containers (an OPEN, 0 to 6 bytes
-container opened at byte 1 and closed at                 and a CLOSE, flat and nested) start at every byte.
-byte 3 (lane 28)
-B3 keep mask bit 3 stuck at 1 (lane 29)    ``blanking``  Documents end inside a redacted string or
-                                                         container with 1 to 7 kept bytes in the ``tlast``
-                                                         beat. A null byte must keep its input value.
-Bank 4 SRAM address bit 4 stuck at 1       ``rules``     Each bank gets a base row, then the eight rows one
-(policy 9)                                               address bit away from it, and the base row is read
-                                                         back. A stuck address bit makes one of the later
-                                                         writes land on the base row.
-Table clear counter, bit 7 of its reset    ``resets``    The same write that waits for the clear. The rule
-value inverted (policy 109)                              port ends its clear after 128 rows while the banks
-                                                         clear all 256, so it takes the waiting write
-                                                         early. The write is lost, and its data is written
-                                                         as the clear pattern into the banks' later rows.
-=========================================  ============  ==================================================
+==========  ============  ==============================  ==================================================
+Draw        Caught by     Mutant                          How
+==========  ============  ==============================  ==================================================
+top 6       ``blanking``  Blanker mask, ``!keep[7]``      A redacted scalar stops for one byte and starts
+                          stuck at 1, so byte 7 never     again, with that byte at every position of a beat.
+                          ends a scalar run on lane 3     With the mutant the run carries over the beat
+                                                          boundary and the next scalar bytes are filled.
+top 12      ``depth``     Blanker depth, bit 3 of the     Two documents on lane 0 (limit 3) have CLOSEs
+                          carried depth inverted on lane  below depth 0 in their second beat, then a
+                          0                               redacted array that passes the limit in a later
+                                                          beat. The dropped CLOSEs rebase the carried depth.
+                                                          The mutant keeps its carried value instead, counts
+                                                          the array one or two levels too shallow and fills
+                                                          the bytes after the overflow byte.
+top 106     ``resets``    Rule sequencer, staging words   After a core reset a rule write waits for the
+                          sampled in every cycle          table clear, and an APB reset clears ``RULE_DATA``
+                                                          meanwhile. The command must write the words it
+                                                          took at its start; the mutant writes zeros.
+lane 20     ``blanking``  B1 string classes,              A bracket inside a string of a redacted container
+                          ``state_before[2][1]`` stuck    is placed at every byte. At byte 2 the mutant
+                          at 0                            counts it as structural and ends or extends the
+                                                          container.
+lane 28     ``blanking``  Mask exit compare inverted for  Small redacted containers (an OPEN, 0 to 6 bytes
+                          a container opened at byte 1    and a CLOSE, flat and nested) start at every byte.
+                          and closed at byte 3
+lane 29     ``blanking``  B3 keep mask bit 3 stuck at 1   Documents end inside a redacted string or
+                                                          container with 1 to 7 kept bytes in the ``tlast``
+                                                          beat. A null byte must keep its input value.
+policy 9    ``rules``     Bank 4 SRAM address bit 4       Each bank gets a base row, then the eight rows one
+                          stuck at 1                      address bit away from it, and the base row is read
+                                                          back. A stuck address bit makes one of the later
+                                                          writes land on the base row.
+policy 109  ``resets``    Table clear counter, bit 7 of   The same write that waits for the clear. The rule
+                          its reset value inverted        port ends its clear after 128 rows while the banks
+                                                          clear all 256, so it takes the waiting write
+                                                          early. The write is lost, and its data is written
+                                                          as the clear pattern into the banks' later rows.
+==========  ============  ==============================  ==================================================
 
 The depth mutant shows in the first cycles of its document, for example::
 
@@ -98,57 +104,128 @@ copy of ``RULE_DATA`` had not followed the APB resets, so the reloads wrote a ro
 without a valid slot, and traffic after the first core reset was never redacted.
 The run redacts 97 values instead of 70.
 
-Survivors that remain
----------------------
+Survivors proved equivalent
+---------------------------
 
-No legal stimulus was found for these seven. The reasons are reasoning from the
-RTL and the specification, backed by the checks named, and they are not proofs
-unless they say so.
+Each of these mutants is proved to change nothing that the engine can see, by
+the checks in ``tests/formal`` (its README gives the harnesses and every
+assumption). A pair harness holds the original module and the mutant, each
+with its own copy of the modules that read the mutated outputs, and asserts
+every output that leaves the pair equal in every cycle. A pass is an unbounded
+proof (ABC signal correspondence and PDR, or k-induction for the path stack),
+from a reset in the first cycle, with registers that have no reset at zero on
+both sides. Each patch was compared once with the drawn mutant on the
+elaborated module, with the mutant on the same Yosys cell as in the draw, and
+``equiv_induct`` found them equal.
 
-=========================================  ==================================================================
-Mutant (draw and number)                   Why no run can fail
-=========================================  ==================================================================
-Path stack, refill count with              The stack then refills its flops to three entries plus reads in
-``issued_kept`` stuck at 1 (top 13)        flight instead of four when no read is in flight. A refill read
-                                           takes three cycles, so three are still enough for a run of pops.
-                                           Both versions move entries with the same shift, merge and spill
-                                           logic and read from the top SRAM entry that is not in flight.
-                                           Only the start of a refill moves. A k-induction proof
-                                           (SymbiYosys, smtbmc with Yices) of both versions side by side,
-                                           under the tracker's rules (one push or pop a cycle, no pop of an
-                                           empty stack), shows that the flops hold at least one entry in
-                                           every cycle in which the stack is not empty. A bounded check
-                                           (abc bmc3, 17 cycles from reset, stack SRAM cut to 32 rows) found
-                                           no pop that returns a different entry. Equal popped data beyond
-                                           17 cycles is reasoned, not proved.
-Policy join, ``!lkr_valid`` stuck at 0 in  ``lkr_ready`` at the policy is the link register of the lane's
-``take`` on lane 3 (top 101)               ready, which is 1 out of reset. It is 0 only in the first cycle
-                                           after a reset, and the table clear then holds every probe for
-                                           256 cycles, so no answer can be waiting.
-Blanker limit copy in every cycle that B2  The register block refuses a change of the limit unless the lane
-does not move, on lane 3 (top 103)         is disabled and idle. B2 is then empty with its first-beat flag
-                                           set for many cycles before the next document reaches it, and the
-                                           mutant copies the new limit in each of them.
-Lookup port output register loading when   Only ``lkq_path`` and ``lkq_tag`` change, while ``lkq_valid`` is
-it does not send (lane 103)                low. The policy's input FIFO writes on ``lkq_valid`` alone. The
-                                           lane's own port would show it, but the bench drives only the top.
-Join hit of probe a forced to 1 on lane 3  The lane stores ``lkr_hit && lkr_action[0]``, and a probe that
-(policy 0)                                 misses answers action 0. A Yosys ``sat -prove`` over two
-                                           ``jre_tag_compare`` instances and the join's hit and action
-                                           expressions proves the stored bit equal for every pair of rows and
-                                           every tag.
-Bit 4 of bank 0's answer inverted in lane  The bit is ``action[4]``, which the lanes ignore (specification,
-0's probe b (policy 11)                    Blanking).
-Rule port pending flag cleared without a   The rule port is ready again one cycle after it accepts, but the
-response (policy 92)                       sequencer offers the next access only after the previous response
-                                           is taken. The one exception is an access in the 300 cycles after
-                                           an APB reset, which software never makes (specification, APB
-                                           crossing).
-Join loading ``lkr_action`` without a      The action then changes only in the cycle in which ``lkr_valid``
-take on lane 1 (policy 105)                falls, because ``lkr_ready`` is 1 after reset, and the lanes read
-                                           the action only with ``lkr_valid``.
-=========================================  ==================================================================
+.. code-block:: text
 
-The proof harnesses and the scratch copies of the RTL were kept in the build
-folder only. To repeat a survivor's last run, use the ``.log.cmd`` file that
-the draw leaves beside its log under ``mutants/runs/``.
+   tests/formal/prove.sh --out build/m/formal all
+
+==========  =================================  ============================  ========================================
+Draw        Check                              Result                        Mutant
+==========  =================================  ============================  ========================================
+policy 0    ``join_hit_a_stuck1``              ``DONE (PASS, rc=0), 3 s``    Join hit of probe a stuck at 1 on lane 3
+policy 11   ``join_answer_b4_inverted``        ``DONE (PASS, rc=0), 2 s``    Bit 4 of bank 0's answer inverted in
+                                                                             lane 0's probe b
+policy 105  ``join_action_take_stuck1``        ``DONE (PASS, rc=0), 2 s``    Join loading ``lkr_action`` without a
+                                                                             take on lane 1
+top 103     ``join_take_valid_stuck0``         ``DONE (PASS, rc=0), 42 s``   Join ``!lkr_valid`` stuck at 0 in
+                                                                             ``take`` on lane 3
+policy 92   ``rule_port_pending_cleared``      ``DONE (PASS, rc=0), 5 s``    Rule port pending flag cleared without a
+            ``rule_start_idle``                ``DONE (PASS, rc=0), 0 s``    response
+lane 102    ``lookup_load_send_stuck1``        ``DONE (PASS, rc=0), 172 s``  Lookup port ``lkq_path`` loaded when it
+                                                                             does not send
+top 92      ``lookup_credits_idle``            ``DONE (PASS, rc=0), 1 s``    ``lkq_valid`` stuck at 0 in the
+                                                                             ``!lkq_valid`` term of lane 3's idle
+                                                                             flag
+top 13      ``path_stack_reference``           ``DONE (PASS, rc=0), 6 s``    Path stack refill counting a read in
+            ``path_stack_refill_kept_stuck1``  ``DONE (PASS, rc=0), 3 s``    flight in every cycle, on lane 0
+==========  =================================  ============================  ========================================
+
+The join checks place the join, the link registers and the lane's lookup port
+on each side, behind the policy's own answer FIFOs and tag compares. The lane
+reads ``lkr_hit`` and ``lkr_action`` only in the lookup port, and only as
+``lkr_hit && lkr_action[0]`` with ``lkr_valid``. A miss carries action 0, and
+``lkr_ready`` is low only in the first cycle after reset, when no answer can
+be waiting.
+
+The rule port check holds the rule port behind the top's rule sequencer on each
+side, and assumes that a command starts only while the sequencer is idle. The
+``rule_start_idle`` check proves that assumption on the register block, with
+the busy flag, under the APB side's rule that ``req`` rises only while ``ack``
+and ``busy`` are low and that each level of ``req`` lasts at least 4 ``clk``
+cycles.
+
+The lookup port check holds the port, the link registers and the policy's input
+FIFO on each side. The idle flag needs ``credits_full``, and the credits check
+shows that ``credits_full`` is low whenever ``lkq_valid`` is high, so the
+``!lkq_valid`` term adds nothing.
+
+The path stack checks replace the earlier bounded check. Both the original and
+the mutant are held against a reference stack at one tracked depth, with the
+SRAM row of that depth modelled and every other row returning a free value.
+They assume what the tracker guarantees: one push or pop a cycle, no pop of an
+empty stack and no more than 256 entries. The mutant keeps three entries plus
+reads in flight where the original keeps four, and every pop still finds its
+entry in the cache.
+
+Every harness fails on a control mutant, from the same command:
+
+.. code-block:: text
+
+   join_hit_a_stuck0: DONE (FAIL, rc=2), failed assertion ... at join_pair.sv:200.7-200.53 step 7, 2 s
+   rule_port_pending_kept: DONE (FAIL, rc=2), failed assertion ... at rule_port_pair.sv:126.7-126.49 step 263, 13 s
+   rule_start_busy_unset: DONE (FAIL, rc=2), failed assertion ... at rule_start.sv:132.7-132.51 step 10, 0 s
+   lookup_load_send_stuck0: DONE (FAIL, rc=2), failed assertion ... at lookup_pair.sv:177.7-177.35 step 5, 1 s
+   lookup_credits_send_stuck0: DONE (FAIL, rc=2), failed assertion ... at lookup_credits.sv:119.7-119.30 step 3, 0 s
+   path_stack_refill_kept_stuck0: DONE (FAIL, rc=2), failed assertion ... at path_stack_check.sv:99.7-99.43 step 9, 1 s
+   prove: 16 of 16 met
+
+Survivors caught by new bench cases
+-----------------------------------
+
+Two survivors are caught by bench cases that the committed vectors do not hold
+yet, so the draws above still count them as survivors. Each mutant was applied
+by hand to a scratch copy of the RTL and the bench was played on vectors that
+the reference model made with the case added. The unchanged RTL passes those
+runs, and the mutants pass the committed runs.
+
+========  ==========  ==============================  ==================================================
+Draw      Run         Mutant                          Case
+========  ==========  ==============================  ==================================================
+top 10    ``apb``     ``cfg_write`` stuck at 1 in     With every lane disabled and idle after reset, a
+                      the register block's lane 0     read command for bank 0, row 5 is written to
+                      ``cfg_select``                  ``RULE_CMD``, then ``LANE_CFG0`` is read. The
+                                                      command word would pass lane 0's write check, and
+                                                      the mutant loads it as lane 0's configuration.
+top 104   ``depth``   Blanker limit copy in every     Lane 3's limit changes from 8 to 3 and from 3 to 8
+                      cycle that B2 does not move,    after a first beat of spaces, with the lane
+                      on lane 3                       disabled and idle. The next document waits in the
+                                                      delay line behind the first one's last key, so B2
+                                                      moves its first beat right after the last beat of
+                                                      the first document, and its extra CLOSEs rebase
+                                                      the depth against the limit. The mutant keeps the
+                                                      old limit for that document's later beats.
+========  ==========  ==============================  ==================================================
+
+.. code-block:: text
+
+   MISMATCH run apb apb cycle 197: apb_prdata expected 0x402a00, actual 0x50000
+   MISMATCH run depth core cycle 23119: m3_axis_tdata expected 0x202020205b5b5b2a, actual 0x2a2a2a2a2a2a2a2a
+
+The apb run then ends with 1 mismatch and the depth run with 26. The earlier
+record held the blanker mutant unreachable, since the limit changes only while
+the lane is idle. That missed a limit changed while the lane idles in the middle
+of a document (specification, Depth limit), after which the next document can
+follow the first with no gap in B2.
+
+What was not checked
+--------------------
+
+The draws were not run with the two new cases, so their figures above do not
+include them. The equivalence proofs hold under the assumptions that the
+harnesses write out, and the link from each harness to the engine (which
+modules read the mutated outputs, and that all core reset copies leave reset in
+one cycle) is read from the RTL, not checked. The ``rule_start`` check models
+the APB side by its rules on ``req`` rather than with its own clock.
