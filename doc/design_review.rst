@@ -256,6 +256,38 @@ Found during the build
        path starts at a flop and the lane's configuration inputs end at flops.
        The ECO revision needs the same registers.
      - lane and top sign-off timing; ``test=depth``
+   * - E3
+     - After the overflow byte the ECO must overwrite string content and keep
+       the structure, but B3's structural class bits (``b2_structural``,
+       ``b3_structural``) drive nothing in the base, and synthesis removes
+       them. A beat of ``,,,,,,,,`` inside a string and one between array
+       elements then reach B3 with the same class bits, and a change to the
+       base netlist cannot tell them apart.
+     - high
+     - The ECO adds one flop, B3's own in-string bit (``b3_in_string``), set
+       by an opening quote and cleared by a closing quote, which B3 already
+       holds. Past the overflow byte B3 overwrites string and scalar bytes and
+       keeps whitespace, null bytes and structural characters outside strings.
+       The tracker reuses its ``doc_overflowed`` flag. Every register and net
+       that the ECO reads is in the synthesized base lane, and the change
+       comes to 69 gates and one flop on that netlist (Lane ECO revision, On
+       the base netlist).
+     - ECO revision's ``test=depth`` (limit 1, a beat of commas inside a
+       string and a beat of commas between elements past the overflow byte);
+       the patch with the string bytes taken from the quotes alone fails it
+       (2,673 mismatches)
+   * - E4
+     - Limit 1, ``{"ssn":`` then 600 ``[``, 600 ``]`` and ``}`` with ``ssn``
+       redacted: B3's 9-bit nesting count wraps at 512 while the model's depth
+       saturates at 511, so the redacted array ends at different brackets and
+       422 closing brackets differ.
+     - medium
+     - While the overflow mask is set, B3 ignores container exits, so a value
+       in progress at the overflow byte runs to ``tlast`` in the RTL and the
+       model alike (specification, Depth limit).
+     - ECO revision's ``test=depth`` (this document on lane 1); the model
+       without the rule and the patch without the exit gate differ in 432
+       cycles, all on lane 1 in this document
 
 The first review also worked these cases through the plan and found that they
 hold: escapes and braces inside strings across beats, a CLOSE followed by a KEY

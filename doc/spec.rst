@@ -167,8 +167,8 @@ and their results are taken in order, but they blank nothing.
 
 ECO revision (fail-closed): the overflowing OPEN sets the tracker's sticky
 overflow flag, and the tracker issues no lookup for any later key of the
-document. Such a key gets no tag and no result slot, but it still counts in
-``sts_key`` and still waits while the request FIFO or the result table is full.
+document. Such a key gets no tag and no result slot and never waits for the
+request FIFO or the result table. It still counts in ``sts_key``.
 The blanker takes no result for a key colon at or after the overflow byte, does
 not wait for one, and from the overflow byte to ``tlast`` overwrites every byte
 that is not whitespace, a null byte or a structural character outside a string.

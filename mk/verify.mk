@@ -37,3 +37,21 @@ signoff-bench:
 # Everything that CI runs on a landing
 ci:
 	scripts/ci.sh
+
+# ECO revision of the lane: rtl/ stays the base, and the patch goes on a copy
+ECO_DIR ?= build/eco
+ECO_BENCH_OUT ?= $(ECO_DIR)/tb
+ECO_SOURCES = $(addprefix $(ECO_DIR)/rtl/,common/*.sv lane/*.sv policy/*.sv top/*.sv models/*.sv) tb/*.sv
+
+.PHONY: eco-rtl bench-eco
+
+# Copy the RTL and patch the lane; patch needs a real path, since build/ may be a link
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d "$$(realpath $(ECO_DIR))" < eco/lane.patch
+
+# Play every run of the ECO vectors on the patched copy
+bench-eco: eco-rtl
+	BENCH_OUT=$(ECO_BENCH_OUT) BENCH_SOURCES="$(ECO_SOURCES)" scripts/run_bench.sh --cases tests/cases/eco

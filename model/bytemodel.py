@@ -203,8 +203,9 @@ class Tracker:
         if kind == KEY:
             result.key = True
             result.escaped = event.escaped
-            self.key_path = mix(self.path, event.key_hash)
+            # ECO: a key after the overflow changes nothing and gets no lookup
             if not (self.eco and self.overflow):
+                self.key_path = mix(self.path, event.key_hash)
                 result.lookup = self.key_path
         elif kind == OPEN_OBJECT or kind == OPEN_ARRAY:
             if self.depth < limit:
@@ -302,7 +303,9 @@ class Blanker:
                         blank = True
                 elif self.value == "container":
                     blank = True
-                    if closing and self.depth <= self.value_depth:
+                    # ECO: from the overflow byte on, a container value runs to tlast
+                    ends = not (self.eco and self.overflow)
+                    if closing and ends and self.depth <= self.value_depth:
                         self.value = None
                 elif self.armed:
                     # Start the value of a redacting key colon

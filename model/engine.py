@@ -119,8 +119,10 @@ class Lane:
         pop = False
         if self.event_queue:
             head = self.event_queue[0]
-            pop = not (head.kind == KEY and (len(self.request_fifo) == REQUEST_FIFO
-                                             or self.outstanding == RESULT_TAGS))
+            # ECO: a key after the overflow gets no lookup, so it never waits
+            lookup = head.kind == KEY and not (self.eco and self.tracker.overflow)
+            pop = not (lookup and (len(self.request_fifo) == REQUEST_FIFO
+                                   or self.outstanding == RESULT_TAGS))
         send = bool(self.request_fifo) and self.credits > 0
 
         out_take = self.out_valid and m_ready

@@ -693,6 +693,18 @@ class Depth(Scenario):
                 '{"ssn":' + "[" * 600 + "]" * 600 + "}",
                 '{"ssn":"after the deep array"}'])
 
+            # Sent at the end with lane 1's sink held, at limit 4. Of the 39 keys before the
+            # overflow byte, those of the first beats leave and 32 fill the result table; the
+            # keys past the overflow byte must not wait for room in it.
+            self.sink_held = False
+            self.sinks[1] = lambda cycle, generator: not self.sink_held
+            self.full_past_overflow = 0
+            before = ",".join(f'"f{index}":{index}' for index in range(38))
+            after = ",".join(f'"g{index}":{index}' for index in range(20))
+            self.held_documents = documents_to_beats([
+                "{" + before + ',"z":[[[[{' + after + "}]]]]}",
+                '{"ssn":"after the held document"}'])
+
         # Extra CLOSEs in the second beat rebase the depth that lane 0 carried out of the first
         # beat, and the redacted value after them passes the limit of 3 in its second beat. Each
         # beat stays below the limit on its own, so only the carried depth finds the overflow byte.
@@ -827,8 +839,60 @@ class Depth(Scenario):
             yield from read_counters(counters=(2, 3, 4))
             yield ("write", ERR_STATUS, 0xFFF)
 
+        # Change lane 3's limit in mid-document, then let the next document follow the end of
+        # the first with no gap in the blanker. The first document's last key holds its tail
+        # until the result comes back, so the next document's beats wait right behind it. Its
+        # extra CLOSEs in the second beat rebase the depth against the new limit.
+        for before, after in ((8, 3), (3, 8)):
+            label = f"lane 3 limit {before} to {after} with the next document right behind"
+            yield ("until", lambda b: lane_quiet(b, 3))
+            yield ("call", self.mark(label))
+            yield ("write", LANE_CFG + 12, current[3] & ~1)
+            current[3] = lane_cfg(1, 0x2A, before)
+            yield ("write", LANE_CFG + 12, current[3])
+            yield ("call", send_documents(3, [[self.spaces]]))
+            yield ("until", lambda b: lane_quiet(b, 3))
+            yield ("write", LANE_CFG + 12, current[3] & ~1)
+            current[3] = lane_cfg(1, 0x2A, after)
+            result = yield ("write", LANE_CFG + 12, current[3])
+            self.limit_change_rejected += result[1]
+            yield ("call", send_documents(3, documents_to_beats([
+                '{"id":1,"ssn":"tail"}',
+                '[1,2,3,4]]],"ssn":[[    [[[[    ]]]]]]',
+                '{"ssn":"after"}'])))
+            yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+            yield ("call", self.mark(label))
+            yield ("write", ERR_STATUS, 0xFFF)
+
+        # ECO only: keys past the overflow byte while the result table is full
+        if self.eco:
+            label = "keys past the overflow with the result table full"
+            yield ("until", lambda b: lane_quiet(b, 1))
+            yield ("call", self.mark(label))
+            yield ("call", lambda b: setattr(self, "sink_held", True))
+            yield ("call", send_documents(1, self.held_documents))
+            yield ("until", self.hold_sample(60))
+            yield ("call", lambda b: setattr(self, "sink_held", False))
+            yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+            yield ("call", self.mark(label))
+
+    def hold_sample(self, cycles):
+        """Count APB cycles in which lane 1's result table is full past the overflow byte."""
+        left = [cycles]
+
+        def sample(bench):
+            lane = bench.engine.core.lanes[1]
+            self.full_past_overflow += lane.tracker.overflow and lane.outstanding == 32
+            left[0] -= 1
+            return left[0] == 0
+        return sample
+
     def check(self, bench):
         errors = []
+        if self.eco:
+            self.notes.append(f"result table full past the overflow byte in {self.full_past_overflow} APB cycles")
+            if not self.full_past_overflow:
+                errors.append("the held document never filled the result table past the overflow byte")
         if self.sweep_rejected:
             errors.append(f"{self.sweep_rejected} LANE_CFG writes of the sweep rejected")
         if self.limit_change_rejected:
@@ -1086,6 +1150,11 @@ class Apb(Scenario):
                         RULE_CMD, RULE_RDATA, RULE_RDATA + 12, 0x118, 0x124, 0x140, 0x1FC, 0x228,
                         0x23C, 0x300, 0xFFC, LANE_CFG + 2, counter_address(3, 4, True)):
             yield ("read", address)
+
+        # A rule command while every lane is disabled and idle. Its word would pass LANE_CFG0's
+        # write check, and the register must keep its reset value.
+        yield from read_row(0, 5)
+        yield ("read", LANE_CFG)
 
         # Configuration and its errors
         yield ("write", LANE_CFG, lane_cfg(1, 0x2A, 4))

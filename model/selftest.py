@@ -102,6 +102,23 @@ def eco_revision_fails_closed_after_the_overflow_byte():
 
 
 @case
+def eco_revision_tells_commas_in_strings_from_structure():
+    # The second beat is all commas inside a string, the fourth all commas between elements
+    document = b'{"k":[",,,,,,,,,",[],,,,,,,,,,,,,[],"x\\",",1]}'
+    got = redact([document], table((["ssn"], 1)), eco=True, limit=1)
+    assert got == b'{"k":[***********,[],,,,,,,,,,,,,[],******,*]}', got
+
+
+@case
+def eco_revision_runs_a_container_value_to_tlast():
+    # 600 levels pass the 9-bit nesting count; past the overflow byte no CLOSE ends the value
+    document = b'{"ssn":' + b"[" * 600 + b"]" * 600 + b"}"
+    got = redact([document], table((["ssn"], 1)), eco=True, limit=1)
+    assert got == b'{"ssn":' + b"*" * 1201, got[:16]
+    assert redact([document], table((["ssn"], 1)), limit=1) == document
+
+
+@case
 def depth_limit_is_taken_at_the_first_beat():
     # The limit falls from 4 to 1 after a first beat of spaces; the next document takes the 1
     beats = [(int.from_bytes(b" " * 8, "little"), 0xFF, False)]

@@ -44,6 +44,7 @@ step model-selftest make -s model-selftest
 step rules-load make -s rules-load
 step vectors-check make -s vectors-check
 step bench scripts/run_bench.sh
+step bench-eco make -s bench-eco
 step reset-xcheck scripts/reset_xcheck.sh
 
 # Bench, coverage and mutants of every level

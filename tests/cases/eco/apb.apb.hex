@@ -160,6 +160,42 @@
 00000000000800000000E000000002E4
 00000000000800000000E000000002E4
 00000000000900000000E000000002E4
+00000000000800000000D00050000120
+00000000000800000000F00050000120
+00000000000800000000F00050000120
+00000000000800000000F00050000120
+00000000000800000000F00050000120
+00000000000900000000F00050000120
+00000000000800000000C00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000800000000E00000000130
+00000000000900000000E00000000130
+00000000000800000000C00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000800000000E00000000134
+00000000000900000000E00000000134
+00000000000800000000C00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000800000000E00000000138
+00000000000900000000E00000000138
+00000000000800000000C0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000800000000E0000000013C
+00000000000900000000E0000000013C
+00000000000800000000C00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000800000000E00000000100
+00000000000900402A00E00000000100
 00000000000800000000D00042A01100
 00000000000800000000F00042A01100
 00000000000800000000F00042A01100
@@ -1017,7 +1053,6 @@
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
-00000000000800000000800000000000
 00000000000C00000000C00000000008
 00000000000D00000100E00000000008
 00000000000C00000000D00000EFF00C
@@ -1044,7 +1079,6 @@
 00000000000900000000E00000000008
 00000000000800000000D0000020000C
 00000000000900000000F0000020000C
-00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
