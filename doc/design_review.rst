@@ -168,10 +168,17 @@ Second review
      - ECO: a local result for a suppressed key needs a second result-table
        write port outside the three places that the ECO may change.
      - high
-     - Suppressed keys get no tag or slot. After the overflow byte the
-       blanker's own overflow state turns off both its wait for results and its
-       taking of them.
-     - ECO revision's ``test=depth``; specified now, built with the ECO
+     - First built as planned: suppressed keys got no tag or slot, and the
+       blanker's overflow state turned off its taking of results. Timed on the
+       base netlist, that put the overflow mask into B2's take enable, which
+       loads about 800 flops: -74.6 ps at synthesis and about -600 ps on the
+       routed lane (an estimate). The ECO now keeps B2's take count as in the
+       base, and a suppressed key takes its tag and slot and is answered
+       "no redact" in the lookup port's result table, which is outside the
+       three places named for the ECO. It costs 139 gates and one flop on the
+       base netlist instead of about 60 (eco/README.rst).
+     - ECO revision's ``test=depth``, with keys past the overflow while the
+       request FIFO is full
    * - R5
      - The rule SRAM is never initialized, so random valid slots redact values
        that no rule names.
@@ -270,12 +277,12 @@ Found during the build
        keeps whitespace, null bytes and structural characters outside strings.
        The tracker reuses its ``doc_overflowed`` flag. Every register and net
        that the ECO reads is in the synthesized base lane, and the change
-       comes to 69 gates and one flop on that netlist (Lane ECO revision, On
-       the base netlist).
+       comes to 139 gates and one flop on that netlist, most of them for the
+       result table's local write (Lane ECO revision, On the base netlist).
      - ECO revision's ``test=depth`` (limit 1, a beat of commas inside a
        string and a beat of commas between elements past the overflow byte);
        the patch with the string bytes taken from the quotes alone fails it
-       (2,673 mismatches)
+       (2,717 mismatches)
    * - E4
      - Limit 1, ``{"ssn":`` then 600 ``[``, 600 ``]`` and ``}`` with ``ssn``
        redacted: B3's 9-bit nesting count wraps at 512 while the model's depth

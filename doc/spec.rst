@@ -167,11 +167,16 @@ and their results are taken in order, but they blank nothing.
 
 ECO revision (fail-closed): the overflowing OPEN sets the tracker's sticky
 overflow flag, and the tracker issues no lookup for any later key of the
-document. Such a key gets no tag and no result slot and never waits for the
-request FIFO or the result table. It still counts in ``sts_key``.
-The blanker takes no result for a key colon at or after the overflow byte, does
-not wait for one, and from the overflow byte to ``tlast`` overwrites every byte
-that is not whitespace, a null byte or a structural character outside a string.
+document. Such a key is answered inside the lane. It takes a tag and a result
+slot like any key and waits while ``outstanding == 32``, but it does not wait
+for the request FIFO and writes no request. In the cycle in which it is popped,
+its tag's result-table entry is written valid with redact 0, and the result
+counts in ``outstanding`` until the blanker takes it. The tag is free, so a
+result from ``lkr`` never lands on that entry in the same cycle. The key still
+counts in ``sts_key``, and it never counts in ``sts_match``.
+The blanker takes a result for every key colon in key order, as in the base
+revision, and from the overflow byte to ``tlast`` overwrites every byte that is
+not whitespace, a null byte or a structural character outside a string.
 Keys are overwritten too: telling a key from an array element needs a type bit
 for each level, which a change of one flop cannot add, so the fail-closed
 reading of "every later value" is every later string and scalar. To tell a
@@ -447,7 +452,7 @@ B1, B2, B3 and OUT, each holding one beat:
   the bytes with B1's own string and ``after_string`` state.
 * B2 (depth and release stage) loads B1 when B2 is empty or moves on. It counts
   depth with its own copy of the depth logic and finds the overflow byte. Let
-  ``n`` be the beat's key colons (ECO: those before the overflow byte). B2 moves
+  ``n`` be the beat's key colons. B2 moves
   on when the result-table entries for the next ``n`` tags are all valid and B3
   is empty or moves on. When it moves on, it takes those ``n`` results (their
   entries are freed, ``outstanding`` falls by ``n``), and B3 gets the beat with

@@ -2,19 +2,7 @@ Lane ECO revision: fail-closed depth limit
 
 --- a/rtl/lane/jre_blanker.sv
 +++ b/rtl/lane/jre_blanker.sv
-@@ -318,8 +318,9 @@
-     end
-   end
- 
--  // key colons that take a result
--  assign counted_colon = b2_key_colon;
-+  // Key colons at or after the overflow byte take no result, so B2 does not
-+  // wait for one either.
-+  assign counted_colon = b2_key_colon & ~b2_overflow_mask;
- 
-   // match key colons with results in key order
-   always_comb begin
-@@ -361,6 +362,10 @@
+@@ -361,6 +361,10 @@
    logic [7:0]      b3_redact_colon;
    logic [7:0][4:0] b3_level;
    logic [7:0]      b3_overflow_mask;
@@ -25,7 +13,7 @@ Lane ECO revision: fail-closed depth limit
    logic [2:0]      b3_state;
    logic [2:0]      b3_state_next;
    logic [8:0]      b3_nesting;
-@@ -393,13 +398,17 @@
+@@ -393,13 +397,17 @@
      end
    end
  
@@ -44,7 +32,7 @@ Lane ECO revision: fail-closed depth limit
      .scalar       (b3_scalar),
      .redact_colon (b3_redact_colon),
      .level        (b3_level),
-@@ -410,9 +419,19 @@
+@@ -410,9 +418,19 @@
      .nesting_out  (b3_nesting_next)
    );
  
@@ -66,7 +54,7 @@ Lane ECO revision: fail-closed depth limit
    end
  
    // Take the fill at the document's first beat from the input register. For the
-@@ -430,12 +449,14 @@
+@@ -430,12 +448,14 @@
      if (!rst_n) begin
        b3_state <= 3'd0;
        b3_nesting <= 9'd0;
@@ -81,46 +69,104 @@ Lane ECO revision: fail-closed depth limit
        b3_first <= b3_last;
        b3_doc_error <= !b3_last && error_fill;
        b3_fill <= fill;
+--- a/rtl/lane/jre_lane.sv
++++ b/rtl/lane/jre_lane.sv
+@@ -153,6 +153,7 @@
+   logic        outstanding_zero;
+   logic        credits_full;
+   logic        request_write;
++  logic        local_write;
+   logic [31:0] request_path;
+   logic [4:0]  request_tag;
+   logic        key_popped;
+@@ -174,6 +175,7 @@
+     .request_full       (request_full),
+     .outstanding_full   (outstanding_full),
+     .request_write      (request_write),
++    .local_write        (local_write),
+     .request_path       (request_path),
+     .request_tag        (request_tag),
+     .status_key         (key_popped),
+@@ -196,6 +198,7 @@
+     .request_write    (request_write),
+     .request_path     (request_path),
+     .request_tag      (request_tag),
++    .local_write      (local_write),
+     .request_full     (request_full),
+     .request_empty    (request_empty),
+     .lkq_valid        (lkq_valid),
+--- a/rtl/lane/jre_lookup_port.sv
++++ b/rtl/lane/jre_lookup_port.sv
+@@ -5,6 +5,7 @@
+   input  logic        request_write,
+   input  logic [31:0] request_path,
+   input  logic [4:0]  request_tag,
++  input  logic        local_write,
+   output logic        request_full,
+   output logic        request_empty,
+   output logic        lkq_valid,
+@@ -107,7 +108,12 @@
+       outstanding <= 6'd0;
+     end else begin
+       for (int i = 0; i < 32; i++) begin
+-        if (lkr_valid && lkr_tag == 5'(i)) begin
++        if (local_write && request_tag == 5'(i)) begin
++          // A key after the overflow is answered here with no redact. Its tag is
++          // free, so lkr never writes the same entry in that cycle.
++          table_valid[i] <= 1'b1;
++          table_redact[i] <= 1'b0;
++        end else if (lkr_valid && lkr_tag == 5'(i)) begin
+           table_valid[i] <= 1'b1;
+           table_redact[i] <= lkr_hit && lkr_action[0];
+         end else if (taken[i]) begin
+@@ -117,7 +123,7 @@
+       if (take) begin
+         take_pointer <= take_pointer + {3'd0, take_count};
+       end
+-      outstanding <= outstanding + {5'd0, request_write} - (take ? {4'd0, take_count} : 6'd0);
++      outstanding <= outstanding + {5'd0, request_write || local_write} - (take ? {4'd0, take_count} : 6'd0);
+     end
+   end
+ 
 --- a/rtl/lane/jre_path_tracker.sv
 +++ b/rtl/lane/jre_path_tracker.sv
-@@ -39,6 +39,7 @@
-   logic [4:0]  tag;
- 
-   logic        is_key;
-+  logic        is_lookup;
-   logic        is_open;
-   logic        is_close;
-   logic        at_root;
-@@ -51,9 +52,13 @@
- 
-   // decode the head event
+@@ -12,6 +12,7 @@
+   input  logic        request_full,
+   input  logic        outstanding_full,
+   output logic        request_write,
++  output logic        local_write,
+   output logic [31:0] request_path,
+   output logic [4:0]  request_tag,
+   output logic        status_key,
+@@ -53,7 +54,11 @@
    assign is_key = event_type == EVENT_KEY;
-+
-+  // A KEY after the document's overflow is popped at once and gets no lookup,
-+  // tag or result slot. It still counts in the status.
-+  assign is_lookup = is_key && !doc_overflowed;
    assign is_open = event_type == EVENT_OBJECT || event_type == EVENT_ARRAY;
    assign is_close = event_type == EVENT_CLOSE;
 -  assign event_pop = event_valid && !(is_key && (request_full || outstanding_full));
-+  assign event_pop = event_valid && !(is_lookup && (request_full || outstanding_full));
++
++  // A KEY after the document's overflow takes a tag and a result slot but sends
++  // no lookup. Its result is written in the lane, so it does not wait for the
++  // request FIFO.
++  assign event_pop = event_valid && !(is_key && (outstanding_full || (request_full && !doc_overflowed)));
  
    // push and pop select
    always_comb begin
-@@ -85,7 +90,7 @@
+@@ -85,7 +90,8 @@
    // mix the key into the path
    assign mixed = add({path[26:0], path[31:27]} ^ GOLDEN, event_hash);
  
 -  assign request_write = event_pop && is_key;
-+  assign request_write = event_pop && is_lookup;
++  assign request_write = event_pop && is_key && !doc_overflowed;
++  assign local_write = event_pop && is_key && doc_overflowed;
    assign request_path = mixed;
    assign request_tag = tag;
  
-@@ -112,7 +117,7 @@
-       key_path <= ROOT;
-       doc_overflowed <= 1'b0;
-     end else if (event_pop) begin
--      if (is_key) begin
-+      if (is_lookup) begin
-         key_path <= mixed;
-       end
-       if (push) begin
+@@ -98,7 +104,7 @@
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       tag <= 5'd0;
+-    end else if (request_write) begin
++    end else if (event_pop && is_key) begin
+       tag <= tag + 5'd1;
+     end
+   end

@@ -147,8 +147,7 @@ class Classifier:
                 if after_string:
                     events.append(Event(KEY, position, self.hash, self.key_escaped))
                     beat.key_colons += 1
-                    if not (self.eco and self.overflow):
-                        beat.results += 1
+                    beat.results += 1
             elif byte == 0x7B or byte == 0x5B:
                 kind = OPEN_OBJECT if byte == 0x7B else OPEN_ARRAY
                 events.append(Event(kind, position))
@@ -174,6 +173,7 @@ class Classifier:
 @dataclass
 class TrackResult:
     lookup: object = None
+    local: bool = False
     key: bool = False
     escaped: bool = False
     doc: bool = False
@@ -203,9 +203,11 @@ class Tracker:
         if kind == KEY:
             result.key = True
             result.escaped = event.escaped
-            # ECO: a key after the overflow changes nothing and gets no lookup
-            if not (self.eco and self.overflow):
-                self.key_path = mix(self.path, event.key_hash)
+            self.key_path = mix(self.path, event.key_hash)
+            # ECO: a key after the overflow is answered in the lane with no redact
+            if self.eco and self.overflow:
+                result.local = True
+            else:
                 result.lookup = self.key_path
         elif kind == OPEN_OBJECT or kind == OPEN_ARRAY:
             if self.depth < limit:
@@ -324,11 +326,10 @@ class Blanker:
                 if byte == QUOTE:
                     self.in_string = True
                 elif byte == 0x3A and after_string:
-                    if not (self.eco and self.overflow):
-                        redact = redacts[taken]
-                        taken += 1
-                        if redact and self.value is None:
-                            self.armed = True
+                    redact = redacts[taken]
+                    taken += 1
+                    if redact and self.value is None:
+                        self.armed = True
 
             # Apply the overflow rule of each revision
             if self.overflow:
@@ -404,6 +405,8 @@ def run_lane(beats, lookup, eco=False, fill=0x2A, limit=64, configs=None):
                 hit, action = lookup(result.lookup)
                 run.lookups.append(result.lookup)
                 pending.append(bool(hit and action & 1))
+            elif result.local:
+                pending.append(False)
         redacts = pending[:beat.results]
         del pending[:beat.results]
         run.matches += sum(redacts)

@@ -64,6 +64,8 @@ class Lane:
         self.eco = eco
         self.event_queue_depth = event_queue_depth
         self.history = None
+        # ECO: local results written, beside an lkr write, and past a full request FIFO
+        self.local_results = dict(written=0, beside_lkr=0, past_full_fifo=0)
         self.reset()
 
     def reset(self):
@@ -117,12 +119,13 @@ class Lane:
         load = bool(self.in_fifo) and (cb is None or done) and len(self.delay_line) < DELAY_LINE
 
         pop = False
+        fifo_full = len(self.request_fifo) == REQUEST_FIFO
         if self.event_queue:
             head = self.event_queue[0]
-            # ECO: a key after the overflow gets no lookup, so it never waits
-            lookup = head.kind == KEY and not (self.eco and self.tracker.overflow)
-            pop = not (lookup and (len(self.request_fifo) == REQUEST_FIFO
-                                   or self.outstanding == RESULT_TAGS))
+            # ECO: a key after the overflow sends no lookup, so it waits for a
+            # result slot but not for the request FIFO
+            local = self.eco and self.tracker.overflow
+            pop = not (head.kind == KEY and (fifo_full and not local or self.outstanding == RESULT_TAGS))
         send = bool(self.request_fifo) and self.credits > 0
 
         out_take = self.out_valid and m_ready
@@ -196,6 +199,16 @@ class Lane:
             result = self.tracker.process(event)
             if result.lookup is not None:
                 self.request_fifo.append((result.lookup, self.key_number))
+                self.key_number = (self.key_number + 1) % RESULT_TAGS
+                self.outstanding += 1
+            elif result.local:
+                # ECO: the result lands in the table at the same edge as one from lkr
+                if self.results[self.key_number] is not None or lkr[0] and lkr[1] == self.key_number:
+                    raise AssertionError(f"local result at tag {self.key_number}, which is in use")
+                self.local_results["written"] += 1
+                self.local_results["beside_lkr"] += bool(lkr[0])
+                self.local_results["past_full_fifo"] += fifo_full
+                self.results[self.key_number] = False
                 self.key_number = (self.key_number + 1) % RESULT_TAGS
                 self.outstanding += 1
             sts["key"] = int(result.key)

@@ -695,7 +695,8 @@ class Depth(Scenario):
 
             # Sent at the end with lane 1's sink held, at limit 4. Of the 39 keys before the
             # overflow byte, those of the first beats leave and 32 fill the result table; the
-            # keys past the overflow byte must not wait for room in it.
+            # keys past the overflow byte take their results in the lane and wait for room in it
+            # like any key.
             self.sink_held = False
             self.sinks[1] = lambda cycle, generator: not self.sink_held
             self.full_past_overflow = 0
@@ -704,6 +705,27 @@ class Depth(Scenario):
             self.held_documents = documents_to_beats([
                 "{" + before + ',"z":[[[[{' + after + "}]]]]}",
                 '{"ssn":"after the held document"}'])
+
+            # Sent last on all four lanes at limit 1. Each lane's 30 keys before the overflow byte
+            # probe banks 0 and 1 on a bank-0 row of its own, so no read is shared, the policy
+            # falls behind and the request FIFO fills. The keys past the overflow byte must not
+            # wait for it.
+            generator = random.Random(self.seed)
+            rows = {}
+            while len(rows) < 4 or min(len(keys) for keys in rows.values()) < 30:
+                key = "".join(generator.choice("abcdefghijklmnopqrstuvwxyz") for _ in range(generator.randint(2, 6)))
+                bank_a, row_a, bank_b, _, _ = split(path_hash([key]))
+                if bank_a == 0 and bank_b == 1 and (row_a in rows or len(rows) < 4):
+                    keys = rows.setdefault(row_a, [])
+                    if key not in keys:
+                        keys.append(key)
+            inner = ",".join(f'"g{index}":{index}' for index in range(12))
+            self.crowded_documents = []
+            for keys in rows.values():
+                members = ",".join(f'"{key}":1' for key in keys[:30])
+                self.crowded_documents.append(documents_to_beats([
+                    "{" + members + ',"z":[{' + inner + "}]}",
+                    '{"ssn":"after the crowded document"}']))
 
         # Extra CLOSEs in the second beat rebase the depth that lane 0 carried out of the first
         # beat, and the redacted value after them passes the limit of 3 in its second beat. Each
@@ -876,6 +898,18 @@ class Depth(Scenario):
             yield ("until", lambda b: sources_done(b) and lanes_idle(b))
             yield ("call", self.mark(label))
 
+            label = "keys past the overflow with the request FIFO full"
+            yield ("until", lambda b: all(lane_quiet(b, lane) for lane in range(4)))
+            yield ("call", self.mark(label))
+            for lane in range(4):
+                yield ("write", LANE_CFG + 4 * lane, current[lane] & ~1)
+                current[lane] = lane_cfg(1, 0x2A, 1)
+                yield ("write", LANE_CFG + 4 * lane, current[lane])
+            for lane in range(4):
+                yield ("call", send_documents(lane, self.crowded_documents[lane]))
+            yield ("until", lambda b: sources_done(b) and lanes_idle(b))
+            yield ("call", self.mark(label))
+
     def hold_sample(self, cycles):
         """Count APB cycles in which lane 1's result table is full past the overflow byte."""
         left = [cycles]
@@ -893,6 +927,14 @@ class Depth(Scenario):
             self.notes.append(f"result table full past the overflow byte in {self.full_past_overflow} APB cycles")
             if not self.full_past_overflow:
                 errors.append("the held document never filled the result table past the overflow byte")
+            local = {name: sum(lane.local_results[name] for lane in bench.engine.core.lanes)
+                     for name in ("written", "beside_lkr", "past_full_fifo")}
+            self.notes.append(f"local results: {local['written']} written, {local['beside_lkr']} beside "
+                              f"an lkr write, {local['past_full_fifo']} past a full request FIFO")
+            if not local["beside_lkr"]:
+                errors.append("no local result was written beside an lkr write")
+            if not local["past_full_fifo"]:
+                errors.append("no local result was written while the request FIFO was full")
         if self.sweep_rejected:
             errors.append(f"{self.sweep_rejected} LANE_CFG writes of the sweep rejected")
         if self.limit_change_rejected:

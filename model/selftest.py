@@ -102,6 +102,16 @@ def eco_revision_fails_closed_after_the_overflow_byte():
 
 
 @case
+def eco_revision_answers_later_keys_in_the_lane():
+    # Keys past the overflow byte take a "no redact" result without a lookup
+    document = b'{"a":{"b":{"ssn":"x"}},"ssn":"y"}'
+    run = run_lane(split_beats(document), lookup_in(table((["ssn"], 1))), True, STAR, 2)
+    assert (run.keys, len(run.lookups), run.matches) == (4, 2, 0), (run.keys, len(run.lookups), run.matches)
+    base = run_lane(split_beats(document), lookup_in(table((["ssn"], 1))), False, STAR, 2)
+    assert (base.keys, len(base.lookups), base.matches) == (4, 4, 1), (base.keys, len(base.lookups), base.matches)
+
+
+@case
 def eco_revision_tells_commas_in_strings_from_structure():
     # The second beat is all commas inside a string, the fourth all commas between elements
     document = b'{"k":[",,,,,,,,,",[],,,,,,,,,,,,,[],"x\\",",1]}'
