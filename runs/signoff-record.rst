@@ -112,6 +112,59 @@ Power and IR drop rest on the fakeram views and the macro power of the
 specification (2 mW for each lane SRAM, 4 mW for each rule bank), so they are
 estimates. Antenna is N/A because ASAP7 has no antenna rules.
 
+Seventh pass
+------------
+
+The lane was rebuilt from synthesis on the RTL of commit 26d9f55 (review
+findings E1 and E2), with the views of commit 6f18697, and judged by
+``signoff run signoff/lane.toml -j 4 --record``: SIGNOFF PASS, 28 checks
+passed, the die-area goal among them. Its outline follows the synthesized
+cells, so it came out 0.81 um narrower (86.292 x 83.970 um). The policy's RTL
+and database did not change; its run without ``--record``
+(``signoff run signoff/policy.toml -j 4``, after the bench's file list gained
+the top's new configuration module) ends SIGNOFF PASS with the recorded
+figures.
+
+=========================  ==============  ==============
+Figure                     Lane            Policy
+=========================  ==============  ==============
+Setup slack at SS          +12.8 ps        +14.4 ps
+Hold slack at FF           +5.3 ps         +7.9 ps
+Cells at synthesis         20,130          36,254
+Placed cells               22,195          51,996
+Utilization                57.8%           59.8%
+Static IR drop             0.286%          0.128%
+Clock-pin slew at TT       24.9 ps         30.8 ps
+Port register skew (SS)    20.9 ps         26.1 ps
+Wire length                99,100 um       463,520 um
+Power (TT, workload)       18.3 mW         60.2 mW
+=========================  ==============  ==============
+
+The top's run 7a (runs/flow/top-routing.rst, Seventh pass), ``signoff run
+signoff/top.toml -j 8``::
+
+   FAIL  slack        27 of 31 items passed, 141 s
+         fail pending/hold/*: nothing fails under the pending row top:slack:hold/*: remove the row
+         fail setup/func/SS: -0.22429 ns (at least 0), u_core_regs.g_counters[0].u_counters.beats[27]$_SDFF_PN0_/QN
+              to u_core_regs.ack_rdata[27]$_SDFF_PP0_/D; 6 of 8188 endpoints miss, by 0.3144 ns in all
+         fail setup/func/TT: -0.004966 ns (at least 0), ... 1 of 8188 endpoints miss
+         fail setup/shift/SS: -0.067298 ns (at least 0), u_apb_slave.req_addr[5]$_SDFFE_PN0P_/QN to
+              u_core_regs.ack_rdata[27]$_SDFF_PP0_/D; 1 of 8186 endpoints miss
+   FAIL  clocks       13 of 16 items passed, 476 s
+         fail port_skew/func/SS/clk: 0.056514 ns (at most 0.0533), 79 of 1198 port registers over
+         fail slew/func/TT: 126.6 ps (at most 60), u_core_regs.g_counters[3].u_counters.keys[0]$_SDFF_PN0_/CLK; 2 of 3727 pins over
+   OPEN  electrical   7 of 13 items passed, 140 s
+         fail slew/func/SS: 3 pins over; worst wire874/A 0.387 ns (at most 0.32), wire2906/A 0.3637 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 982 s
+   PASS  lvs          7 of 7 items passed, 1550 s
+   PASS  drc          3 of 3 items passed, 3346 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL top-base (not signed off): 26 passed; failed: slack, clocks; open: electrical, record
+
+Hold now passes at every corner in both modes (sixth pass: -4.6 ps at FF),
+and no partition pin is over its limit with the views that state one.
+
 Top, first whole run
 --------------------
 

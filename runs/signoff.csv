@@ -1,17 +1,17 @@
 name,figure,value
 lane-base,bench_cycles_per_beat,1.1804
-lane-base,cell_area_um2,3353.92
-lane-base,core_area_um2,6949.11
-lane-base,die_area_um2,7313.95
+lane-base,cell_area_um2,3290.76
+lane-base,core_area_um2,6882.84
+lane-base,die_area_um2,7245.94
 lane-base,excepted_endpoints,0
 lane-base,exceptions,2
-lane-base,hold_slack_ns,0.005705
+lane-base,hold_slack_ns,0.005325
 lane-base,period_ns,1.066
-lane-base,power_mw,18.524
-lane-base,setup_slack_ns,0.0053
-lane-base,synth_cells,20507
-lane-base,timed_endpoints,15414
-lane-base,wire_length_um,105070
+lane-base,power_mw,18.3323
+lane-base,setup_slack_ns,0.012817
+lane-base,synth_cells,20130
+lane-base,timed_endpoints,15604
+lane-base,wire_length_um,99099.6
 policy-base,bench_cycles_per_beat,1.1804
 policy-base,cell_area_um2,8111.5
 policy-base,core_area_um2,32468.2

@@ -523,3 +523,91 @@ sign-off judged the database before it. A first version that also took the
 split buffers off the clock nets was stopped: without them the clock pins
 of the tree's dummy loads, a clock gate and link registers went over the
 slew limit.
+
+Seventh pass
+------------
+
+The seventh pass rebuilds the lane and the top on new RTL (commits 26d9f55
+to 82c9f28), writes every partition's views with the flow of commit 6f18697,
+and keeps the policy's routed database, whose RTL did not change:
+
+* The lane registers ``cfg_depth_limit`` and ``cfg_fill`` at its input, and
+  the classifier takes the document's limit and the blanker's headroom from
+  registers at the load of the document's first beat (review findings E1 and
+  E2). Every depth path now starts at a flop. The lane's own worst setup
+  slack at its configuration pins went from +5.3 ps (``cfg_depth_limit[8]``
+  into ``u_tracker.path[24]``, the lane's worst path, fifth and sixth
+  passes) to +443.1 ps (``cfg_depth_limit[1]``), and the lane signed off at
+  +12.8 ps setup and +5.3 ps hold (runs/signoff-record.rst).
+* Each lane's configuration pins are driven by a copy of its ``LANE_CFG``
+  fields that checks the write against its own values and its lane's idle
+  flag. At placement the copies stood in the channel beside their lanes
+  (lane 0 at x 99, lane 3 at x 297 um). A first version took its load
+  strobe from the register block's check, and missed by 248 ps at
+  placement: the strobe ran from lane 2's ``sts_idle`` to the register
+  block by the APB pins and back across the die to the copy of lane 3.
+* The partition views state ``max_transition`` on inputs and
+  ``max_capacitance`` on outputs. Run on the sixth-pass top, sign-off's slew
+  check then reports the 27 configuration pins of lanes 2 and 3 (up to
+  1.14 ns at ``u_lane3/cfg_fill[6]``) that the old views let pass.
+
+The first run (7a) used the clock plan and routed repair of the sixth pass
+(``FLOW_THREADS=8 tclsh flow/lib/stage.tcl top synth scan floorplan place
+report cts groute droute finish gds``):
+
+.. list-table:: Top, seventh pass, run 7a
+   :header-rows: 1
+
+   * - Stage
+     - SS setup (ps)
+     - Hold (ps)
+     - Overflow or markers
+   * - global placement
+     - -131.1 (APB read-back, a 2-cycle path)
+     - 14.5
+     - -
+   * - clock tree and repair
+     - -15.6
+     - 8.3 (SS), 8.0 (FF, after the shift repair)
+     - -
+   * - global route, before and after repair (50 minutes)
+     - -456.3, then -23.3
+     - -107.1, then 21.6 (SS) and 7.6 (FF)
+     - 0, global route 15 minutes
+   * - detailed route
+     - -
+     - -
+     - 0 markers
+   * - routed repair, one round at each corner
+     - -242.2 (-89.2 before the SS round)
+     - 20.3 (SS), 5.1 (FF)
+     - 0 markers
+
+``signoff run signoff/top.toml -j 8`` on 7a ends SIGNOFF FAIL with 26 checks
+passed (DRC on its 160 windows, LVS, IR drop, levels and the die-area goal
+among them, 78,292 um2 against at most 78,611); hold passes at every corner
+and mode. It fails setup at SS by 224.3 ps on 6 of 8,188 endpoints (TT
+-5.0 ps on one), the port skew at SS (56.5 ps against 53.3) and the clock
+slew at TT on two counter flops (126.6 ps against 60); slew is over on three
+repeater inputs (``wire874/A`` 387.0 ps). No partition pin is over its limit
+now. The configuration pins of lanes 0 to 3 have +227.5 to +345.1 ps of
+setup slack at SS and at most 76.7 ps of slew (sixth pass: -82.6 ps and
+1,042 ps), and scripts/long_nets.tcl finds no partition pin over 320 ps among
+the 955 top nets of 100 um or more (worst ``u_lane2/scan_in[3]``, 293.7 ps).
+
+The misses come from the clock and the routed repair, not from the
+configuration nets::
+
+    626.0 ^ u_core_regs.g_counters[0].u_counters.beats[27]/CLK   register tree
+   1568.4 ^ u_core_regs.ack_rdata[27]/CLK  (clock_gate_0 behind 11 delay buffers)
+     63.5 ^ slew_split_011083/Y (BUFx12f)  on the clock root, from the routed repair
+   1330.2 v wire874/Y  176.8 ps on one repeater, slew 387.0 ps at its input
+   -224.3   slack (VIOLATED)
+
+On the extracted routes the register tree reaches its flops at about 600 ps
+(placement estimate about 210 ps), the routed repair put split buffers on the
+clock root again (``slew_split_011083``, ``slew_split_111084``,
+``slew_split_211085``), and it chained BUFx2 repeaters on the read-back
+path, which made the SS round worse (-89.2 to -242.2 ps). The fixes are the
+clock plan's balance on global-route parasitics and the repair that leaves
+clock nets alone, in run 7b.
