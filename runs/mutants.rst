@@ -185,8 +185,8 @@ Every harness fails on a control mutant, from the same command:
 Survivors caught by new bench cases
 -----------------------------------
 
-Two survivors are caught by bench cases that the committed vectors do not hold
-yet, so the draws above still count them as survivors. Each mutant was applied
+Two survivors are caught by bench cases that landed with commit 41c37b6, after
+the draws above. Each mutant was applied
 by hand to a scratch copy of the RTL and the bench was played on vectors that
 the reference model made with the case added. The unchanged RTL passes those
 runs, and the mutants pass the committed runs.
@@ -220,11 +220,19 @@ the lane is idle. That missed a limit changed while the lane idles in the middle
 of a document (specification, Depth limit), after which the next document can
 follow the first with no gap in B2.
 
+The top's whole sign-off run of the seventh pass (run 7a, on the vectors of
+commit 41c37b6, runs/signoff-record.rst) drew the same mutants and left only
+top 13, 92 and 103, each proved above; top 10 and 104 were caught::
+
+   PASS  mutants      2 of 2 items passed, 1417 s
+         note: survivor 13 (all): ... u_stack.issued_kept stuck at 1 ...
+         note: survivor 92 (control): ... u_lane3.u_lookup.lkq_valid stuck at 0 in '!lkq_valid' ...
+         note: survivor 103 (control): ... '!lkr_valid' stuck at 0, in the logic of u_policy.g_lane[3].u_join.take
+
 What was not checked
 --------------------
 
-The draws were not run with the two new cases, so their figures above do not
-include them. The equivalence proofs hold under the assumptions that the
+The lane and policy draws were not run again with the two new cases. The equivalence proofs hold under the assumptions that the
 harnesses write out, and the link from each harness to the engine (which
 modules read the mutated outputs, and that all core reset copies leave reset in
 one cycle) is read from the RTL, not checked. The ``rule_start`` check models
