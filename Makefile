@@ -41,7 +41,7 @@ cts-lane cts-policy: cts-%: place-%
 	$(STAGE) $* cts
 
 route-lane route-policy: route-%: cts-%
-	$(STAGE) $* groute droute finish
+	$(STAGE) $* groute droute finish eco
 
 gds-lane gds-policy: gds-%: route-%
 	$(STAGE) $* gds
@@ -60,7 +60,7 @@ cts-top: place-top
 	$(STAGE) top cts
 
 route-top: cts-top
-	$(STAGE) top groute droute finish
+	$(STAGE) top groute droute finish eco
 
 gds-top: route-top
 	$(STAGE) top gds
@@ -97,15 +97,16 @@ include mk/verify.mk
 # The project's own checks of what signoff does not measure
 include mk/own_checks.mk
 
+# The ECO revision of the lane, a scripted stage on the routed lane
+include mk/eco.mk
+
 .PHONY: own-checks
 own-checks: flat-timing clock-skew slvt-share long-nets
 
-# A routed ECO step on a copy of the finished top, outside the flow
-# (runs/flow/top-routing.rst, Sixth pass)
-.PHONY: eco-top-trial
-eco-top-trial:
-	mkdir -p build/top-eco
-	BLOCK=top ECO_OUT=build/top-eco $(OPENROAD) flow/lib/eco.tcl
+# The routed ECO stage alone, on a level's finished database
+.PHONY: eco-lane eco-policy eco-top
+eco-lane eco-policy eco-top: eco-%:
+	$(STAGE) $* eco
 
 # Layout pictures of each level from its GDS, the top with the partitions in place
 .PHONY: pictures

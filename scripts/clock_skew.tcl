@@ -292,13 +292,23 @@ dict for {group pins} $groups {
         [expr {$high - $low}] $early_mean [expr {$unclocked ? "  ($unclocked unclocked)" : ""}]]
 }
 
-# Set the top's neighbours against each partition's port registers
+# Set the top's neighbours against each partition's port registers. The
+# boundary skew may reach 5% of the clock period, in whole ps, either way.
+set over {}
 if {$skew_level eq "top"} {
+    set offset_limit [expr {floor(0.05 * [get_property [get_clocks clk] period])}]
+    lappend lines [format "offset limit %.1f" $offset_limit]
     foreach partition $partitions {
         set own "$partition port registers"
         set next "top registers next to $partition"
         if {[dict exists $means $own] && [dict exists $means $next]} {
-            lappend lines [format "offset %-29s %8.1f" "top minus $partition" [expr {[dict get $means $next] - [dict get $means $own]}]]
+            set offset [expr {[dict get $means $next] - [dict get $means $own]}]
+            set line [format "offset %-29s %8.1f" "top minus $partition" $offset]
+            if {abs($offset) > $offset_limit} {
+                append line "  over the limit"
+                lappend over [format "%s %.1f" $partition $offset]
+            }
+            lappend lines $line
         }
     }
 }
@@ -308,4 +318,10 @@ lappend lines "seconds [expr {[clock seconds] - $skew_started}]"
 write_summary $skew_out/clock_skew_${skew_level}_$skew_corner.txt $lines
 if {[llength $empty]} {
     fail "no clocked register in: [join $empty {, }]"
+}
+if {[llength $over]} {
+    fail "boundary skew over $offset_limit ps at $skew_corner: [join $over {, }]"
+}
+if {$skew_level eq "top"} {
+    note "boundary skew within $offset_limit ps at $skew_corner"
 }

@@ -1,6 +1,7 @@
 # Global route
 
 source flow/lib/common.tcl
+source flow/lib/edit.tcl
 
 open_timed $out_dir/cts.odb func 0
 
@@ -14,24 +15,21 @@ puts "route: global route done"
 # Time on the routes, repair what they broke, and route the repairs
 estimate_parasitics -global_routing
 puts "route: global route, [slack_summary]"
+
+# The level's clock plan on the global routes (the top's partition clock pins)
+source flow/$block_name/clock.tcl
+if {[llength [info procs after_global_route]]} {
+    after_global_route
+}
+
 # Setup keeps 5 ps over its target unless the level asks for more, since the
-# extracted lane read 0.1 ps worse than its global routes
-set held [expr {[info exists free_test_controls] ? [get_ports -quiet {scan_en test_mode}] : {}}]
-if {[llength $held]} {
-    unset_case_analysis $held
-}
-# Slew keeps 10% in hand for the detailed routes unless the level asks for more
-repair_design -slew_margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 10}] -cap_margin 10
-if {[llength $held]} {
-    set_case_analysis 0 $held
-}
-repair_timing -setup -setup_margin [expr {[info exists groute_setup_margin] ? $groute_setup_margin : 5}] -repair_tns 100
-repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 8}] -max_buffer_percent 40
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
+# extracted lane read 0.1 ps worse than its global routes. Slew keeps 10% in
+# hand for the detailed routes unless the level asks for more.
+legalize_edit global {
+    repair_design_free -slew_margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 10}] -cap_margin 10
+    repair_timing -setup -setup_margin [expr {[info exists groute_setup_margin] ? $groute_setup_margin : 5}] -repair_tns 100
+    repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 8}] -max_buffer_percent 40
+} -congestion $out_dir/reports/congestion_repair.rpt
 puts "route: global route after repair, [slack_summary]"
 
 set report $out_dir/reports/groute_timing.txt

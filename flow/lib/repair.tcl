@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source flow/lib/common.tcl
+source flow/lib/edit.tcl
 
 open_timed $out_dir/cts.odb func
 estimate_parasitics -placement
@@ -19,12 +20,11 @@ set_case_analysis 0 $held
 # routed wire, since the policy's first routed run left one gate output at
 # 23.91 fF against its 23.04 fF limit at FF after repair at placement.
 set margin_of_hold [expr {[info exists hold_margin] ? $hold_margin : 8}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $margin_of_hold -max_buffer_percent 40
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+legalize_edit placed {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -hold -hold_margin $margin_of_hold -max_buffer_percent 40
+}
 puts "clock: func after repair, [slack_summary]"
 
 set report $out_dir/reports/cts_timing.txt

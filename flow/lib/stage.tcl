@@ -55,17 +55,22 @@ set table [dict create \
         [concat flow/lib/abstract.tcl $common flow/$block/setup.tcl $sdc $out_dir/place.odb] \
         [concat $out_dir/abstract/$top_module.lef [lmap corner {SS FF TT} {string cat $out_dir/abstract/${top_module}_$corner.lib}]]] \
     cts [list [list "$openroad flow/lib/cts.tcl" "$openroad flow/lib/repair.tcl" "$openroad flow/lib/shift_hold.tcl"] \
-        [concat flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/shift_hold.tcl $common flow/$block/setup.tcl flow/$block/clock.tcl \
-            $sdc $out_dir/place.odb $view_inputs] \
+        [concat flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/shift_hold.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl \
+            flow/$block/clock.tcl $sdc $out_dir/place.odb $view_inputs] \
         [list $out_dir/cts.odb]] \
     groute [list [list "$openroad flow/lib/groute.tcl"] \
-        [concat flow/lib/groute.tcl $common flow/$block/setup.tcl $sdc $out_dir/cts.odb $view_inputs] \
+        [concat flow/lib/groute.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl $sdc $out_dir/cts.odb $view_inputs] \
         [list $out_dir/groute.odb]] \
     droute [list [list "$openroad flow/lib/droute.tcl"] \
         [concat flow/lib/droute.tcl $common flow/$block/setup.tcl $out_dir/groute.odb $view_inputs] \
         [list $out_dir/route.odb]] \
     finish [list [list "env FINISH_CORNER=SS $openroad flow/lib/finish.tcl" "env FINISH_CORNER=FF $openroad flow/lib/finish.tcl"] \
-        [concat flow/lib/finish.tcl flow/lib/extract.tcl $common flow/$block/setup.tcl $sdc $out_dir/route.odb $view_inputs] \
+        [concat flow/lib/finish.tcl flow/lib/edit.tcl flow/lib/extract.tcl $common flow/$block/setup.tcl $sdc \
+            $out_dir/route.odb $view_inputs] \
+        [list $out_dir/finish.odb $out_dir/finish.spef]] \
+    eco [list [list "env ECO_CORNER=SS $openroad flow/lib/eco.tcl" "env ECO_CORNER=FF $openroad flow/lib/eco.tcl"] \
+        [concat flow/lib/eco.tcl flow/lib/edit.tcl flow/lib/extract.tcl $common flow/$block/setup.tcl $sdc \
+            $out_dir/finish.odb $out_dir/finish.spef $view_inputs] \
         [list $out_dir/final.odb $out_dir/final.def $out_dir/final.v $out_dir/final.spef]] \
     gds [list [list "tclsh flow/lib/gds.tcl $block"] \
         [concat flow/lib/gds.tcl flow/lib/platform.tcl flow/$block/setup.tcl $out_dir/final.def] \

@@ -5,60 +5,132 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Leave the partitions' clock pins on the net, so that the tree builder
-# clocks each of them early by the insertion delay that its view gives
-# (min and max clock tree path) and its flops line up with the top's own
+# sizes the top's register tree for the insertion delay of each view
 set macro_clock_pins {}
 
 
 # Repeater chains to the partitions' clock pins
-#   The tree builder balances each partition's clock pin against the top's
-#   registers by the insertion delay of its view, but it ends the branch with
-#   one repeater for up to 145 um of wire: in the fifth pass wire3441 drove
-#   lanes 0 and 1 at 409.5 ps of slew at SS, and their own trees then ran
-#   later than their views say (flat timing, 175 to 208 ps). A view's insertion
-#   delay holds for a sharp edge only. So each pin gets a chain of its own from
-#   its driver, a repeater every 70 um and the last 3 um outside the partition,
-#   and then delay buffers before the pin until its arrival, counted from the
-#   mean arrival at the top's registers, is back where the builder put it.
-set partition_clock_spacing 70.0
-set partition_clock_buffer BUFx12_ASAP7_75t_L
-set partition_delay_buffer BUFx4_ASAP7_75t_L
+#   The tree builder set each partition's clock pin against the top's
+#   registers on placement estimates and hung it low on its macro tree. Once
+#   routed in the sixth pass, the branch to lanes 0 and 1 and the policy ran
+#   218 um of wire for a 73 um box (146 um over the policy on M7), since the
+#   channel under the policy holds both tree roots, and the lanes' port
+#   registers ran 81 to 173 ps after the top's registers beside them (flat
+#   timing, SS). So each pin leaves the builder's branch for a chain of its
+#   own from the macro tree's root: a BUFx16f beside the root, one at most
+#   every 140 um, and the last 3 um outside the partition. Fewer, stronger
+#   stages keep the chain within the 150 ps or so that a lane allows after
+#   the root. The builder's buffers left without a load are removed.
+set partition_clock_spacing 140.0
+set partition_clock_buffer BUFx16f_ASAP7_75t_L
 
-# Mean arrival (SS, ps) at the clock pins of the top's own registers on clk
-proc top_register_clock_mean {} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -quiet [all_registers -clock_pins -clock [get_clocks clk] -edge_triggered]] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || ![string is double $arrival]} {
-            continue
-        }
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    if {$count == 0} {
-        error "clock: no register clock pin on clk has an arrival"
-    }
-    return [expr {$sum / $count}]
+# Delay buffers before a chain's last repeater set its pin's arrival, a
+# BUFx4 adding about 28 ps at SS. Global routes read the chains up to 78 ps
+# later against the registers than placement estimates did (copy of the
+# sixth pass), and a chain from the root cannot be made faster, so the rest
+# of the clock waits behind 84 ps of delay buffers, which the chains carry
+# too and the step on global routes can take out again.
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_step 28.0
+set partition_clock_headroom 84.0
+
+# A pin's target is the mean arrival at the top's registers beside the
+# partition's ports, less the latency of the partition's own port registers.
+# A view's insertion delay is the mean over all its registers from an ideal
+# clock edge. In flat timing of the sixth pass the lanes' port registers ran
+# 1.13 to 1.15 times that after the pin (SS to FF), and the policy's 1.05
+# times, so the insertion delay is scaled by the SS ratio.
+set partition_latency_scale {jre_lane 1.15 jre_policy 1.05}
+
+# Port patterns that do not make a register a neighbour, as in the skew check
+set partition_skipped_ports {clk rst_n scan_en scan_in* scan_out*}
+
+# Clock pins over this slew at SS on global routes get a repeater of their
+# own: the kit's 320 ps limit less the 20% that the stage's slew repair keeps
+# in hand. The routed repair used to split these loads (sixth pass:
+# slew_split_010476, slew_split_310479), and it now leaves clock nets alone.
+set clock_slew_bound 256.0
+
+proc sta_pin {iterm} {
+    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc pin_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
     if {$arrival eq "" || ![string is double $arrival]} {
         error "clock: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     return $arrival
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]
+}
+
+# List the partitions' clock pins
+proc partition_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm clk]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "clock: partition [$inst getName] has no clock net"
+        }
+        lappend pins $iterm
+    }
+    return $pins
+}
+
+# Find the net that the root buffer above a clock pin drives, next to the port
+proc clock_root_net {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        set above [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$above getBTerms]]} {
+            return $net
+        }
+        set net $above
+    }
+    error "clock: no root buffer above [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Remove buffers that drive nothing, going up the tree from a net
+proc remove_idle_buffers {net} {
+    set removed {}
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+    return $removed
+}
+
 # Put a buffer between a clock pin and its net, at a place in microns; return the new buffer's input
 proc clock_buffer_before {iterm master location name} {
     set block [ord::get_db_block]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set pin [sta_pin $iterm]
     # insert_buffer adds a number to the names it is given
     set made [insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
         -buffer_name $name -net_name ${name}_net]
@@ -72,41 +144,293 @@ proc clock_buffer_before {iterm master location name} {
     return [$buffer findITerm A]
 }
 
-proc after_clock_tree {} {
-    global partition_clock_spacing partition_clock_buffer partition_delay_buffer
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set mean_before [top_register_clock_mean]
-    set offsets [dict create]
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+# Walk the timing graph from a partition pin into the top, forward to D pins
+# or backward to clock-to-output arcs, through at most two logic cells;
+# buffers, inverters and delay cells are not counted
+proc walk_to_registers {start direction} {
+    global walk_partitions walk_data_pins
+    set queue [list [list $start 0 0]]
+    set best {}
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry pin levels hops
+        if {[dict exists $best $pin] && [dict get $best $pin] <= $levels} {
             continue
         }
-        set iterm [$inst findITerm clk]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "clock: partition [$inst getName] has no clock net"
+        dict set best $pin $levels
+        if {$direction eq "forward" && [$pin port_name] eq "D" && [dict exists $walk_data_pins $pin]} {
+            dict set found [[$pin instance] find_pin CLK] 1
+            continue
         }
-        lappend pins $iterm
-        dict set offsets [$inst getName] [expr {[pin_arrival $iterm] - $mean_before}]
+        foreach vertex [$pin vertices] {
+            set edges [expr {$direction eq "forward" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+            while {[$edges has_next]} {
+                set edge [$edges next]
+                if {[$edge is_disabled_constant]} {
+                    continue
+                }
+                set next [expr {$direction eq "forward" ? [$edge to_pin] : [$edge from_pin]}]
+                if {[dict exists $walk_partitions [get_full_name [$next instance]]]} {
+                    continue
+                }
+                set role [$edge role]
+                if {$role eq "Reg Clk to Q"} {
+                    if {$direction eq "backward"} {
+                        dict set found $next 1
+                    }
+                    continue
+                }
+                if {$role eq "wire"} {
+                    set next_levels $levels
+                } elseif {$role eq "combinational"} {
+                    set cell [[$next instance] liberty_cell]
+                    set logic [expr {$cell eq "NULL" || $cell eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [$cell name]]}]
+                    set next_levels [expr {$levels + $logic}]
+                } else {
+                    continue
+                }
+                if {$next_levels > 2 || $hops >= 24} {
+                    continue
+                }
+                lappend queue [list $next $next_levels [expr {$hops + 1}]]
+            }
+            $edges finish
+        }
     }
+    return [dict keys $found]
+}
+
+# Collect the clock pins of the top's registers on clk beside each partition's ports
+proc partition_neighbours {pins} {
+    global walk_partitions walk_data_pins partition_skipped_ports
+    set walk_partitions {}
+    foreach iterm $pins {
+        dict set walk_partitions [[$iterm getInst] getName] 1
+    }
+    set walk_data_pins {}
+    foreach pin [all_registers -data_pins] {
+        dict set walk_data_pins $pin 1
+    }
+    set core {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        dict set core $pin 1
+    }
+    set neighbours {}
+    foreach name [dict keys $walk_partitions] {
+        set found {}
+        foreach pin [get_pins $name/*] {
+            set port [$pin port_name]
+            regsub {\[\d+\]$} $port {} base
+            set skipped 0
+            foreach pattern $partition_skipped_ports {
+                if {[string match $pattern $base]} {
+                    set skipped 1
+                }
+            }
+            if {$skipped} {
+                continue
+            }
+            set direction [expr {[get_property $pin direction] eq "input" ? "backward" : "forward"}]
+            foreach clock_pin [walk_to_registers $pin $direction] {
+                if {[dict exists $core $clock_pin]} {
+                    dict set found $clock_pin 1
+                }
+            }
+        }
+        if {![dict size $found]} {
+            error "clock: no register of the top beside $name"
+        }
+        dict set neighbours $name [dict keys $found]
+    }
+    return $neighbours
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e20} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock: no arrival at [llength $pins] register clock pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Read the insertion delay (ps) of a partition's view at SS
+proc view_insertion {module} {
+    set path [lindex [block_views $module SS] 1]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {max_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([-0-9.eE+]+)"} $text -> value]} {
+        error "clock: no max_clock_tree_path in $path"
+    }
+    return $value
+}
+
+# The chain's last repeater, which drives the partition pin
+proc chain_last {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+        error "clock: [[$iterm getInst] getName]/clk has no driving cell"
+    }
+    return [$driver getInst]
+}
+
+# Count the delay buffers in front of the chain's last repeater
+proc delay_buffers {iterm} {
+    global partition_delay_buffer
+    set name [[$iterm getInst] getName]
+    set count 0
+    set net [[[chain_last $iterm] findITerm A] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ne $partition_delay_buffer || ![string match clkdly_${name}_* [$inst getName]]} {
+            break
+        }
+        incr count
+        set net [[$inst findITerm A] getNet]
+    }
+    return $count
+}
+
+proc add_delay_buffer {iterm} {
+    global partition_delay_buffer
+    incr ::clock_delay_index
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set input [[chain_last $iterm] findITerm A]
+    lassign [$input getAvgXY] found x y
+    clock_buffer_before $input $partition_delay_buffer [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        clkdly_[[$iterm getInst] getName]_$::clock_delay_index
+}
+
+# Take out the delay buffer next to the chain's last repeater. The resizer
+# removes it, since a net destroyed in odb left its parasitics inconsistent
+# for the repair that follows (EST-0104).
+proc remove_delay_buffer {iterm} {
+    set buffer [[net_driver [[[chain_last $iterm] findITerm A] getNet]] getInst]
+    remove_buffers [get_cells [$buffer getName]]
+}
+
+# Each partition's wanted clock pin arrival (ps) and how it was found
+proc partition_targets {pins neighbours} {
+    global partition_latency_scale
+    set targets {}
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set module [[$inst getMaster] getName]
+        set beside [mean_arrival [dict get $neighbours $name]]
+        set latency [expr {[dict get $partition_latency_scale $module] * [view_insertion $module]}]
+        dict set targets $name [list [expr {$beside - $latency}] $beside $latency [llength [dict get $neighbours $name]]]
+    }
+    return $targets
+}
+
+proc report_partition_clocks {pins targets stage} {
+    foreach iterm $pins {
+        set name [[$iterm getInst] getName]
+        lassign [dict get $targets $name] target beside latency count
+        set arrival [pin_arrival $iterm]
+        puts [format "clock: %s/clk at %.1f ps, target %.1f (%d registers beside it at %.1f, port registers %.1f later), %+.1f off, %d delay buffers, slew %.1f ps, %s" \
+            $name $arrival $target $count $beside $latency [expr {$arrival - $target}] [delay_buffers $iterm] \
+            [get_property [sta_pin $iterm] slew_max] $stage]
+    }
+}
+
+# Move each partition pin to its target with delay buffers at its chain, in
+# rounds, on placement estimates or on global routes
+proc balance_partition_clocks {pins parasitics} {
+    global partition_delay_step
+    set step $partition_delay_step
+    set neighbours [partition_neighbours $pins]
+    for {set round 1} {$round <= 4} {incr round} {
+        set targets [partition_targets $pins $neighbours]
+        set changes {}
+        foreach iterm $pins {
+            set name [[$iterm getInst] getName]
+            set error [expr {[pin_arrival $iterm] - [lindex [dict get $targets $name] 0]}]
+            set change [expr {-round($error / $step)}]
+            set have [delay_buffers $iterm]
+            if {$have + $change < 0} {
+                puts [format "clock: %s/clk is %.1f ps late with no delay buffer" $name $error]
+                set change [expr {-$have}]
+            }
+            if {$have + $change > 12} {
+                error "clock: $name/clk would need [expr {$have + $change}] delay buffers"
+            }
+            if {$change != 0} {
+                dict set changes $iterm $change
+            }
+        }
+        if {![dict size $changes]} {
+            break
+        }
+        if {$parasitics eq "placement"} {
+            apply_delay_changes $changes
+            estimate_parasitics -placement
+        } else {
+            reroute_clock_edit {
+                apply_delay_changes $changes
+            }
+        }
+    }
+    return [partition_targets $pins $neighbours]
+}
+
+proc apply_delay_changes {changes} {
+    dict for {iterm change} $changes {
+        for {set k 0} {$k < $change} {incr k} {
+            add_delay_buffer $iterm
+        }
+        for {set k 0} {$k < -$change} {incr k} {
+            remove_delay_buffer $iterm
+        }
+    }
+}
+
+proc after_clock_tree {} {
+    global partition_clock_spacing partition_clock_buffer partition_clock_headroom partition_delay_step
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [partition_clock_pins]
+
+    # Move each pin from the builder's branch onto the root of its tree,
+    # ahead of any parasitics, which a removed net would leave inconsistent
+    foreach iterm $pins {
+        set name [[$iterm getInst] getName]
+        set root [clock_root_net $iterm]
+        set branch [$iterm getNet]
+        if {$branch ne $root} {
+            $iterm disconnect
+            $iterm connect $root
+            set removed [remove_idle_buffers $branch]
+            puts "clock: $name/clk moved to [$root getName], [llength $removed] idle builder buffers removed ([join $removed { }])"
+        }
+    }
+
+    # Chain each pin from the root buffer
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set heads {}
     foreach iterm $pins {
         set inst [$iterm getInst]
         set name [$inst getName]
         lassign [$iterm getAvgXY] found px py
-        set driver NULL
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver eq "NULL"} {
-            error "clock: the clock net of $name has no driving cell"
-        }
-        lassign [$driver getAvgXY] found dx dy
-        # The chain's end stands 3 um outside the partition edge nearest the pin
+        lassign [[net_driver [$iterm getNet]] getAvgXY] found dx dy
+
+        # End the chain 3 um outside the partition edge nearest the pin
         set box [$inst getBBox]
         set margin [expr {3 * $dbu}]
         set edges [list \
@@ -115,13 +439,15 @@ proc after_clock_tree {} {
             [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $margin}]] \
             [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $margin}]]]
         lassign [lindex [lsort -real -index 0 $edges] 0] gap ex ey
-        # Repeaters along the path from the driver, x first, then y
+
+        # Place repeaters along the path from the root buffer, x first, then
+        # y, the first beside the root, so that the root drives short wires
         set run_x [expr {abs($ex - $dx)}]
         set run [expr {$run_x + abs($ey - $dy)}]
-        set count [expr {max(1, int(ceil($run / double($dbu) / $partition_clock_spacing)))}]
+        set segments [expr {max(1, int(ceil($run / double($dbu) / $partition_clock_spacing)))}]
         set load $iterm
-        for {set k $count} {$k >= 1} {incr k -1} {
-            set along [expr {$run * $k / double($count)}]
+        for {set k $segments} {$k >= 0} {incr k -1} {
+            set along [expr {$run * $k / double($segments)}]
             if {$along <= $run_x} {
                 set x [expr {$dx + ($ex > $dx ? 1 : -1) * $along}]
                 set y $dy
@@ -132,35 +458,167 @@ proc after_clock_tree {} {
             set load [clock_buffer_before $load $partition_clock_buffer \
                 [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] clkbuf_${name}_$k]
         }
-        puts [format "clock: %s/clk on a chain of %d repeaters over %.1f um" $name $count [expr {$run / double($dbu)}]]
+        lappend heads [$load getInst]
+        puts [format "clock: %s/clk on a chain of %d repeaters over %.1f um" $name [expr {$segments + 1}] [expr {$run / double($dbu)}]]
     }
-    # Delay the pins that the chains made early
+
+    # Delay the rest of the clock behind the chains, so that every chain
+    # carries delay buffers that the step on global routes can take out
     estimate_parasitics -placement
-    set mean [top_register_clock_mean]
-    foreach iterm $pins {
-        set name [[$iterm getInst] getName]
-        set wanted [dict get $offsets $name]
-        set added 0
-        while {[pin_arrival $iterm] - $mean < $wanted - 5.0} {
-            if {$added == 12} {
-                error "clock: $name/clk is still early after 12 delay buffers"
+    set targets [partition_targets $pins [partition_neighbours $pins]]
+    set late [tcl::mathfunc::max {*}[lmap iterm $pins {
+        expr {[pin_arrival $iterm] - [lindex [dict get $targets [[$iterm getInst] getName]] 0]}}]]
+    set count [expr {max(0, int(ceil(($late + $partition_clock_headroom) / $partition_delay_step)))}]
+    delay_behind_chains [lindex $pins 0] $heads $count
+    puts [format "clock: the chains' latest pin is %+.1f ps from its target, %d delay buffers put ahead of the rest of the clock" \
+        $late $count]
+
+    # Set the chains' own delay on placement estimates
+    estimate_parasitics -placement
+    report_partition_clocks $pins [balance_partition_clocks $pins placement] "placement estimates"
+}
+
+# Put delay buffers between every root buffer on a pin's clock port and its
+# loads, except the partition chains, which keep the root to themselves
+proc delay_behind_chains {iterm heads count} {
+    global partition_delay_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set chain_root [clock_root_net $iterm]
+    set port_net [[[[net_driver $chain_root] getInst] findITerm A] getNet]
+    foreach root_input [$port_net getITerms] {
+        set root [$root_input getInst]
+        set out [[$root findITerm Y] getNet]
+        set loads {}
+        foreach load [$out getITerms] {
+            if {![$load isOutputSignal] && [$load getInst] ni $heads} {
+                lappend loads [sta_pin $load]
             }
-            incr added
-            # At the input of the chain's last repeater, which keeps driving the pin
-            set last NULL
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other isOutputSignal]} {
-                    set last [[$other getInst] findITerm A]
-                }
-            }
-            lassign [$last getAvgXY] found bx by
-            clock_buffer_before $last $partition_delay_buffer \
-                [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] clkdly_${name}_$added
-            estimate_parasitics -placement
-            set mean [top_register_clock_mean]
         }
-        set pin [get_pins $name/clk]
-        puts [format "clock: %s/clk %+.1f ps from the registers' mean (the builder's %+.1f), %d delay buffers, slew %.1f ps" \
-            $name [expr {[pin_arrival $iterm] - $mean}] $wanted $added [get_property $pin slew_max]]
+        if {![llength $loads]} {
+            continue
+        }
+        set count_of_loads [llength $loads]
+        lassign [$root getLocation] x y
+        for {set k 1} {$k <= $count} {incr k} {
+            incr ::clock_delay_index
+            set made [insert_buffer -buffer_cell $partition_delay_buffer -net [sta::find_net [$out getName]] -load_pins $loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkdly_[$root getName]_$::clock_delay_index -net_name clkdly_net_$::clock_delay_index]
+            set buffer [[ord::get_db_block] findInst [get_full_name $made]]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            set loads [list [sta_pin [$buffer findITerm A]]]
+        }
+        puts "clock: $count delay buffers behind [$root getName] ahead of $count_of_loads of its loads"
     }
+}
+
+# Put a repeater on each clock net whose loads are over the slew bound, at
+# the slow load nearest the middle of the slow loads. A net from a port is
+# left alone, since a repeater there would stand behind the same wire.
+proc repeat_slow_clock_loads {} {
+    global clock_slew_bound partition_clock_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set made 0
+    if {![info exists ::clock_repeater_index]} {
+        set ::clock_repeater_index 0
+    }
+    foreach net [sta::find_all_clk_nets] {
+        set driver [net_driver $net]
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set slew [get_property [sta_pin $iterm] slew_max]
+            if {[string is double -strict $slew] && $slew > $clock_slew_bound} {
+                lappend slow $iterm
+            }
+        }
+        if {![llength $slow]} {
+            continue
+        }
+        if {$driver eq "NULL"} {
+            puts "clock: [$net getName] from a port has [llength $slow] loads over $clock_slew_bound ps, left to the port's driver"
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $slow {
+            lassign [$iterm getAvgXY] found x y
+            set sx [expr {$sx + $x / [llength $slow]}]
+            set sy [expr {$sy + $y / [llength $slow]}]
+        }
+        set nearest {}
+        set distance 1e18
+        foreach iterm $slow {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $sx) + abs($y - $sy) < $distance} {
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                set nearest [list $x $y]
+            }
+        }
+        lassign $nearest x y
+        set worst [tcl::mathfunc::max {*}[lmap iterm $slow {get_property [sta_pin $iterm] slew_max}]]
+        set made_buffer [insert_buffer -buffer_cell $partition_clock_buffer -net [sta::find_net [$net getName]] \
+            -load_pins [lmap iterm $slow {sta_pin $iterm}] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkrep_$::clock_repeater_index -net_name clkrep_net_$::clock_repeater_index]
+        set buffer [$block findInst [get_full_name $made_buffer]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        puts [format "clock: %s repeats %d of the %d loads of %s (up to %.1f ps of slew)" [$buffer getName] [llength $slow] \
+            [expr {[llength [$net getITerms]] - 1}] [$net getName] $worst]
+        incr made
+        incr ::clock_repeater_index
+    }
+    return $made
+}
+
+# Legalize an edit and reroute what it touched, then time on the new routes
+proc reroute_clock_edit {script} {
+    global_route -start_incremental
+    uplevel 1 $script
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+proc after_global_route {} {
+    global clock_slew_bound
+    set pins [partition_clock_pins]
+    report_partition_clocks $pins [partition_targets $pins [partition_neighbours $pins]] "global routes"
+
+    # Legalize once before any insert_buffer, which crashed in the placer's
+    # legalCellPos (signal 8) in a session that had not run it
+    reroute_clock_edit {}
+
+    # Repeat the slow clock loads, twice at most, since a repeater's own input can be slow once rerouted
+    for {set round 1} {$round <= 2} {incr round} {
+        set made 0
+        reroute_clock_edit {
+            set made [repeat_slow_clock_loads]
+        }
+        if {$made == 0} {
+            break
+        }
+    }
+
+    # Set the partitions' delay again on the global routes
+    report_partition_clocks $pins [balance_partition_clocks $pins global] "global routes, balanced"
+
+    # Report what is still slow
+    set left 0
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set slew [get_property [sta_pin $iterm] slew_max]
+            if {[string is double -strict $slew] && $slew > $clock_slew_bound} {
+                puts [format "clock: %s/%s still at %.1f ps of slew" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+                incr left
+            }
+        }
+    }
+    puts "clock: $left clock pins over $clock_slew_bound ps on global routes"
+    puts "clock: global routes after the clock plan, [slack_summary]"
 }
