@@ -100,6 +100,9 @@ include mk/own_checks.mk
 # The ECO revision of the lane, a scripted stage on the routed lane
 include mk/eco.mk
 
+# Hand-off views of the engine for each revision
+include mk/handoff.mk
+
 .PHONY: own-checks
 own-checks: flat-timing clock-skew slvt-share long-nets
 
