@@ -346,15 +346,19 @@ if {[dict size $seen] != [llength $flops]} {
 verdict scan_chains [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "$chain_count chains over [llength $flops] flops, [llength $firsts] first stages kept off chain ends"}]
 
-# Whether a net reaches an instance pin, directly or through buffers
-proc connected_through_buffers {net target} {
+# Whether a net reaches an instance pin, directly or through buffers, going
+# from each buffer's input to its output (forward) or back
+proc connected_through_buffers {net target forward} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set next NULL
         foreach iterm [$net getITerms] {
             if {$iterm eq $target || ([$iterm getInst] eq [$target getInst] && [[$iterm getMTerm] getName] eq [[$target getMTerm] getName])} {
                 return 1
             }
-            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            # Follow each buffer one way only, or a net with two buffers in a
+            # row leads back where it came from
+            set side [expr {$forward ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {$side && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
                 set inst [$iterm getInst]
                 foreach other [$inst getITerms] {
                     if {$other ne $iterm && [$other getSigType] eq "SIGNAL"} {
@@ -380,7 +384,7 @@ if {$level_name eq "top"} {
                     lappend problems "missing scan_${direction}\[[expr {$base + $bit}]\] or $instance"
                     continue
                 }
-                if {![connected_through_buffers [$port getNet] [$inst findITerm "$pin\[$bit\]"]]} {
+                if {![connected_through_buffers [$port getNet] [$inst findITerm "$pin\[$bit\]"] [expr {$direction eq "in"}]]} {
                     lappend problems "scan_${direction}\[[expr {$base + $bit}]\] does not reach $instance/$pin\[$bit\]"
                 }
             }
