@@ -373,6 +373,69 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - -
+   * - lane-7
+     - lane
+     - seventh pass (E1, E2), to GDS and views
+     - +12.8
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 22,195
+   * - place-10
+     - top
+     - global placement, seventh pass (configuration copies)
+     - -131.1
+     - -1,022.7
+     - 14.5
+     - -
+     - -
+     - 21,209
+   * - route-7a
+     - top
+     - seventh pass 7a, flow before d4ff371, to GDS
+     - -224.3
+     - -311.2
+     - +5.1 (FF)
+     - 0
+     - 0
+     - -
+   * - signoff-7a
+     - top
+     - whole signoff run on route-7a
+     - -224.3
+     - -311.2
+     - +5.1 (FF)
+     - -
+     - 0 deck markers
+     - -
+   * - groute-7b
+     - top
+     - flow of d4ff371 from the clock tree; stopped in hold repair
+     - -72.7
+     - -
+     - -128.7 (FF, before repair)
+     - 0
+     - -
+     - -
+   * - groute-7c
+     - top
+     - 7b with the roots moved to the clk pin; clock plan stopped
+     - -868.4
+     - -118,211.7
+     - -386.4
+     - 0
+     - -
+     - -
+   * - groute-7d
+     - top
+     - 7b with a buffer at the clk pin; clock plan stopped
+     - -376.7
+     - -146,904.4
+     - -95.3 (FF)
+     - 0
+     - -
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -435,4 +498,8 @@ setup lost on the configuration nets that cross the policy
 (runs/flow/top-routing.rst, Sixth pass). eco-1 is flow/lib/eco.tcl as ``make eco-top-trial`` runs it, at 6 threads,
 on a copy of route-6: it lowered TNS but worsened the
 worst path, so it stays outside the flow and sign-off judged route-6. runs/layout/top_place.png is
-place-9 and top_route.png route-6.
+place-9 and top_route.png route-6. lane-7 to groute-7d are the seventh pass
+(runs/flow/top-routing.rst, Seventh pass; runs/signoff-record.rst); the
+README's picture, runs/layout/top_gds.png, is route-7a's GDS with the
+partitions in place (``make pictures``), beside lane_gds.png and
+policy_gds.png.

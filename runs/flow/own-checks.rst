@@ -872,3 +872,54 @@ still fail, with exit 1::
     FAIL trace chain 20: length 852, clock clk, 0 inverters, non-inverting (SE of \u_core_regs.ack_rdata[12]$_SDFF_PP0_ is not on scan_en)
     FAIL shift chain 20: length 852, clock clk, 1705 compares, 1705 mismatches
     52 passed, 2 failed
+
+Seventh pass
+------------
+
+The project's own checks on run 7a of the seventh pass (runs/flow/top-routing.rst,
+Seventh pass), with the top's files taken from a kept copy of that run
+(``TOP_NETLIST``, ``TOP_SPEF``, ``OWN_CHECKS_DIR=build/own-checks/p7a``), the
+lane of pass 7 and the policy of pass 6:
+
+.. list-table:: Flat timing and boundary skew, run 7a, in ps
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass (7a)
+     - Sixth pass
+   * - flat SS setup, worst and endpoints
+     - -224.3 on 6 (the views: -224.3 on 6)
+     - -77.1 on 193 (the views: -82.6 on 31)
+   * - flat FF hold, worst
+     - +5.1, no violation
+     - -4.6 on 1
+   * - boundary skew at SS, top minus lanes 0 to 3 and policy
+     - -29.6, -30.9, +14.7, -3.5, -30.2
+     - -173.0, -144.6, -97.5, -81.2, -109.6
+   * - boundary skew at TT
+     - -9.4, -13.3, +31.1, +15.1, -14.9
+     - not run
+   * - boundary skew at FF
+     - -1.4, -6.6, +37.2, +22.5, -7.8
+     - not run
+
+``scripts/clock_skew.tcl`` now fails when a partition's offset passes 53 ps
+(5% of the period, in whole ps); on the sixth pass's files it failed with
+``FAIL boundary skew over 53.0 ps at SS: u_lane0 -173.0, u_lane1 -144.6,
+u_lane2 -97.5, u_lane3 -81.2, u_policy -109.6``, and on 7a it passes at SS,
+TT and FF. The lane's own placement no longer starts its worst path at a
+configuration pin, and with the configuration copies beside the lanes the
+flat run finds nothing inside the lanes: all six misses end at
+``u_core_regs.ack_rdata`` at the top.
+
+``scripts/long_nets.tcl`` lists the 955 top nets of 100 um or more with their
+slew at SS (build/own-checks/p7a/long_nets.csv); no partition pin on them is
+over 320 ps, the worst being ``u_lane2/scan_in[3]`` at 293.7 ps. On the sixth
+pass it failed on 27 configuration pins of lanes 2 and 3 (up to 1,063.1 ps).
+
+SLVT share on the routed databases: lane 0.8% of cells (pass 7), top 1.5%
+(run 7a), against at most 32%. ``make check-floorplan-lane
+check-floorplan-top``: 7 of 7 each (the partition-chain check fixed as
+described in its commit). Scan shift through every chain of the pass-7 lane
+netlist: 12 of 12. The four-state reset check: 85 of 85. Scan shift of the
+7a top netlist was not run.

@@ -611,3 +611,35 @@ clock root again (``slew_split_011083``, ``slew_split_111084``,
 path, which made the SS round worse (-89.2 to -242.2 ps). The fixes are the
 clock plan's balance on global-route parasitics and the repair that leaves
 clock nets alone, in run 7b.
+
+Runs 7b to 7d took the flow of commit d4ff371 from the clock tree on: the
+routed repair leaves clock nets alone, and the clock plan balances the
+partition clock pins on global-route parasitics. On the sixth pass's
+database that flow ended the routed repair at +16.8 ps SS setup and +5.0 ps
+FF hold, and its boundary skew was +29.3, +0.7, -0.4, +9.4 and +28.8 ps at
+SS for lanes 0 to 3 and the policy (against -173.0 to -81.2 before). On the
+seventh pass's placement it did not converge:
+
+* 7b: after the tree, SS setup -46.6 ps and hold 23.8 (SS), 5.1 ps (FF). The
+  tree builder placed the register tree's root (``clkbuf_regs_0_clk``) at
+  (198.3, 189.5) um, 190 um from the ``clk`` pin at (248.4, 0), and on global
+  routes the port's own net reached it at 437.5 ps of slew
+  (``clkbuf_0_clk/A`` 505.6 ps). The top's registers beside the partitions
+  read 857 to 909 ps of clock latency (606 to 654 on placement estimates),
+  and the plan left u_lane0/clk 93.7 ps and u_policy/clk 48.2 ps late with
+  no delay buffer to take out. SS setup -567.4 ps and FF hold -128.7 ps
+  after the plan, -72.7 ps on 5 endpoints after the setup repair. The run
+  was stopped in hold repair.
+* 7c: the roots moved beside the ``clk`` pin after the tree. The registers
+  then read 1,011 to 1,064 ps on global routes, clock nets reached 994.5 ps
+  of slew, and the plan stopped (``u_lane2/clk would need 19 delay
+  buffers``).
+* 7d: one BUFx12 beside the ``clk`` pin driving both roots. After the tree
+  SS setup -64.7 ps, hold 25.5 and 7.7 ps; on global routes the registers
+  read 849 to 900 ps, the chains' nets reached 814.6 ps of slew, and the
+  plan stopped (``u_lane0/clk is 206.2 ps late with no delay buffer``).
+
+Neither root change is kept (the port buffer stays out of the flow). In all
+three the register tree's latency rises by about 250 ps from placement
+estimates to global routes, twice the sixth pass's figure on the same flow,
+and the chains' own nets detour; the cause was not found in this pass.
