@@ -921,5 +921,5 @@ SLVT share on the routed databases: lane 0.8% of cells (pass 7), top 1.5%
 (run 7a), against at most 32%. ``make check-floorplan-lane
 check-floorplan-top``: 7 of 7 each (the partition-chain check fixed as
 described in its commit). Scan shift through every chain of the pass-7 lane
-netlist: 12 of 12. The four-state reset check: 85 of 85. Scan shift of the
-7a top netlist was not run.
+netlist: 12 of 12. The four-state reset check: 85 of 85. Scan shift through every chain of the
+7a top netlist: 54 of 54.

@@ -643,3 +643,12 @@ Neither root change is kept (the port buffer stays out of the flow). In all
 three the register tree's latency rises by about 250 ps from placement
 estimates to global routes, twice the sixth pass's figure on the same flow,
 and the chains' own nets detour; the cause was not found in this pass.
+
+Run 7e took the routed repair of commit d4ff371 alone on route-7a's detailed
+route (``stage.tcl top finish eco gds``). It left six clock pins over the
+slew limit to the clock plan (``clkbuf_regs_0_clk/A``, ``clkbuf_0_clk/A``
+and four more), which the flow before it had split, rerouted 123 nets, 117
+of them on new guides, and ended its SS round at -210.9 ps setup and
+-12.5 ps hold with 12 slew misses, no better than 7a's -242.2 ps on the
+old repair. It was stopped in the FF round; 7a's database stays the
+seventh pass's result.
