@@ -59,7 +59,8 @@ set table [dict create \
             flow/$block/clock.tcl $sdc $out_dir/place.odb $view_inputs] \
         [list $out_dir/cts.odb]] \
     groute [list [list "$openroad flow/lib/groute.tcl"] \
-        [concat flow/lib/groute.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl $sdc $out_dir/cts.odb $view_inputs] \
+        [concat flow/lib/groute.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl flow/$block/clock.tcl $sdc \
+            $out_dir/cts.odb $view_inputs] \
         [list $out_dir/groute.odb]] \
     droute [list [list "$openroad flow/lib/droute.tcl"] \
         [concat flow/lib/droute.tcl $common flow/$block/setup.tcl $out_dir/groute.odb $view_inputs] \
