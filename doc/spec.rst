@@ -8,19 +8,20 @@ key, looks the path up in a shared table of 8,192 rules and returns the stream
 at the same length, with every matched value overwritten by a fill byte.
 
 The engine is built in ASAP7 at 937.5 MHz as three levels. The planned cells
-are the plan's estimates; the first synthesis gave about 20,000 for a lane,
-36,800 for the policy and 21,100 for the top's own logic (runs/queue-depth.rst).
-The policy's probe queues, answer FIFOs and row registers alone hold about
-9,600 flops, so it is near twice its estimate:
+are the plan's estimates, and the locked limits hold twice each as a ceiling
+on the planned size. The synthesized counts come from the sign-off runs of
+the seventh pass (runs/signoff.csv, runs/signoff-record.rst). The policy's
+probe queues, answer FIFOs and row registers alone hold about 9,600 flops, so
+it is near twice its estimate:
 
-========  ==============  ===================  ==============  =============================================
-Level     Module          Instances            Planned cells   Macros
-========  ==============  ===================  ==============  =============================================
-lane      ``jre_lane``    ``u_lane0`` to 3     20,000 each     ``fakeram7_256x34`` (path stack),
-                                                               ``fakeregfile_128x64`` (delay line)
-policy    ``jre_policy``  ``u_policy``         19,000          eight ``fakeram_256x128`` (rule banks)
-top       ``jre_top``                          12,000 own      none of its own
-========  ==============  ===================  ==============  =============================================
+========  ==============  ===================  ==============  ===========  =============================================
+Level     Module          Instances            Planned cells   Synthesized  Macros
+========  ==============  ===================  ==============  ===========  =============================================
+lane      ``jre_lane``    ``u_lane0`` to 3     20,000 each     20,130 each  ``fakeram7_256x34`` (path stack),
+                                                                            ``fakeregfile_128x64`` (delay line)
+policy    ``jre_policy``  ``u_policy``         19,000          36,254       eight ``fakeram_256x128`` (rule banks)
+top       ``jre_top``                          12,000 own      21,916 own   none of its own
+========  ==============  ===================  ==============  ===========  =============================================
 
 This document is the plan and the specification. It gives the function byte by
 byte, the timing of every unit cycle by cycle, the clocks, resets and modes, and
@@ -715,7 +716,10 @@ gives their M4 pins more room to escape. Two lanes and a channel fill the
 policy's height, each lane's core is 84.9 x 81.8 um from its area at the
 utilization rule, and the die comes to 399.4 x 196.8 um (78,610 um2), an aspect
 of 2.03, with channels of 9.5 to 9.7 um. The derivation is in the floorplan
-record in runs/flow/.
+record in runs/flow/. The lane's width follows its synthesized cells, so the
+RTL of the seventh pass (20,130 cells) gave a lane die of 86.292 x 83.970 um
+and a die of 397.8 x 196.8 um (78,292 um2, aspect 2.02), within the die-area
+goals that the outlines at RTL freeze set.
 
 Utilization is the routed figure (cells, taps and macros over the core, fill and
 decap left out) and must be at least 56% in both partitions. Cores are sized
