@@ -13,7 +13,7 @@ stage in ``mk/eco.mk``:
    the new cells with every other cell locked, the sweep of dead cells,
    incremental global route of the touched nets, detailed route, fill and
    extraction;
-#. GDS and the three views, each corner in a session of its own, into
+#. GDS and the three views, each corner in an OpenROAD run of its own, into
    ``build/lane-eco/views``.
 
 ``make signoff-lane-eco`` runs ``signoff run signoff/lane-eco.toml`` on
@@ -44,10 +44,9 @@ netlist equal to the patched synthesis (register inputs, clock gate enables,
 outputs and SRAM inputs), and a point that differs or stays undecided stops
 the stage too. That proof was seen to fail twice on this database:
 
-* a first draft tied the mask's old load to the tie cell's net, which the
-  check takes as a free input, and ABC found all 64 ``m_axis_tdata`` inputs
-  different;
-* a trial that gave entry 5 the low predecode of entry 6 was reported at
+* with the mask's old load tied to the tie cell's net, which the check takes
+  as a free input, ABC found all 64 ``m_axis_tdata`` inputs different;
+* with entry 5 given the low predecode of entry 6, ABC reported
   ``u_lookup.table_redact[5]``.
 
 The automatic search of the earlier runs, which copies the patched synthesis
@@ -97,7 +96,7 @@ the patch of ``eco/lane.patch``. Sign-off is ``make signoff-lane-eco``
      - 1
      - sign-off ``frozen``, ``cells_removed``
    * - Nets rerouted
-     - 316 (286 whose pins changed, by the stage's count)
+     - 315 (287 whose pins changed, by the stage's count)
      - sign-off ``frozen``, stage log
    * - Pins moved to new nets
      - 119 (118 base pins and the new flop's ``D``)
@@ -112,10 +111,11 @@ the patch of ``eco/lane.patch``. Sign-off is ``make signoff-lane-eco``
      - 4,168
      - ABC
 
-The 139 gates of the patch are the revision's by type: 62 ``OA21x2``, 22 ``NAND2x1``,
-16 ``INVx1``, 9 ``NOR2x1``, 8 ``OR4x1``, 8 ``OR2x2``, 8 ``AO221x1``,
-3 ``AND2x2``, 2 ``OAI21x1`` and 1 ``AO22x1``. The removed cell is the inverter
-``_34224_`` in front of one entry's valid gate, which the ``OAI21x1`` replaces.
+The 139 gates of the patch are the revision's by type: 62 ``OA21x2``,
+22 ``NAND2x1``, 16 ``INVx1``, 9 ``NOR2x1``, 8 ``OR4x1``, 8 ``OR2x2``,
+8 ``AO221x1``, 3 ``AND2x2``, 2 ``OAI21x1`` and 1 ``AO22x1``. The removed
+cell is the inverter ``_34224_`` in front of one entry's valid gate, which the
+``OAI21x1`` replaces.
 Eleven request FIFO pins moved to the gated write. The one cell beyond the
 patch is the ``INVx1`` on the new flop's scan input. No cell was sized, swapped
 or buffered after the patch, because timing closed without it.
@@ -132,13 +132,14 @@ The new flop, ``u_blanker.b3_in_string$_SDFFE_PN0P_``, is an ``SDFHx1``:
      - ``clknet_leaf_34_clk_regs``, driven by the tree's leaf buffer
        ``clkbuf_leaf_34_clk_regs``
    * - Placed at
-     - (48.95, 31.18) um, 0.5 um from ``u_blanker.m_axis_tdata[31]``
+     - (48.95, 31.18) um, 0.5 um from ``u_blanker.m_axis_tdata[31]`` before
+       legalization
    * - Scan chain
      - chain 1 (``scan_in[1]``), position 247, just ahead of
        ``u_blanker.m_axis_tdata[31]``, with an ``INVx1`` on its scan input.
        The chain is now 925 flops long and still does not invert.
    * - Slack at ``D``
-     - +245.4 ps setup at SS, +57.8 ps hold at FF (stage, after the ECO)
+     - +244.2 ps setup at SS, +58.2 ps hold at FF (stage, after the ECO)
 
 Sign-off's equivalence proves the routed ECO netlist equal to the patched
 synthesis: 124 of 124 outputs, 3,697 of 3,697 registers' next states, clocks
@@ -172,17 +173,17 @@ so those are estimates:
      - -
      - -
    * - Sign-off of the ECO (``lane-eco``)
-     - +11.7
+     - +9.2
      - +5.3
-     - +122.4
-     - +24.7
+     - +122.2
+     - +24.3
    * - Stage, base on its own SPEF
      - +16.8
      - +2.9
      - -
      - +18.2
    * - Stage, after the ECO
-     - +15.8
+     - +15.6
      - +2.9
      - -
      - +18.3
@@ -193,20 +194,22 @@ so those are estimates:
      - +17.6
 
 Sign-off's worst setup path at SS runs from ``rst_n`` into
-``u_input.entry[18]`` and carries no new cell. The worst path through a new
-cell at SS, from the stage's timing after the ECO, starts at
-``u_lookup.request_count[3]``, passes the ``AND2x2`` that gates the
+``u_input.entry[18]`` and carries no new cell. The worst setup slack is 3.6 ps
+below the base's, and the cause was not traced. The patch adds one load to an
+inverted ``rst_n`` net and reroutes 315 nets, and either can account for it.
+In the stage's timing after the ECO, the worst path through a new cell at SS
+starts at ``u_lookup.request_count[3]``, passes the ``AND2x2`` that gates the
 request-full product of the pop's hold term, and ends at
-``u_tracker.u_stack.spilled[4]`` with +50.6 ps. The worst hold path through a
-new cell at FF ends at ``u_lookup.table_valid[16]`` with +27.4 ps. The shift
-mode passes with +1,606.9 ps setup and +5.3 ps hold at FF.
+``u_tracker.u_stack.spilled[4]`` with +50.2 ps. The worst hold path through a
+new cell at FF ends at ``u_lookup.table_valid[16]`` with +26.9 ps. The shift
+mode passes with +1,606.7 ps setup at SS and +5.3 ps hold at FF.
 
 Sign-off
 --------
 
 The run ends::
 
-    PASS  slack        36 of 36 items passed, 244 s
+    PASS  slack        36 of 36 items passed, 185 s
     PASS  goals        3 of 3 items passed, 0 s
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for lane-eco: run once with --record, and commit it
@@ -216,9 +219,10 @@ Every check other than ``record`` passes, ``frozen`` included (ports, clock
 tree, pins, pin order and outline, with the new flop as the tree's one new
 sink), and so do DRC, LVS, routing, grid and IR drop.
 
-On 4 threads, synthesis took 50 s, the ECO step 408 s (the patch and its proof
-about 45 s of it), GDS 7 s and the views 86 s. Sign-off took about 760 s, and
-the scan shift 55 s.
+On 4 threads, synthesis took 50 s (in the run before, with the same RTL), the
+ECO step 460 s, GDS 7 s and the views 108 s. The patch and its proof take
+about 45 s of the ECO step when run alone. Sign-off took about 890 s, and the
+scan shift 44 s.
 
 Misses and what was not done
 ----------------------------
@@ -229,3 +233,5 @@ Misses and what was not done
   not change, and sign-off's bench and gate simulation ran the ECO vectors on
   this netlist.
 * Sign-off's DRC ran on 36 of the die's 81 windows.
+* The 3.6 ps that the worst setup slack lost against the base, on a path with
+  no new cell, was not traced to its cause.
