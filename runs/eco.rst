@@ -224,11 +224,21 @@ ECO step 460 s, GDS 7 s and the views 108 s. The patch and its proof take
 about 45 s of the ECO step when run alone. Sign-off took about 890 s, and the
 scan shift 44 s.
 
+The recorded run, ``signoff run signoff/lane-eco.toml -j 6 --record``, ends
+``SIGNOFF PASS lane-eco: 29 passed`` with setup +9.2 ps at SS, hold +5.3 ps
+at FF and ``eco_cells`` 141 (runs/signoff.csv)::
+
+   PASS  frozen       6 of 6 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 454 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Misses and what was not done
 ----------------------------
 
-* runs/signoff.csv has no ``lane-eco`` row, so sign-off fails on ``record``
-  alone. The row comes from a run with ``--record``, which was not made here.
+* No top has been built on the ECO lane's views, so the top's ``eco``
+  variant and its hand-off views are not made.
 * ``make bench-eco`` was not run again. The patched RTL and the ECO vectors did
   not change, and sign-off's bench and gate simulation ran the ECO vectors on
   this netlist.
