@@ -229,10 +229,15 @@ top 13, 92 and 103, each proved above; top 10 and 104 were caught::
          note: survivor 92 (control): ... u_lane3.u_lookup.lkq_valid stuck at 0 in '!lkq_valid' ...
          note: survivor 103 (control): ... '!lkr_valid' stuck at 0, in the logic of u_policy.g_lane[3].u_join.take
 
+The lane and policy draws run again on commit 61a9423, with the two new
+cases in the vectors (``signoff run signoff/lane.toml --only mutants -j 2 --out
+build/m/lane3``, and likewise the policy), leave only survivors proved above:
+lane 102 (100% and 95%), policy 0, 11, 92 and 105 (93.3% and 90%).
+
 What was not checked
 --------------------
 
-The lane and policy draws were not run again with the two new cases. The equivalence proofs hold under the assumptions that the
+The equivalence proofs hold under the assumptions that the
 harnesses write out, and the link from each harness to the engine (which
 modules read the mutated outputs, and that all core reset copies leave reset in
 one cycle) is read from the RTL, not checked. The ``rule_start`` check models
