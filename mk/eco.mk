@@ -45,3 +45,38 @@ signoff-lane-eco:
 scan-lane-eco:
 	cp build/lane-eco/final.v build/lane-eco/lane_eco.v
 	scripts/scan_shift.sh lane --netlist build/lane-eco/lane_eco.v
+
+# Engine top on the ECO lane
+
+TOP_ECO_BASE ?= build/top
+TOP_ECO_LANE ?= build/lane-eco
+TOP_ECO_DIR ?= build/top-lane-eco
+TOP_ECO_THREADS ?= 6
+
+.PHONY: top-lane-eco signoff-top-eco
+
+# The ECO keeps the lane's pins, outline and clock tree, so the base top's
+# routed database is copied as it is and only the GDS takes the ECO lane.
+# gds.tcl reads each partition from build/LEVEL, so it runs from a scratch
+# root whose build/lane is the ECO lane. The check that follows fails when
+# the ECO lane has M6 shapes that the base top was not routed around, since
+# the top's M6 wires cross the lanes between the base lane's own shapes.
+top-lane-eco:
+	mkdir -p $(TOP_ECO_DIR)/logs
+	for kind in odb def v spef; do \
+	  cp $(TOP_ECO_BASE)/final.$$kind $(TOP_ECO_DIR)/final.$$kind || exit 1; \
+	done
+	root=$$(mktemp -d) && trap 'rm -rf "$$root"' EXIT && \
+	mkdir -p "$$root/flow" "$$root/build" && \
+	ln -s "$(CURDIR)/flow/lib" "$$root/flow/lib" && \
+	ln -s "$(CURDIR)/flow/top" "$$root/flow/top-lane-eco" && \
+	ln -s "$(abspath $(TOP_ECO_DIR))" "$$root/build/top-lane-eco" && \
+	ln -s "$(abspath $(TOP_ECO_LANE))" "$$root/build/lane" && \
+	ln -s "$(CURDIR)/build/policy" "$$root/build/policy" && \
+	cd "$$root" && tclsh flow/lib/gds.tcl top-lane-eco
+	$(PYTHON_EXE) flow/lib/top_eco_gds_check.py $(TOP_ECO_DIR)/final.gds $(TOP_ECO_LANE)/final.gds build/lane/final.gds \
+	    --m6 build/lane/views/jre_lane_m6.txt $(TOP_ECO_LANE)/views/jre_lane_m6.txt
+
+# Sign-off of the ECO top
+signoff-top-eco:
+	signoff run signoff/top-eco.toml -j $(TOP_ECO_THREADS) --out build/signoff/top-eco

@@ -21,7 +21,7 @@ handoff handoff-check: revision_variables = HANDOFF_REVISION=base HANDOFF_TOP=$(
 
 handoff-eco handoff-eco-check: revision_variables = HANDOFF_REVISION=eco HANDOFF_TOP=$(HANDOFF_ECO_TOP) \
 	HANDOFF_GDS=$(HANDOFF_ECO_GDS) HANDOFF_LANE=$(HANDOFF_ECO_LANE) HANDOFF_POLICY=$(HANDOFF_POLICY) \
-	HANDOFF_HINT="the ECO revision needs the lane ECO (make eco-lane) and a top routed on its views in $(HANDOFF_ECO_TOP)"
+	HANDOFF_HINT="the ECO revision needs the lane ECO (make lane-eco) and the top on its views (make top-lane-eco) in $(HANDOFF_ECO_TOP)"
 
 # Write and check a revision's views
 handoff handoff-eco:

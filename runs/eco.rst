@@ -237,11 +237,186 @@ at FF and ``eco_cells`` 141 (runs/signoff.csv)::
 Misses and what was not done
 ----------------------------
 
-* No top has been built on the ECO lane's views, so the top's ``eco``
-  variant and its hand-off views are not made.
+* The ECO's routes reach M6, which the top routes over the lane between the
+  base lane's M6 shapes, so the top on the ECO lane shorts two nets (below).
+  ``signoff/lane-eco.toml`` does not freeze M6, which would have stopped it.
 * ``make bench-eco`` was not run again. The patched RTL and the ECO vectors did
   not change, and sign-off's bench and gate simulation ran the ECO vectors on
   this netlist.
 * Sign-off's DRC ran on 36 of the die's 81 windows.
 * The 3.6 ps that the worst setup slack lost against the base, on a path with
   no new cell, was not traced to its cause.
+
+Engine top on the ECO lane
+--------------------------
+
+The ECO top is the base top of run 7a with the ECO lane in place of the base
+lane. The lane keeps its pins, outline and clock tree, so the top's own cells
+and routes are reused as they are. ``make top-lane-eco`` copies
+``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` from
+``build/top`` into ``build/top-lane-eco`` and streams the GDS with
+``flow/lib/gds.tcl``, run from a scratch root whose ``build/lane`` is the ECO
+lane. ``flow/lib/top_eco_gds_check.py`` then reads the merged GDS. It passes
+when the ``jre_lane`` cell holds exactly the instances of
+``build/lane-eco/final.gds``, master by master, when that cell is placed four
+times, and when the ECO lane has no M6 shape that the base lane lacks
+(``jre_lane_m6.txt`` of each revision's views). The settings are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Variable
+     - Default
+     - Use
+   * - ``TOP_ECO_BASE``
+     - ``build/top``
+     - Routed top that is copied
+   * - ``TOP_ECO_LANE``
+     - ``build/lane-eco``
+     - Lane whose GDS and M6 shapes are merged and checked
+   * - ``TOP_ECO_DIR``
+     - ``build/top-lane-eco``
+     - Output, the folder that ``make handoff-eco`` reads
+   * - ``TOP_ECO_THREADS``
+     - 6
+     - Jobs of ``make signoff-top-eco``
+
+The sign-off configuration is ``signoff/top-eco.toml``. It includes the
+locked top limits and the supply points, and times the lane with the ECO
+lane's views. Its design, ``designs/top-eco.json``, is the top's with the
+patched lane RTL of ``build/eco/rtl`` (``make eco-rtl``) and the ECO vectors,
+so the bench, gate simulation, coverage and mutants exercise the revision
+that the layout holds. The ``[frozen]`` table compares the ECO top with the
+base top's ``final.def``. The copied database is identical to the base's
+``final.odb``, and ``frozen`` refuses a start that is the final file itself.
+
+GDS merge
+~~~~~~~~~
+
+The merge took 39 s. In the merged GDS, ``jre_lane`` holds 366,486
+instances (363,913 in the base lane, vias and fill included) and is placed
+four times. The cells that the ECO adds show up by master, for example
+``SDFHx1`` 3,696 to 3,697, ``OA21x2`` 1,054 to 1,116 and ``INVx1`` 2,011 to
+2,027. Run on the base top's GDS, the check failed with 21 differences.
+
+The M6 part of the check fails on the ECO lane, so ``make top-lane-eco``
+writes every file of ``build/top-lane-eco`` and then stops with an error. Its views list 208 M6 shapes
+against 198 in the base lane, and all 10 new ones lie in one patch of the
+lane, between (59.8, 10.3) and (69.8, 16.8) um. The base top blocks M6 only
+at the base lane's shapes and routes its own M6 wires across the lanes
+between them, so two of those wires now meet ECO wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Top net
+     - Lane
+     - Where
+   * - ``_01439_``
+     - ``u_lane2``
+     - M6 at y = 113.552 um from x = 299.05 to 388.76 um, against the ECO
+       shape from (318.42, 113.50) to (322.36, 113.54) um
+   * - ``net7483``
+     - ``u_lane3``
+     - M6 at y = 80.336 um from x = 301.50 to 329.49 um, across the ECO
+       shape from (322.84, 80.33) to (322.98, 80.36) um
+
+The lane's own sign-off cannot see this, because the lane's abstract leaves
+M6 open and the top's blockages are made from the shape list when the top is
+floorplanned. The ECO top therefore needs a new route of these two nets on
+the ECO lane's M6 shapes, or a lane ECO whose routes stay below M6. The
+``[frozen]`` table of ``signoff/lane-eco.toml`` keeps no layer, and
+``layers = ["M6"]`` there would have stopped the lane ECO.
+
+Sign-off
+~~~~~~~~
+
+The run is ``signoff run signoff/top-eco.toml -j 6 --out build/te/run`` with
+``--only`` listing every check but ``drc``. DRC on the top takes about an hour
+and was not run. The run took 18 minutes and ends::
+
+    FAIL  lvs          6 of 7 items passed, 1072 s
+            fail shorts: 2 shorts: _01439_ to the inside of u_lane2, net7483 to the inside of u_lane3
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for top-eco: run once with --record, and commit it
+    SIGNOFF FAIL top-eco (not signed off): 25 passed; failed: lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults; not run: drc
+
+The rows of the open items list are keyed ``top``, and a row applies to a
+configuration whose name or file name it matches, so none of them covers
+``top-eco``. The slack, clocks and electrical misses are the base top's,
+with the same figures and paths. The LVS shorts are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base top, run 7a
+     - ECO top
+   * - Setup, func SS
+     - -224.3 ps, 6 endpoints
+     - -224.3 ps, 6 endpoints
+   * - Setup, func TT
+     - -5.0 ps, 1 endpoint
+     - -5.0 ps, 1 endpoint
+   * - Setup, shift SS
+     - -67.3 ps, 1 endpoint
+     - -67.3 ps, 1 endpoint
+   * - Hold, func FF
+     - +5.1 ps
+     - +5.1 ps
+   * - Port skew, func SS
+     - 56.5 ps (at most 53.3)
+     - 56.5 ps (at most 53.3)
+   * - Clock slew, TT
+     - 126.6 ps (at most 60)
+     - 126.6 ps (at most 60)
+   * - Signal slew over 320 ps, SS
+     - 3 pins
+     - 3 pins
+   * - LVS shorts
+     - 0
+     - 2
+   * - Power
+     - 146.11 mW
+     - 146.17 mW
+   * - ``all_levels_cells``
+     - 125,172
+     - 126,060
+
+Power rests on the fakeram views of the SRAMs, so it is an estimate. Each
+lane counts with the 18.35 mW of the ECO lane's own run (18.33 mW in the
+base). ``levels`` passes on ``build/signoff/lane-eco`` and
+``build/signoff/policy-base``. ``frozen`` passes 21 of 21 (ports, netlist,
+clock tree, placement, base layers, pins, pin order, outline and the wires
+of M1 to M7) with no cell added, removed, resized or moved and no net
+rerouted. ``equiv`` proves 3,727 of 3,727 registers, 335 of 335 outputs and
+775 of 775 macro inputs equal to the base top's synthesis, and ``rtl``
+passes 6 of 6. The bench passes 15 of 15 on the ECO vectors, gate simulation
+22 of 22, and mutants 28 of 30 and 17 of 20 in control logic. Timing uses the
+ECO lane's Liberty, whose changes lie inside the lane, so the top's paths
+and slack are the base's to the picosecond.
+
+Hand-off
+~~~~~~~~
+
+``make handoff-eco`` wrote ``build/handoff/eco`` in 6 min 40 s on 2 threads,
+and every output read back. Its flat check on the hand-off files reads
+setup -224.3 ps and hold +20.3 ps at SS in func mode, and its GDS check finds
+the four lanes with the ECO lane's 366,486 instances. These views carry the
+two shorts above.
+
+Not done
+~~~~~~~~
+
+* DRC of the ECO top was not run.
+* The two shorts were not repaired, and the top was not routed again.
+* Nothing was recorded in runs/signoff.csv.
+* The M6 part of the check was added after the sign-off run. It was seen to
+  fail on the ECO lane's shapes and to pass with the base lane's list on both
+  sides.
