@@ -436,6 +436,42 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 0
      - -
      - -
+   * - route-7e
+     - top
+     - routed repair of d4ff371 alone on route-7a; stopped in its FF round
+     - -210.9
+     - -320.7
+     - -12.5 (SS)
+     - -
+     - 0
+     - -
+   * - lane-eco-1
+     - lane
+     - ECO stage, cone copy (5f983cd before its last edit)
+     - -114.5
+     - -1,223
+     - -
+     - -
+     - 0
+     - 401 cells added
+   * - lane-eco-2
+     - lane
+     - ECO stage of 5f983cd, signoff --record: SIGNOFF PASS
+     - +9.2
+     - 0
+     - +5.3 (FF)
+     - -
+     - 0
+     - 141 cells added
+   * - top-eco-1
+     - top
+     - base top 7a with the ECO lane, signoff without DRC: 2 LVS shorts
+     - -224.3
+     - -314.4
+     - +5.1 (FF)
+     - -
+     - not run
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -498,8 +534,9 @@ setup lost on the configuration nets that cross the policy
 (runs/flow/top-routing.rst, Sixth pass). eco-1 is flow/lib/eco.tcl as ``make eco-top-trial`` runs it, at 6 threads,
 on a copy of route-6: it lowered TNS but worsened the
 worst path, so it stays outside the flow and sign-off judged route-6. runs/layout/top_place.png is
-place-9 and top_route.png route-6. lane-7 to groute-7d are the seventh pass
+place-9 and top_route.png route-6. lane-7 to route-7e are the seventh pass
 (runs/flow/top-routing.rst, Seventh pass; runs/signoff-record.rst); the
 README's picture, runs/layout/top_gds.png, is route-7a's GDS with the
 partitions in place (``make pictures``), beside lane_gds.png and
-policy_gds.png.
+policy_gds.png. lane-eco-1 and lane-eco-2 are the lane's ECO stage and
+top-eco-1 the top on it (runs/eco.rst).
