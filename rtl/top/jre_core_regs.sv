@@ -154,9 +154,29 @@ module jre_core_regs (
   end
 
   // Lane counters
-  logic [3:0][47:0] counter_value;
+  // A counter read takes the selected counter of every lane into a holding
+  // register beside it in the cycle the core acts, and loads the read word
+  // and CNT_HIGH from the holding register two cycles later. The acknowledge
+  // still rises in the cycle after the core acts: the APB side reads the
+  // word only after the acknowledge has passed its two-flop synchronizer on
+  // apb_pclk, at least two apb_pclk periods later, and by then the word has
+  // been loaded and has met its own bound to apb_pclk (see the constraints).
+  logic [3:0][47:0] counter_held;
   logic [47:0]      selected_count;
   logic [15:0]      count_high;
+  logic             count_take;
+  logic             count_wait;
+  logic             count_load;
+
+  assign count_take = act && !req_write && is_counter_low;
+
+  // No reset, as for the answer: a core reset after the take must not stop
+  // the load of the answer that the APB side may already be taking. The
+  // stages clear during any core reset, since the core does not act then.
+  always_ff @(posedge clk) begin
+    count_wait <= count_take;
+    count_load <= count_wait;
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_counters
     jre_lane_counters u_counters (
@@ -168,16 +188,21 @@ module jre_core_regs (
       .sts_match       (lane_match[lane]),
       .sts_depth_error (lane_depth_error[lane]),
       .select          (req_addr[5:3]),
-      .value           (counter_value[lane])
+      .take            (count_take),
+      .held            (counter_held[lane])
     );
   end
 
-  assign selected_count = counter_value[req_addr[7:6]];
+  // The holding registers change only at a take, and a take is never two
+  // cycles after another (see count_load), so this select has two cycles.
+  assign selected_count = counter_held[req_addr[7:6]];
 
+  // A core reset lasts at least 24 cycles, so one that starts after the
+  // take still covers the load and clears CNT_HIGH, as if loaded at the take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_high <= '0;
-    end else if (act && !req_write && is_counter_low) begin
+    end else if (count_load) begin
       count_high <= selected_count[47:32];
     end
   end
@@ -209,12 +234,10 @@ module jre_core_regs (
   // Read multiplexer
   logic [31:0] cfg_value;
   logic [31:0] rule_rdata_word;
-  logic [31:0] count_low;
   logic [31:0] read_value;
 
   assign cfg_value = {7'd0, cfg_depth_limit[cfg_lane], cfg_fill[cfg_lane], 7'd0, cfg_enable[cfg_lane]};
   assign rule_rdata_word = rule_rdata[32*req_addr[3:2] +: 32];
-  assign count_low = selected_count[31:0];
 
   always_comb begin
     read_value = '0;
@@ -230,9 +253,7 @@ module jre_core_regs (
     if (is_rule_rdata) begin
       read_value = rule_rdata_word;
     end
-    if (is_counter_low) begin
-      read_value = count_low;
-    end
+    // A counter's low word follows from the holding register (count_load)
     if (is_counter_high) begin
       read_value = {16'd0, count_high};
     end
@@ -275,6 +296,8 @@ module jre_core_regs (
     if (act) begin
       ack_rdata <= req_write ? 32'd0 : read_value;
       ack_err <= cfg_write && cfg_rejected;
+    end else if (count_load) begin
+      ack_rdata <= selected_count[31:0];
     end
   end
 

@@ -9,7 +9,8 @@ module jre_lane_counters (
   input  logic [1:0]  sts_match,
   input  logic        sts_depth_error,
   input  logic [2:0]  select,
-  output logic [47:0] value
+  input  logic        take,
+  output logic [47:0] held
 );
 
   logic [47:0] documents;
@@ -36,6 +37,8 @@ module jre_lane_counters (
   end
 
   // Select for reads
+  logic [47:0] value;
+
   always_comb begin
     case (select)
       3'd0: value = documents;
@@ -45,6 +48,15 @@ module jre_lane_counters (
       3'd4: value = depth_errors;
       default: value = '0;
     endcase
+  end
+
+  // Hold the selected counter at a read. The register stands beside the
+  // counters, so that the read path across the die starts at a flop that
+  // changes only at a read. No reset: the value is read only after a take.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      held <= value;
+    end
   end
 
 endmodule
