@@ -234,6 +234,34 @@ cases in the vectors (``signoff run signoff/lane.toml --only mutants -j 2 --out
 build/m/lane3``, and likewise the policy), leave only survivors proved above:
 lane 102 (100% and 95%), policy 0, 11, 92 and 105 (93.3% and 90%).
 
+Survivor caught by a unit bench
+-------------------------------
+
+The counter holding registers of commit 0953f8e moved the top's draw, which
+``signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/fn-top`` on that commit ran::
+
+   PASS  mutants      2 of 2 items passed, 483 s
+         note: survivor 13 (all): ... u_stack.issued_kept stuck at 1 ...
+         note: survivor 14 (all): rtl/top/jre_lane_counters.sv:58: u_core_regs.g_counters[1].u_counters.held[29] stuck at 0 in 'held <= value;' ...
+         note: survivor 92 (control): ... u_lane3.u_lookup.lkq_valid stuck at 0 in '!lkq_valid' ...
+         note: survivor 103 (control): ... '!lkr_valid' stuck at 0, in the logic of u_policy.g_lane[3].u_join.take
+
+Top 13, 92 and 103 are proved above. Top 14 is not equivalent: bit 29 of a
+counter is set only after 2^29 events, which no bench vector reaches. The unit
+bench tests/unit/lane_counters_tb.sv deposits walking-one and walking-zero
+values into each counter after reset, counts on from them and takes each
+counter into the holding register, so that every bit is seen at 0 and at 1.
+``tests/unit/run.sh`` (a CI step) runs it on the RTL, where all 481 checks
+pass, and on a copy with the holding register's bit 29 held at 0, where 240
+fail::
+
+   PASS lane_counters (UNIT PASS lane_counters: 481 checks)
+   PASS lane_counters.held29 (UNIT FAIL lane_counters: 240 of 481 checks failed)
+
+The mutant is applied to the module, so to every lane's counters, where the
+draw named lane 1's; the module is the same in each lane.
+
 What was not checked
 --------------------
 

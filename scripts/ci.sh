@@ -46,6 +46,8 @@ step vectors-check make -s vectors-check
 step bench scripts/run_bench.sh
 step bench-eco make -s bench-eco
 step reset-xcheck scripts/reset_xcheck.sh
+step unit tests/unit/run.sh
+step fault-count-read tests/faults/count_read_take_twice.sh
 
 # Bench, coverage and mutants of every level
 for level in lane policy top; do
