@@ -18,10 +18,12 @@ set macro_clock_pins {}
 #   registers ran 81 to 173 ps after the top's registers beside them (flat
 #   timing, SS). So each pin leaves the builder's branch for a chain of its
 #   own from the macro tree's root: a BUFx16f beside the root, one at most
-#   every 140 um, and the last 3 um outside the partition. Fewer, stronger
-#   stages keep the chain within the 150 ps or so that a lane allows after
-#   the root. The builder's buffers left without a load are removed.
-set partition_clock_spacing 140.0
+#   every 70 um, and the last 3 um outside the partition. With 140 um, the
+#   first stages of the chains to lane 3 and the policy read 320 and 299 ps
+#   of slew on global routes (copy of the seventh placement), against 127 ps
+#   on placement estimates. The builder's buffers left without a load are
+#   removed.
+set partition_clock_spacing 70.0
 set partition_clock_buffer BUFx16f_ASAP7_75t_L
 
 # Delay buffers before a chain's last repeater set its pin's arrival, a
@@ -405,6 +407,88 @@ proc after_clock_tree {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pins [partition_clock_pins]
+
+    # Stand the register group's root beside the macro tree's root, by the
+    # clk pin, and chain repeaters from it to the register tree's root
+    #   The builder places the root of its register group at the registers'
+    #   centre and the register tree's root wherever its balance put it. On
+    #   the seventh placement the clock ran 190 um from the pin to the group
+    #   root and 184 um back down to the tree root, unbuffered: moving the
+    #   group root beside the tree root cut the registers' median latency from
+    #   767 to 531 ps on placement estimates and from 857 to 647 ps on global
+    #   routes, and the pin nets' slew from 295 to 56 ps. The tree root does
+    #   not always stand by the pin (at the top edge, 187 um above it, on the
+    #   eighth placement), so the group root goes to the pin and a chain of
+    #   repeaters spans the distance through the channels.
+    set roots [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_regs_0_*]
+    if {[llength $roots] != 1} {
+        error "clock: [llength $roots] register group roots (clkbuf_regs_0_*), not 1"
+    }
+    set root [$block findInst [lindex $roots 0]]
+    set loads [lsearch -all -inline -not -exact [[[$root findITerm Y] getNet] getITerms] [$root findITerm Y]]
+    if {[llength $loads] != 1} {
+        error "clock: [$root getName] drives [llength $loads] pins, not the tree root alone"
+    }
+    set tree_root [lindex $loads 0]
+    set macro_root [[net_driver [clock_root_net [lindex $pins 0]]] getInst]
+    lassign [$macro_root getLocation] mx my
+    lassign [$root getLocation] rx ry
+    $root setLocation [expr {$mx - 2 * $dbu}] $my
+    lassign [$tree_root getAvgXY] found tx ty
+
+    # Run the chain in the channels: along the pin's edge, up the channel
+    # beside the partition that covers the die centre, and along the tree
+    # root's edge, unless both stand on one edge
+    set waypoints [list [list $mx $my]]
+    if {abs($ty - $my) > 20 * $dbu} {
+        set die [$block getDieArea]
+        set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
+        set die_y [expr {([$die yMin] + [$die yMax]) / 2}]
+        set cover {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[[$inst getMaster] isBlock] && [$box xMin] <= $die_x && [$box xMax] >= $die_x
+                && [$box yMin] <= $die_y && [$box yMax] >= $die_y} {
+                set cover [list [$box xMin] [$box xMax]]
+            }
+        }
+        if {![llength $cover]} {
+            error "clock: no partition covers the die centre"
+        }
+        lassign $cover cover_min cover_max
+        set half_channel [expr {int(4.75 * $dbu)}]
+        set cx [expr {$tx < ($cover_min + $cover_max) / 2 ? $cover_min - $half_channel : $cover_max + $half_channel}]
+        lappend waypoints [list $cx $my] [list $cx $ty]
+    }
+    lappend waypoints [list $tx $ty]
+    set legs {}
+    set run 0
+    foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $length]
+        set run [expr {$run + $length}]
+    }
+    set segments [expr {max(1, int(ceil($run / double($dbu) / $partition_clock_spacing)))}]
+    set load $tree_root
+    for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+        set along [expr {$run * $k / double($segments)}]
+        foreach leg $legs {
+            lassign $leg from to length
+            if {$along <= $length} {
+                break
+            }
+            set along [expr {$along - $length}]
+        }
+        set share [expr {$length > 0 ? $along / double($length) : 0}]
+        set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+        set load [clock_buffer_before $load $partition_clock_buffer \
+            [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] clkbuf_regs_chain_$k]
+    }
+    puts [format "clock: %s moved from (%.1f, %.1f) to beside %s at (%.1f, %.1f) um, %d repeaters over %.1f um to %s" \
+        [$root getName] [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}] [$macro_root getName] \
+        [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [expr {$segments - 1}] [expr {$run / double($dbu)}] \
+        [[$tree_root getInst] getName]]
 
     # Move each pin from the builder's branch onto the root of its tree,
     # ahead of any parasitics, which a removed net would leave inconsistent

@@ -17,7 +17,13 @@ set hard_blocks {jre_lane jre_policy}
 set inner_macros {fakeram7_256x34 fakeregfile_128x64 fakeram_256x128}
 
 set clock_period_ps 1066
-set clock_gate_min_flops 4
+
+# Gate no clock at the top
+#   Its only enable groups, the read word and the counters' holding
+#   registers, spread over the die, and their gated branches ran 125 ps
+#   (run 7a) and 440 ps (eighth placement) ahead of the register tree,
+#   which the clock plan does not balance. They hold their value by a mux.
+set clock_gate_min_flops 1000000
 
 # Own chains: four on clk and one on apb_pclk
 set scan_chains {clk {20 21 22 23} apb_pclk {24}}
