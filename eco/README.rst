@@ -300,3 +300,16 @@ misses before any gate is added.
 Not checked here: the physical ECO on the routed database, the new flop's
 place in a scan chain (the routed lane's flops are scan flops), hold, and the
 routed timing of the patched lane.
+
+On the routed lane
+------------------
+
+The patch goes onto the routed base lane as an ECO of its database
+(``make lane-eco``). Its new and changed nets are routed on M2 to M5 only, and
+every shape on M6 and above stays the base lane's. The top blocks M6 only at
+the base lane's own M6 shapes and routes its own M6 wires across the lane
+between them, so a new M6 wire in the ECO lane would short to a top net. The
+ECO stage stops before the lane's GDS and views when a shape on M6 to M9
+differs from the base, and the lane's sign-off holds M6 to the base's shapes
+as well. The run record Lane ECO on the routed lane, section Routing below M6,
+gives the method and its results.

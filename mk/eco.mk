@@ -14,6 +14,8 @@ lane-eco: route-lane eco-rtl
 # they run from a scratch root whose flow/lane-eco is the lane's own folder.
 # Synthesis takes the patched copy, the patch reads the base database from
 # ECO_BASE and writes build/lane-eco, and GDS and views follow as for the lane.
+# The views are written only when M6 and above equal the base's shape for
+# shape, since the top blocks M6 at the base lane's shapes alone.
 lane-eco-stages:
 	mkdir -p build/lane-eco/logs
 	root=$$(mktemp -d) && trap 'rm -rf "$$root"' EXIT && \
@@ -26,7 +28,7 @@ lane-eco-stages:
 	FLOW_THREADS=$(ECO_THREADS) tclsh flow/lib/stage.tcl lane-eco synth && \
 	echo "stage: lane-eco patch started $$(date -u +%H:%M:%S), log in build/lane-eco/logs/patch.log" && \
 	start=$$(date +%s) && \
-	if BLOCK=lane-eco ECO_BASE=$(ECO_BASE) timeout 5400 $(ECO_OPENROAD) flow/lane/eco.tcl \
+	if BLOCK=lane-eco ECO_BASE=$(ECO_BASE) FLOW_THREADS=$(ECO_THREADS) timeout 5400 $(ECO_OPENROAD) flow/lane/eco.tcl \
 	    > build/lane-eco/logs/patch.log 2>&1; then \
 	  grep -E '^(eco|guard):|ERROR' build/lane-eco/logs/patch.log; \
 	else \
@@ -34,6 +36,12 @@ lane-eco-stages:
 	  echo "stage: lane-eco patch FAILED, see build/lane-eco/logs/patch.log"; exit 1; \
 	fi && \
 	echo "stage: lane-eco patch done in $$(( $$(date +%s) - start )) s" && \
+	if openroad -python -exit -no_splash "$(CURDIR)/scripts/compare_layers.py" $(ECO_BASE)/final.odb \
+	    build/lane-eco/final.odb --layers M6 M7 M8 M9 > build/lane-eco/logs/layers.log 2>&1; then \
+	  grep '^layers:' build/lane-eco/logs/layers.log; \
+	else \
+	  tail -n 30 build/lane-eco/logs/layers.log; echo "stage: lane-eco differs from ECO_BASE on M6 or above, no views written"; exit 1; \
+	fi && \
 	FLOW_THREADS=$(ECO_THREADS) VIEW_DIR=build/lane-eco/views tclsh flow/lib/stage.tcl lane-eco gds views
 
 # Sign-off of the ECO'd lane, and the scan shift through every chain of its netlist

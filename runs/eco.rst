@@ -11,8 +11,10 @@ stage in ``mk/eco.mk``:
    ``build/lane-eco/synth.v`` (``files.synth`` of the ECO sign-off);
 #. ``flow/lane/eco.tcl`` on ``build/lane/final.odb``: the patch, placement of
    the new cells with every other cell locked, the sweep of dead cells,
-   incremental global route of the touched nets, detailed route, fill and
-   extraction;
+   incremental global route of the touched nets on M2 to M5, detailed route
+   with M6 blocked outside its present shapes, fill and extraction;
+#. ``scripts/compare_layers.py``, which compares M6 to M9 of the ECO lane with
+   the base shape by shape and stops the stage if any shape differs;
 #. GDS and the three views, each corner in an OpenROAD run of its own, into
    ``build/lane-eco/views``.
 
@@ -65,13 +67,58 @@ which took the clock tree's 229 dummy loads (``clkload*``, whose outputs have no
 net) along with the logic the patch left unloaded. It now leaves cells without
 an output net alone.
 
+Routing below M6
+----------------
+
+The ECO lane must drop into the top in place of the base lane. The top blocks
+M6 only at the base lane's own M6 shapes (``jre_lane_m6.txt`` of the base
+views) and routes its own M6 wires across the lane between them, so every
+shape of the ECO lane on M6 and above must be the base's. The lane has no
+shape above M6. The stage therefore routes the changed nets on M2 to M5 and
+leaves every other wire where it is:
+
+* The incremental global route runs with the signal layers set to M2 to M5
+  and the clock layers to M4 to M5, so the new guides of the touched nets end
+  at M5. The new flop's clock leaf is one of these nets.
+* The detailed router keeps the level's top layer, M6. The untouched nets keep
+  their guides on M6, and a lower top layer stops the router at them
+  (DRT-0155).
+* For the detailed route, M6 is covered by routing blockages everywhere except
+  within a margin of its present shapes: the wires, vias and patches of the
+  routed nets, and the supply straps with their vias. The margin is 0.1 um
+  along the track and 0.076 um across it. It keeps the wide-shape spacing of
+  M6 (0.072 um) to every shape and leaves no room for a new wire beside or
+  beyond one. The stage placed 412 blockages on this lane and removes them
+  before the database is written.
+
+The blockages are needed because the detailed router leaves its guides where a
+path is short of room. With the M2 to M5 guides alone, the stage's detailed
+route still added 61 M6 shapes on 18 nets, where the ECO before this change
+had added 30 on 10.
+
+After the patch, ``mk/eco.mk`` runs ``scripts/compare_layers.py`` (with
+``openroad -python``) on ``ECO_BASE``'s ``final.odb`` and
+``build/lane-eco/final.odb``. It lists every wire, via, patch, strap, fill
+and blockage shape on M6 to M9 with its net, and fails when a shape is in one
+database only. A failure stops the stage before the GDS and views, so no view
+is written that the top would block at the wrong shapes. The log is
+``build/lane-eco/logs/layers.log``. The script failed on the ECO lane from
+before this change (30 M6 shapes on 10 nets, none of the base's removed) and
+on the run with guides alone (61 on 18), and passes on the base lane against
+itself. Sign-off holds M6 as well (``layers = ["M6"]`` in the ``[frozen]``
+table), which passes with ``layer/M6`` at 0 changes.
+
 Result
 ------
 
-The run is ``make lane-eco-stages`` on a copy of the lane database that sign-off
-passed as ``lane-base`` (``setup_slack_ns`` 0.012817 in runs/signoff.csv), with
-the patch of ``eco/lane.patch``. Sign-off is ``make signoff-lane-eco``
-(``signoff run signoff/lane-eco.toml -j 4``).
+The run is ``make lane-eco-stages ECO_THREADS=4`` on ``build/lane/final.odb``,
+the lane database that sign-off passed as ``lane-base`` (``setup_slack_ns``
+0.012817 in runs/signoff.csv), with the patch of ``eco/lane.patch``. It did
+not go through ``make lane-eco``, because the content hashes of the lane's
+``cts``, ``groute`` and ``finish`` stages no longer match the flow scripts, so
+``route-lane`` would have run the base lane again from the clock tree.
+Sign-off is ``signoff run signoff/lane-eco.toml -j 4 --out
+build/lane-eco-signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +143,7 @@ the patch of ``eco/lane.patch``. Sign-off is ``make signoff-lane-eco``
      - 1
      - sign-off ``frozen``, ``cells_removed``
    * - Nets rerouted
-     - 315 (287 whose pins changed, by the stage's count)
+     - 320 (287 whose pins changed, by the stage's count)
      - sign-off ``frozen``, stage log
    * - Pins moved to new nets
      - 119 (118 base pins and the new flop's ``D``)
@@ -107,6 +154,12 @@ the patch of ``eco/lane.patch``. Sign-off is ``make signoff-lane-eco``
    * - Detailed route markers
      - 0
      - stage log
+   * - M6 blockages during the detailed route
+     - 412
+     - stage log
+   * - Shapes on M6 to M9 that differ from the base
+     - 0 (2,406 on M6 in both, none above)
+     - ``scripts/compare_layers.py``, sign-off ``frozen``, ``layer/M6``
    * - Compare points proved by the stage
      - 4,168
      - ABC
@@ -119,6 +172,42 @@ cell is the inverter ``_34224_`` in front of one entry's valid gate, which the
 Eleven request FIFO pins moved to the gated write. The one cell beyond the
 patch is the ``INVx1`` on the new flop's scan input. No cell was sized, swapped
 or buffered after the patch, because timing closed without it.
+
+The patch's wires now lie on M2 to M5 alone. Signal wire length by layer from
+sign-off, in um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+   * - Base (``lane-base``)
+     - 28,648
+     - 50,539
+     - 13,295
+     - 4,870
+     - 1,747
+   * - ECO with new M6 routes (``build/signoff/lane-eco``)
+     - 28,798
+     - 51,219
+     - 14,442
+     - 5,237
+     - 1,782
+   * - ECO below M6 (``build/lane-eco-signoff``)
+     - 28,803
+     - 51,301
+     - 14,479
+     - 5,164
+     - 1,747
+
+The ECO adds 2,395 um of signal wire (101,495 um in all) and 2,897 vias. The
+views' M6 list, ``build/lane-eco/views/jre_lane_m6.txt``, equals the base
+lane's line for line (198 shapes).
 
 The new flop, ``u_blanker.b3_in_string$_SDFFE_PN0P_``, is an ``SDFHx1``:
 
@@ -139,7 +228,8 @@ The new flop, ``u_blanker.b3_in_string$_SDFFE_PN0P_``, is an ``SDFHx1``:
        ``u_blanker.m_axis_tdata[31]``, with an ``INVx1`` on its scan input.
        The chain is now 925 flops long and still does not invert.
    * - Slack at ``D``
-     - +244.2 ps setup at SS, +58.2 ps hold at FF (stage, after the ECO)
+     - +246.3 ps setup at SS, +58.7 ps hold at FF (stage's ``final.odb`` and
+       ``final.spef`` in OpenSTA, func mode)
 
 Sign-off's equivalence proves the routed ECO netlist equal to the patched
 synthesis: 124 of 124 outputs, 3,697 of 3,697 registers' next states, clocks
@@ -155,8 +245,8 @@ but chain 1 inverted from ``scan_in[1]`` to ``scan_out[1]``.
 Timing
 ~~~~~~
 
-Slack in ps, func mode. Paths that touch the SRAMs rest on their fakeram views,
-so those are estimates:
+Slack in ps, func mode, the worse of the register and output checks. Paths
+that touch the SRAMs rest on their fakeram views, so those are estimates:
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +262,12 @@ so those are estimates:
      - +5.3
      - -
      - -
-   * - Sign-off of the ECO (``lane-eco``)
+   * - Sign-off of the ECO below M6 (``build/lane-eco-signoff``)
+     - +13.7
+     - +5.3
+     - +124.8
+     - +24.9
+   * - Sign-off of the ECO with new M6 routes (``lane-eco``, recorded)
      - +9.2
      - +5.3
      - +122.2
@@ -182,7 +277,12 @@ so those are estimates:
      - +2.9
      - -
      - +18.2
-   * - Stage, after the ECO
+   * - Stage, after the ECO below M6
+     - +17.8
+     - +2.9
+     - -
+     - +18.2
+   * - Stage, after the ECO with new M6 routes
      - +15.6
      - +2.9
      - -
@@ -194,61 +294,79 @@ so those are estimates:
      - +17.6
 
 Sign-off's worst setup path at SS runs from ``rst_n`` into
-``u_input.entry[18]`` and carries no new cell. The worst setup slack is 3.6 ps
-below the base's, and the cause was not traced. The patch adds one load to an
-inverted ``rst_n`` net and reroutes 315 nets, and either can account for it.
-In the stage's timing after the ECO, the worst path through a new cell at SS
-starts at ``u_lookup.request_count[3]``, passes the ``AND2x2`` that gates the
+``u_input.entry[18]`` and carries no new cell. It has +13.7 ps, 0.9 ps above
+the base, where the ECO with new M6 routes had lost 3.6 ps on the same path.
+Both ECO runs have the same netlist and the same place for every cell, so that
+loss came from the routes and not from the load that the
+patch adds to an inverted ``rst_n`` net. Which wire caused it was not traced.
+
+In the stage's timing after the ECO (OpenSTA on its ``final.odb`` and
+``final.spef``), the worst path through a new cell at SS starts at
+``u_lookup.request_count[3]``, passes the ``AND2x2`` that gates the
 request-full product of the pop's hold term, and ends at
-``u_tracker.u_stack.spilled[4]`` with +50.2 ps. The worst hold path through a
-new cell at FF ends at ``u_lookup.table_valid[16]`` with +26.9 ps. The shift
-mode passes with +1,606.7 ps setup at SS and +5.3 ps hold at FF.
+``u_tracker.u_stack.spilled[4]`` with +45.3 ps (+50.2 ps with new M6 routes).
+The worst hold path through a patch gate at FF ends at
+``u_lookup.table_valid[3]`` with +28.6 ps, and the scan path through the new
+inverter into the new flop's ``SI`` has +22.5 ps. Sign-off's shift mode passes
+with +1,609.2 ps setup at SS and +5.3 ps hold at FF.
 
 Sign-off
 --------
 
-The run ends::
+The run, ``signoff run signoff/lane-eco.toml -j 4 --out build/lane-eco-signoff``,
+ends::
 
-    PASS  slack        36 of 36 items passed, 185 s
+    PASS  frozen       7 of 7 items passed, 54 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  drc          3 of 3 items passed, 525 s
+            note: the deck ran on 36 of the die's 81 windows; --seed draws others
+            note: 19320 markers lie in 16 rules that stock blocks break too, and are not judged
     PASS  goals        3 of 3 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for lane-eco: run once with --record, and commit it
-    SIGNOFF FAIL lane-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Every check other than ``record`` passes, ``frozen`` included (ports, clock
-tree, pins, pin order and outline, with the new flop as the tree's one new
-sink), and so do DRC, LVS, routing, grid and IR drop.
+Every check passes. ``frozen`` holds the ports, clock tree, pins, pin order,
+outline and ``layer/M6``, each with 0 changes, and the new flop is the tree's
+one new sink. LVS finds 0 shorts and 0 of 22,321 nets open, routing 0
+violations and no net above M6, and the drop is 0.29% on VSS. ``record``
+compares with the ``lane-eco`` row of runs/signoff.csv, which still holds the
+figures of the ECO with new M6 routes (``setup_slack_ns`` 0.009222,
+``wire_length_um`` 101477). This run was not recorded.
 
-On 4 threads, synthesis took 50 s (in the run before, with the same RTL), the
-ECO step 460 s, GDS 7 s and the views 108 s. The patch and its proof take
-about 45 s of the ECO step when run alone. Sign-off took about 890 s, and the
-scan shift 44 s.
+On 4 threads, the patch step took 443 s, the M6 comparison about 30 s, GDS 5 s
+and the views 59 s. Synthesis was up to date. Sign-off took about 570 s, and
+the scan shift 26 s. A second run of the stage, after comment and
+variable-name changes in ``flow/lane/eco.tcl``, wrote the same ``final.def``
+and ``final.v`` and a ``final.spef`` that differs only in its date line.
 
-The recorded run, ``signoff run signoff/lane-eco.toml -j 6 --record``, ends
-``SIGNOFF PASS lane-eco: 29 passed`` with setup +9.2 ps at SS, hold +5.3 ps
-at FF and ``eco_cells`` 141 (runs/signoff.csv)::
-
-   PASS  frozen       6 of 6 items passed, 74 s
-   PASS  equiv        6 of 6 items passed, 454 s
-   PASS  goals        3 of 3 items passed, 0 s
-   N/A   record       14 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+The ECO with new M6 routes had passed sign-off as well, recorded with
+``signoff run signoff/lane-eco.toml -j 6 --record`` (``SIGNOFF PASS lane-eco:
+29 passed``, setup +9.2 ps at SS, hold +5.3 ps at FF, ``eco_cells`` 141),
+because its ``[frozen]`` table held no layer.
 
 Misses and what was not done
 ----------------------------
 
-* The ECO's routes reach M6, which the top routes over the lane between the
-  base lane's M6 shapes, so the top on the ECO lane shorts two nets (below).
-  ``signoff/lane-eco.toml`` does not freeze M6, which would have stopped it.
-* ``make bench-eco`` was not run again. The patched RTL and the ECO vectors did
-  not change, and sign-off's bench and gate simulation ran the ECO vectors on
-  this netlist.
+* The top was not merged or signed off again on the ECO lane below M6. The
+  section below still describes the ECO lane with new M6 routes.
+* ``make lane-eco`` was not run, so that ``route-lane`` would not rebuild the
+  base lane (see Result).
+* This run's figures were not written to runs/signoff.csv.
+* ``make bench-eco`` was not run again. The netlist is the same as that of the
+  ECO with new M6 routes, the patched RTL and the ECO vectors did not change,
+  and sign-off's bench and gate simulation ran the ECO vectors on this
+  netlist.
 * Sign-off's DRC ran on 36 of the die's 81 windows.
-* The 3.6 ps that the worst setup slack lost against the base, on a path with
-  no new cell, was not traced to its cause.
+* The wire behind the 3.6 ps that the ECO with new M6 routes lost on the worst
+  setup path was not traced.
 
 Engine top on the ECO lane
 --------------------------
+
+This section was run on the ECO lane with new M6 routes, before the change
+described in Routing below M6. The ECO lane now leaves M6 as the base's, and
+its views' M6 list equals the base lane's, but ``make top-lane-eco`` and the
+top's sign-off were not run again.
 
 The ECO top is the base top of run 7a with the ECO lane in place of the base
 lane. The lane keeps its pins, outline and clock tree, so the top's own cells
@@ -327,7 +445,7 @@ The lane's own sign-off cannot see this, because the lane's abstract leaves
 M6 open and the top's blockages are made from the shape list when the top is
 floorplanned. The ECO top therefore needs a new route of these two nets on
 the ECO lane's M6 shapes, or a lane ECO whose routes stay below M6. The
-``[frozen]`` table of ``signoff/lane-eco.toml`` keeps no layer, and
+``[frozen]`` table of ``signoff/lane-eco.toml`` kept no layer then, and
 ``layers = ["M6"]`` there would have stopped the lane ECO.
 
 Sign-off

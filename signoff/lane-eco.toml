@@ -10,12 +10,16 @@ odb = "build/lane-eco/final.odb"
 gds = "build/lane-eco/final.gds"
 
 # Only the patch may differ from the routed base. The new flop joins an
-# existing clock leaf, so it is the one sink that the clock tree gains.
+# existing clock leaf, so it is the one sink that the clock tree gains. M6 is
+# held to the base's shapes because the top blocks M6 only at the base lane's
+# own M6 and routes its wires across the lane between them. The lane has no
+# wire above M6.
 [frozen]
 start = "build/lane/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6"]
 except = ["u_blanker.b3_in_string*"]
-reason = "the in-string flop of B3 is the ECO's one new register, on a leaf of the existing tree"
+reason = "the in-string flop of B3 is the ECO's one new register, on a leaf of the existing tree; M6 stays the base's because the top routes its own M6 between the base lane's M6 shapes"
 
 # Patch size on the routed base
 [[goal]]

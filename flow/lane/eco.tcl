@@ -68,6 +68,11 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set before [net_pins $block]
+
+# Route the changed nets on M2 to M5 alone. The top routes its own M6 across
+# the lane between the base lane's M6 shapes, so the lane's M6 must stay the
+# base's exactly.
+set_routing_layers -signal M2-M5 -clock M4-M5
 global_route -start_incremental
 
 # Add the new nets, the new registers as scan flops, and the new cells
@@ -332,9 +337,178 @@ dict for {name pins} $after {
 }
 puts "eco: rerouting $touched nets"
 global_route -end_incremental
+
+# A via's boxes on one layer, placed at (x, y)
+proc via_boxes {via layer x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $boxes
+}
+
+# The offsets of a wire's RECT patch, found by its place among the wire's
+# patches (opcode 14 in the wire's data), since the decoder's getRect cannot
+# be called from Tcl
+proc patch_offsets {wire ordinal} {
+    set count 0
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14 && [incr count] == $ordinal} {
+            return [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+        }
+    }
+    error "eco: a wire of [[$wire getNet] getName] has no patch $ordinal"
+}
+
+# Every shape on one layer: wires, vias and patches of the routed nets, and
+# the straps with their vias
+proc layer_boxes {block layer} {
+    set half [expr {[[[$block getTech] findLayer $layer] getWidth] / 2}]
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    lassign [$box getViaXY] x y
+                    lappend boxes {*}[via_boxes $via $layer $x $y]
+                } elseif {[[$box getTechLayer] getName] eq $layer} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set on ""
+        set previous {}
+        set patches 0
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                set on [[$decoder getLayer] getName]
+                set previous {}
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                    lassign [$decoder getPoint_ext] x y extension
+                } else {
+                    lassign [$decoder getPoint] x y
+                    set extension $half
+                }
+                if {$on eq $layer && $previous ne {}} {
+                    lassign $previous px py pe
+                    set reach [expr {max($extension, $pe)}]
+                    lappend boxes [list [expr {min($px, $x) - $reach}] [expr {min($py, $y) - $reach}] \
+                        [expr {max($px, $x) + $reach}] [expr {max($py, $y) + $reach}]]
+                }
+                set previous [list $x $y $extension]
+            } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                lassign $previous x y
+                lappend boxes {*}[via_boxes $via $layer $x $y]
+                set on [[$decoder getLayer] getName]
+                set previous [list $x $y $half]
+            } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+                incr patches
+                if {$on eq $layer} {
+                    lassign [patch_offsets $wire $patches] x0 y0 x1 y1
+                    lassign $previous x y
+                    lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $boxes]
+}
+
+# Block one layer everywhere but within a margin of its shapes. The blockages
+# are swept up the die in bands, and a free span that goes on unchanged into
+# the next band grows instead of starting a new blockage.
+proc block_free_space {block layer margin_x margin_y} {
+    set die [$block getDieArea]
+    set left [$die xMin]
+    set right [$die xMax]
+    set kept {}
+    set edges [list [$die yMin] [$die yMax]]
+    foreach box [layer_boxes $block $layer] {
+        lassign $box x0 y0 x1 y1
+        set y0 [expr {max($y0 - $margin_y, [$die yMin])}]
+        set y1 [expr {min($y1 + $margin_y, [$die yMax])}]
+        lappend kept [list [expr {$x0 - $margin_x}] $y0 [expr {$x1 + $margin_x}] $y1]
+        lappend edges $y0 $y1
+    }
+    set kept [lsort -integer -index 1 $kept]
+    set edges [lsort -integer -unique $edges]
+    set tech_layer [[$block getTech] findLayer $layer]
+    set blockages {}
+    set open [dict create]
+    set next 0
+    set active {}
+    foreach bottom [lrange $edges 0 end-1] {
+        while {$next < [llength $kept] && [lindex $kept $next 1] <= $bottom} {
+            lappend active [lindex $kept $next]
+            incr next
+        }
+        set active [lmap box $active {expr {[lindex $box 3] > $bottom ? $box : [continue]}}]
+        set spans {}
+        set x $left
+        foreach box [lsort -integer -index 0 $active] {
+            lassign $box x0 y0 x1
+            if {$x0 > $x} {
+                lappend spans "$x $x0"
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $right} {
+            lappend spans "$x $right"
+        }
+        set still [dict create]
+        foreach span $spans {
+            dict set still $span [expr {[dict exists $open $span] ? [dict get $open $span] : $bottom}]
+        }
+        dict for {span start} $open {
+            if {![dict exists $still $span]} {
+                lassign $span x0 x1
+                lappend blockages [odb::dbObstruction_create $block $tech_layer $x0 $start $x1 $bottom]
+            }
+        }
+        set open $still
+    }
+    dict for {span start} $open {
+        lassign $span x0 x1
+        lappend blockages [odb::dbObstruction_create $block $tech_layer $x0 $start $x1 [$die yMax]]
+    }
+    return $blockages
+}
+
+# Give the detailed router the level's top layer again. The untouched nets
+# keep their guides on M6, and a lower top layer stops the router at them
+# (DRT-0155), while the new guides end at M5.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# Block M6 outside its present shapes for the detailed route, because the
+# router leaves its guides where a path is short of room (guides on M2 to M5
+# alone gave 61 new M6 shapes on 18 nets). The margin keeps the wide spacing
+# (0.072 um) from every shape and leaves no room for a wire beside or beyond
+# one. The blockages are removed before the database is written.
+set blockages [block_free_space $block M6 [expr {$dbu / 10}] [expr {$dbu * 76 / 1000}]]
+puts "eco: M6 blocked outside its shapes by [llength $blockages] blockages"
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set markers [route_markers $reports/eco_drc.rpt]
 puts "eco: detailed route left $markers markers"
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 # Fill the rows again
 filler_placement [concat {*}[lmap vt $vt_list {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
