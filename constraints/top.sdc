@@ -126,10 +126,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Held handshake data
 # The request's address, data and rule row stay stable from before the request rises until the acknowledge, and the core reads them only after the request has passed its two-flop synchronizer, so they get two core periods.
 set_max_delay -ignore_clock_latency 2132 -from [get_cells {u_apb_slave.req_addr* u_apb_slave.req_wdata* u_apb_slave.req_write* u_apb_slave.rule_data*}] -to [get_clocks clk]
-# The acknowledge's read data and error are loaded at most two core cycles after the acknowledge rises (a counter read's word, below) and then stay stable until the request falls. The APB side reads them only after the acknowledge has passed its two-flop synchronizer, at least two apb_pclk periods (20 ns) after it rises, so they get two core periods beyond their load.
+# The acknowledge's read data and error are loaded at most three core cycles after the acknowledge rises (a counter read's word, below) and then stay stable until the request falls. The APB side reads them only after the acknowledge has passed its two-flop synchronizer, at least two apb_pclk periods (20 ns) after it rises, so they get two core periods beyond their load.
 set_max_delay -ignore_clock_latency 2132 -from [get_cells {u_core_regs.ack_rdata* u_core_regs.ack_err*}] -to [get_clocks apb_pclk]
 
 # Counter reads
-# The holding register beside each lane's counters loads only at a counter read's take, in the cycle the core acts, and the register block loads the read word and CNT_HIGH from it two cycles later. A take needs a new request edge, so none falls between (tb/jre_count_read_checker.sv asserts it in every run of the bench). The path therefore has two core periods for setup, and its hold check stays at the launch edge.
+# The holding register beside each lane's counters loads only in the cycle after a counter read's take, and the register block loads the read word and CNT_HIGH from it two cycles later. A take needs a new request edge, so none falls in between (tb/jre_count_read_checker.sv asserts it in every run of the bench). The path therefore has two core periods for setup, and its hold check stays at the launch edge.
 set_multicycle_path -setup 2 -from [get_cells {u_core_regs.g_counters*.u_counters.held*}] -to [get_cells {u_core_regs.ack_rdata* u_core_regs.count_high*}]
 set_multicycle_path -hold 1 -from [get_cells {u_core_regs.g_counters*.u_counters.held*}] -to [get_cells {u_core_regs.ack_rdata* u_core_regs.count_high*}]

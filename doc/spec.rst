@@ -627,16 +627,19 @@ acts (increments of earlier cycles included, of that cycle not) and stores its
 bits 47:32 in a holding register, which a read of any counter's high word
 returns.
 
-In that cycle every lane's counter block, in the channel beside its lane, takes
-the selected counter into a register of its own. The register block, by the APB
-pins, loads the read word and ``CNT_HIGH`` from the addressed lane's register
+Every lane's counter block, in the channel beside its lane, copies the selected
+counter in every cycle, registers the take, and in the cycle after the core acts
+loads its holding register from that copy. The register block, by the APB pins,
+loads the read word and ``CNT_HIGH`` from the addressed lane's holding register
 two cycles later, and raises its acknowledge in the cycle after it acts, as for
 every access. The APB side reads the word only after the acknowledge has passed
 its two-flop synchronizer on ``apb_pclk``, at least two ``apb_pclk`` periods
 later, so software sees the same value as before. The path across the die from
 the counters to the read word thus starts at a register that changes only at a
-read and has two cycles; with the counters' own select ahead of it in one
-cycle, it missed setup by 224.3 ps at SS in run 7a.
+read and has two cycles, and the take crosses the die to one register a lane.
+With the counters' own select ahead of the path in one cycle, it missed setup by
+224.3 ps at SS in run 7a, and the take fanned out to the 192 holding registers
+missed by 97.9 ps at global route in the eighth pass.
 
 Lookup budget
 -------------

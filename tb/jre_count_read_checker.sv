@@ -4,6 +4,7 @@ module jre_count_read_checker (
   input logic clk,
   input logic rst_n,
   input logic count_take,
+  input logic count_held,
   input logic count_wait,
   input logic count_load
 );
@@ -16,9 +17,9 @@ module jre_count_read_checker (
   always @(negedge clk) begin
     if (rst_n === 1'b1 && count_take === 1'b1) begin
       takes++;
-      a_take_apart: assert (count_wait === 1'b0 && count_load === 1'b0)
-        else $error("counter read take while a load is pending (wait %b, load %b) at core cycle %0d",
-                    count_wait, count_load, jre_top_tb.cycle);
+      a_take_apart: assert (count_held === 1'b0 && count_wait === 1'b0 && count_load === 1'b0)
+        else $error("counter read take while a load is pending (held %b, wait %b, load %b) at core cycle %0d",
+                    count_held, count_wait, count_load, jre_top_tb.cycle);
     end
 
     // Report in the last cycle of the vectors, ahead of the bench's verdict line
@@ -33,6 +34,7 @@ bind jre_core_regs jre_count_read_checker u_count_read_checker (
   .clk        (clk),
   .rst_n      (rst_n),
   .count_take (count_take),
+  .count_held (count_held),
   .count_wait (count_wait),
   .count_load (count_load)
 );

@@ -155,8 +155,9 @@ module jre_core_regs (
 
   // Lane counters
   // A counter read takes the selected counter of every lane into a holding
-  // register beside it in the cycle the core acts, and loads the read word
-  // and CNT_HIGH from the holding register two cycles later. The acknowledge
+  // register beside it as it stood in the cycle the core acts, and loads the
+  // read word and CNT_HIGH from the holding register three cycles after that
+  // cycle, two after the holding register has loaded. The acknowledge
   // still rises in the cycle after the core acts: the APB side reads the
   // word only after the acknowledge has passed its two-flop synchronizer on
   // apb_pclk, at least two apb_pclk periods later, and by then the word has
@@ -165,6 +166,7 @@ module jre_core_regs (
   logic [47:0]      selected_count;
   logic [15:0]      count_high;
   logic             count_take;
+  logic             count_held;
   logic             count_wait;
   logic             count_load;
 
@@ -174,7 +176,8 @@ module jre_core_regs (
   // the load of the answer that the APB side may already be taking. The
   // stages clear during any core reset, since the core does not act then.
   always_ff @(posedge clk) begin
-    count_wait <= count_take;
+    count_held <= count_take;
+    count_wait <= count_held;
     count_load <= count_wait;
   end
 
@@ -193,8 +196,8 @@ module jre_core_regs (
     );
   end
 
-  // The holding registers change only at a take, and a take is never two
-  // cycles after another (see count_load), so this select has two cycles.
+  // The holding registers change only in the cycle after a take, and takes
+  // are far more than three cycles apart, so this select has two cycles.
   assign selected_count = counter_held[req_addr[7:6]];
 
   // A core reset lasts at least 24 cycles, so one that starts after the

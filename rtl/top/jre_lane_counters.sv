@@ -50,12 +50,21 @@ module jre_lane_counters (
     endcase
   end
 
-  // Hold the selected counter at a read. The register stands beside the
-  // counters, so that the read path across the die starts at a flop that
-  // changes only at a read. No reset: the value is read only after a take.
+  // Hold the selected counter at a read
+  //   The take comes from the register block across the die, so it is
+  //   registered here first and loads the holding register one cycle late,
+  //   from a copy of the selected counter taken in every cycle. The holding
+  //   register thus gets the counter's value in the cycle of the take, and
+  //   no path fans the take out across the die. No reset: the value is read
+  //   only after a take.
+  logic [47:0] value_last;
+  logic        take_last;
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      held <= value;
+    value_last <= value;
+    take_last <= take;
+    if (take_last) begin
+      held <= value_last;
     end
   end
 

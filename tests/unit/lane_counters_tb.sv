@@ -52,6 +52,7 @@ module lane_counters_tb;
     take = 1'b1;
     @(negedge clk);
     take = 1'b0;
+    @(negedge clk);
     expected = start + (counter == 3 ? 48'd2 : 48'd1);
     checks++;
     if (held !== expected) begin
@@ -77,6 +78,7 @@ module lane_counters_tb;
     take = 1'b1;
     @(negedge clk);
     take = 1'b0;
+    @(negedge clk);
     checks++;
     if (held !== 48'd0) begin
       errors++;

@@ -31,7 +31,7 @@ run lane_counters rtl/top/jre_lane_counters.sv pass
 
 # The drawn mutant, held to 0 at bit 29
 mutant=$out/lane_counters_held29.sv
-sed 's/      held <= value;/      held <= value \& ~(48'"'"'d1 << 29);/' rtl/top/jre_lane_counters.sv > "$mutant"
+sed 's/      held <= value_last;/      held <= value_last \& ~(48'"'"'d1 << 29);/' rtl/top/jre_lane_counters.sv > "$mutant"
 if cmp -s rtl/top/jre_lane_counters.sv "$mutant"; then
   echo "FAIL lane_counters.held29: the mutation did not apply"
   failed=$((failed + 1))
