@@ -652,3 +652,72 @@ of them on new guides, and ended its SS round at -210.9 ps setup and
 -12.5 ps hold with 12 slew misses, no better than 7a's -242.2 ps on the
 old repair. It was stopped in the FF round; 7a's database stays the
 seventh pass's result.
+
+Eighth pass
+-----------
+
+The eighth pass keeps the lane and the policy of the seventh pass and
+rebuilds the top on new RTL and a new clock plan.
+
+On a copy of the seventh placement, the committed flow of commit d4ff371 ran
+to global route again (u_lane0/clk 116.8 ps late on global routes). The cause
+of the latency was the register group's root: the tree builder stood
+``clkbuf_regs_0_clk`` at the registers' centre, 190 um from the ``clk`` pin,
+and the register tree's own root back beside the pin, so the clock ran 370 um
+up and down again unbuffered. Standing the group root beside the tree root
+took the registers' median latency from 767 to 531 ps on placement estimates
+and from 857 to 647 ps on global routes. The chains to lane 3 and the policy
+also read 320 and 299 ps of slew on their first 140 um stage.
+
+.. list-table:: Top, eighth pass
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 8a
+     - RTL 0953f8e (holding registers beside the counters); group root by the
+       pin with a repeater chain through the channels to the tree root; chain
+       stages every 70 um
+     - tree stage: SS setup -79.8 ps, hold -316.7 ps after repair; the
+       holding registers' gated branch ran 440 ps ahead of the register tree
+   * - 8b
+     - no clock gates at the top (commit b4f809f)
+     - tree stage +1.7 ps SS setup, +21.7 / +7.9 ps hold at SS / FF; the plan
+       on global routes within 13.2 ps at every partition; after repair
+       -97.9 ps (the take fanned out to 192 holding registers)
+   * - 8c
+     - RTL b25e97e (the take registered beside each lane)
+     - placement -47.6 ps; tree stage -30.1 ps, hold +14.9 / +8.0 ps; plan on
+       global routes within 11.9 ps; after repair -76.6 ps, hold +4.2 ps;
+       detailed route 0 markers; routed repair SS -56.7 then -106.2 ps, FF
+       hold -9.3 then +3.6 ps; eco stage (105 repeaters) -80.2 ps
+
+``signoff run signoff/top.toml -j 8`` on 8c ends SIGNOFF FAIL with 25 checks
+passed, DRC and LVS among them. The port-register skew now passes (56.5 ps in
+run 7a). It fails setup at SS by 80.2 ps on 36 endpoints, hold at FF by
+1.9 ps on 38 input ports into the west edge slices, the clock-pin slew at TT
+on two counter flops (83.9 ps), and ``levels``, since the partitions'
+recorded runs predate the top RTL. One pin is over 320 ps at SS (322.7 ps).
+The project's own checks on 8c: flat timing -80.2 ps at SS and -2.0 ps at FF,
+boundary skew within 53 ps at SS, TT and FF, SLVT 0.7%, check-floorplan-top 7
+of 7, scan shift 54 of 54, no partition pin over 320 ps on a long net.
+
+The setup miss runs from ``u_core_regs.g_counters[3].u_counters.take_last``
+into lane 3's holding registers::
+
+    781.2 ^ take_last/CLK  on clkbuf_leaf_249_clk_regs, behind wire3482
+    1632.5 v wire2803/Y    the take's net through 13 repeaters
+    -80.2    slack (VIOLATED)
+
+The placer spread the holding registers between lane 3 and the register
+block, and the take's leaf runs 125 ps late, because the tree builder's
+repeater ``wire3482`` at (294.6, 32.4) um drives 14 leaf buffers over 65 um
+of the south edge. The two slow clock pins sit on the level-5 net
+``clknet_5_11_0_clk_regs`` with no leaf buffer. The next steps are a region
+for each lane's counter block beside the lane, and a clock-plan repeater for
+any register clock pin over the clock slew limit, not only over 256 ps.
+
+The lane rebuilt with the flow of this pass in a copy (clock tree to views)
+signs off: ``signoff run signoff/lane.toml -j 4`` ends SIGNOFF PASS with 29
+checks passed, +14.7 ps setup and +5.2 ps hold. The policy was not rebuilt.
