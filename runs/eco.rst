@@ -538,3 +538,13 @@ Not done
 * The M6 part of the check was added after the sign-off run. It was seen to
   fail on the ECO lane's shapes and to pass with the base lane's list on both
   sides.
+
+Engine top on the ECO lane below M6
+-----------------------------------
+
+``make top-lane-eco`` merged the ECO lane of commit e7cb697 into the base top
+of run 8c (runs/flow/top-routing.rst, Eighth pass); its M6 check found 198 M6
+shapes in both lanes' lists and none added. ``signoff run signoff/top-eco.toml
+-j 6`` on it, DRC included, passes LVS with no short and DRC; its misses are
+the base top's (setup -80.2 ps at SS, hold -1.9 ps at FF, two clock pins at
+83.9 ps at TT, one pin's slew, and ``levels``).
