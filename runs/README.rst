@@ -445,6 +445,42 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - -
+   * - groute-8b
+     - top
+     - RTL 0953f8e, clock plan b4f809f (group root by the pin, no top clock gates); stopped after global route
+     - -97.9
+     - -2,034.3
+     - -30.5 (FF)
+     - 0
+     - -
+     - -
+   * - route-8c
+     - top
+     - RTL b25e97e (take registered beside each lane), flow b4f809f, through the eco stage
+     - -80.2
+     - -2,005.5
+     - +3.1 (FF, flow estimate)
+     - 0
+     - 0
+     - -
+   * - signoff-8c
+     - top
+     - signoff run signoff/top.toml -j 8 on route-8c: SIGNOFF FAIL, 25 passed
+     - -80.2
+     - -2,006
+     - -1.9 (FF)
+     - -
+     - 0
+     - -
+   * - lane-rebuild-8
+     - lane
+     - lane from its clock tree on the flow of b4f809f, in a copy; signoff SIGNOFF PASS, 29 passed
+     - +14.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - -
    * - lane-eco-1
      - lane
      - ECO stage, cone copy (5f983cd before its last edit)
@@ -536,7 +572,7 @@ on a copy of route-6: it lowered TNS but worsened the
 worst path, so it stays outside the flow and sign-off judged route-6. runs/layout/top_place.png is
 place-9 and top_route.png route-6. lane-7 to route-7e are the seventh pass
 (runs/flow/top-routing.rst, Seventh pass; runs/signoff-record.rst); the
-README's picture, runs/layout/top_gds.png, is route-7a's GDS with the
+README's picture, runs/layout/top_gds.png, is route-8c's GDS (eighth pass, redrawn), earlier route-7a's GDS with the
 partitions in place (``make pictures``), beside lane_gds.png and
 policy_gds.png. lane-eco-1 and lane-eco-2 are the lane's ECO stage and
 top-eco-1 the top on it (runs/eco.rst).

@@ -721,3 +721,15 @@ any register clock pin over the clock slew limit, not only over 256 ps.
 The lane rebuilt with the flow of this pass in a copy (clock tree to views)
 signs off: ``signoff run signoff/lane.toml -j 4`` ends SIGNOFF PASS with 29
 checks passed, +14.7 ps setup and +5.2 ps hold. The policy was not rebuilt.
+
+Excerpt of ``signoff run signoff/top.toml -j 8`` on route-8c::
+
+   FAIL  slack        27 of 30 items passed
+         fail hold/func/FF: -0.001869 ns, s2_axis_tdata[57] to ...u_west_slice.entry[130]/D; 38 of 8942 endpoints miss
+         fail setup/func/SS: -0.08019 ns, ...g_counters[3].u_counters.take_last/QN to ...held[34]/D; 36 of 8961 endpoints miss
+   FAIL  clocks       14 of 17 items passed
+         fail slew/func/TT: 83.915 ps (at most 60), u_core_regs.g_counters[0].u_counters.redacted[0]/CLK; 2 of 4114 pins over
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 2 items passed
+   SIGNOFF FAIL top-base (not signed off): 25 passed; failed: slack, clocks, levels; open: electrical, record
