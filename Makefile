@@ -4,7 +4,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_THREADS ?= 8
 export FLOW_HOME PYTHON_EXE FLOW_THREADS
-STAGE := tclsh flow/lib/stage.tcl
+# Each level's stages run at a pinned thread count, since placement and
+# routing repeat exactly only at a fixed count: the lane at 4, the policy at
+# 6 and the top at 8, as in the recorded runs
+LANE_THREADS ?= 4
+POLICY_THREADS ?= 6
+TOP_THREADS ?= 8
+level_threads = $(if $(filter lane,$(1)),$(LANE_THREADS),$(if $(filter policy,$(1)),$(POLICY_THREADS),$(TOP_THREADS)))
+STAGE = FLOW_THREADS=$(call level_threads,$(1)) tclsh flow/lib/stage.tcl $(1)
 OPENROAD := openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
 
 .PHONY: synth-lane synth-policy synth-top floorplan-lane floorplan-policy floorplan-top \
@@ -15,55 +22,55 @@ OPENROAD := openroad -exit -no_splash -no_init -threads $(FLOW_THREADS)
 
 # Synthesis alone
 synth-lane synth-policy synth-top: synth-%:
-	$(STAGE) $* synth
+	$(call STAGE,$*) synth
 
 # Partitions, through global placement; the policy's outline sets the lane's height
 floorplan-policy:
-	$(STAGE) policy synth scan floorplan
+	$(call STAGE,policy) synth scan floorplan
 
 floorplan-lane: floorplan-policy
-	$(STAGE) lane synth scan floorplan
+	$(call STAGE,lane) synth scan floorplan
 
 place-policy: floorplan-policy
-	$(STAGE) policy place report
+	$(call STAGE,policy) place report
 
 place-lane: floorplan-lane
-	$(STAGE) lane place report
+	$(call STAGE,lane) place report
 
 abstract-lane: place-lane
-	$(STAGE) lane abstract
+	$(call STAGE,lane) abstract
 
 abstract-policy: place-policy
-	$(STAGE) policy abstract
+	$(call STAGE,policy) abstract
 
 # Partitions from the clock tree to their hand-off views
 cts-lane cts-policy: cts-%: place-%
-	$(STAGE) $* cts
+	$(call STAGE,$*) cts
 
 route-lane route-policy: route-%: cts-%
-	$(STAGE) $* groute droute finish eco
+	$(call STAGE,$*) groute droute finish eco
 
 gds-lane gds-policy: gds-%: route-%
-	$(STAGE) $* gds
+	$(call STAGE,$*) gds
 
 views-lane views-policy: views-%: route-%
-	$(STAGE) $* views
+	$(call STAGE,$*) views
 
 # Top, on the routed partitions' hand-off views
 floorplan-top: views-lane views-policy
-	$(STAGE) top synth scan floorplan
+	$(call STAGE,top) synth scan floorplan
 
 place-top: floorplan-top
-	$(STAGE) top place report
+	$(call STAGE,top) place report
 
 cts-top: place-top
-	$(STAGE) top cts
+	$(call STAGE,top) cts
 
 route-top: cts-top
-	$(STAGE) top groute droute finish eco
+	$(call STAGE,top) groute droute finish eco
 
 gds-top: route-top
-	$(STAGE) top gds
+	$(call STAGE,top) gds
 
 flow: gds-lane gds-policy gds-top
 
@@ -109,7 +116,7 @@ own-checks: flat-timing clock-skew slvt-share long-nets
 # The routed ECO stage alone, on a level's finished database
 .PHONY: eco-lane eco-policy eco-top
 eco-lane eco-policy eco-top: eco-%:
-	$(STAGE) $* eco
+	$(call STAGE,$*) eco
 
 # Layout pictures of each level from its GDS, the top with the partitions in place
 .PHONY: pictures

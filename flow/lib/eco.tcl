@@ -20,6 +20,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 
+# A level may hold this stage to a tighter slew limit (eco_slew_limit, in
+# ps) than Liberty's, since sign-off's extraction can read a pin a few ps
+# slower than this session's
+if {[info exists eco_slew_limit]} {
+    set_max_transition $eco_slew_limit [current_design]
+    puts "eco: slew limit $eco_slew_limit ps for this stage"
+}
+
 set partition_slew [expr {[info exists eco_partition_slew] ? $eco_partition_slew : 150.0}]
 set reach [expr {round(([info exists eco_reach] ? $eco_reach : 3.0) * $dbu)}]
 set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]

@@ -16,8 +16,11 @@ set side [dict get {SS max FF min} $corner]
 
 # Setup is repaired up to 12 ps, since sign-off picked another register
 # near the mean clock arrival as the port budgets' reference and read the
-# lane's input paths 9.9 ps worse than this session (-2.8 against +7.1 ps)
-set target [dict get {SS 12 FF 0} $corner]
+# lane's input paths 9.9 ps worse than this session (-2.8 against +7.1 ps).
+# A level's setup may raise the targets (finish_targets); hold is repaired
+# 5 ps beyond its target.
+set targets [expr {[info exists finish_targets] ? $finish_targets : {SS 12 FF 0}}]
+set target [dict get $targets $corner]
 
 # Put a buffer beside the loads that the extracted routes leave over the
 # slew limit, one for each net, since repair_design judges a net by its own
@@ -91,7 +94,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
         }
         if {$slack < $target && $side eq "min"} {
-            repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+            repair_timing -hold -hold_margin [expr {$target + 5}] -max_buffer_percent 10
         }
     } -tag "finish: $corner round $round" -drc $out_dir/reports/finish_drc.rpt]
     guard_clock_free [dict get $result added]

@@ -53,6 +53,25 @@ set partition_skipped_ports {clk rst_n scan_en scan_in* scan_out*}
 # slew_split_010476, slew_split_310479), and it now leaves clock nets alone.
 set clock_slew_bound 256.0
 
+# Register clock pins over this slew at SS on global routes get a repeater
+# too: sign-off holds them to 60 ps at TT, and their SS slew is above their
+# TT slew. Run 8c left two at 83.9 and 78.6 ps at TT (101.6 and 86.5 ps at
+# SS), a counter flop that the tree builder hung directly on a level-5 net
+# and an APB register at the end of a leaf's long wire; every other
+# register pin stood under 51 ps at SS.
+set clock_sink_slew_bound 60.0
+
+# The slew bound of a clock pin: the register bound for a register, the
+# general one for the tree's own buffers, gates and dummy loads
+proc clock_pin_bound {iterm} {
+    global clock_slew_bound clock_sink_slew_bound
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || ![$master isSequential]} {
+        return $clock_slew_bound
+    }
+    return $clock_sink_slew_bound
+}
+
 proc sta_pin {iterm} {
     return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -615,7 +634,7 @@ proc repeat_slow_clock_loads {} {
                 continue
             }
             set slew [get_property [sta_pin $iterm] slew_max]
-            if {[string is double -strict $slew] && $slew > $clock_slew_bound} {
+            if {[string is double -strict $slew] && $slew > [clock_pin_bound $iterm]} {
                 lappend slow $iterm
             }
         }
@@ -623,7 +642,7 @@ proc repeat_slow_clock_loads {} {
             continue
         }
         if {$driver eq "NULL"} {
-            puts "clock: [$net getName] from a port has [llength $slow] loads over $clock_slew_bound ps, left to the port's driver"
+            puts "clock: [$net getName] from a port has [llength $slow] loads over their bound, left to the port's driver"
             continue
         }
         set sx 0.0
@@ -697,12 +716,12 @@ proc after_global_route {} {
                 continue
             }
             set slew [get_property [sta_pin $iterm] slew_max]
-            if {[string is double -strict $slew] && $slew > $clock_slew_bound} {
+            if {[string is double -strict $slew] && $slew > [clock_pin_bound $iterm]} {
                 puts [format "clock: %s/%s still at %.1f ps of slew" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
                 incr left
             }
         }
     }
-    puts "clock: $left clock pins over $clock_slew_bound ps on global routes"
+    puts "clock: $left clock pins over their bound ($clock_sink_slew_bound ps at a register, $clock_slew_bound elsewhere) on global routes"
     puts "clock: global routes after the clock plan, [slack_summary]"
 }

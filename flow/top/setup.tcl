@@ -55,3 +55,14 @@ set groute_slew_margin 20
 # One round of routed repair, since each detailed route of the top takes
 # about 20 minutes
 set finish_rounds 1
+
+# Repair hold at FF on the routes up to 6 ps (11 ps of margin), since
+# sign-off picked another register near the mean clock arrival as the port
+# budgets' reference and read the west slices' input paths 5.5 ps worse than
+# the routed repair did (run 8c: -1.9 ps against +3.6 ps)
+set finish_targets {SS 12 FF 6}
+
+# Hold the ECO stage's slew reports to 310 ps, 3% under the limit, since
+# sign-off read one data pin of run 8c at 322.7 ps against 320 ps where the
+# stage found no violation
+set eco_slew_limit 310

@@ -57,12 +57,19 @@ module jre_lane_counters (
   //   register thus gets the counter's value in the cycle of the take, and
   //   no path fans the take out across the die. No reset: the value is read
   //   only after a take.
+  //   The take register is kept, so that synthesis never merges the four
+  //   lanes' copies into one, whose input is the same net: merged, one flop
+  //   by the register block drove all 192 holding registers.
   logic [47:0] value_last;
   logic        take_last;
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    take_last <= take;
+  end
+
   always_ff @(posedge clk) begin
     value_last <= value;
-    take_last <= take;
     if (take_last) begin
       held <= value_last;
     end
