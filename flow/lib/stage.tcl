@@ -30,6 +30,9 @@ foreach module $hard_blocks {
     }
 }
 
+# A level's own placement hook, sourced by its clock plan
+set clock_plan [concat flow/$block/clock.tcl [glob -nocomplain flow/$block/placement.tcl]]
+
 set picture_lefs [concat $tech_lef [cell_lefs] [lmap macro $macros {string cat $lef_dir/$macro.lef}] \
     [lsearch -all -inline -glob $view_inputs *.lef]]
 
@@ -45,21 +48,21 @@ set table [dict create \
             flow/$block/setup.tcl flow/$block/floorplan.tcl $out_dir/scan.odb $outline_inputs $view_inputs] \
         [list $out_dir/floorplan.odb $out_dir/outline.tcl]] \
     place [list [list "$openroad flow/lib/place.tcl"] \
-        [concat flow/lib/place.tcl flow/lib/stitch.tcl $common flow/$block/setup.tcl flow/$block/clock.tcl \
+        [concat flow/lib/place.tcl flow/lib/stitch.tcl $common flow/$block/setup.tcl $clock_plan \
             $sdc $out_dir/floorplan.odb $view_inputs] \
         [list $out_dir/place.odb]] \
     report [list [list "$openroad flow/lib/report.tcl" "\$PYTHON_EXE flow/lib/picture.py $out_dir/place.def $out_dir/place.png $picture_lefs"] \
-        [concat flow/lib/report.tcl flow/lib/picture.py $common flow/$block/clock.tcl $sdc $out_dir/place.odb $view_inputs] \
+        [concat flow/lib/report.tcl flow/lib/picture.py $common $clock_plan $sdc $out_dir/place.odb $view_inputs] \
         [list $out_dir/reports/place_summary.txt $out_dir/place.png]] \
     abstract [list [lmap corner {SS FF TT} {string cat "env ABSTRACT_CORNER=$corner " $openroad " flow/lib/abstract.tcl"}] \
         [concat flow/lib/abstract.tcl $common flow/$block/setup.tcl $sdc $out_dir/place.odb] \
         [concat $out_dir/abstract/$top_module.lef [lmap corner {SS FF TT} {string cat $out_dir/abstract/${top_module}_$corner.lib}]]] \
     cts [list [list "$openroad flow/lib/cts.tcl" "$openroad flow/lib/repair.tcl" "$openroad flow/lib/shift_hold.tcl"] \
         [concat flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/shift_hold.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl \
-            flow/$block/clock.tcl $sdc $out_dir/place.odb $view_inputs] \
+            $clock_plan $sdc $out_dir/place.odb $view_inputs] \
         [list $out_dir/cts.odb]] \
     groute [list [list "$openroad flow/lib/groute.tcl"] \
-        [concat flow/lib/groute.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl flow/$block/clock.tcl $sdc \
+        [concat flow/lib/groute.tcl flow/lib/edit.tcl $common flow/$block/setup.tcl $clock_plan $sdc \
             $out_dir/cts.odb $view_inputs] \
         [list $out_dir/groute.odb]] \
     droute [list [list "$openroad flow/lib/droute.tcl"] \

@@ -1,5 +1,8 @@
 # Top clock plan
 
+# The reset copies' placement, which wraps the placement stage's global placement
+source flow/top/placement.tcl
+
 # Estimate clock wires on M5 and build the tree from BUFx12
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
