@@ -689,7 +689,7 @@ proc reroute_clock_edit {script} {
 }
 
 proc after_global_route {} {
-    global clock_slew_bound
+    global clock_slew_bound clock_sink_slew_bound
     set pins [partition_clock_pins]
     report_partition_clocks $pins [partition_targets $pins [partition_neighbours $pins]] "global routes"
 
