@@ -139,6 +139,48 @@ proc time_routed {name} {
 # again), -drc (the router's marker report), -displacement (legalization's
 # limit in microns), -congestion (the global router's report).
 # Returns a dict of the cells added, the nets routed again and the markers.
+# Route, and where the router finds a pin without an access point
+# (DRT-1231), take the wires of that pin's net off and route again. The
+# policy's FF repair round stopped so on the scan input of a register that
+# the round had not touched, beside a new hold buffer; the same cure served
+# a block's hold ECO before.
+proc route_with_access_retry {report tag} {
+    set block [ord::get_db_block]
+    set capture $report.route.log
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeFileBegin $capture
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        utl::teeFileEnd
+        set channel [open $capture]
+        set text [read $channel]
+        close $channel
+        file delete $capture
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+            error $message
+        }
+        foreach {match name} $pins {
+            set cut [string last / $name]
+            set inst_name [string range $name 0 [expr {$cut - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "$tag no instance for the pin $name without access point"
+            }
+            set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "$tag $name had no access point, the wires of [expr {$net eq "NULL" ? "no net" : [$net getName]}] taken off, routing again"
+        }
+    }
+}
+
 proc legalize_edit {level edit args} {
     set options [dict merge {-tag flow: -nets {} -drc {} -displacement {} -congestion {}} $args]
     set tag [dict get $options -tag]
@@ -249,7 +291,7 @@ proc legalize_edit {level edit args} {
     puts "$tag rerouting [llength $changed] nets, $moved of them on guides other than before"
 
     set report [dict get $options -drc]
-    detailed_route -output_drc $report -verbose 1
+    route_with_access_retry $report $tag
     set markers [route_markers $report]
     puts "$tag detailed route left $markers markers"
     if {$markers > 0} {

@@ -727,4 +727,21 @@ proc after_global_route {} {
     }
     puts "clock: $left clock pins over their bound ($clock_sink_slew_bound ps at a register, $clock_slew_bound elsewhere) on global routes"
     puts "clock: global routes after the clock plan, [slack_summary]"
+
+    # Repair on the global routes, reroute, and time again, ahead of the
+    # stage's own round. Repair judges its new buffers on the routes from
+    # before, and the reroute can send a net another way: in a copy of the
+    # ninth pass the stage's one round ended at +40.2 ps by its own estimate
+    # and at -255.9 ps on the new routes, where lane 1's sts_idle ran 220 um
+    # without a repeater from a buffer that repair had stood on the old route
+    # across the policy. Each round here starts from the routes of the one
+    # before.
+    global groute_repair_rounds groute_slew_margin groute_setup_margin out_dir
+    for {set round 1} {$round <= $groute_repair_rounds} {incr round} {
+        legalize_edit global {
+            repair_design_free -slew_margin $groute_slew_margin -cap_margin 10
+            repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+        } -congestion $out_dir/reports/congestion_round$round.rpt
+        puts "route: repair round $round on the global routes, [slack_summary]"
+    }
 }

@@ -52,6 +52,10 @@ set groute_setup_margin 40
 # extracted routes, each at the end of a long top wire
 set groute_slew_margin 20
 
+# Repair setup and slew on the global routes in two rounds of the clock
+# plan's own, each on the routes of the one before, ahead of the stage's round
+set groute_repair_rounds 2
+
 # One round of routed repair, since each detailed route of the top takes
 # about 20 minutes
 set finish_rounds 1
