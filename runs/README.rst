@@ -481,6 +481,51 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - 0
      - 0
      - -
+   * - lane-9
+     - lane
+     - lane from its clock tree on the flow of dc7d275 (4 threads); signoff SIGNOFF PASS, 29 passed
+     - +14.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - -
+   * - policy-9
+     - policy
+     - policy from its clock tree on the flow of dc7d275 (6 threads); signoff SIGNOFF PASS, 29 passed
+     - +16.1
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - -
+   * - groute-9c
+     - top
+     - copy on the seventh pass's policy views: take kept, reset copies moved, two repair rounds at global route
+     - +10.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - -
+     - -
+   * - route-9a
+     - top
+     - RTL 74d1e51, flow dc7d275, on lane-9 and policy-9, through the eco stage (83 repeaters)
+     - +9.8
+     - 0
+     - +8.1 (FF, flow estimate)
+     - 0
+     - 0
+     - -
+   * - signoff-9a
+     - top
+     - signoff run signoff/top.toml -j 8 on route-9a: fails only the port-register skew (107.5 ps at SS)
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - -
+     - 0
+     - -
    * - lane-eco-1
      - lane
      - ECO stage, cone copy (5f983cd before its last edit)
@@ -572,7 +617,7 @@ on a copy of route-6: it lowered TNS but worsened the
 worst path, so it stays outside the flow and sign-off judged route-6. runs/layout/top_place.png is
 place-9 and top_route.png route-6. lane-7 to route-7e are the seventh pass
 (runs/flow/top-routing.rst, Seventh pass; runs/signoff-record.rst); the
-README's picture, runs/layout/top_gds.png, is route-8c's GDS (eighth pass, redrawn), earlier route-7a's GDS with the
+README's picture, runs/layout/top_gds.png, is route-9a's GDS (ninth pass; runs/flow/top-routing.rst, Ninth pass), earlier route-8c's GDS with the
 partitions in place (``make pictures``), beside lane_gds.png and
 policy_gds.png. lane-eco-1 and lane-eco-2 are the lane's ECO stage and
 top-eco-1 the top on it (runs/eco.rst).

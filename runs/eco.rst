@@ -548,3 +548,52 @@ shapes in both lanes' lists and none added. ``signoff run signoff/top-eco.toml
 -j 6`` on it, DRC included, passes LVS with no short and DRC; its misses are
 the base top's (setup -80.2 ps at SS, hold -1.9 ps at FF, two clock pins at
 83.9 ps at TT, one pin's slew, and ``levels``).
+
+On the lane of the ninth pass
+-----------------------------
+
+The ninth pass rebuilt the base lane with the current flow (runs/flow/
+top-routing.rst, Ninth pass), and ``make lane-eco`` ran the stage on it,
+followed by ``make signoff-lane-eco ECO_THREADS=4`` (``signoff run
+signoff/lane-eco.toml -j 4 --out build/signoff/lane-eco``). The patch found
+every cut point where it had on the earlier base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells added, resized, moved, removed
+     - 141, 0, 0, 1
+     - sign-off ``frozen``
+   * - ``eco_cells``
+     - 141 (at most 200)
+     - sign-off ``goals``
+   * - Nets rerouted
+     - 314 (287 by the stage's count)
+     - sign-off ``frozen``, stage log
+   * - Shapes on M6 to M9 that differ from the base
+     - 0 (2,400 on M6 in both)
+     - ``scripts/compare_layers.py``, sign-off ``layer/M6``
+   * - New flop
+     - ``u_blanker.b3_in_string`` on ``clknet_leaf_34_clk_regs``
+       (``clkbuf_leaf_34_clk_regs``), at (48.95, 31.18) um, scan position
+       247 from ``scan_in[1]``
+     - stage log
+   * - Stage timing after the patch
+     - SS setup +21.0 ps, hold +6.7 ps; FF hold +2.3 ps
+     - stage log
+   * - Sign-off setup SS, hold FF
+     - +13.6 ps, +5.2 ps (base on the same lane: +14.7 ps, +5.2 ps)
+     - sign-off ``slack``
+   * - Equivalence
+     - 124 of 124 outputs, 3,697 of 3,697 registers, 191 of 191 SRAM
+       inputs proved equal to the patched synthesis (``scan_en`` at 0)
+     - sign-off ``equiv``
+
+``signoff run`` ends ``SIGNOFF PASS lane-eco: 30 passed; not applicable:
+antenna, rebuilt, levels, faults``. LVS finds 0 shorts and 0 of 22,321 nets
+open, and the drop is 0.286%. This run was not recorded; runs/signoff.csv
+keeps the ``lane-eco`` row of the earlier base.

@@ -733,3 +733,142 @@ Excerpt of ``signoff run signoff/top.toml -j 8`` on route-8c::
    PASS  drc          3 of 3 items passed
    FAIL  levels       0 of 2 items passed
    SIGNOFF FAIL top-base (not signed off): 25 passed; failed: slack, clocks, levels; open: electrical, record
+
+Ninth pass
+----------
+
+The ninth pass rebuilds the lane and the policy on the current flow, so that
+their recorded sign-off runs and the top stand on one RTL, and takes run 8c's
+misses at their causes. Each fix was judged at placement or global route on a
+copy of the top built on the seventh pass's policy views, before the final
+run.
+
+Causes found in run 8c and in the copy:
+
+* **Counter take (setup, -80.2 ps in 8c).** Synthesis had merged the four
+  lanes' take registers, whose input is the same net, into one:
+  8c's netlist holds a single ``u_core_regs.g_counters[3].u_counters.take_last``,
+  placed by the register block at (223.7, 4.6) um and loading all 192 holding
+  registers. Commit 74d1e51 keeps the take register (``(* keep *)`` on its
+  block in ``rtl/top/jre_lane_counters.sv``, as the lane configuration copies
+  had it already). The top's synthesis now has four, and in the copy the take
+  path is not among the worst paths at placement, clock tree or global route.
+  The model, the vectors and the bench are unchanged (bench 11 of 11, the
+  unit bench and the counter read fault as before).
+* **Reset copies (copy, -217 ps at the clock tree).** The copy of the
+  synchronizer's last stage for stream 3's east slice stood 352 um from its
+  slice, beside two other copies whose bypass muxes share test-mode terms
+  with it; its reset reaches lane 3's ``m_axis_tready`` through the slice's
+  ready. Pinning each slice's copy in the slice's band through global
+  placement dragged the shared terms, and with them the register block's
+  copy, to the die edges (placement -727.0 ps), and was dropped. Commit
+  b2964a6 instead moves each copy and the cells it drives, after global
+  placement, to the centre of the pins they reset
+  (``flow/top/placement.tcl``): placement -0.5 ps, clock tree stage +2.7 ps
+  at SS after repair, hold +10.4 ps at SS and +4.8 ps at FF.
+* **Repair at global route (copy, -255.9 ps).** The stage's one repair round
+  ended at +40.2 ps by its own estimate and at -255.9 ps on the new routes:
+  lane 1's ``sts_idle`` ran 220 um without a repeater, from a buffer that
+  repair had stood on the net's old route. Commit dc7d275 adds two repair
+  rounds of the top's own, each on the routes of the one before: -207.3 ps
+  after the first, -0.6 ps after the second, and +10.7 ps at SS with hold
+  +19.4 ps at SS and +5.9 ps at FF after the stage's round (8c: -76.6 ps).
+* **Clock pin slew (83.9 ps at TT in 8c).** OpenSTA on 8c's final database
+  and SPEF gives two register clock pins over 60 ps at TT:
+  ``u_core_regs.g_counters[0].u_counters.redacted[0]`` (83.9 ps TT, 101.6 ps
+  SS) on the level-5 net, and ``u_apb_slave.done_rdata[27]`` (78.6 ps TT,
+  86.5 ps SS) at the end of leaf 5 of ``apb_pclk``; the eighth pass's record
+  called both counter flops, which the second is not. Every other register
+  clock pin stood at or under 50.1 ps at SS. The clock plan now repeats any
+  register clock pin over 60 ps at SS on the global routes (commit
+  74d1e51); in the copy ``clkrep_05421`` took 2 of the 6 loads of
+  ``clknet_5_11_0_clk_regs`` (131.7 ps), and no register clock pin was left
+  over the bound.
+* **Input hold at FF (-1.9 ps in 8c).** The routed repair's FF round had
+  ended at +3.6 ps, 5.5 ps better than sign-off read the same ports, since
+  sign-off picks another reference register for the port budgets. The top's
+  routed repair now repairs hold to 6 ps at FF (``finish_targets``).
+* **One slew pin (322.7 ps in 8c).** The ECO stage reports slew against
+  310 ps at the top (``eco_slew_limit``), 3% under the limit.
+
+The partitions: the lane rebuilt with the current flow on 4 threads, in a
+copy and again in the build folder, gave the same ``final.def``, ``final.v``
+and views both times, and its ``signoff run signoff/lane.toml -j 4`` on the
+current RTL ends SIGNOFF PASS (29 passed, +14.7 ps setup, +5.2 ps hold). The
+policy was rebuilt from its clock tree on 6 threads. Its routed repair's FF
+round stopped on DRT-1231 (the scan input of
+``g_bank[5].u_bank.g_queue[1].u_queue.tag_store[22]`` without an access
+point, beside a new hold buffer); the routed edit now takes that pin's net's
+wires off and routes again (commit dc7d275). Make pins each level's thread
+count (lane 4, policy 6, top 8), since routing repeats exactly only at a
+fixed count.
+
+The final run of the pass, run 9a, builds the top with the committed flow on
+the rebuilt lane's and policy's views (``FLOW_THREADS=8 tclsh
+flow/lib/stage.tcl top synth scan floorplan place report cts groute droute
+finish eco gds``). The new policy views changed what the copy had shown at
+global route:
+
+.. list-table:: Top, run 9a
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - -529.1 ps on ideal clocks (the register block's reset copy into lane
+       0's counters through a 108 fF fanout net); reset copy of stream 3's
+       east slice moved 349.3 um by the placement hook
+   * - clock tree
+     - +6.5 ps SS setup after repair, hold +16.7 ps SS and +6.8 ps FF
+   * - global route
+     - -203.1 ps SS and -204.4 ps hold before repair: the registers beside
+       the partitions run at 879 to 916 ps on global routes against 558 to
+       595 ps on placement estimates; after the clock plan -262.6 ps, after
+       the two rounds -78.2 ps, after the stage's round -78.6 ps with hold
+       +27.1 ps at SS and -59.7 ps at FF
+   * - routed repair
+     - SS -47.6 ps after its round; FF hold -50.0 ps before its round
+
+The cause of the late register tree is the route of its root nets. On the
+global routes the ``clk`` port's net, whose two loads (``clkbuf_0_clk`` and
+``clkbuf_regs_0_clk``) stand 2.5 um apart by the pin, leaves the south
+channel on M7 up to y = 64 um over the policy and back, and so does the net
+from ``clkbuf_0_clk_regs`` to the first level of the register tree
+(``clkrep_net_25643``, to y = 47 um for loads at y = 7 um). OpenSTA on the
+global routes gives ``clkbuf_0_clk_regs`` 95.3 fF of load and its load
+``clkbuf_1_1_0_clk_regs`` 241.7 ps of delay. The south channel by the
+``clk`` pin holds the APB port pins, the register block and the tree roots,
+and the global router reports no overflow there yet sends these nets over
+the policy. Routing the clock on M5 to M7 alone, on a copy of the tree
+stage, changed nothing (register latency 935.8 against 908.1 ps, worst
+setup -266.4 against -203.1 ps). What the root nets need, a route reserved
+in the south channel or the roots moved out of it, was not tried in this
+pass.
+
+Through detailed route (0 markers), the routed repair and the eco stage, run
+9a ends at +9.8 ps setup at SS (83 repeaters in 79 chains; -27.9 ps before
+the eco stage, -47.6 ps after the routed repair's SS round, whose FF round
+then added hold buffers on 1,837 nets) and +8.1 ps hold at FF on the flow's
+extraction. ``signoff run signoff/top.toml -j 8`` on it passes setup at SS
+(+9.8 ps), hold at FF (+8.7 ps), the clock-pin slew (47.9 ps at TT), the
+electrical limits, DRC, LVS, IR drop (1.673%) and ``levels`` on the lane and
+policy runs of this pass, and fails one target, the port-register skew.
+The other failures it lists are the pending rows of run 8c that nothing
+fails under any more; ``signoff/pending`` now holds run 9a's rows. The
+project's own checks on run 9a: flat timing +23.1 ps setup at SS and +4.4 ps
+hold at FF (views: +9.8 and +8.7 ps); boundary skew -70.3 ps at SS on lane 2
+(over the 53 ps limit), -49.6 ps at TT and -36.3 ps at FF; SLVT 1.7%;
+check-floorplan-top 7 of 7; scan shift 54 of 54; four-state reset 85 of 85;
+no partition pin on a long net over 320 ps. The ECO lane merged into run 9a
+(``make top-lane-eco``) adds no M6 shape, and its sign-off has the base top's
+one miss.
+
+Excerpt of ``signoff run signoff/top.toml -j 8`` on route-9a::
+
+   FAIL  clocks       13 of 17 items passed
+         fail port_skew/func/SS/clk: 0.10747 ns (at most 0.0533), u_core_regs.g_counters[2].u_counters.beats[25]$_SDFF_PN0_/CLK at 0.7968, mean 0.6893; 197 of 1197 port registers over
+         fail port_skew/func/TT/clk: 0.096985 ns (at most 0.0533), ...; 106 of 1197 port registers over
+         fail port_skew/func/FF/clk: 0.090682 ns (at most 0.0533), ...; 103 of 1197 port registers over
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... setup_slack_ns=0.009843 hold_slack_ns=0.008717 timed_endpoints=18652 ...
