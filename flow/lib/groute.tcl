@@ -5,8 +5,16 @@ source flow/lib/edit.tcl
 
 open_timed $out_dir/cts.odb func 0
 
-# Route signals from M2 and the clock from M4, up to the level's top layer
-set_global_routing_layer_adjustment M2-$max_layer 0.25
+# Route signals from M2 and the clock from M4, up to the level's top layer.
+# Each layer keeps a quarter of its tracks in hand unless the level sets its
+# own adjustments (groute_adjustments, layer range and fraction pairs).
+if {[info exists groute_adjustments]} {
+    foreach {layers fraction} $groute_adjustments {
+        set_global_routing_layer_adjustment $layers $fraction
+    }
+} else {
+    set_global_routing_layer_adjustment M2-$max_layer 0.25
+}
 file mkdir $out_dir/reports
 global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
     -congestion_report_file $out_dir/reports/congestion.rpt -verbose

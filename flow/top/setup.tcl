@@ -70,3 +70,12 @@ set finish_targets {SS 12 FF 6}
 # sign-off read one data pin of run 8c at 322.7 ps against 320 ps where the
 # stage found no violation
 set eco_slew_limit 310
+
+# Keep tracks in hand on M2 and M3 alone. With a quarter of every layer kept,
+# the global router sent the clk port's net and the register tree root's
+# first-level net out of the south channel on M7 over the policy (run 9a),
+# and the top's registers ran 908 ps late on the global routes and spread
+# 247 ps at SS. On a copy of run 9a's tree stage, 0.35 on M2 and M3 and none
+# above gave 609 ps and -7.3 ps of setup before repair (0.1 on every layer:
+# 618 ps, -11.8 ps; the quarter: 908 ps, -203.1 ps).
+set groute_adjustments {M2-M3 0.35 M4-M7 0.0}

@@ -872,3 +872,33 @@ Excerpt of ``signoff run signoff/top.toml -j 8`` on route-9a::
    PASS  lvs          7 of 7 items passed
    PASS  drc          3 of 3 items passed
    figures: ... setup_slack_ns=0.009843 hold_slack_ns=0.008717 timed_endpoints=18652 ...
+
+The route of the clock's root nets follows from the global router's track
+reserve. On copies of run 9a's tree stage (``global_route`` alone, then
+OpenSTA on the global routes, 3 threads each), the latency of a register
+beside lane 2 and the worst setup before any repair were:
+
+.. list-table:: Global route of run 9a's tree stage, by layer adjustment
+   :header-rows: 1
+
+   * - Adjustment
+     - Register latency (ps)
+     - Worst setup (ps)
+   * - 0.25 on M2 to M7 (run 9a)
+     - 908.1
+     - -203.1
+   * - 0.25, clock on M5 to M7 only
+     - 935.8
+     - -266.4
+   * - 0.10 on M2 to M7
+     - 617.8
+     - -11.8
+   * - 0.35 on M2 and M3, none on M4 to M7
+     - 609.3
+     - -7.3
+
+The flow now lets a level set its own adjustments (``groute_adjustments``),
+and the top takes the last row (commit after c6ce4d2). Run 9b, the top from
+its global route on that flow, was started at the end of this pass; its
+figures are not in these records, and the top's figures above and in the
+README are run 9a's, whose global route kept a quarter of every layer.
