@@ -898,7 +898,17 @@ beside lane 2 and the worst setup before any repair were:
      - -7.3
 
 The flow now lets a level set its own adjustments (``groute_adjustments``),
-and the top takes the last row (commit after c6ce4d2). Run 9b, the top from
-its global route on that flow, was started at the end of this pass; its
-figures are not in these records, and the top's figures above and in the
-README are run 9a's, whose global route kept a quarter of every layer.
+and the top takes the last row (commit a114990). Run 9b is the top from its
+global route on that flow, on run 9a's tree stage: global route +11.6 ps at
+SS after repair, hold +19.9 ps at SS and +7.7 ps at FF, the registers beside
+the partitions at 581 to 617 ps; routed repair SS +16.8 ps after its round,
+then its FF round (hold -51.5 ps before it) put hold buffers on the input
+ports' paths into the west slices, and the eco stage ended at -109.3 ps.
+``signoff run signoff/top.toml -j 12 --only slack,clocks --out
+build/signoff-top-9b`` (no sign-off, two checks) reads setup at SS -59.3 ps
+on 49 endpoints (``s3_axis_tvalid`` into ``u_west_slice.entry[89]`` through
+five hold buffers) and port-register skew 66.1 ps at SS, 60.9 ps at TT and
+58.0 ps at FF (75 of 1,197 port registers over; run 9a: 107.5 ps, 197 over).
+The west slices' leaves run 123 ps ahead of the port budgets' reference
+register, so their input paths need hold buffers at FF that then cost setup
+at SS. The top's figures above and in the README are run 9a's.
