@@ -553,6 +553,42 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - not run
      - -
+   * - lane-eco-9
+     - lane
+     - ECO stage on lane-9 (make lane-eco), signoff: SIGNOFF PASS, 30 passed
+     - +13.6
+     - 0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 141 cells added
+   * - top-eco-9a
+     - top
+     - route-9a with lane-eco-9 merged (make top-lane-eco), signoff with DRC: fails only the port-register skew
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - -
+     - 0
+     - -
+   * - route-9b
+     - top
+     - route-9a's tree stage, global route with tracks kept on M2 and M3 alone (a114990), through the eco stage
+     - -109.3
+     - -6,184.1
+     - +0.2 (FF, flow estimate)
+     - 0
+     - 0
+     - -
+   * - signoff-9b
+     - top
+     - signoff --only slack,clocks on route-9b (no sign-off): port skew 66.1 ps (75 over)
+     - -59.3
+     - -1,237
+     - -
+     - -
+     - -
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -619,5 +655,6 @@ place-9 and top_route.png route-6. lane-7 to route-7e are the seventh pass
 (runs/flow/top-routing.rst, Seventh pass; runs/signoff-record.rst); the
 README's picture, runs/layout/top_gds.png, is route-9a's GDS (ninth pass; runs/flow/top-routing.rst, Ninth pass), earlier route-8c's GDS with the
 partitions in place (``make pictures``), beside lane_gds.png and
-policy_gds.png. lane-eco-1 and lane-eco-2 are the lane's ECO stage and
-top-eco-1 the top on it (runs/eco.rst).
+policy_gds.png. lane-eco-1, lane-eco-2 and lane-eco-9 are the lane's ECO stage and
+top-eco-1 and top-eco-9a the top on it (runs/eco.rst). lane-9 to signoff-9b are
+the ninth pass (runs/flow/top-routing.rst, Ninth pass).

@@ -597,3 +597,10 @@ every cut point where it had on the earlier base:
 antenna, rebuilt, levels, faults``. LVS finds 0 shorts and 0 of 22,321 nets
 open, and the drop is 0.286%. This run was not recorded; runs/signoff.csv
 keeps the ``lane-eco`` row of the earlier base.
+
+The top of run 9a with this ECO lane merged in (``make top-lane-eco``, then
+``make signoff-top-eco``, DRC included) adds no M6 shape
+(``top_eco_gds_check.py``: 196 shapes in both lanes' lists), passes DRC and
+LVS, setup at SS (+9.8 ps) and hold at FF (+8.7 ps), and fails the base top's
+one miss, the port-register skew (107.5 ps at SS); its other listed failures
+were run 8c's pending rows, since removed.
