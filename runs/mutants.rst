@@ -270,3 +270,18 @@ harnesses write out, and the link from each harness to the engine (which
 modules read the mutated outputs, and that all core reset copies leave reset in
 one cycle) is read from the RTL, not checked. The ``rule_start`` check models
 the APB side by its rules on ``req`` rather than with its own clock.
+
+Ninth pass
+----------
+
+The whole sign-off runs of the ninth pass (``build/signoff/lane-base``,
+``policy-base`` and ``top-base``, the top on run 9a with the kept take
+register of commit 74d1e51) drew these mutants. The top leaves survivors 13,
+92 and 103, each proved above (96.7% and 90%); top 14 is caught. The lane
+leaves 100% and 95% (survivor 102), the policy 93.3% and 90% (survivors 0,
+earlier draws of the same commits' RTL, proved above::
+
+   PASS  mutants      2 of 2 items passed, 1075 s
+         note: survivor 13 (all): ... u_stack.issued_kept stuck at 1 ...
+         note: survivor 92 (control): ... u_lane3.u_lookup.lkq_valid stuck at 0 in '!lkq_valid' ...
+         note: survivor 103 (control): ... '!lkr_valid' stuck at 0, in the logic of u_policy.g_lane[3].u_join.take
