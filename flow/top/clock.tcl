@@ -679,6 +679,225 @@ proc repeat_slow_clock_loads {} {
     return $made
 }
 
+# Delay buffers that line the port registers up on the global routes: the
+# BUFx4 of the partition chains, ahead of a clock buffer's input
+set port_delay_buffer BUFx4_ASAP7_75t_L
+set port_delay_step 28.0
+
+# The top's registers on clk that start or end a path at a port, as the
+# port budgets time them: the endpoints of the inputs' paths and the
+# startpoints of the outputs'. The reset and the test controls are left out,
+# since func mode holds the test controls by case analysis and the reset's
+# paths carry a delay limit of their own.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(rst_n|apb_|scan_en$|test_mode$|scan_in\[24\])} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp {^(apb_|irq|scan_out\[24\])} [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set clocked [register_arrivals]
+    set found {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set clock_pin [[$pin instance] find_pin CLK]
+        if {$clock_pin ne "NULL" && $clock_pin ne "" && [dict exists $clocked [get_full_name $clock_pin]]} {
+            dict set found [get_full_name $clock_pin] 1
+        }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {[dict exists $clocked [get_full_name $pin]]} {
+            dict set found [get_full_name $pin] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# The SS arrival (ps) at each of the top's register clock pins on clk; the
+# partitions' clock pins are left out, as in the port budgets' mean
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    return $arrivals
+}
+
+# Report how far the port registers stand from the registers' mean arrival
+proc report_port_registers {ports stage} {
+    set arrivals [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+    set offsets {}
+    foreach name $ports {
+        if {[dict exists $arrivals $name]} {
+            lappend offsets [expr {[dict get $arrivals $name] - $mean}]
+        }
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "clock: %d port registers %+.1f to %+.1f ps from the mean %.1f ps of %d registers, %d beyond 40 ps, %s" \
+        [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $mean [dict size $arrivals] \
+        [llength [lmap offset $offsets {expr {abs($offset) > 40 ? 1 : [continue]}}]] $stage]
+    return [tcl::mathfunc::max [expr {abs([lindex $offsets 0])}] [expr {abs([lindex $offsets end])}]]
+}
+
+# Line the register tree up at its latest port register on the global routes
+#   The port budgets count from the registers' mean arrival, and sign-off
+#   holds the port registers within 53.3 ps of it. The tree builder balances
+#   on placement estimates. On run 9b's extracted routes sign-off read the
+#   port registers up to 66.1 ps from the mean at SS, and the FF round of
+#   the routed repair found hold misses of up to 51.5 ps on the input paths
+#   into the west slices at the die's west edge, so their registers ran late
+#   against the port budgets' reference register; the hold buffers it added
+#   then missed setup at SS by 59.3 ps.
+#   The tree cannot be made faster, so each subtree of the register tree
+#   whose registers all stand at least a delay step before the latest port
+#   register waits behind as many delay buffers as fit, from the root down,
+#   so that each buffer delays as much of the tree as it can. A subtree that
+#   also clocks a partition pin is left alone: the partition chains share
+#   the root, and their own delay buffers follow the registers later.
+proc balance_port_registers {ports round} {
+    global port_delay_buffer port_delay_step
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [register_arrivals]
+    set anchor -1e30
+    foreach name $ports {
+        if {[dict exists $arrivals $name]} {
+            set anchor [expr {max($anchor, [dict get $arrivals $name])}]
+        }
+    }
+    if {$anchor < -1e29} {
+        error "clock: no arrival at any of [llength $ports] port registers"
+    }
+
+    # Build the tree from the register clock pins up to the port: each net's
+    # parent, driver and children, and the room that its registers leave
+    set parent {}
+    set driver {}
+    set children {}
+    set room {}
+    dict for {name arrival} $arrivals {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net [$iterm getNet]
+        set slack [expr {$anchor - $arrival}]
+        while {$net ne "NULL"} {
+            set key [$net getName]
+            dict set room $key [expr {[dict exists $room $key] ? min([dict get $room $key], $slack) : $slack}]
+            if {[dict exists $parent $key]} {
+                set net NULL
+                continue
+            }
+            set source [net_driver $net]
+            if {$source eq "NULL" || ![is_buffer [$source getInst]]} {
+                dict set parent $key ""
+                dict set driver $key ""
+                set net NULL
+                continue
+            }
+            set above [[[$source getInst] findITerm A] getNet]
+            dict set parent $key [$above getName]
+            dict set driver $key [$source getInst]
+            dict lappend children [$above getName] $key
+            set net $above
+        }
+    }
+    # Mark the nets with a load outside the register tree, then take each
+    # subtree's least room and any such load up to its root
+    set members {}
+    foreach key [dict keys $parent] {
+        dict set members $key 1
+    }
+    set foreign {}
+    foreach key [dict keys $parent] {
+        set net [$block findNet $key]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                dict set foreign $key 1
+            } elseif {[is_buffer $inst]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out eq "NULL" || ![dict exists $members [$out getName]]} {
+                    dict set foreign $key 1
+                }
+            } elseif {![$master isSequential]} {
+                dict set foreign $key 1
+            }
+        }
+    }
+    proc subtree_fix {key} {
+        upvar 1 children children room room foreign foreign
+        set least [dict get $room $key]
+        set outside [dict exists $foreign $key]
+        if {[dict exists $children $key]} {
+            foreach child [lsort -unique [dict get $children $key]] {
+                lassign [subtree_fix $child] child_room child_outside
+                set least [expr {min($least, $child_room)}]
+                set outside [expr {$outside || $child_outside}]
+            }
+        }
+        dict set room $key $least
+        if {$outside} {
+            dict set foreign $key 1
+        }
+        return [list $least $outside]
+    }
+    set roots [lmap key [dict keys $parent] {expr {[dict get $parent $key] eq "" ? $key : [continue]}}]
+    foreach key $roots {
+        subtree_fix $key
+    }
+
+    # From the roots down, delay each subtree by the whole steps its room
+    # allows, and its children by what is left
+    set queue [lmap key $roots {list $key 0.0}]
+    set added 0
+    set subtrees 0
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry key shift
+        set left [expr {[dict get $room $key] - $shift}]
+        set count 0
+        if {![dict exists $foreign $key] && [dict get $driver $key] ne ""} {
+            set count [expr {max(0, int(floor($left / $port_delay_step)))}]
+        }
+        if {$count > 0} {
+            set inst [dict get $driver $key]
+            lassign [$inst getLocation] x y
+            set load [$inst findITerm A]
+            for {set k 0} {$k < $count} {incr k} {
+                incr ::clock_delay_index
+                set load [clock_buffer_before $load $port_delay_buffer \
+                    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] clkdly_port_$::clock_delay_index]
+            }
+            incr added $count
+            incr subtrees
+            set shift [expr {$shift + $count * $port_delay_step}]
+        }
+        if {[dict exists $children $key]} {
+            foreach child [lsort -unique [dict get $children $key]] {
+                lappend queue [list $child $shift]
+            }
+        }
+    }
+    puts [format "clock: round %d lines the registers up at %.1f ps, the latest port register: %d delay buffers ahead of %d subtrees" \
+        $round $anchor $added $subtrees]
+    return $added
+}
+
 # Legalize an edit and reroute what it touched, then time on the new routes
 proc reroute_clock_edit {script} {
     global_route -start_incremental
@@ -704,6 +923,20 @@ proc after_global_route {} {
             set made [repeat_slow_clock_loads]
         }
         if {$made == 0} {
+            break
+        }
+    }
+
+    # Line the register tree up at its latest port register, in rounds
+    set ports [port_register_pins]
+    report_port_registers $ports "global routes"
+    for {set round 1} {$round <= 3} {incr round} {
+        set added 0
+        reroute_clock_edit {
+            set added [balance_port_registers $ports $round]
+        }
+        report_port_registers $ports "global routes, round $round"
+        if {$added == 0} {
             break
         }
     }
