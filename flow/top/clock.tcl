@@ -835,7 +835,12 @@ proc balance_port_registers {ports round} {
                     dict set foreign $key 1
                 }
             } elseif {![$master isSequential]} {
-                dict set foreign $key 1
+                # The tree builder's dummy loads drive nothing and stay in the leaf
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        dict set foreign $key 1
+                    }
+                }
             }
         }
     }
