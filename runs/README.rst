@@ -589,6 +589,69 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - -
      - -
+   * - lane-10
+     - lane
+     - lane from an empty build folder on the flow of 08cad5c (4 threads); signoff --record: SIGNOFF PASS, 28 passed
+     - +14.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - -
+   * - policy-10
+     - policy
+     - policy from an empty build folder (6 threads); signoff --record: SIGNOFF PASS, 28 passed
+     - +16.1
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - -
+   * - lane-eco-10
+     - lane
+     - ECO stage on lane-10 (make lane-eco, 4 threads), signoff --record: SIGNOFF PASS, 29 passed
+     - +13.6
+     - 0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 141 cells added
+   * - groute-10a
+     - top
+     - top from an empty build folder through global route, port registers lined up (3681e86): 27 port registers left at -55.3 ps
+     - +10.7
+     - 0
+     - +8.1 (FF, flow estimate)
+     - 0
+     - -
+     - -
+   * - route-10b
+     - top
+     - groute-10a's tree stage, global route on 5748275 (port registers -15.0 to +14.3 ps), through the eco stage and GDS
+     - +8.6
+     - 0
+     - +1.9 (FF, flow estimate)
+     - 0
+     - 0
+     - -
+   * - signoff-10b
+     - top
+     - signoff run signoff/top.toml -j 8 --record on route-10b: SIGNOFF PASS, 29 passed; port skew 30.3 ps at SS
+     - +30.1
+     - 0
+     - +1.9 (FF)
+     - -
+     - 0
+     - -
+   * - top-eco-10b
+     - top
+     - route-10b with lane-eco-10 merged (make top-lane-eco), signoff -j 6 --record with DRC: SIGNOFF PASS, 30 passed
+     - +30.1
+     - 0
+     - +1.9 (FF)
+     - -
+     - 0
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -657,4 +720,6 @@ README's picture, runs/layout/top_gds.png, is route-9a's GDS (ninth pass; runs/f
 partitions in place (``make pictures``), beside lane_gds.png and
 policy_gds.png. lane-eco-1, lane-eco-2 and lane-eco-9 are the lane's ECO stage and
 top-eco-1 and top-eco-9a the top on it (runs/eco.rst). lane-9 to signoff-9b are
-the ninth pass (runs/flow/top-routing.rst, Ninth pass).
+the ninth pass (runs/flow/top-routing.rst, Ninth pass). lane-10 to top-eco-10b are
+the tenth pass, every level built from an empty build folder
+(runs/flow/top-routing.rst, Tenth pass; runs/eco.rst).

@@ -604,3 +604,29 @@ The top of run 9a with this ECO lane merged in (``make top-lane-eco``, then
 LVS, setup at SS (+9.8 ps) and hold at FF (+8.7 ps), and fails the base top's
 one miss, the port-register skew (107.5 ps at SS); its other listed failures
 were run 8c's pending rows, since removed.
+
+On the tenth pass's clean build
+-------------------------------
+
+The tenth pass built the base lane again from an empty build folder
+(runs/flow/top-routing.rst, Tenth pass), and ``make lane-eco`` (4 threads)
+then ``signoff run signoff/lane-eco.toml -j 4 --out build/signoff/lane-eco
+--record`` ran on it. The stage gave the ninth pass's figures: 141 cells
+added, 0 resized, 1 swept, 287 nets rerouted, 0 markers, stage timing SS
++21.0 ps and hold +6.7 ps, FF hold +2.3 ps. Sign-off ends ``SIGNOFF PASS
+lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record`` with setup +13.6 ps at SS, hold +5.2 ps at FF and ``eco_cells`` 141;
+its figures are recorded in runs/signoff.csv and equal the recorded row
+before it. Scan shift through every chain of the ECO netlist
+(``make scan-lane-eco``) passes 12 of 12.
+
+The top of run 10b with this ECO lane merged in (``make top-lane-eco``,
+whose check of the merged GDS against the lanes' M6 lists passed) and
+``signoff run signoff/top-eco.toml -j 6 --out build/signoff/top-eco
+--record`` ends ``SIGNOFF PASS top-eco: 30 passed; not applicable: antenna,
+rebuilt, faults, record``: DRC and LVS pass, ``frozen`` 21 of 21, setup at SS
++30.1 ps and hold at FF +1.9 ps as in the base top, and the port-register
+skew passes. Its mutant draw passes (2 of 2 items) and leaves survivors 12,
+13, 92, 103 and 105; 13, 92 and 103 are the base top's, proved equivalent,
+and 12 and 105, in the ECO's blanker, have neither a test nor a proof yet
+(runs/mutants.rst, Tenth pass).

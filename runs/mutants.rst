@@ -285,3 +285,26 @@ earlier draws of the same commits' RTL, proved above::
          note: survivor 13 (all): ... u_stack.issued_kept stuck at 1 ...
          note: survivor 92 (control): ... u_lane3.u_lookup.lkq_valid stuck at 0 in '!lkq_valid' ...
          note: survivor 103 (control): ... '!lkr_valid' stuck at 0, in the logic of u_policy.g_lane[3].u_join.take
+
+Tenth pass
+----------
+
+The whole sign-off runs of the tenth pass, every level built from an empty
+build folder, drew these mutants. The top (``build/signoff/top-base``, run
+10b) leaves survivors 13, 92 and 103, each proved above, as in the ninth
+pass. The lane-eco run leaves survivor 103, ``u_lookup.send`` stuck at 1 in
+the ECO copy of ``jre_lookup_port.sv``, the mutant that the base lane's draw
+numbers 102; its proof above ran on the base module, and the ECO copy of
+that file differs from the base, so the proof was not run on the ECO copy.
+
+The ECO top (``build/signoff/top-eco``) passes the check (2 of 2 items) and
+leaves survivors 12, 13, 92, 103 and 105::
+
+   note: survivor 12 (all): .../eco/rtl/lane/jre_blanker_depth.sv:58: u_lane0.u_blanker.u_depth.depth_in[3] inverted in 'depth_in + {{4{level_before[8][4]}}, level_before[8]}', in the logic of u_lane0.u_blanker.u_depth.depth_out
+   note: survivor 105 (control): .../eco/rtl/lane/jre_blanker.sv:312: u_lane3.u_blanker.b2_moves inverted as the condition of 'end else if (b2_moves) begin', in the logic of u_lane3.u_blanker.b2_limit
+
+Survivors 12 and 105 lie in the ECO's blanker. Neither has a test that kills
+it or a proof that it is equivalent: both are open. Survivor 105 changes
+when B2 loads its depth and limit registers, which the ECO depth vectors
+should see, so its survival points at a gap in those vectors rather than at
+an equivalent mutant; this was found by reading the draw and was not run.

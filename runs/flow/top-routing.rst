@@ -909,6 +909,143 @@ build/signoff-top-9b`` (no sign-off, two checks) reads setup at SS -59.3 ps
 on 49 endpoints (``s3_axis_tvalid`` into ``u_west_slice.entry[89]`` through
 five hold buffers) and port-register skew 66.1 ps at SS, 60.9 ps at TT and
 58.0 ps at FF (75 of 1,197 port registers over; run 9a: 107.5 ps, 197 over).
-The west slices' leaves run 123 ps ahead of the port budgets' reference
-register, so their input paths need hold buffers at FF that then cost setup
-at SS. The top's figures above and in the README are run 9a's.
+The hold misses on the west slices' input paths mean that their registers
+ran late at FF against the port budgets' reference register, so their input
+paths needed hold buffers at FF that then cost setup at SS. The top's
+figures above are run 9a's; the tenth pass below replaces them.
+
+Tenth pass
+----------
+
+The tenth pass builds every level from an empty build folder with the
+committed flow at the pinned thread counts (lane 4, policy 6, top 8):
+``make views-lane views-policy gds-lane gds-policy``, then ``make cts-top``
+and ``tclsh flow/lib/stage.tcl top groute droute finish eco gds`` with
+``FLOW_THREADS=8``, the same stages that ``make gds-top`` runs, split so that
+the top could be judged at global route. The lane and the policy came out as
+in the ninth pass: ``signoff run`` on each ends SIGNOFF PASS with the same
+slack (lane +14.7 / +5.2 ps, policy +16.1 / +4.4 ps), and both runs are
+recorded (``--record``).
+
+The top's port-register skew is taken at its cause on the global routes.
+Run 9b had shown that the tree builder's balance, made on placement
+estimates, does not hold on the routes: the registers at the die edges run
+late. On this pass's global routes, before any change, the 1,197 port
+registers stood -19.7 to +62.2 ps from the mean arrival of the top's 3,871
+registers at SS (153 of them over 40 ps), although every clock pin was under
+its slew bound. The tree cannot be made faster, so the clock plan now delays
+the rest of the tree to meet its latest port register (commit 3681e86):
+each subtree of the register tree whose registers all stand at least one
+step (28 ps, a BUFx4) before the latest port register waits behind as many
+delay buffers as fit, from the root down, so that each buffer delays as much
+of the tree as it can; subtrees that also clock a partition pin are left
+alone, and the partition chains then follow the registers with their own
+delay buffers. Three rounds, each on the routes of the one before.
+
+.. list-table:: Top, tenth pass, at global route (SS, func)
+   :header-rows: 1
+
+   * - Run
+     - Port registers from the mean
+     - Delay buffers
+     - After the stage's repair
+   * - 10a (commit 3681e86)
+     - -19.7 / +62.2 ps before; -55.3 / +17.1 ps after three rounds
+       (27 port registers under -40 ps)
+     - 358
+     - setup +10.7 ps, hold +8.5 ps SS and +8.1 ps FF, 942 hold buffers
+   * - 10b (commit 5748275)
+     - -19.7 / +62.2 ps before; -15.0 / +14.3 ps after three rounds
+     - 145
+     - setup +38.7 ps, hold +22.0 ps SS and +7.7 ps FF, 526 hold buffers
+
+In run 10a the leaves of the 27 early port registers each drive a dummy load
+of the tree builder (``clkload*``, an inverter with no output), which the
+step counted as a load outside the register tree and so left those leaves
+without delay buffers. Commit 5748275 keeps such loads in their leaf; run
+10b is the global route of the same tree stage on that flow. Its partition
+clock pins end within 13.3 ps of their targets (7 delay buffers each), and
+no clock pin is over its slew bound.
+
+Run 10b through the later stages: detailed route 0 markers; routed repair
+SS +6.3 ps before and +17.1 ps after its round, FF hold -8.1 ps before its
+round (run 9b: -51.5 ps) and +1.6 ps after it (446 hold buffers); eco
+stage 95 repeaters in 95 chains, +8.6 ps at SS and +1.9 ps hold at FF on
+the flow's extraction; GDS.
+
+``signoff run signoff/top.toml -j 8 --record`` on run 10b (RTL of commit
+74d1e51, flow of commit 5748275, build/signoff/top-base) ends
+``SIGNOFF PASS top-base: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``, and its figures are recorded in
+runs/signoff.csv:
+
+.. list-table:: Top, run 10b, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Run 10b
+     - Run 9a
+   * - Setup at SS (func)
+     - +30.1 ps
+     - +9.8 ps
+   * - Hold at FF (func)
+     - +1.9 ps
+     - +8.7 ps
+   * - Port-register skew, clk, func (SS / TT / FF)
+     - 30.3 / 25.6 / 23.1 ps, 0 of 1,197 over 53.3 ps
+     - 107.5 / 97.0 / 90.7 ps, 197 over
+   * - Mean register arrival at SS
+     - 646.3 ps
+     - 689.3 ps
+   * - Clock-pin slew at TT
+     - 36.6 ps
+     - 47.9 ps
+   * - IR drop
+     - 1.673%
+     - 1.673%
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
+
+Excerpt::
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   figures: ... setup_slack_ns=0.03008 hold_slack_ns=0.00188 timed_endpoints=18652 ...
+   SIGNOFF PASS top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The hold margin at FF is thin: 1.9 ps on the flow's extraction and at
+sign-off alike. The routed repair's FF round ended at +1.6 ps against its
+target of 6 ps (446 hold buffers, ``-max_buffer_percent 10``). It is not a
+miss, but a later change that moves the top's clock by a few picoseconds
+can turn it into one.
+
+The project's own checks on run 10b (``make -k flat-timing clock-skew-top-SS
+clock-skew-top-TT clock-skew-top-FF slvt-share-top long-nets
+check-floorplan-top``, ``scripts/scan_shift.sh top --netlist
+build/top/final.v``, ``scripts/reset_xcheck.sh``, one thread each): flat
+timing +23.1 ps setup at SS and +1.9 ps hold at FF, no violation (views:
++29.9 and +1.9 ps); boundary skew, the top's registers against each
+partition's port registers, at most 15.9 ps at SS (lane 0), 25.4 ps at TT
+(lane 3) and 33.4 ps at FF (lane 3), all within 53 ps (run 9a: -70.3 ps at
+SS on lane 2); SLVT 0.4% of the top's cells; no partition pin on a long net
+over 320 ps (697 nets of 100 um or more); check-floorplan-top 7 of 7 with
+4,117 of 4,117 registers on chains; scan shift 54 of 54 chains; four-state
+reset 85 of 85.
+
+Repeatability of the build: the top's stages from placement to the tree
+ran on the clock plan of commit 3681e86, and only the stages from global
+route on commit 5748275. In a second worktree at commit 5748275, with a copy
+of this build, ``make gds-top`` ran the placement, report and tree stages
+again (their input hashes had changed with ``flow/top/clock.tcl``); the new
+``cts.odb`` was equal byte for byte to the one the run had used, so the
+stage runner found global route and every later stage up to date, and the
+two ``final.def`` are equal. ``make bump-sources`` on the same floorplan
+moved four of the 102 VDD feed points from x = 234.28 to 221.78 um, the
+other strap at the same distance from the bump (the committed file dated
+from the third pass); the regenerated file is committed, and
+``signoff run signoff/top.toml --only ir`` on it reads 1.673% as before
+(build/signoff-top-ir, no sign-off). The whole-run verdict above was read
+with the earlier file.
+
