@@ -304,7 +304,11 @@ leaves survivors 12, 13, 92, 103 and 105::
    note: survivor 105 (control): .../eco/rtl/lane/jre_blanker.sv:312: u_lane3.u_blanker.b2_moves inverted as the condition of 'end else if (b2_moves) begin', in the logic of u_lane3.u_blanker.b2_limit
 
 Survivors 12 and 105 lie in the ECO's blanker. Neither has a test that kills
-it or a proof that it is equivalent: both are open. Survivor 105 changes
-when B2 loads its depth and limit registers, which the ECO depth vectors
-should see, so its survival points at a gap in those vectors rather than at
-an equivalent mutant; this was found by reading the draw and was not run.
+it or a proof that it is equivalent: both are open. By reading the ECO's
+blanker (not run): survivor 105 loads lane 3's ``b2_limit`` in the cycles
+where B2 does not move instead of those where it does, which differs only
+when a document's first beat moves through B2 right after the last beat of
+the document before it, with a changed limit; that is the case that caught
+top 104 in the base draw (lane 3's limit changed after a first beat of
+spaces, the next document waiting behind the first one's last key), so the
+ECO vectors appear to lack a document of that shape on lane 3.
