@@ -652,6 +652,15 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - -
+   * - release-10b
+     - all
+     - signoff run --release on lane-10, lane-eco-10, policy-10, route-10b and top-eco-10b: SIGNOFF PASS at each (29, 30, 29, 30 and 31 passed)
+     - +30.1 (top)
+     - 0
+     - +1.9 (FF, top)
+     - -
+     - 0
+     - -
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
