@@ -83,14 +83,47 @@ signoff-lane signoff-policy signoff-top: signoff-%: gds-%
 bump-sources: floorplan-top
 	$(OPENROAD) scripts/bump_sources.tcl
 
-signoff: flow bump-sources
-	$(MAKE) signoff-lane signoff-policy
-	$(MAKE) signoff-top
-	$(MAKE) check-floorplan own-checks
+# Both revisions from an empty build folder: every level's flow, the ECO lane
+# and the top on its views, signoff run with the release bars on each level
+# and revision, then the project's own checks on each revision. The targets
+# below follow their inputs, so that make -j3 runs the partitions, the ECO
+# lane and the sign-off runs side by side at the pinned thread counts.
+SIGNOFF_MODE ?= --release
+OWN_CHECK_THREADS ?= 2
+RELEASE_RUNS := release-lane release-policy release-lane-eco release-top release-top-eco
+
+.PHONY: $(RELEASE_RUNS) release-top-lane-eco release-checks release-checks-eco
+
+signoff: $(RELEASE_RUNS) release-checks release-checks-eco
+
+release-lane: gds-lane
+	signoff run signoff/lane.toml -j $(LANE_THREADS) $(SIGNOFF_MODE)
+
+release-policy: gds-policy
+	signoff run signoff/policy.toml -j 4 $(SIGNOFF_MODE)
+
+release-lane-eco: lane-eco release-lane
+	signoff run signoff/lane-eco.toml -j $(ECO_THREADS) --out build/signoff/lane-eco $(SIGNOFF_MODE)
+
+release-top: gds-top bump-sources release-lane release-policy
+	signoff run signoff/top.toml -j $(TOP_THREADS) $(SIGNOFF_MODE)
+
+release-top-lane-eco: gds-top lane-eco
+	$(MAKE) top-lane-eco
+
+release-top-eco: release-top-lane-eco release-lane-eco release-policy
+	signoff run signoff/top-eco.toml -j $(TOP_ECO_THREADS) --out build/signoff/top-eco $(SIGNOFF_MODE)
+
+release-checks: gds-top
+	$(MAKE) -k FLOW_THREADS=$(OWN_CHECK_THREADS) check-floorplan own-checks
 	scripts/scan_shift.sh lane --netlist build/lane/final.v
 	scripts/scan_shift.sh policy --netlist build/policy/final.v
 	scripts/scan_shift.sh top --netlist build/top/final.v
 	scripts/reset_xcheck.sh
+
+release-checks-eco: release-top-lane-eco
+	$(MAKE) -k FLOW_THREADS=$(OWN_CHECK_THREADS) own-checks-eco
+	$(MAKE) scan-lane-eco
 
 # Floorplan and scan targets of each placed level
 check-floorplan-lane check-floorplan-policy check-floorplan-top: check-floorplan-%:

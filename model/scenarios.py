@@ -655,6 +655,9 @@ class Depth(Scenario):
     seed = 15
     limits = (3, 1, 8, 256)
     sweep = (1, 2, 7, 8, 9, 15, 16, 17, 31, 32, 33, 63, 64, 100, 255, 256)
+    # Second to fifth beats of a rebase for the ECO: scalars and a string past a limit of 3,
+    # with no beat rising by the limit, so that only the carried headroom finds the overflow byte
+    REBASE_PLAIN = ']]],"n":[[1,2,3,[[7,"x",8]]]]'
 
     def build(self):
         for path in (["k"], ["a", "k"], ["a", "a", "k"], ["a", "a", "a", "k"], ["ssn"]):
@@ -732,6 +735,13 @@ class Depth(Scenario):
         # beat stays below the limit on its own, so only the carried depth finds the overflow byte.
         for opening in ("[1,2,3,4", "[[1,2,34"):
             self.documents[0] += documents_to_beats([opening + ']]],"ssn":[[    [[[[    ]]]]]]'])
+
+        # ECO only: the same rebase, with a plain key whose scalars and string lie past the
+        # limit in the fourth beat. The ECO blanks structure nowhere and redacts the value
+        # above in any case, so only scalars and strings show where the overflow byte is.
+        if self.eco:
+            for opening in ("[1,2,3,4", "[[1,2,34"):
+                self.documents[0] += documents_to_beats([opening + self.REBASE_PLAIN])
 
         # Limit sweep: each lane takes every limit once, with the overflow byte at every position
         self.phases = []
@@ -865,8 +875,15 @@ class Depth(Scenario):
         # the first with no gap in the blanker. The first document's last key holds its tail
         # until the result comes back, so the next document's beats wait right behind it. Its
         # extra CLOSEs in the second beat rebase the depth against the new limit.
-        for before, after in ((8, 3), (3, 8)):
-            label = f"lane 3 limit {before} to {after} with the next document right behind"
+        # In the ECO the redacted value shows no overflow byte, so the ECO runs the pair
+        # again with scalars and a string past the limit.
+        second = '[1,2,3,4]]],"ssn":[[    [[[[    ]]]]]]'
+        pairs = [(8, 3, second, ""), (3, 8, second, "")]
+        if self.eco:
+            pairs += [(8, 3, "[1,2,3,4" + self.REBASE_PLAIN, ", scalars past the limit"),
+                      (3, 8, "[1,2,3,4" + self.REBASE_PLAIN, ", scalars past the limit")]
+        for before, after, second, suffix in pairs:
+            label = f"lane 3 limit {before} to {after} with the next document right behind{suffix}"
             yield ("until", lambda b: lane_quiet(b, 3))
             yield ("call", self.mark(label))
             yield ("write", LANE_CFG + 12, current[3] & ~1)
@@ -880,7 +897,7 @@ class Depth(Scenario):
             self.limit_change_rejected += result[1]
             yield ("call", send_documents(3, documents_to_beats([
                 '{"id":1,"ssn":"tail"}',
-                '[1,2,3,4]]],"ssn":[[    [[[[    ]]]]]]',
+                second,
                 '{"ssn":"after"}'])))
             yield ("until", lambda b: sources_done(b) and lanes_idle(b))
             yield ("call", self.mark(label))

@@ -1,8 +1,14 @@
 // Lane lookup port against its mutant
+// With ECO_LOOKUP defined, the ECO copy of the port against its mutant. That
+// copy adds local_write, the lane's own answer to a key past the overflow
+// byte, a free input like the others and shared by both sides.
 module lookup_pair (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request_write,
+`ifdef ECO_LOOKUP
+  input  logic        local_write,
+`endif
   input  logic [31:0] request_path,
   input  logic [4:0]  request_tag,
   input  logic        lkr_valid,
@@ -65,6 +71,9 @@ module lookup_pair (
     .clk              (clk),
     .rst_n            (rst_n),
     .request_write    (request_write),
+`ifdef ECO_LOOKUP
+    .local_write      (local_write),
+`endif
     .request_path     (request_path),
     .request_tag      (request_tag),
     .request_full     (request_full[0]),
@@ -91,6 +100,9 @@ module lookup_pair (
     .clk              (clk),
     .rst_n            (rst_n),
     .request_write    (request_write),
+`ifdef ECO_LOOKUP
+    .local_write      (local_write),
+`endif
     .request_path     (request_path),
     .request_tag      (request_tag),
     .request_full     (request_full[1]),

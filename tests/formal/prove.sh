@@ -29,6 +29,7 @@ out=$(realpath -m "$out")
 # Checks: name, harness, patch under tests/formal/mutants/ or "-"
 # A harness ending in _pair holds the original module and the patched copy side by side.
 # Any other harness takes the patched file in place of the original.
+# lookup_eco_pair is lookup_pair.sv with ECO_LOOKUP defined.
 checks="
 join_hit_a_stuck1          join_pair       join_hit_a_stuck1
 join_answer_b4_inverted    join_pair       join_answer_b4_inverted
@@ -37,6 +38,7 @@ join_take_valid_stuck0     join_pair       join_take_valid_stuck0
 rule_port_pending_cleared  rule_port_pair  rule_port_pending_cleared
 rule_start_idle            rule_start      -
 lookup_load_send_stuck1    lookup_pair     lookup_load_send_stuck1
+lookup_eco_load_send_stuck1  lookup_eco_pair  lookup_eco_load_send_stuck1
 lookup_credits_idle        lookup_credits  -
 path_stack_reference       path_stack_check  -
 path_stack_refill_kept_stuck1  path_stack_check  path_stack_refill_kept_stuck1
@@ -46,6 +48,7 @@ join_hit_a_stuck0          join_pair       join_hit_a_stuck0
 rule_port_pending_kept     rule_port_pair  rule_port_pending_kept
 rule_start_busy_unset      rule_start      rule_start_busy_unset
 lookup_load_send_stuck0    lookup_pair     lookup_load_send_stuck0
+lookup_eco_load_send_stuck0  lookup_eco_pair  lookup_eco_load_send_stuck0
 lookup_credits_send_stuck0  lookup_credits  lookup_credits_send_stuck0
 path_stack_refill_kept_stuck0  path_stack_check  path_stack_refill_kept_stuck0
 "
@@ -56,6 +59,9 @@ rule_port_files="rtl/policy/jre_rule_port.sv rtl/top/jre_rule_sequencer.sv"
 rule_start_files="rtl/top/jre_core_regs.sv rtl/top/jre_lane_cfg.sv rtl/top/jre_lane_counters.sv rtl/common/jre_sync2.sv
   rtl/top/jre_rule_sequencer.sv rtl/policy/jre_rule_port.sv"
 lookup_files="rtl/lane/jre_lookup_port.sv rtl/top/jre_link_regs.sv rtl/policy/jre_policy_input.sv
+  rtl/policy/jre_policy_head_fifo.sv rtl/policy/jre_policy_fifo.sv"
+# The ECO copy of the lookup port is made by make eco-rtl
+lookup_eco_files="build/eco/rtl/lane/jre_lookup_port.sv rtl/top/jre_link_regs.sv rtl/policy/jre_policy_input.sv
   rtl/policy/jre_policy_head_fifo.sv rtl/policy/jre_policy_fifo.sv"
 path_stack_files="rtl/lane/jre_path_stack.sv rtl/lane/jre_stack_ram.sv tests/formal/fakeram7_256x34_tracked.sv"
 
@@ -73,6 +79,7 @@ run_check() {
     rule_port_pair) files=$rule_port_files ;;
     rule_start) files=$rule_start_files ;;
     lookup_pair | lookup_credits) files=$lookup_files ;;
+    lookup_eco_pair) files=$lookup_eco_files ;;
     path_stack_check) files=$path_stack_files ;;
   esac
   echo "prove: $name in $harness"
@@ -103,7 +110,12 @@ run_check() {
       list+="$work/$(basename "$source")"$'\n'
     fi
   fi
-  for file in $files tests/formal/$harness.sv; do
+  local source_harness=$harness defines=""
+  if [ "$harness" = lookup_eco_pair ]; then
+    source_harness=lookup_pair
+    defines="-D ECO_LOOKUP"
+  fi
+  for file in $files tests/formal/$source_harness.sv; do
     [ -f "$file" ] || { echo "ERROR $name: $file is missing"; return 2; }
     list+="$PWD/$file"$'\n'
   done
@@ -130,8 +142,8 @@ $depth
 $engine
 
 [script]
-read_slang --top $harness $(echo "$list" | xargs -n1 basename | tr '\n' ' ')
-prep -top $harness
+read_slang $defines --top $source_harness $(echo "$list" | xargs -n1 basename | tr '\n' ' ')
+prep -top $source_harness
 memory_map
 opt_clean
 setundef -zero -init
