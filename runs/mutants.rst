@@ -312,3 +312,58 @@ the document before it, with a changed limit; that is the case that caught
 top 104 in the base draw (lane 3's limit changed after a first beat of
 spaces, the next document waiting behind the first one's last key), so the
 ECO vectors appear to lack a document of that shape on lane 3.
+
+ECO survivors after the tenth pass
+----------------------------------
+
+Both of the ECO top's blanker survivors come from one gap in the ECO vectors.
+The ECO blanks no structure past the overflow byte, only strings and scalars,
+and the documents that rebase the depth (lane 0 at a limit of 3, and lane 3's
+two limit changes with the next document right behind) put their overflow
+byte inside the value of ``ssn``, which is redacted in either case. The
+base draw caught the same mutants there because the base blanks everything
+past the overflow byte. Reading ``jre_blanker_depth.sv`` showed a second
+reason for survivor 12: with a limit of at most 8, a beat that rises by the
+limit from its own lowest point overflows whatever depth is carried, so the
+new documents rise by at most 2 in each beat.
+
+Commit 1168ef6 adds, to the ECO revision's ``depth`` run only, two documents
+on lane 0 and two more lane 3 limit changes (8 to 3, 3 to 8) whose rebased
+document is ``[1,2,3,4]]],"n":[[1,2,3,[[7,"x",8]]]]`` (tests/cases/README.rst).
+The base vectors are unchanged.
+
+Each mutant was written by hand into a copy of the patched RTL
+(``make eco-rtl``) as the sign-off note states it, on the module, so in all
+four lanes, and the ECO ``depth`` run was played on it with
+``scripts/run_bench.sh --cases tests/cases/eco depth``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Committed vectors (b2ec837)
+     - New vectors (1168ef6)
+   * - 12, ``depth_in ^ 8`` in the adder of ``depth_out``
+     - not run
+     - 0 passed: first mismatch on ``m0_axis_tdata`` at core cycle 1,253
+   * - 105, ``b2_limit`` loaded only when B2 does not move
+     - 1 passed (survives, as in the draw)
+     - 0 passed: first mismatch on ``m3_axis_tdata`` at core cycle 23,814
+   * - none (the patched RTL)
+     - 1 passed
+     - 1 passed; ``make bench-eco`` 11 of 11
+
+A first version of the documents, with four opens in one beat, left mutant
+12 alive for the second reason above; it was not committed. Whether the
+sign-off draw now catches both is read from the release build's ECO top run
+below.
+
+The lane-eco survivor 103 (``u_lookup.send`` stuck at 1 as the condition that
+loads ``lkq_path`` in the ECO copy of ``jre_lookup_port.sv``) now has its own
+proof, ``lookup_eco_load_send_stuck1``: the lookup pair harness with
+``ECO_LOOKUP`` defined, which adds the ECO's ``local_write`` as a free input
+of both sides (tests/formal/README.rst). ``tests/formal/prove.sh
+lookup_eco_load_send_stuck1 lookup_eco_load_send_stuck0`` on 1168ef6: the
+proof passes in 219 s (ABC PDR), and its control fails with a counterexample
+at step 5 in 2 s. The base proof ``lookup_load_send_stuck1`` was run again on
+the same harness file without the define.
