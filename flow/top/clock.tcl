@@ -787,10 +787,15 @@ proc balance_port_registers {ports round} {
     set driver {}
     set children {}
     set room {}
+    set own_room {}
+    set own_pins {}
     dict for {name arrival} $arrivals {
         set iterm [sta::sta_to_db_pin [get_pins $name]]
         set net [$iterm getNet]
         set slack [expr {$anchor - $arrival}]
+        set key [$net getName]
+        dict set own_room $key [expr {[dict exists $own_room $key] ? min([dict get $own_room $key], $slack) : $slack}]
+        dict lappend own_pins $key $name
         while {$net ne "NULL"} {
             set key [$net getName]
             dict set room $key [expr {[dict exists $room $key] ? min([dict get $room $key], $slack) : $slack}]
@@ -891,6 +896,40 @@ proc balance_port_registers {ports round} {
             incr added $count
             incr subtrees
             set shift [expr {$shift + $count * $port_delay_step}]
+        }
+
+        # A net's own registers can have more room than a child allows, as
+        # beside a repeater of slow loads, which left 11 port registers of a
+        # leaf 62 ps early: put them behind a delay chain of their own
+        if {![dict exists $foreign $key] && [dict exists $children $key] && [dict exists $own_room $key]} {
+            set own_count [expr {max(0, int(floor(([dict get $own_room $key] - $shift) / $port_delay_step)))}]
+            if {$own_count > 0} {
+                set pins [lmap name [dict get $own_pins $key] {get_pins $name}]
+                set sx 0.0
+                set sy 0.0
+                foreach pin $pins {
+                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                    set sx [expr {$sx + $x / double([llength $pins] * $dbu)}]
+                    set sy [expr {$sy + $y / double([llength $pins] * $dbu)}]
+                }
+                incr ::clock_delay_index
+                set name clkdly_port_$::clock_delay_index
+                set made [insert_buffer -buffer_cell $port_delay_buffer -net [sta::find_net $key] -load_pins $pins \
+                    -location [list $sx $sy] -buffer_name $name -net_name ${name}_net]
+                set buffer [$block findInst [get_full_name $made]]
+                if {$buffer eq "NULL"} {
+                    error "clock: insert_buffer made no $name"
+                }
+                [[$buffer findITerm Y] getNet] setSigType CLOCK
+                set load [$buffer findITerm A]
+                for {set k 1} {$k < $own_count} {incr k} {
+                    incr ::clock_delay_index
+                    set load [clock_buffer_before $load $port_delay_buffer [list $sx $sy] clkdly_port_$::clock_delay_index]
+                }
+                puts [format "clock: %d registers of %s behind %d delay buffers of their own" [llength $pins] $key $own_count]
+                incr added $own_count
+                incr subtrees
+            }
         }
         if {[dict exists $children $key]} {
             foreach child [lsort -unique [dict get $children $key]] {

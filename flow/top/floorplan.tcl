@@ -201,8 +201,15 @@ proc pin_slice {pattern x0 y0 x1 y1} {
     foreach row [$block getRows] {
         dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
     }
+    # Sort by instance name: the Tcl handles of the instances hold their
+    # addresses, whose order changed from run to run and with it the grid
+    set by_name {}
+    foreach inst $cells {
+        dict set by_name [$inst getName] $inst
+    }
     set index 0
-    foreach inst [lsort -dictionary $cells] {
+    foreach name [lsort -dictionary [dict keys $by_name]] {
+        set inst [dict get $by_name $name]
         set x [expr {$x0 + ($index % $columns) * $step_x}]
         set y [expr {round(($y0 + ($index / $columns) * $step_y) / 0.27) * 270}]
         $inst setOrient [dict get $orients $y]
