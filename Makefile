@@ -92,9 +92,12 @@ SIGNOFF_MODE ?= --release
 OWN_CHECK_THREADS ?= 2
 RELEASE_RUNS := release-lane release-policy release-lane-eco release-top release-top-eco
 
-.PHONY: $(RELEASE_RUNS) release-top-lane-eco release-checks release-checks-eco
+RELEASE_CHECKS := release-own-checks release-scan-lane release-scan-policy release-scan-top release-reset
+RELEASE_CHECKS_ECO := release-own-checks-eco release-scan-lane-eco
 
-signoff: $(RELEASE_RUNS) release-checks release-checks-eco
+.PHONY: $(RELEASE_RUNS) release-top-lane-eco $(RELEASE_CHECKS) $(RELEASE_CHECKS_ECO)
+
+signoff: $(RELEASE_RUNS) $(RELEASE_CHECKS) $(RELEASE_CHECKS_ECO)
 
 release-lane: gds-lane
 	signoff run signoff/lane.toml -j $(LANE_THREADS) $(SIGNOFF_MODE)
@@ -114,15 +117,20 @@ release-top-lane-eco: gds-top lane-eco
 release-top-eco: release-top-lane-eco release-lane-eco release-policy
 	signoff run signoff/top-eco.toml -j $(TOP_ECO_THREADS) --out build/signoff/top-eco $(SIGNOFF_MODE)
 
-release-checks: gds-top
+# Each check is a target of its own, so that make -k runs the others after a miss
+release-own-checks: gds-top
 	$(MAKE) -k FLOW_THREADS=$(OWN_CHECK_THREADS) check-floorplan own-checks
-	scripts/scan_shift.sh lane --netlist build/lane/final.v
-	scripts/scan_shift.sh policy --netlist build/policy/final.v
-	scripts/scan_shift.sh top --netlist build/top/final.v
+
+release-scan-lane release-scan-policy release-scan-top: release-scan-%: gds-top
+	scripts/scan_shift.sh $* --netlist build/$*/final.v
+
+release-reset:
 	scripts/reset_xcheck.sh
 
-release-checks-eco: release-top-lane-eco
+release-own-checks-eco: release-top-lane-eco
 	$(MAKE) -k FLOW_THREADS=$(OWN_CHECK_THREADS) own-checks-eco
+
+release-scan-lane-eco: lane-eco
 	$(MAKE) scan-lane-eco
 
 # Floorplan and scan targets of each placed level
