@@ -354,9 +354,13 @@ four lanes, and the ECO ``depth`` run was played on it with
      - 1 passed; ``make bench-eco`` 11 of 11
 
 A first version of the documents, with four opens in one beat, left mutant
-12 alive for the second reason above; it was not committed. Whether the
-sign-off draw now catches both is read from the release build's ECO top run
-below.
+12 alive for the second reason above; it was not committed.
+
+On the release build (runs/flow/top-routing.rst, Release build), the ECO
+top's draw (``build/signoff/top-eco``) catches both: it leaves survivors 13,
+92 and 103, the three that the base top's draw leaves and that are proved
+above, and the mutants check passes 2 of 2 items. The lane-eco draw leaves
+survivor 103 alone.
 
 The lane-eco survivor 103 (``u_lookup.send`` stuck at 1 as the condition that
 loads ``lkq_path`` in the ECO copy of ``jre_lookup_port.sv``) now has its own

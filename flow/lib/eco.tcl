@@ -296,7 +296,9 @@ proc place_repeaters {} {
     set chains {}
     set index 0
     dict for {name pins} [eco_targets] {
-        set net [$block findNet $name]
+        # Take the net from a load pin: the timer's net names lack the
+        # database's escapes before brackets, so findNet missed them
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
         set driver [$net getFirstOutput]
         set pin_names [join [lmap pin $pins {get_full_name $pin}] " "]
         if {$driver eq "NULL"} {

@@ -3,6 +3,9 @@ module lookup_credits (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request_write,
+`ifdef ECO_LOOKUP
+  input  logic        local_write,
+`endif
   input  logic [31:0] request_path,
   input  logic [4:0]  request_tag,
   input  logic        lkr_valid,
@@ -46,6 +49,9 @@ module lookup_credits (
     .clk              (clk),
     .rst_n            (rst_n),
     .request_write    (request_write),
+`ifdef ECO_LOOKUP
+    .local_write      (local_write),
+`endif
     .request_path     (request_path),
     .request_tag      (request_tag),
     .request_full     (),

@@ -29,7 +29,7 @@ out=$(realpath -m "$out")
 # Checks: name, harness, patch under tests/formal/mutants/ or "-"
 # A harness ending in _pair holds the original module and the patched copy side by side.
 # Any other harness takes the patched file in place of the original.
-# lookup_eco_pair is lookup_pair.sv with ECO_LOOKUP defined.
+# lookup_eco_pair and lookup_eco_credits are lookup_pair.sv and lookup_credits.sv with ECO_LOOKUP defined.
 checks="
 join_hit_a_stuck1          join_pair       join_hit_a_stuck1
 join_answer_b4_inverted    join_pair       join_answer_b4_inverted
@@ -40,6 +40,7 @@ rule_start_idle            rule_start      -
 lookup_load_send_stuck1    lookup_pair     lookup_load_send_stuck1
 lookup_eco_load_send_stuck1  lookup_eco_pair  lookup_eco_load_send_stuck1
 lookup_credits_idle        lookup_credits  -
+lookup_eco_credits_idle    lookup_eco_credits  -
 path_stack_reference       path_stack_check  -
 path_stack_refill_kept_stuck1  path_stack_check  path_stack_refill_kept_stuck1
 "
@@ -50,6 +51,7 @@ rule_start_busy_unset      rule_start      rule_start_busy_unset
 lookup_load_send_stuck0    lookup_pair     lookup_load_send_stuck0
 lookup_eco_load_send_stuck0  lookup_eco_pair  lookup_eco_load_send_stuck0
 lookup_credits_send_stuck0  lookup_credits  lookup_credits_send_stuck0
+lookup_eco_credits_send_stuck0  lookup_eco_credits  lookup_eco_credits_send_stuck0
 path_stack_refill_kept_stuck0  path_stack_check  path_stack_refill_kept_stuck0
 "
 
@@ -79,7 +81,7 @@ run_check() {
     rule_port_pair) files=$rule_port_files ;;
     rule_start) files=$rule_start_files ;;
     lookup_pair | lookup_credits) files=$lookup_files ;;
-    lookup_eco_pair) files=$lookup_eco_files ;;
+    lookup_eco_pair | lookup_eco_credits) files=$lookup_eco_files ;;
     path_stack_check) files=$path_stack_files ;;
   esac
   echo "prove: $name in $harness"
@@ -111,8 +113,8 @@ run_check() {
     fi
   fi
   local source_harness=$harness defines=""
-  if [ "$harness" = lookup_eco_pair ]; then
-    source_harness=lookup_pair
+  if [[ $harness == lookup_eco_* ]]; then
+    source_harness=lookup_${harness#lookup_eco_}
     defines="-D ECO_LOOKUP"
   fi
   for file in $files tests/formal/$source_harness.sv; do
