@@ -40,20 +40,20 @@ policy-base,synth_cells,36254
 policy-base,timed_endpoints,41842
 policy-base,wire_length_um,463276
 top-base,bench_cycles_per_beat,1.1804
-top-base,cell_area_um2,3919.19
+top-base,cell_area_um2,3951.97
 top-base,core_area_um2,77012.2
 top-base,die_area_um2,78291.9
 top-base,excepted_endpoints,3724
 top-base,exceptions,14
-top-base,hold_slack_ns,0.00188
+top-base,hold_slack_ns,0.007485
 top-base,max_delays_ns,3.198
 top-base,multicycles,3
 top-base,period_ns,1.066
-top-base,power_mw,147.158
-top-base,setup_slack_ns,0.03008
+top-base,power_mw,147.17
+top-base,setup_slack_ns,0.024121
 top-base,synth_cells,23038
 top-base,timed_endpoints,18652
-top-base,wire_length_um,401072
+top-base,wire_length_um,402579
 top-eco,bench_cycles_per_beat,1.1804
 top-eco,cell_area_um2,3919.19
 top-eco,core_area_um2,77012.2
