@@ -661,6 +661,42 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - -
+   * - release-11a
+     - all
+     - make -k -j3 signoff on a clean clone of 1168ef6 from an empty build folder: lane, policy and lane-eco SIGNOFF PASS with the release bars (29, 29, 30 passed), top and top-eco SIGNOFF FAIL (28 and 29 passed; port skew 58.6 ps at SS, recorded cell area)
+     - +17.4 (top)
+     - 0
+     - +5.6 (FF, top)
+     - -
+     - 0
+     - 4,007.4 um2 (top)
+   * - route-11b
+     - top
+     - make gds-top at 537a5fb beside release-11a's partitions (slice order by name, own delay chains), eco stage and GDS again at c8fa1a3; port registers -16.4 to +13.8 ps at global route
+     - +13.9
+     - 0
+     - +7.5 (FF, flow estimate)
+     - 0
+     - 0
+     - 22,257 at placement
+   * - signoff-11b
+     - top
+     - signoff run signoff/top.toml -j 8 --release on route-11b: SIGNOFF PASS, 30 passed; port skew 30.2 ps at SS (42.6 ps in shift mode), IR 1.674%
+     - +24.1
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0
+     - 3,952.0 um2
+   * - top-eco-11b
+     - top
+     - route-11b with release-11a's ECO lane merged (make top-lane-eco), signoff run signoff/top-eco.toml -j 6 --release: SIGNOFF PASS, 31 passed
+     - +24.1
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0
+     - 3,952.0 um2
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -731,4 +767,7 @@ policy_gds.png. lane-eco-1, lane-eco-2 and lane-eco-9 are the lane's ECO stage a
 top-eco-1 and top-eco-9a the top on it (runs/eco.rst). lane-9 to signoff-9b are
 the ninth pass (runs/flow/top-routing.rst, Ninth pass). lane-10 to top-eco-10b are
 the tenth pass, every level built from an empty build folder
-(runs/flow/top-routing.rst, Tenth pass; runs/eco.rst).
+(runs/flow/top-routing.rst, Tenth pass; runs/eco.rst). release-11a is the release build, one make signoff from an empty build
+folder, and route-11b, signoff-11b and top-eco-11b the top built again on the flow fixes
+that it called for (runs/flow/top-routing.rst, Release build and Eleventh
+pass).

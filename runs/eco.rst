@@ -630,3 +630,28 @@ skew passes. Its mutant draw passes (2 of 2 items) and leaves survivors 12,
 13, 92, 103 and 105; 13, 92 and 103 are the base top's, proved equivalent,
 and 12 and 105, in the ECO's blanker, have neither a test nor a proof yet
 (runs/mutants.rst, Tenth pass).
+
+On the release build and run 11b
+--------------------------------
+
+The release build (``make -k -j3 signoff`` from an empty build folder on
+commit 1168ef6; runs/flow/top-routing.rst, Release build) ran the ECO stage
+on its own lane: 141 cells added, none resized or moved, and ``signoff run
+signoff/lane-eco.toml --release`` ends ``SIGNOFF PASS lane-eco: 30 passed``
+with setup +13.6 ps and hold +5.2 ps; the ECO lane's ``final.odb`` is equal
+byte for byte to the tenth pass's. Its ECO top failed with the base top
+(port skew 58.6 ps at SS and the recorded cell area); its mutant draw left
+survivors 13, 92 and 103, each proved (runs/mutants.rst).
+
+Run 11b's top with that ECO lane merged (``make top-lane-eco``, whose GDS
+check passed) is judged by ``signoff run signoff/top-eco.toml -j 6 --release
+--out build/signoff/top-eco``: ``SIGNOFF PASS top-eco: 31 passed; not applicable:
+antenna, rebuilt, faults`` (08:31 to 09:07 UTC), with setup +24.1 ps and hold
++7.5 ps as in the base top, ``frozen``, ``levels``, DRC and LVS passing, and
+survivors 13, 92 and 103, each proved. Its rows in runs/signoff.csv were
+written afterwards by ``signoff run signoff/top-eco.toml --only
+placement,routing,power,slack --record``; the release run's record check had
+passed against the tenth pass's rows. The project's own checks
+on that revision (``make own-checks-eco`` targets for the top: flat timing
+and boundary skew) read +23.1 ps setup at SS, +4.4 ps hold at FF and at most
+50.4 ps of boundary offset (lane 3, FF).

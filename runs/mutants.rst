@@ -371,3 +371,14 @@ lookup_eco_load_send_stuck1 lookup_eco_load_send_stuck0`` on 1168ef6: the
 proof passes in 219 s (ABC PDR), and its control fails with a counterexample
 at step 5 in 2 s. The base proof ``lookup_load_send_stuck1`` was run again on
 the same harness file without the define.
+
+Of the ECO top's three survivors, 13 lies in ``jre_path_stack.sv`` and 103
+in the policy's join, both equal to the base files, so their proofs above
+hold for the ECO top as written. Survivor 92 (``lkq_valid`` stuck at 0 in
+lane 3's idle flag) reads the ECO copy of ``jre_lane.sv``, whose idle flag is
+the base's, and the ECO copy of the lookup port, which differs. Its proof was
+run on that copy as ``lookup_eco_credits_idle`` (``lookup_credits.sv`` with
+``ECO_LOOKUP`` defined): ``tests/formal/prove.sh lookup_eco_credits_idle
+lookup_eco_credits_send_stuck0 lookup_credits_idle`` passes the proof in 1 s,
+refutes the control at step 3, and passes the base proof again on the same
+harness file.

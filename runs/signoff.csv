@@ -55,17 +55,17 @@ top-base,synth_cells,23038
 top-base,timed_endpoints,18652
 top-base,wire_length_um,402579
 top-eco,bench_cycles_per_beat,1.1804
-top-eco,cell_area_um2,3919.19
+top-eco,cell_area_um2,3951.97
 top-eco,core_area_um2,77012.2
 top-eco,die_area_um2,78291.9
 top-eco,excepted_endpoints,3724
 top-eco,exceptions,14
-top-eco,hold_slack_ns,0.00188
+top-eco,hold_slack_ns,0.007531
 top-eco,max_delays_ns,3.198
 top-eco,multicycles,3
 top-eco,period_ns,1.066
-top-eco,power_mw,147.22
-top-eco,setup_slack_ns,0.03008
+top-eco,power_mw,147.231
+top-eco,setup_slack_ns,0.024121
 top-eco,synth_cells,23038
 top-eco,timed_endpoints,18652
-top-eco,wire_length_um,401072
+top-eco,wire_length_um,402579
