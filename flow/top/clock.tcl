@@ -44,8 +44,21 @@ set partition_clock_headroom 84.0
 # A view's insertion delay is the mean over all its registers from an ideal
 # clock edge. In flat timing of the sixth pass the lanes' port registers ran
 # 1.13 to 1.15 times that after the pin (SS to FF), and the policy's 1.05
-# times, so the insertion delay is scaled by the SS ratio.
-set partition_latency_scale {jre_lane 1.15 jre_policy 1.05}
+# times, so the insertion delay is scaled by the SS ratio. The lanes have
+# been rebuilt since: on run 11b's final routes at SS the four lanes' port
+# registers stand 245.9 to 246.7 ps after their pins (flat timing), against
+# a view insertion delay of 221.6 ps, 1.11 times; the policy's 318.4 ps is
+# 1.054 times its 302.1 ps. At 1.15 every lane pin aimed 8.8 ps early.
+set partition_latency_scale {jre_lane 1.11 jre_policy 1.05}
+
+# The boundary skew is held at SS, TT and FF alike, but the pins are set on
+# SS delays, and the top's registers stand later against the partitions'
+# port registers at FF than at SS: on run 11b's final routes by 17.9 to
+# 24.4 ps beside the lanes and 27.7 ps beside the policy (own boundary
+# skew check, SS offsets -1.0 to +32.7 ps, FF +18.0 to +50.6 ps against a
+# 53 ps limit). So each pin aims half that spread later than the SS
+# balance, and the offsets fall either side of zero at SS and FF.
+set partition_corner_offset {jre_lane 10.0 jre_policy 14.0}
 
 # Port patterns that do not make a register a neighbour, as in the skew check
 set partition_skipped_ports {clk rst_n scan_en scan_in* scan_out*}
@@ -349,14 +362,15 @@ proc remove_delay_buffer {iterm} {
 
 # Each partition's wanted clock pin arrival (ps) and how it was found
 proc partition_targets {pins neighbours} {
-    global partition_latency_scale
+    global partition_latency_scale partition_corner_offset
     set targets {}
     foreach iterm $pins {
         set inst [$iterm getInst]
         set name [$inst getName]
         set module [[$inst getMaster] getName]
         set beside [mean_arrival [dict get $neighbours $name]]
-        set latency [expr {[dict get $partition_latency_scale $module] * [view_insertion $module]}]
+        set latency [expr {[dict get $partition_latency_scale $module] * [view_insertion $module] \
+            - [dict get $partition_corner_offset $module]}]
         dict set targets $name [list [expr {$beside - $latency}] $beside $latency [llength [dict get $neighbours $name]]]
     }
     return $targets
@@ -367,7 +381,7 @@ proc report_partition_clocks {pins targets stage} {
         set name [[$iterm getInst] getName]
         lassign [dict get $targets $name] target beside latency count
         set arrival [pin_arrival $iterm]
-        puts [format "clock: %s/clk at %.1f ps, target %.1f (%d registers beside it at %.1f, port registers %.1f later), %+.1f off, %d delay buffers, slew %.1f ps, %s" \
+        puts [format "clock: %s/clk at %.1f ps, target %.1f (%d registers beside it at %.1f, the pin aimed %.1f before them), %+.1f off, %d delay buffers, slew %.1f ps, %s" \
             $name $arrival $target $count $beside $latency [expr {$arrival - $target}] [delay_buffers $iterm] \
             [get_property [sta_pin $iterm] slew_max] $stage]
     }
