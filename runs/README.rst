@@ -697,6 +697,24 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - 3,952.0 um2
+   * - route-12a
+     - top
+     - make gds-top at 3aa2673 beside copies of route-11b's partitions (reset copies outside the partitions, repair after legalization, lane latency 1.11, pins aimed half the SS-to-FF spread later); placement +1.3 ps; boundary skew at most 38.9 ps (FF)
+     - +10.6
+     - 0
+     - +8.7 (FF, flow estimate)
+     - 0
+     - 0
+     - 22,302 at placement
+   * - release-12
+     - all
+     - make -k -j3 signoff on a clean clone of 3aa2673 from an empty build folder: SIGNOFF PASS with the release bars at lane, policy, lane-eco, top and top-eco (29, 29, 30, 30, 31 passed); own checks pass; top equal byte for byte to route-12a
+     - +20.3 (top)
+     - 0
+     - +8.7 (FF, top)
+     - -
+     - 0
+     - 3,932.8 um2 (top)
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -770,4 +788,8 @@ the tenth pass, every level built from an empty build folder
 (runs/flow/top-routing.rst, Tenth pass; runs/eco.rst). release-11a is the release build, one make signoff from an empty build
 folder, and route-11b, signoff-11b and top-eco-11b the top built again on the flow fixes
 that it called for (runs/flow/top-routing.rst, Release build and Eleventh
-pass).
+pass). route-12a is the top on the placement and clock-plan changes
+that run 11b's own figures called for, and release-12 the second release
+build, one make signoff from an empty build folder on that flow, which
+passes at every level and in both revisions (runs/flow/top-routing.rst,
+Twelfth pass and Second release build).

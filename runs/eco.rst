@@ -655,3 +655,19 @@ passed against the tenth pass's rows. The project's own checks
 on that revision (``make own-checks-eco`` targets for the top: flat timing
 and boundary skew) read +23.1 ps setup at SS, +4.4 ps hold at FF and at most
 50.4 ps of boundary offset (lane 3, FF).
+
+On the second release build
+---------------------------
+
+The second release build (``make -k -j3 signoff`` from an empty build folder
+on commit 3aa2673; runs/flow/top-routing.rst, Second release build) ran the
+ECO stage on its own lane again: its ``final.odb`` is equal byte for byte to
+the first release build's (141 cells added, none resized or moved), and
+``signoff run signoff/lane-eco.toml --release`` ends ``SIGNOFF PASS lane-eco:
+30 passed`` with setup +13.6 ps and hold +5.2 ps. The ECO top, the top of
+that build with the ECO lane merged, ends ``SIGNOFF PASS top-eco: 31
+passed; not applicable: antenna, rebuilt, faults`` with setup +20.3 ps and
+hold +9.1 ps; its mutant draw leaves survivors 13, 92 and 103, each proved.
+The project's own checks on the ECO revision read +21.8 ps setup at SS,
++4.4 ps hold at FF and at most 38.6 ps of boundary offset (lane 3, FF), and
+scan shift passes 12 of 12 chains of the ECO lane.

@@ -382,3 +382,9 @@ run on that copy as ``lookup_eco_credits_idle`` (``lookup_credits.sv`` with
 lookup_eco_credits_send_stuck0 lookup_credits_idle`` passes the proof in 1 s,
 refutes the control at step 3, and passes the base proof again on the same
 harness file.
+
+On the second release build (runs/flow/top-routing.rst, Second release
+build), the top's and the ECO top's draws are the same as on the first: each
+catches 29 of 30 (all) and 18 of 20 (control) and leaves survivors 13, 92 and
+103, each proved above; mutants 1, 8 and 90 are proved equivalent by the
+command itself.
