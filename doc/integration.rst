@@ -85,8 +85,10 @@ The outline follows the partitions. The top's floorplan
 (``flow/top/floorplan.tcl``) puts a 9.5 um channel around and between them, so
 the die is four channels, two lane widths and the policy's width across, and
 two channels and the policy's height up. In run 7a (Top global routing over
-the partitions, Seventh pass) its DEF gives a die of 397.764 x 196.830 um. The
-size of each build is the ``SIZE`` line of its ``jre_top.lef``.
+the partitions, Seventh pass) its DEF gives a die of 397.764 x 196.830 um,
+and the final DEF of the release build (Second release build in the same
+record) gives the same die, origins and pin positions as the tables below.
+The size of each build is the ``SIZE`` line of its ``jre_top.lef``.
 
 ============  ==============  ============  ===================  ===========
 Instance      Module          Place         Origin in run 7a     Orientation
@@ -325,31 +327,35 @@ limit may carry a value that must not leave in clear. Choose the base revision
 only if every such value may pass and the depth error alone is enough. Both
 take the same software and the same register map.
 
-``make handoff-eco`` needs the routed ECO lane (``make eco-lane``) and a top
-routed on its views, in ``build/top-lane-eco`` unless ``HANDOFF_ECO_TOP``
-names another folder. Without either it fails and names what is missing.
-No top has been routed on the ECO lane yet, and runs/ holds no sign-off
-record of the ECO lane.
+``make handoff-eco`` needs the routed ECO lane (``make lane-eco``) and the
+top with it merged (``make top-lane-eco``), in ``build/top-lane-eco`` unless
+``HANDOFF_ECO_TOP`` names another folder. Without either it fails and names
+what is missing. ``make -k -j3 signoff`` builds both.
 
-What is not signed off
-----------------------
+What is signed off
+------------------
 
-The engine is not signed off. The lane and the policy are: their runs end
-``SIGNOFF PASS`` (Recorded sign-off runs of the partitions, Seventh pass). The
-top's run 7a (the same record's Seventh pass, and Top global routing over the
-partitions, Seventh pass) ends ``SIGNOFF FAIL`` with 26 checks passed, DRC on
-its 160 windows, LVS, IR drop and the die-area goal among them, and hold
-passing at every corner and mode. It misses:
+Release 1.0 is commit 3aa2673 of this repository. On a clean clone of it,
+one ``make -k -j3 signoff`` from an empty build folder built both revisions
+and ended ``SIGNOFF PASS`` with the release bars (``signoff run
+--release``) at the lane, the policy, the ECO lane, the top and the ECO top,
+and the project's own checks passed on both revisions (flat timing, boundary
+skew, SLVT share, long nets, floorplan, scan shift and four-state reset);
+the records are in runs/ (Top global routing over the partitions, Second
+release build). The top meets setup at SS by 20.3 ps and hold at FF by
+8.7 ps (ECO revision 9.1 ps) in both modes, and its port registers stand
+within 31.3 ps of their mean at SS.
 
-* setup at SS by 224.3 ps on 6 of 8,188 endpoints, at TT by 5.0 ps on one,
-  and in mode ``shift`` at SS by 67.3 ps on one;
-* the port register skew at SS (56.5 ps against 53.3 ps);
-* the clock slew at TT on two counter flops (126.6 ps against 60 ps);
-* the slew at three repeater inputs at SS (``wire874/A`` 387.0 ps against
-  320 ps).
+What it leaves out:
 
-The top's open items are kept as rows in ``signoff/pending``, and the routing
-record names the fixes that the next pass (run 7b) takes up. Until a top run
-ends ``SIGNOFF PASS``, treat every hand-off as preliminary. Its views are
-written from the database as built, so they carry that database's misses.
-Power figures rest on the fakeram views and are estimates.
+* the SRAMs are fakeram views: their timing, power and IR drop figures are
+  estimates, and their layout is an abstract;
+* antennas are not judged: the kit has no antenna rules, and ``signoff``
+  marks the check not applicable;
+* the flat timing of the project reads 4.4 ps of hold margin at FF inside
+  the partitions, against 8.7 ps on the views;
+* results repeat byte for byte at the pinned thread counts (lane 4, policy
+  6, top 8); other counts were not tried.
+
+The hand-off views are written from the databases as built. Power figures
+rest on the fakeram views and are estimates.

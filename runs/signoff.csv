@@ -40,32 +40,32 @@ policy-base,synth_cells,36254
 policy-base,timed_endpoints,41842
 policy-base,wire_length_um,463276
 top-base,bench_cycles_per_beat,1.1804
-top-base,cell_area_um2,3951.97
+top-base,cell_area_um2,3932.81
 top-base,core_area_um2,77012.2
 top-base,die_area_um2,78291.9
 top-base,excepted_endpoints,3724
 top-base,exceptions,14
-top-base,hold_slack_ns,0.007485
+top-base,hold_slack_ns,0.008696
 top-base,max_delays_ns,3.198
 top-base,multicycles,3
 top-base,period_ns,1.066
-top-base,power_mw,147.17
-top-base,setup_slack_ns,0.024121
+top-base,power_mw,147.172
+top-base,setup_slack_ns,0.020317
 top-base,synth_cells,23038
 top-base,timed_endpoints,18652
-top-base,wire_length_um,402579
+top-base,wire_length_um,402876
 top-eco,bench_cycles_per_beat,1.1804
-top-eco,cell_area_um2,3951.97
+top-eco,cell_area_um2,3932.81
 top-eco,core_area_um2,77012.2
 top-eco,die_area_um2,78291.9
 top-eco,excepted_endpoints,3724
 top-eco,exceptions,14
-top-eco,hold_slack_ns,0.007531
+top-eco,hold_slack_ns,0.009101
 top-eco,max_delays_ns,3.198
 top-eco,multicycles,3
 top-eco,period_ns,1.066
-top-eco,power_mw,147.231
-top-eco,setup_slack_ns,0.024121
+top-eco,power_mw,147.234
+top-eco,setup_slack_ns,0.020317
 top-eco,synth_cells,23038
 top-eco,timed_endpoints,18652
-top-eco,wire_length_um,402579
+top-eco,wire_length_um,402876
