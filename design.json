@@ -2,6 +2,7 @@
   "top": "jre_top",
   "files": [
     "rtl/common/jre_beat_fifo.sv",
+    "rtl/common/jre_clock_gate.sv",
     "rtl/common/jre_reset_sync.sv",
     "rtl/common/jre_sync2.sv",
     "rtl/lane/jre_blanker.sv",

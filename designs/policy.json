@@ -2,6 +2,7 @@
   "top": "jre_policy",
   "files": [
     "rtl/common/jre_beat_fifo.sv",
+    "rtl/common/jre_clock_gate.sv",
     "rtl/common/jre_reset_sync.sv",
     "rtl/common/jre_sync2.sv",
     "rtl/policy/jre_answer_fifo.sv",

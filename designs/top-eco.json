@@ -2,6 +2,7 @@
   "top": "jre_top",
   "files": [
     "build/eco/rtl/common/jre_beat_fifo.sv",
+    "build/eco/rtl/common/jre_clock_gate.sv",
     "build/eco/rtl/common/jre_reset_sync.sv",
     "build/eco/rtl/common/jre_sync2.sv",
     "build/eco/rtl/lane/jre_blanker.sv",

@@ -286,6 +286,20 @@ both modes. The modes are ``func`` and ``shift`` (scan shift, ``scan_en`` = 1,
 ``test_mode`` = 1). Every flop is on a scan chain; clock gates are ICG cells
 inserted in synthesis, with ``SE`` on ``scan_en``.
 
+Every SRAM clock pin has a clock gate of its own, ``ICGx4_ASAP7_75t_L``,
+instantiated in the SRAM's wrapper (``jre_clock_gate``) with ``SE`` on
+``scan_en``. It passes an edge only in a cycle that accesses the SRAM: ``ce``
+for the path stack and each rule bank, the write enable on ``wclk`` and the
+read enable on ``rclk`` of the delay line. The fakeram views charge about
+1.35 pJ on every clock edge whatever ``ce_in`` says, so an idle SRAM costs as
+much as a busy one unless its clock stops. An SRAM clock pin loads about
+25 fF, which an ``ICGx1`` drives with about 195 ps of slew at TT, so the gate
+is the x4 size (about 53 ps of slew at TT, 60 ps of delay at SS), and the flow
+never resizes it. The clock tree step hangs each gate's clock input on the net
+that feeds the nearest leaf buffer of the register tree, so the SRAM is
+clocked one gate delay after that tap, and the gate's enable must arrive one
+setup time before the tap's edge.
+
 Setup is signed off at SS (0.63 V, 100 C), hold at FF, power at TT, with 5% OCV
 on cells and nets and 10% on the SRAMs, which have a typical view only. Figures
 that rest on the fakeram views are estimates. Their Liberty gives 218 ps from

@@ -2,6 +2,7 @@
 module jre_blanker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  fill_in,
   input  logic [8:0]  doc_limit,
   input  logic [10:0] doc_headroom,
@@ -41,6 +42,7 @@ module jre_blanker (
 
   jre_delay_ram u_delay (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (write),
     .write_address (write_pointer),
     .write_data    (write_data),

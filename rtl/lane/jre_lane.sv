@@ -44,7 +44,7 @@ module jre_lane #(
   assign scan_out = 4'd0;
 
   logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
 
   // Input FIFO
 
@@ -164,6 +164,7 @@ module jre_lane #(
   jre_path_tracker u_tracker (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .event_valid        (head_valid),
     .event_type         (head_type),
     .event_last         (head_last),
@@ -224,6 +225,7 @@ module jre_lane #(
   jre_blanker u_blanker (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fill_in         (fill_in),
     .doc_limit       (doc_limit),
     .doc_headroom    (doc_headroom),

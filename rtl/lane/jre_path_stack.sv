@@ -2,6 +2,7 @@
 module jre_path_stack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        push,
   input  logic        pop,
@@ -112,6 +113,7 @@ module jre_path_stack (
 
   jre_stack_ram u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

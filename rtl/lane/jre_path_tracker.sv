@@ -2,6 +2,7 @@
 module jre_path_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic [2:0]  event_type,
   input  logic        event_last,
@@ -138,6 +139,7 @@ module jre_path_tracker (
   jre_path_stack u_stack (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (event_pop && event_last),
     .push      (push),
     .pop       (pop),

@@ -1,6 +1,7 @@
 // Rule bank SRAM and row register
 module jre_bank_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   address,
@@ -10,8 +11,18 @@ module jre_bank_ram (
   output logic [127:0] row
 );
 
+  logic sram_clk;
+
+  // Clock the bank only in a cycle that reads or writes it
+  jre_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   fakeram_256x128 u_sram (
-    .clk(clk),
+    .clk(sram_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(address),

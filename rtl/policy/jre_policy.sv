@@ -104,7 +104,7 @@ module jre_policy (
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused_scan;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
   // Build the lane inputs and joins
@@ -177,6 +177,7 @@ module jre_policy (
       jre_policy_bank u_bank (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .lane_move(move),
         .lane_select_a(bank_select_a),
         .lane_select_b(bank_select_b),

@@ -2,6 +2,7 @@
 module jre_policy_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   lane_move,
   input  logic [3:0]   lane_select_a,
   input  logic [3:0]   lane_select_b,
@@ -74,6 +75,7 @@ module jre_policy_bank (
   // Read and write the bank
   jre_bank_ram u_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(sram_ce),
     .we(sram_we),
     .address(sram_address),
