@@ -515,6 +515,7 @@ filler_placement [concat {*}[lmap vt $vt_list {list FILLERxp5_ASAP7_75t_$vt FILL
 global_connect
 check_placement -verbose
 guard_supply
+guard_sram_clock_gates
 
 # Count what changed against the base
 set resized 0

@@ -716,7 +716,26 @@ class Patch:
                 conflicts.append(key)
             elif gate is not None and self.gate_map.setdefault(gate, layout_gate) != layout_gate:
                 conflicts.append(key)
+
+        # Pair the SRAM clock gates through the macro clock pins they drive
+        for name, master in self.patched.macros.items():
+            if name not in self.layout.macros:
+                continue
+            for pin in sorted(self.patched.cells[master]["clocks"]):
+                gate = self.macro_clock_gate(self.patched, name, pin)
+                layout_gate = self.macro_clock_gate(self.layout, name, pin)
+                if (gate is None) != (layout_gate is None):
+                    conflicts.append(f"{name}/{pin}")
+                elif gate is not None and self.gate_map.setdefault(gate, layout_gate) != layout_gate:
+                    conflicts.append(f"{name}/{pin}")
         return conflicts
+
+    @staticmethod
+    def macro_clock_gate(design, name, pin):
+        driver = design.driver.get(design.netlist.insts[name][1].get(pin))
+        if driver is None or design.kind(driver[0]) != "gate":
+            return None
+        return driver[0]
 
     # Compare points: register inputs, clock gate enables, outputs and macro inputs
     def points(self):
@@ -1239,7 +1258,12 @@ class Patch:
         tracker = self.near_register("u_tracker.doc_overflowed")
         key_pop_net = self.nets_of(key_pop, "the key pop", tracker)[0]
         overflowed_n = self.register_qn("u_tracker.doc_overflowed")
-        overflowed = self.nets_of(state("u_tracker.doc_overflowed"), "doc_overflowed", tracker)[0]
+        # Invert the flag's QN where synthesis left no net that carries the flag itself
+        try:
+            overflowed = self.nets_of(state("u_tracker.doc_overflowed"), "doc_overflowed", tracker)[0]
+        except RuntimeError:
+            overflowed = self.gate("INVx1", A=overflowed_n)
+            log("no layout net carries doc_overflowed, so the patch inverts its QN")
 
         # Gate the request-full product of the hold term with "not overflowed"
         blocked = self.nets_of(request_full | outstanding_full, "the blocked-key term")
@@ -1247,9 +1271,21 @@ class Patch:
             raise RuntimeError(f"the blocked-key term is on {len(blocked)} nets")
         hold, kind = self.driver_kind(blocked[0])
         pins = layout.netlist.insts[hold][1]
-        if kind != "AO32" or layout.signature[pins["A1"]] & layout.signature[pins["A2"]] & layout.signature[pins["A3"]] != request_full:
+        products = {}
+        if kind.startswith("AO"):
+            for pin in sorted(pins):
+                if re.fullmatch(r"[A-D]\d?", pin):
+                    products.setdefault(pin[0], []).append(pin)
+        product = None
+        for group in products.values():
+            value = MASK
+            for pin in group:
+                value &= layout.signature[pins[pin]]
+            if value == request_full:
+                product = group
+        if product is None:
             raise RuntimeError(f"the blocked-key term comes from {kind} {hold}, not from the request-full product")
-        self.connect((hold, "A1"), self.gate("AND2x2", A=pins["A1"], B=overflowed_n))
+        self.connect((hold, product[0]), self.gate("AND2x2", A=pins[product[0]], B=overflowed_n))
 
         # Move the request FIFO's pins on the key pop to the gated write
         write = self.gate("AND2x2", A=key_pop_net, B=overflowed_n)
@@ -1642,10 +1678,10 @@ class Patch:
         return len(removed - {name for name in removed if name.startswith("eco_cell_")})
 
 
-def word_script(files, macros, top, out):
+def word_script(files, macros, cell_libraries, top, out):
     # Synthesis as the flow's up to its clock gates, with every name kept
     blackboxes = " ".join(f"--blackboxed-module {os.path.basename(path)[:-4]}" for path in macros)
-    return " ".join([f"read_liberty -lib {path};" for path in macros] + [
+    return " ".join([f"read_liberty -lib {path};" for path in cell_libraries + macros] + [
         f"read_slang -D SYNTHESIS --top {top} --compat=vcs --ignore-assertions {blackboxes} {' '.join(files)};",
         "setattr -unset init;", f"hierarchy -check -top {top};",
         f"synth -flatten -top {top} -noabc -run :fine;", f"synth -top {top} -noabc -run fine:check;",
@@ -1676,10 +1712,12 @@ def main():
     # Name every RTL wire of both revisions in a netlist of Yosys's own gates
     work = os.path.dirname(os.path.abspath(args.out))
     macros = [path for path in args.liberty if os.path.basename(path).startswith("fake")]
+    # The SRAM wrappers instantiate a clock gate of the kit
+    gate_libraries = [path for path in args.liberty if "_SEQ_" in path]
     runs = []
     for label, files in (("old", args.old_rtl), ("new", args.new_rtl)):
         runs.append(subprocess.Popen(["yosys", "-q", "-l", f"{work}/words_{label}.log", "-p",
-                                      word_script(files, macros, args.top, f"{work}/words_{label}.v")],
+                                      word_script(files, macros, gate_libraries, args.top, f"{work}/words_{label}.v")],
                                      stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL))
     if any(run.wait() != 0 for run in runs):
         log(f"ERROR Yosys could not read the RTL, see {work}/words_old.log and words_new.log")

@@ -12,13 +12,13 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 
-# Take the macro clock pins off the net, so that the tree builder sees registers only
-set macro_clock_net {}
-foreach iterm $macro_clock_pins {
-    dict set macro_clock_net $iterm [$iterm getNet]
+# Take each SRAM clock gate's clock input off the net, so that the tree
+# builder sees registers only. The SRAM clock pins stay on their gates' nets.
+set gate_clock_pins [sram_gate_clock_pins $macro_clock_pins]
+foreach iterm $gate_clock_pins {
     $iterm disconnect
 }
-puts "clock: [llength $macro_clock_pins] macro clock pins held off the tree"
+puts "clock: [llength $gate_clock_pins] SRAM clock gates held off the tree"
 
 # Build the register tree
 # Keep leaf clusters small, since the automatic choice (30 sinks, 50 um) left two clock pins at 62 ps of slew at TT, over the limit of 60
@@ -69,28 +69,13 @@ proc leaf_nets {} {
     }
     return $leaves
 }
-# Give each macro a clock buffer of its own beside its clock pins, fed from
-# the net that feeds the nearest leaf buffer. An SRAM clock pin loads 25 fF,
-# fifty times a flop's, and hung on a leaf net it took that net's flops to
-# 77 ps of slew at TT (limit 60) in the lane's second run; as a sibling of the
-# leaf buffer the macro is clocked at about the leaf flops' time.
+# Hang each gate's clock input on the net that feeds the nearest ungated leaf
+# buffer, where a buffer of its own fed the SRAM before the clocks were gated.
+# The SRAM is then clocked one gate delay after that tap, about 60 ps at SS
+# for the ICGx4 against 25 ps for a leaf buffer.
 set leaves [leaf_nets]
-set pins_of_macro [dict create]
-foreach iterm $macro_clock_pins {
-    dict lappend pins_of_macro [$iterm getInst] $iterm
-}
-set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set index 0
-dict for {inst iterms} $pins_of_macro {
-    set sx 0
-    set sy 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set x [expr {$sx / [llength $iterms]}]
-    set y [expr {$sy / [llength $iterms]}]
+foreach iterm $gate_clock_pins {
+    lassign [$iterm getAvgXY] found x y
     set best {}
     set best_distance 1e18
     foreach leaf $leaves {
@@ -102,31 +87,12 @@ dict for {inst iterms} $pins_of_macro {
         }
     }
     if {$best eq ""} {
-        error "clock: no leaf net for [$inst getName]"
+        error "clock: no leaf net for [[$iterm getInst] getName]"
     }
     set parent [[[[lindex $best 1] getInst] findITerm A] getNet]
-    # Stand the buffer 3 um outside the macro edge nearest the pins; detailed placement legalizes it
-    set box [$inst getBBox]
-    set margin 3000
-    set edges [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-    lassign [lindex [lsort -real -index 0 $edges] 0] gap bx by
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-    $buffer setLocation [expr {int($bx)}] [expr {int($by)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    puts [format "clock: %s on clkbuf_macro_%d, fed from %s beside leaf %s (%.1f um away)" [$inst getName] $index \
+    $iterm connect $parent
+    puts [format "clock: %s fed from %s beside leaf %s (%.1f um away)" [[$iterm getInst] getName] \
         [$parent getName] [[lindex $best 0] getName] [expr {$best_distance / 1000.0}]]
-    incr index
 }
 global_connect
 
@@ -154,4 +120,5 @@ puts "clock: tree built, [slack_summary]"
 
 detailed_placement
 guard_supply
+guard_sram_clock_gates
 save_stage cts

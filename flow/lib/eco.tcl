@@ -441,6 +441,7 @@ filler_placement [concat {*}[lmap vt $vt_list {list FILLERxp5_ASAP7_75t_$vt FILL
 global_connect
 check_placement -verbose
 guard_supply
+guard_sram_clock_gates
 
 # Fillers change no wire, so the last extraction stands for the final database
 save_stage final

@@ -49,4 +49,5 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >>
 report_clock_skew >> $report
 
 guard_supply
+guard_sram_clock_gates
 save_stage groute

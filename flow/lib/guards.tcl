@@ -103,6 +103,83 @@ proc guard_macros {} {
     puts "guard: macros legal, [llength $macros] checked"
 }
 
+# List the clock pins of every SRAM
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::macros} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# Find the clock input of the gate that drives each SRAM clock pin
+proc sram_gate_clock_pins {pins} {
+    set gate_pins {}
+    foreach iterm $pins {
+        set gate [sram_clock_gate_of $iterm]
+        if {$gate eq "NULL"} {
+            error "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+        }
+        lappend gate_pins [$gate findITerm CLK]
+    }
+    return $gate_pins
+}
+
+# Return the gate that drives an SRAM clock pin and nothing else, or NULL
+proc sram_clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return NULL
+    }
+    set gate NULL
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            if {$gate ne "NULL"} {
+                return NULL
+            }
+            set gate [$other getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$gate eq "NULL" || $loads != 1 || [[$gate getMaster] getName] ne $::sram_clock_gate} {
+        return NULL
+    }
+    return $gate
+}
+
+# Fail on an SRAM clock pin that is not driven by a clock gate of its own, or
+# on a gate whose clock input is left off the tree
+proc guard_sram_clock_gates {} {
+    set pins [sram_clock_pins]
+    set findings {}
+    foreach iterm $pins {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set gate [sram_clock_gate_of $iterm]
+        set net [$iterm getNet]
+        if {$gate eq "NULL"} {
+            lappend findings "$name on [expr {$net eq "NULL" ? "no net" : [$net getName]}] is not driven by its own $::sram_clock_gate"
+            continue
+        }
+        set clock [[$gate findITerm CLK] getNet]
+        if {$clock eq "NULL" || [llength [$clock getITerms]] < 2} {
+            lappend findings "[$gate getName], the gate of $name, has no clock"
+        }
+    }
+    if {[llength $findings]} {
+        guard_fail sram_clock_gates $findings
+    }
+    puts "guard: [llength $pins] SRAM clock pins, each on a clock gate of its own"
+}
+
 # Connect supply pins by the stored rules, then fail on any left open or on a broken grid
 proc guard_supply {{grid_only 0}} {
     global_connect

@@ -44,4 +44,5 @@ set tie_hi TIEHIx1_ASAP7_75t_L
 set tie_lo TIELOx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 set clock_gate ICGx1_ASAP7_75t_L
+set sram_clock_gate ICGx4_ASAP7_75t_L
 set port_driver BUFx4_ASAP7_75t_L

@@ -4,14 +4,5 @@
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# SRAM clock pins leave the macro tree and join the register tree after it is built
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-                lappend macro_clock_pins $iterm
-            }
-        }
-    }
-}
+# SRAM clock gates leave the macro tree and join the register tree after it is built
+set macro_clock_pins [sram_clock_pins]
