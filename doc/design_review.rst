@@ -305,3 +305,68 @@ the tracker loop (about 17 levels), channel and edge track counts, port budgets,
 tag and delay-line depths, SLVT share and chain lengths. The bench runs named
 above exercise the functional ones; the placement and sign-off runs in runs/
 measure the others.
+
+SRAM clock gates
+----------------
+
+The power plan gates each SRAM's clock in its wrapper (specification, Clocks,
+resets and modes). A review of that plan against the design as built found
+the faults below before the first gated run was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock tree step took every SRAM clock pin off its net and hung all
+       pins of one SRAM on a new ``clkbuf_macro_N`` fed from the ungated
+       tree. The wrapper's gates would then drive nothing, ``rclk`` and
+       ``wclk`` would share one net again, and only the power figure would
+       show it.
+     - high
+     - The tree step now takes each gate's clock input off the net instead,
+       leaves the SRAM clock pin on its gate's net, and hangs the gate where
+       the SRAM's buffer was hung. A guard after the tree step, after global
+       routing, in the routed ECO stage and in the ECO lane's patch fails on
+       any SRAM clock pin that is not driven by its own ``ICGx4_ASAP7_75t_L``.
+     - The guard in every build's log. On the gated lane's placement, the
+       previous tree step failed it with 3 findings (``wclk`` and ``rclk`` of
+       the delay line on ``clknet_macro_0``, the stack on
+       ``clknet_macro_1``)
+   * - P2
+     - ``ICGx1`` drives a 25 fF SRAM clock pin with about 195 ps of slew at
+       TT against the 60 ps limit, and with 149 ps of delay at SS, which
+       moves every enable's required time about 150 ps earlier or, at the
+       buffer's tap, costs the SRAM inputs about 42 ps of hold at FF.
+     - high
+     - ``jre_clock_gate`` instantiates ``ICGx4_ASAP7_75t_L`` as a fixed cell.
+       Every ICG size is kept out of repair, so the flow never resizes it.
+       The clock plan gives the cell, its delay and its tap.
+     - Clock-pin slew and hold at sign-off of the lane and the policy
+       (runs/power.rst)
+   * - P3
+     - Gating every enabled register at the top reopens the recorded failure
+       of its gated branches running 125 to 440 ps ahead of a tree that its
+       clock plan does not balance, for little gain.
+     - medium
+     - Register gating is judged from a measured list of the enable groups
+       still clocked without a gate, with their power, and the top stays
+       ungated.
+     - The ungated-enable list in runs/power.rst
+   * - P4
+     - The four-state reset check compiles ``rtl/`` and ``rtl/models/`` only,
+       so a kit gate cell in the wrappers stops Icarus with an unknown module
+       and the check cannot run.
+     - medium
+     - ``rtl/models`` holds a model of the gate, a latch open while the clock
+       is low, which the bench and the Icarus scripts compile. Sign-off's
+       bench, gate-level runs and mutants take the cell from Liberty, as
+       they do for every kit cell in RTL.
+     - ``scripts/reset_xcheck.sh`` (85 of 85, and "Unknown module type:
+       ICGx4_ASAP7_75t_L" without the model); ``make bench``; sign-off's
+       bench, gatesim and mutants

@@ -99,3 +99,9 @@ load_ff = 10.0
 [power]
 macro_mw.fakeram7_256x34 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# The lane's share of the engine's 125 mW on the sustained workload, a goal of
+# release 1.1 (release 1.0: 18.3 mW)
+[[goal]]
+figure = "power_mw"
+max = 15.0

@@ -77,3 +77,9 @@ load_ff = 10.0
 # Macro power for the drop: 4 mW for each 256x128 bank
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# The policy's share of the engine's 125 mW on the sustained workload, a goal
+# of release 1.1 (release 1.0: 60.2 mW)
+[[goal]]
+figure = "power_mw"
+max = 47.0

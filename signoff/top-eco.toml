@@ -122,3 +122,9 @@ reason = "acknowledge, busy flag, core reset state and sticky interrupt sources,
 scheme = "qualified"
 from = ["u_core_regs.ack_rdata", "u_core_regs.ack_err"]
 reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge rises"
+
+# The engine's power on the sustained workload at the signed-off period, a
+# goal of release 1.1 (release 1.0: 147.2 mW)
+[[goal]]
+figure = "power_mw"
+max = 125.0
