@@ -27,24 +27,69 @@ How the patch is built
 
 ``flow/lane/eco_cones.py`` builds the patch in the structure that the Lane ECO
 revision gives for the base netlist (section On the base netlist): a gated
-request write, a tag predecode shared by the 32 result-table entries, one
-``OA21`` in front of each entry's valid and redact bit, and the B3 exit, string
-and blank terms with their new flop. The routed netlist has buffers, hold
-buffers and resized cells that the synthesized base lacks, so each cut point is
-found by the registers around it and by its function, never by its net name.
-Every net of the layout gets a signature of 8,192 random states, with registers
-matched by name, and the script looks for the net that carries a function of
-named registers (the key pop, ``doc_overflowed``, ``b3_moves``) or walks back
-from a register's ``D`` pin through buffers to the gate that the revision cuts.
-Loads on the scan path are left alone, and a buffer that feeds both scan and
-function is looked through.
+request write, a tag predecode shared by the 32 result-table entries, a gate in
+front of each entry's valid and redact bit, and the B3 exit, string and blank
+terms with their new flop. The routed netlist has buffers, hold buffers and
+resized cells that the synthesized base lacks, and a change of the RTL
+elsewhere, such as the SRAM clock gates, makes synthesis map the same logic to
+other cells. Each cut point is therefore found by its function, never by its
+net name or by the type of the gate that drives it. Every net of the layout
+gets a signature of 8,192 random states, with registers matched by name, and a
+term is a net whose signature equals a function of named registers and ports,
+or of a wire of the base RTL in its word-level netlist. Loads on the scan path
+are left alone, and a buffer that feeds both scan and function is looked
+through.
 
-The stage stops if a cut point is not where the revision expects it (a final
-gate of another type, a second fill select in a byte, a request FIFO gate that
-also feeds other registers). ABC then proves every compare point of the edited
-netlist equal to the patched synthesis (register inputs, clock gate enables,
-outputs and SRAM inputs), and a point that differs or stays undecided stops
-the stage too. That proof was seen to fail twice on this database:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cut point
+     - Recognized by
+   * - Key pop, ``doc_overflowed``, ``tag[4:0]``, ``b3_moves`` and its
+       inverse, inverted ``rst_n``
+     - The net that carries the function. Where synthesis left none, the patch
+       adds an inverter on a net of the inverse, such as the register's ``QN``.
+   * - Request-full product of the hold term
+     - Every gate whose output carries the blocked-key term or its inverse. In
+       each, the AND-OR product or the OR input that equals the request-full
+       term is gated with "not overflowed" by one shared ``AND2``.
+   * - Request FIFO write
+     - The loads of the key pop nets behind which lie request FIFO registers
+       alone.
+   * - Valid and redact bit of each entry
+     - The input pin nearest ``D``, within four levels and in logic that feeds
+       no other register, that sets the bit (``D`` equal to ``rst_n``) or
+       clears it (``D`` equal to 0) when it is forced to a constant. Pins on
+       the reset net are passed over, so the reset path keeps its cells. A pin
+       forced to 0 takes an ``OA21``, and a pin forced to 1 takes an ``OAI21``
+       on a net of its inverse, or else an ``OR2`` with the entry's select (one
+       ``NOR2``). A bit without such a pin is set by an ``AO21`` of the
+       select and ``rst_n`` at its ``D`` pin, or cleared by an ``OA21`` there.
+   * - Overflow mask loads
+     - Every load of the mask's ``QN`` outside the scan path, each tied high
+       once it is shown to reach only the byte's ``m_axis_tdata`` bits.
+   * - Fill select of each byte
+     - The nets of ``error_fill || blank[j]`` of the base RTL or of its
+       inverse, the first of them on each path, which together must reach
+       exactly the byte's eight ``m_axis_tdata`` bits. Each driver moves to a
+       new net, and an ``AO221`` drives the old one with the blank term added
+       (an ``AOI22`` and an ``AND2`` for an inverted select).
+
+On the lane with the SRAM clock gates, 59 of the 64 result-table bits take an
+``OA21``, ``table_valid[26]`` an ``OAI21`` and ``table_valid[23]``, ``[28]``
+and ``[31]`` an ``OR2``. The final ``AO32`` of ``table_valid[27]`` reads
+``rst_n`` in both products, so that bit takes the ``AO21`` at ``D``. The
+blocked-key term is formed twice there, by an ``AO22`` and an ``AOI22``, and
+both read the gated product.
+
+The stage stops if a cut point is not where the revision expects it: no net of
+a term, a hold gate without the request-full product, a request FIFO gate or a
+mask load that also feeds other registers, or fill selects that miss a bit of
+their byte or reach another register. ABC then proves every compare point of
+the edited netlist equal to the patched synthesis (register inputs, clock gate
+enables, outputs and SRAM inputs), and a point that differs or stays undecided
+stops the stage too. That proof was seen to fail twice on this database:
 
 * with the mask's old load tied to the tie cell's net, which the check takes
   as a free input, ABC found all 64 ``m_axis_tdata`` inputs different;

@@ -487,6 +487,9 @@ OPTIONS = 12
 SPLIT = 400
 ATTEMPTS = 5
 
+# Logic levels in front of a result table bit that its cut point may lie
+CUT_LEVELS = 4
+
 # Bit positions of the signatures that key the function search
 PROBES = random.Random(7).sample(range(WIDTH), 20)
 
@@ -1192,6 +1195,23 @@ class Patch:
                                         abs((self.place_of(net) or near)[1] - near[1])))
         return found
 
+    def net_of(self, value, label, near, inverse=None):
+        # A layout net of a function, else an inverter on a net of its inverse
+        try:
+            return self.nets_of(value, label, near)[0]
+        except RuntimeError:
+            if inverse is None:
+                inverse = self.nets_of(~value & MASK, f"{label} or its inverse", near)[0]
+            log(f"no layout net carries {label}, so the patch inverts {inverse}")
+            return self.gate("INVx1", A=inverse)
+
+    def base_wire(self, name):
+        # Function of a wire of the base RTL, from its word-level netlist
+        key = name.replace("[", "\\[").replace("]", "\\]")
+        if key not in self.old.signature:
+            raise RuntimeError(f"the base RTL has no wire {name}")
+        return self.old.signature[key]
+
     def gate(self, cell, **pins):
         output = self.net()
         pins["Y"] = output
@@ -1227,6 +1247,71 @@ class Patch:
         cache[inst] = found
         return found
 
+    def entry_cut(self, name, target, reset, gated, cache):
+        # Find where a result table bit takes the local write: an input pin
+        # of the bit's own cone that, forced to 0 or 1, makes D the target
+        # (rst_n to set, 0 to clear). Pins on the reset net are passed over,
+        # so that the reset path keeps its cells.
+        layout = self.layout
+        register = layout.registers[name.replace("[", "\\[").replace("]", "\\]")]
+        data = layout.netlist.insts[register][1]["D"]
+        head = self.sink_head((register, "D"))
+        resets = (reset, ~reset & MASK)
+        options = []
+        if target == 0:
+            options.append((1, CUT_LEVELS + 1, head, self.point_net(head), "clear"))
+        frontier = [(self.point_net(head), 1)]
+        seen = set()
+        while frontier:
+            net, level = frontier.pop(0)
+            if level > CUT_LEVELS or net not in layout.driver or layout.source_of(net) is not None:
+                continue
+            inst = layout.driver[net][0]
+            if inst in seen or layout.kind(inst) != "logic":
+                continue
+            seen.add(inst)
+            if self.register_reach(inst, gated, cache) != {name}:
+                continue
+            region = layout.fanout(layout.outputs_of(inst))
+            for pin, other in sorted(layout.netlist.insts[inst][1].items()):
+                if layout.direction(inst, pin) != "input" or other not in layout.signature:
+                    continue
+                frontier.append((other, level + 1))
+                if layout.signature[other] in resets:
+                    continue
+                for value in (0, MASK):
+                    try:
+                        result = layout.evaluate({}, [data], region, {(inst, pin): value})[data]
+                    except KeyError:
+                        continue
+                    if result != target:
+                        continue
+                    if value == 0:
+                        options.append((1, level, (inst, pin), other, "clear"))
+                        continue
+                    inverse = self.inverse_of(other, (inst, pin))
+                    if inverse is not None:
+                        options.append((1, level, (inst, pin), inverse, "set"))
+                    else:
+                        options.append((2, level, (inst, pin), other, "or"))
+        if not options:
+            return head, self.point_net(head), "reset"
+        _, _, sink, net, form = min(options, key=lambda option: (option[0], option[1]))
+        return sink, net, form
+
+    def inverse_of(self, net, sink):
+        # The input of the inverter that drives a net, else the nearest net of its inverse
+        layout = self.layout
+        if net in layout.driver:
+            inst = layout.driver[net][0]
+            if layout.netlist.insts[inst][0].startswith("INV"):
+                return layout.netlist.insts[inst][1]["A"]
+        found = [other for other in self.by_value.get(~layout.signature[net] & MASK, [])
+                 if not self.is_buffer(layout.driver[other][0])]
+        if not found:
+            return None
+        return self.nearest(found, self.locations.get(sink[0]))
+
     def structured(self):
         layout = self.layout
         self.resimulate()
@@ -1256,36 +1341,41 @@ class Patch:
         pop = head_valid & ~(key & (request_full | outstanding_full)) & MASK
         key_pop = pop & key
         tracker = self.near_register("u_tracker.doc_overflowed")
-        key_pop_net = self.nets_of(key_pop, "the key pop", tracker)[0]
+        key_pop_net = self.net_of(key_pop, "the key pop", tracker)
         overflowed_n = self.register_qn("u_tracker.doc_overflowed")
-        # Invert the flag's QN where synthesis left no net that carries the flag itself
-        try:
-            overflowed = self.nets_of(state("u_tracker.doc_overflowed"), "doc_overflowed", tracker)[0]
-        except RuntimeError:
-            overflowed = self.gate("INVx1", A=overflowed_n)
-            log("no layout net carries doc_overflowed, so the patch inverts its QN")
+        overflowed = self.net_of(state("u_tracker.doc_overflowed"), "doc_overflowed", tracker, overflowed_n)
 
-        # Gate the request-full product of the hold term with "not overflowed"
-        blocked = self.nets_of(request_full | outstanding_full, "the blocked-key term")
-        if len(blocked) != 1:
-            raise RuntimeError(f"the blocked-key term is on {len(blocked)} nets")
-        hold, kind = self.driver_kind(blocked[0])
-        pins = layout.netlist.insts[hold][1]
-        products = {}
-        if kind.startswith("AO"):
+        # Gate the request-full product of the hold term with "not overflowed",
+        # in every gate that forms the term or its inverse
+        blocked = request_full | outstanding_full
+        holds = self.by_value.get(blocked, []) + self.by_value.get(~blocked & MASK, [])
+        holds = [net for net in holds if not self.is_buffer(layout.driver[net][0])]
+        if not holds:
+            raise RuntimeError("no layout net carries the blocked-key term")
+        gated_full = {}
+        for net in holds:
+            hold, kind = self.driver_kind(net)
+            pins = layout.netlist.insts[hold][1]
+            products = {}
             for pin in sorted(pins):
-                if re.fullmatch(r"[A-D]\d?", pin):
+                if kind.startswith("AO") and re.fullmatch(r"[A-D]\d?", pin):
                     products.setdefault(pin[0], []).append(pin)
-        product = None
-        for group in products.values():
-            value = MASK
-            for pin in group:
-                value &= layout.signature[pins[pin]]
-            if value == request_full:
-                product = group
-        if product is None:
-            raise RuntimeError(f"the blocked-key term comes from {kind} {hold}, not from the request-full product")
-        self.connect((hold, product[0]), self.gate("AND2x2", A=pins[product[0]], B=overflowed_n))
+                elif re.match(r"N?OR\d", kind) and re.fullmatch(r"[A-D]", pin):
+                    products[pin] = [pin]
+            product = None
+            for group in products.values():
+                value = MASK
+                for pin in group:
+                    value &= layout.signature[pins[pin]]
+                if value == request_full:
+                    product = group
+            if product is None:
+                raise RuntimeError(f"the blocked-key term comes from {kind} {hold}, not from the request-full product")
+            term = pins[product[0]]
+            if term not in gated_full:
+                gated_full[term] = self.gate("AND2x2", A=term, B=overflowed_n)
+            self.connect((hold, product[0]), gated_full[term])
+        self.notes.append(f"blocked-key term: {len(holds)} gates, {len(gated_full)} request-full products gated")
 
         # Move the request FIFO's pins on the key pop to the gated write
         write = self.gate("AND2x2", A=key_pop_net, B=overflowed_n)
@@ -1318,11 +1408,19 @@ class Patch:
             self.connect((inst, pin), write if true else write_n)
         self.notes.append(f"request FIFO: {len(cuts)} pins moved to the gated write")
 
+        # Nets of the reset tree, through buffers and inverters to rst_n
+        def reset_tree(net):
+            while net != layout.port_nets["rst_n"]:
+                if net not in layout.driver or not re.match(r"(BUF|HB|INV)", layout.netlist.insts[layout.driver[net][0]][0]):
+                    return False
+                net = layout.netlist.insts[layout.driver[net][0]][1]["A"]
+            return True
+
         # Predecode the local write's tag
         local_n = self.gate("NAND2x1", A=key_pop_net, B=overflowed)
         lookup = self.near_register("u_lookup.table_valid[0]")
-        tag = [self.nets_of(state(f"u_tracker.tag[{bit}]"), f"tag[{bit}]", lookup)[0] for bit in range(5)]
         tag_n = [self.register_qn(f"u_tracker.tag[{bit}]") for bit in range(5)]
+        tag = [self.net_of(state(f"u_tracker.tag[{bit}]"), f"tag[{bit}]", lookup, tag_n[bit]) for bit in range(5)]
         low_n = []
         for value in range(4):
             bits = [tag[bit] if (value >> bit) & 1 else tag_n[bit] for bit in range(2)]
@@ -1332,38 +1430,33 @@ class Patch:
             bits = [tag_n[bit + 2] if (value >> bit) & 1 else tag[bit + 2] for bit in range(3)]
             high_n.append(self.gate("OR4x1", A=local_n, B=bits[0], C=bits[1], D=bits[2]))
 
-        # Set valid and clear redact at the local tag, ahead of each entry's reset gate
+        # Set valid and clear redact at the local tag, each at the pin nearest
+        # its D that can take the local write on its own
+        reset_nets = [net for net in self.by_value.get(reset, []) if reset_tree(net)] or [layout.port_nets["rst_n"]]
         for entry in range(32):
-            select = {"A1": low_n[entry % 4], "A2": high_n[entry // 4]}
-            valid_d = layout.netlist.insts[layout.registers[f"u_lookup.table_valid\\[{entry}\\]"]][1]["D"]
-            final, kind = self.driver_kind(valid_d)
-            pins = layout.netlist.insts[final][1]
-            if kind == "AOI21" and layout.signature[pins["B"]] == ~reset & MASK:
-                self.connect((final, "A1"), self.gate("OA21x2", B=pins["A1"], **select))
-            elif kind == "NOR2" and ~reset & MASK in (layout.signature[pins["A"]], layout.signature[pins["B"]]):
-                pin = "B" if layout.signature[pins["A"]] == ~reset & MASK else "A"
-                self.connect((final, pin), self.gate("OA21x2", B=pins[pin], **select))
-            elif kind == "OA21" and layout.signature[pins["B"]] == reset:
-                inverted = [pin for pin in ("A1", "A2") if pins[pin] in layout.driver
-                            and layout.netlist.insts[layout.driver[pins[pin]][0]][0].startswith("INV")]
-                if not inverted:
-                    raise RuntimeError(f"table_valid[{entry}]: {final} has no inverted input")
-                source = layout.netlist.insts[layout.driver[pins[inverted[0]]][0]][1]["A"]
-                self.connect((final, inverted[0]), self.gate("OAI21x1", B=source, **select))
-            else:
-                raise RuntimeError(f"table_valid[{entry}] ends in {kind} {final}")
-            redact_d = layout.netlist.insts[layout.registers[f"u_lookup.table_redact\\[{entry}\\]"]][1]["D"]
-            final, kind = self.driver_kind(redact_d)
-            pins = layout.netlist.insts[final][1]
-            if kind != "OA211" or layout.signature[pins["C"]] != reset:
-                raise RuntimeError(f"table_redact[{entry}] ends in {kind} {final}")
-            self.connect((final, "B"), self.gate("OA21x2", B=pins["B"], **select))
+            low, high = low_n[entry % 4], high_n[entry // 4]
+            select = None
+            for name, target in ((f"u_lookup.table_valid[{entry}]", reset), (f"u_lookup.table_redact[{entry}]", 0)):
+                sink, net, form = self.entry_cut(name, target, reset, gated, cache)
+                if form in ("or", "reset") and select is None:
+                    select = self.gate("NOR2x1", A=low, B=high)
+                if form == "clear":
+                    self.connect(sink, self.gate("OA21x2", A1=low, A2=high, B=net))
+                elif form == "set":
+                    self.connect(sink, self.gate("OAI21x1", A1=low, A2=high, B=net))
+                elif form == "or":
+                    self.connect(sink, self.gate("OR2x2", A=net, B=select))
+                else:
+                    reset_net = self.nearest(reset_nets, self.locations.get(sink[0]))
+                    self.connect(sink, self.gate("AO21x1", A1=select, A2=reset_net, B=net))
+                self.notes.append(f"{name}: local write at {sink[0]} {sink[1]} ({form})")
 
         # B3: the value exit, the string state and the blank term
         blanker = self.near_register("u_blanker.b3_last")
         moves = state("u_blanker.b3_valid") & ~(state("u_blanker.out_valid") & ~ports["m_axis_tready"]) & MASK
-        moves_net = self.nets_of(moves, "b3_moves", blanker)[0]
-        moves_n = self.nets_of(~moves & MASK, "not b3_moves", blanker)[0]
+        moves_net = self.net_of(moves, "b3_moves", blanker)
+        moves_n = self.net_of(~moves & MASK, "not b3_moves", blanker, moves_net)
+        error_fill = self.base_wire("u_blanker.error_fill")
         string = self.net()
         inside_n = string
         for byte in range(8):
@@ -1374,11 +1467,18 @@ class Patch:
             open_n = self.register_qn(f"u_blanker.b3_open_quote[{byte}]")
             close_quote_n = self.register_qn(f"u_blanker.b3_close_quote[{byte}]")
 
-            # Tie the mask's one base load to "no overflow", through the tie cell later
+            # Tie the mask's base loads, the blank term's, to "no overflow" through the tie cell later
+            bits = {f"u_blanker.m_axis_tdata[{bit}]" for bit in range(8 * byte, 8 * byte + 8)}
             sinks = self.functional_sinks(mask_n)
-            if len(sinks) != 1:
-                raise RuntimeError(f"b3_overflow_mask[{byte}] has {len(sinks)} loads")
-            self.connect(sinks[0], "1")
+            if not sinks:
+                raise RuntimeError(f"b3_overflow_mask[{byte}] has no load")
+            for sink in sinks:
+                reach = {str(sink)}
+                if sink[0] and layout.kind(sink[0]) == "logic":
+                    reach = self.register_reach(sink[0], gated, cache)
+                if not reach <= bits:
+                    raise RuntimeError(f"b3_overflow_mask[{byte}] reaches {sorted(reach - bits)[:3]}")
+                self.connect(sink, "1")
 
             # Gate every load of the CLOSE bit
             exit_n = self.gate("OR2x2", A=close_n, B=self.gate("INVx1", A=mask_n))
@@ -1392,34 +1492,46 @@ class Patch:
             else:
                 inside = self.gate("AND2x2", A=part, B=close_quote_n)
 
-            # Add the blank term at the fill select that all eight data bits share
+            # Add the blank term at the fill select of the byte's data bits, the
+            # net of "error or blank" or its inverse. The select's driver moves to
+            # a new net, and the new term drives the old one.
             keep_mask = self.gate("NOR2x1", A=keep_n, B=mask_n)
             scalar = self.gate("INVx1", A=scalar_n)
-            selects = set()
-            for bit in range(8 * byte, 8 * byte + 8):
-                data = layout.netlist.insts[layout.registers[f"u_blanker.m_axis_tdata\\[{bit}\\]"]][1]["D"]
-                final, kind = self.driver_kind(data)
-                inner, inner_kind = self.driver_kind(layout.netlist.insts[final][1]["B"])
-                if kind != "AOI211" or inner_kind != "OA211":
-                    raise RuntimeError(f"m_axis_tdata[{bit}] ends in {kind} and {inner_kind}")
-                selects.add(self.unbuffered(layout.netlist.insts[inner][1]["A2"]))
-            if len(selects) != 1:
-                raise RuntimeError(f"byte {byte} has {len(selects)} fill selects")
-            select = selects.pop()
-            driver, pin = layout.driver[select]
-            old = self.net()
-            self.connect((driver, pin), old)
-            self.add_cell("AO221x1_ASAP7_75t_L", {"A1": keep_mask, "A2": part, "B1": keep_mask, "B2": scalar, "C": old, "Y": select})
+            fill_select = error_fill | self.base_wire(f"u_blanker.blank[{byte}]")
+            selects = [(net, False) for net in self.by_value.get(fill_select, [])]
+            selects += [(net, True) for net in self.by_value.get(~fill_select & MASK, [])]
+            selects = [(net, inverted) for net, inverted in selects if not self.is_buffer(layout.driver[net][0])]
+            nets = [net for net, _ in selects]
+            selects = [(net, inverted) for net, inverted in selects
+                       if not any(other != net and net in layout.fanout([other]) for other in nets)]
+            reach = set()
+            for net, _ in selects:
+                reach |= self.register_reach(layout.driver[net][0], gated, cache)
+            if not selects:
+                raise RuntimeError(f"byte {byte} has no net of its fill select")
+            if reach != bits:
+                raise RuntimeError(f"the fill selects of byte {byte} reach {len(reach & bits)} of its bits "
+                                   f"and {len(reach - bits)} other registers")
+            for select, inverted in selects:
+                driver, pin = layout.driver[select]
+                old = self.net()
+                self.connect((driver, pin), old)
+                if inverted:
+                    blank_n = self.gate("AOI22x1", A1=keep_mask, A2=part, B1=keep_mask, B2=scalar)
+                    self.add_cell("AND2x2_ASAP7_75t_L", {"A": old, "B": blank_n, "Y": select})
+                else:
+                    self.add_cell("AO221x1_ASAP7_75t_L", {"A1": keep_mask, "A2": part, "B1": keep_mask, "B2": scalar,
+                                                          "C": old, "Y": select})
 
         # The new flop: loaded when B3 moves, cleared at tlast and in reset
-        def reset_tree(net):
-            while net != layout.port_nets["rst_n"]:
-                if net not in layout.driver or not re.match(r"(BUF|HB|INV)", layout.netlist.insts[layout.driver[net][0]][0]):
-                    return False
-                net = layout.netlist.insts[layout.driver[net][0]][1]["A"]
-            return True
-
-        not_reset = [net for net in self.nets_of(~reset & MASK, "not rst_n", blanker) if reset_tree(net)][0]
+        try:
+            not_resets = [net for net in self.nets_of(~reset & MASK, "not rst_n", blanker) if reset_tree(net)]
+        except RuntimeError:
+            not_resets = []
+        if not_resets:
+            not_reset = not_resets[0]
+        else:
+            not_reset = self.gate("INVx1", A=self.nearest(reset_nets, blanker))
         last_n = self.register_qn("u_blanker.b3_last")
         next_n = self.gate("NAND2x1", A=last_n, B=inside)
         keep = self.gate("AO22x1", A1=moves_net, A2=next_n, B1=moves_n, B2=string)
