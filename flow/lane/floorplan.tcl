@@ -31,8 +31,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_area [expr {($cell_area * (1 + $growth) + $macro_area + $taps * $tap_area) / $routed_util}]
     set core_width [snap [expr {$core_area / $core_height}] $site_width]
 }
+
+# Hold the core at release 1.0's width at most, which the die-area goals and
+# the top's outline were set from. Synthesis maps the same logic to up to 2%
+# more cell area from one netlist order to the next, so a netlist that sizes
+# wider is placed denser instead.
+set sized_width $core_width
+set core_width [expr {min($sized_width, 84.132)}]
 set die_width [expr {$core_width + 2 * $margin}]
-puts [format "floorplan: lane core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: lane core %.3f x %.3f um, die %.3f x %.3f um (sized %.3f um wide)" $core_width $core_height \
+    $die_width $die_height $sized_width]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -49,9 +49,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_area [expr {($cell_area * (1 + $growth) + $macro_area + $taps * $tap_area) / $routed_util}]
     set core_height [snap [expr {max($core_area / $core_width, $bank_height + 20)}] $row_height]
 }
+
+# Hold the core at release 1.0's height at most, for the reason the lane's
+# floorplan gives
+set sized_height $core_height
+set core_height [expr {min($sized_height, 175.500)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: policy core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: policy core %.3f x %.3f um, die %.3f x %.3f um (sized %.3f um high)" $core_width $core_height \
+    $die_width $die_height $sized_height]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
