@@ -102,8 +102,10 @@ Instance      Module          Place         Origin in run 7a     Orientation
 
 The engine routes signals on M1 to M7 and carries its supply on M8 and M9, so
 the abstract blocks every layer over the block. The blockages cover the extent
-of the block's own shapes, which stops short of the north edge (by 0.337 um in
-the abstract of run 7a), so give the block a routing halo of your own. Route
+of the block's own shapes, which stops short of the north edge (by 0.763 um on
+every layer in the abstract of release 1.0, written by ``make handoff`` on a
+clean checkout of commit 3aa2673), so give the block a routing halo of your
+own. Route
 the chip's nets to its pins from outside the outline, and keep your own supply
 grid off the block except where it joins the engine's M9 straps.
 
@@ -359,3 +361,12 @@ What it leaves out:
 
 The hand-off views are written from the databases as built. Power figures
 rest on the fakeram views and are estimates.
+
+The hand-off views of release 1.0 were written again by ``make handoff
+handoff-eco`` on a clean checkout of commit 3aa2673, so their manifests name
+that commit with no uncommitted change.
+
+Release 1.1 will keep the partitions' outlines, pins and the engine's outline
+of release 1.0 and change its power: each SRAM clock pin is driven by its own
+``ICGx4_ASAP7_75t_L``, so an idle SRAM sees no clock edge. It is not declared
+yet, and its views are not handed off.

@@ -771,6 +771,14 @@ each rail), which moves it by up to 6.25 um from the ideal array, and is fed at 
 16 um pad. Macro power for the drop is 4 mW for each ``fakeram_256x128`` and
 2 mW for each other macro.
 
+The engine's power on the sustained workload at TT and 1.066 ns must be at
+most 125.0 mW, against 147.2 mW in release 1.0. The sign-off check adds the
+macro allowances above (48 mW for the engine) to the SRAMs' Liberty power,
+so no design change moves that part. The budget is shared out as 15.0 mW a
+lane, 47.0 mW for the policy and the rest, about 18 mW, for the top's own
+logic, which drew 13.7 mW in release 1.0. Each share is a goal of its
+level's sign-off.
+
 Verification
 ------------
 

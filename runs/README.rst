@@ -715,6 +715,33 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - 3,932.8 um2 (top)
+   * - power-0
+     - all
+     - make gds-lane gds-policy gds-top lane-eco top-lane-eco on a clean checkout of 3aa2673 from an empty build folder (the top's make was stopped by mistake after detailed routing, and its finish, eco and gds stages then ran from flow/lib/stage.tcl on the same database), signoff run --only power,lvs at each level and revision: lane 18.33, policy 60.16, top 147.17, ECO top 147.23 mW; make handoff handoff-eco
+     - -
+     - 0
+     - -
+     - -
+     - 0
+     - -
+   * - power-1
+     - lane, policy
+     - the SRAM clock gates (commits 88d8db5, 83ead58) to GDS: lane 14.10, policy 44.69 mW; lane die 7,370.8 um2 over its goal, so stopped after the partitions
+     - +9.3 (lane), +32.2 (policy)
+     - 0
+     - +6.0 (FF, lane)
+     - -
+     - 0
+     - 3,382 um2 (lane)
+   * - power-2
+     - all
+     - commit d40f729 from an empty build folder (outlines held at release 1.0's): lane 14.09, ECO lane 14.11, policy 44.70, top 114.85, ECO top 114.91 mW; full signoff at every level and revision
+     - +17.5 (lane), +30.1 (policy), +22.8 (top)
+     - 0
+     - +4.1 (lane), +11.7 (policy), +3.0 (top)
+     - -
+     - 0
+     - 3,375 um2 (lane)
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -792,4 +819,6 @@ pass). route-12a is the top on the placement and clock-plan changes
 that run 11b's own figures called for, and release-12 the second release
 build, one make signoff from an empty build folder on that flow, which
 passes at every level and in both revisions (runs/flow/top-routing.rst,
-Twelfth pass and Second release build).
+Twelfth pass and Second release build). power-0 rebuilds release 1.0 as the
+power baseline, and power-1 and power-2 are the builds with the SRAM clock
+gates (runs/power.rst, Release 1.1: SRAM clock gates).

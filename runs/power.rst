@@ -7,23 +7,27 @@ the final layout. This record splits that figure by unit of the design and
 lists the registers that are still clocked without a gate, with what a gate
 would save on each group.
 
-Every figure below comes from a build of release 1.0, commit ``3aa2673`` (Top
-clock plan: lane port-register latency 1.11 times the view's insertion delay).
-The commits after it change records and documents only, so the RTL and the
-flow that the scripts read are those of the build. The SRAM figures rest on
+The figures up to the section on release 1.1 come from a rebuild of release
+1.0, commit ``3aa2673``, on a clean checkout from an empty build folder (run
+power-0). Its lane, policy and top repeat the second release build's power
+figures. The top counts each partition with the power of that partition's
+own run that read its GDS, so each level's run is ``signoff run --only
+power,lvs``. The SRAM figures rest on
 the fakeram Liberty views and on the allowances of ``[power] macro_mw``, so
 they are estimates, as the check's own note says.
 
 Figures by level
 ----------------
 
-Each row is the ``report.json`` of one run of the power check alone on that
-build (signoff 1.6d, verdict PARTIAL), in mW.
+Each row is the ``report.json`` of one such run on power-0 (signoff 1.6d,
+verdict PARTIAL), in mW.
 
 =======  ==========================  =====  ========  =========  =======  =====  ==========  =============  =====
 Level    Run                         Power  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
 =======  ==========================  =====  ========  =========  =======  =====  ==========  =============  =====
 lane     build/signoff/lane-base     18.33  11.62     2.42       0.29     2.09   1.95        2.44           11.85
+policy   build/signoff/policy-base   60.16  24.56     2.49       1.11     3.34   2.18        1.39           53.25
+top      build/signoff/top-base      147.17 8.78      4.89       0.03     4.82   4.85        4.03           133.47
 =======  ==========================  =====  ========  =========  =======  =====  ==========  =============  =====
 
 The internal, switching and leakage figures are the timer's alone. The group
@@ -114,6 +118,56 @@ its 2 mW allowance. The blanker's is the delay line's (5.19 mW) and its own
 estimates. Of the logic, the blanker's registers and logic lead (1.91 mW), and
 the clock tree costs about as much as all the registers together.
 
+Policy (build/signoff/policy-base), in mW:
+
+=====================  =====  ==========  =============  =====  =====
+Unit                   Clock  Sequential  Combinational  Macro  Total
+=====================  =====  ==========  =============  =====  =====
+probe queues           0.05   0.57        0.53           0.00   1.15
+answer FIFOs           0.07   0.40        0.28           0.00   0.74
+rule banks             0.01   0.44        0.15           53.25  53.84
+input FIFOs            0.01   0.21        0.12           0.00   0.35
+order FIFOs and joins  0.01   0.21        0.15           0.00   0.37
+rule port              0.00   0.35        0.00           0.00   0.35
+clock tree             3.19   0.00        0.00           0.00   3.19
+hold buffers           0.00   0.00        0.15           0.00   0.15
+fill and taps          0.00   0.00        0.00           0.00   0.00
+total                  3.34   2.18        1.39           53.25  60.16
+=====================  =====  ==========  =============  =====  =====
+
+The banks' macro figure is their Liberty power (21.25 mW, about 2.66 mW a
+bank) and the allowance of 4 mW a bank (32 mW). Every bank is clocked in
+every cycle, though a bank is read only for a probe or a rule access. On the
+policy, 26,765 unnamed cells were placed by their output cone and 501 by
+their input cone, with 45 ties.
+
+Top (build/signoff/top-base), in mW. Each partition counts with its own
+run's figure, which the check adds as the instance's macro power:
+
+========================  =====  ==========  =============  ======  ======
+Unit                      Clock  Sequential  Combinational  Macro   Total
+========================  =====  ==========  =============  ======  ======
+u_lane0 to u_lane3, each  0.00   0.00        0.00           18.33   18.33
+u_policy                  0.00   0.00        0.00           60.16   60.16
+stream paths              0.00   2.35        3.62           0.00    5.97
+link registers            0.00   0.28        0.04           0.00    0.33
+counters                  0.00   1.59        0.06           0.00    1.65
+register block            0.00   0.48        0.01           0.00    0.49
+configuration copies      0.00   0.08        0.00           0.00    0.09
+APB                       0.00   0.03        0.00           0.00    0.03
+reset synchronizers       0.00   0.03        0.00           0.00    0.03
+clock tree                4.29   0.00        0.00           0.00    4.29
+clock plan delay buffers  0.53   0.00        0.00           0.00    0.53
+hold buffers              0.00   0.00        0.30           0.00    0.30
+total                     4.82   4.85        4.03           133.47  147.17
+========================  =====  ==========  =============  ======  ======
+
+The top's own logic draws 13.70 mW. Its stream slices lead (5.97 mW, the four
+lanes' 64-bit streams in and out across the die), then the clock tree
+(4.29 mW) and the counters (1.65 mW). The hold buffers draw 0.30 mW, so they
+are an area item, not a power item. The top gates no register, and the
+ungated-enable list below gives what gating its groups would save.
+
 Ungated enable groups
 ---------------------
 
@@ -177,8 +231,12 @@ The two input FIFO entries lead because each is written on about a third of
 the cycles. The 64 single-flop groups of the lookup port's table cost more to
 gate than they would save.
 
-The policy and the top have no power run in the build yet, so they have no
-figures here. Their synthesis through the clock gate step already gives the
+The policy's 256 ungated groups (953 flops, 1.16 mW in their flops) are all
+there for ``reset over enable``. Gating the 231 groups with a positive
+estimate would save about 0.45 mW, 0.75% of its 60.16 mW. The rule port's
+128-flop response register leads (0.18 mW, loaded on 0.1% of the cycles),
+and the four joins' take registers and the banks' clear counters follow at
+0.01 mW each. The top's synthesis through the clock gate step gives its
 groups:
 
 =======  ======  =====  ===================================================
@@ -191,9 +249,16 @@ top      73      2,643  ``level gates none``. 2,418 flops also have a
                         which the top leaves ungated on purpose
 =======  ======  =====  ===================================================
 
-When ``build/signoff/policy-base/report.json`` and
-``build/signoff/top-base/report.json`` exist, run both scripts on them as shown
-above.
+On the top's run, gating the 47 of its 73 groups with a positive estimate
+would save about 2.61 mW, 1.78% of the engine's 147.17 mW (13 groups took
+their duty from parts). The rule sequencer's 140-flop start register and its
+128-bit read word lead (0.19 and 0.18 mW, loaded almost never on the
+workload); the stream slices' 73-flop entries follow at about 0.07 mW each,
+written on 26 to 27% of the cycles. Gating them would need the top's clock
+plan to balance the gated branches first, since its gated branches ran 125
+to 440 ps ahead of the tree in an earlier pass (runs/flow/top-routing.rst)
+and the boundary skew had 14 ps of margin at FF, so the top stays ungated in
+release 1.1.
 
 What failed or went unchecked
 -----------------------------
@@ -205,9 +270,7 @@ set to zero. Both failed, and printed no table::
    power_breakdown: FAIL instances.tsv and the netlist differ, 1 netlist instances without a row: u_blanker.u_delay.u_ram
    power_breakdown: FAIL the breakdown does not add up to report.json: total 13.1350 mW against power_mw 18.3288; macro 6.6545 mW against 11.8483
 
-The policy and the top were not measured. Their power runs had not appeared
-in the build after 30 minutes of waiting (the policy was still in routed
-repair), and both scripts then stop at the missing report::
+With a level's run missing, both scripts stop at the missing report::
 
    power_breakdown: FAIL missing file build/signoff/policy-base/report.json
 
@@ -227,3 +290,124 @@ estimate also leaves out two things. A gate on a ``reset over enable`` group
 needs the reset in its enable as well, and gating removes each flop's feedback
 multiplexer. The activity comes from a simulation without cell delays, so
 glitch power is not in any figure.
+
+Release 1.1: SRAM clock gates
+-----------------------------
+
+The breakdown above shows where the power goes: the SRAMs' Liberty power is
+7.85 mW of the lane's 18.33 mW and 21.25 mW of the policy's 60.16 mW, and
+their views charge it on every clock edge, whether ``ce_in`` is set or not.
+The register gating that is still missing would save at most 0.36 mW a lane
+and 0.45 mW in the policy, and the top's own logic (13.7 mW) holds no SRAM.
+So the change is made at the SRAMs' clocks: every SRAM clock pin is driven by
+its own ``ICGx4_ASAP7_75t_L`` in its wrapper, enabled in the cycles that
+access it (specification, Clocks, resets and modes).
+
+The enable's share of the workload's cycles, counted in an RTL simulation of
+``test=workload`` with a counter bound to each gate (not committed):
+
+=====================  ===================  ===============================
+SRAM                   Enable               Edges passed
+=====================  ===================  ===============================
+path stack             ``ce``               5.3 to 6.8% of the cycles
+delay line, ``wclk``   write enable         52.8 to 59.9%
+delay line, ``rclk``   read enable          52.8 to 59.9%
+rule bank              ``ce``               22.4 to 23.9%
+=====================  ===================  ===============================
+
+The stack's enable lies at the end of the tracker loop, so its gate's enable
+path is the tightest of the three kinds. A superset of it from registered
+state alone (SRAM not empty, cache full or a refill in flight) would have
+passed an edge in 32 to 39% of the cycles, and was kept in reserve. On the
+gated lane after the tree step the stack gate's enable met setup by 9.8 ps
+at SS with placement parasitics, and on the final routes the stack's
+``ce_in`` meets hold at FF by 2.9 ps behind the gate's 38.8 ps (SS:
+62.5 ps) of delay.
+
+Power by SRAM, from ``instances.tsv`` of each run (Liberty power, without the
+allowance), in mW:
+
+=====================  ===========  ======================  =======
+SRAM                   Release 1.0  Gated (power-2)         Saved
+=====================  ===========  ======================  =======
+path stack             2.65         0.30                    2.35
+delay line             5.19         3.17                    2.02
+rule bank, each        2.66         0.70 to 0.74            1.94
+clock gates            none         0.02 a lane, 0.04 the   -0.02,
+                                    policy                  -0.04
+=====================  ===========  ======================  =======
+
+Runs and figures by level (mW):
+
+========  ==========================  ===========  ==========  ==========
+Level     Run                         Release 1.0  power-1     power-2
+========  ==========================  ===========  ==========  ==========
+lane      build/signoff/lane-base     18.33        14.10       14.09
+ECO lane  build/signoff/lane-eco      18.34        not run     14.11
+policy    build/signoff/policy-base   60.16        44.69       44.70
+top       build/signoff/top-base      147.17       not run     114.85
+ECO top   build/signoff/top-eco       147.23       not run     114.91
+========  ==========================  ===========  ==========  ==========
+
+Release 1.0 is power-0. power-1 is
+the gated RTL (commits 88d8db5 and 83ead58) with the partitions sized from
+their netlists as before. Its lane came out at 7,370.8 um2, over the lane's
+die-area goal of 7,314, and its top at 399.1 x 198.2 um, so power-1 was
+stopped after the partitions. The gated netlist maps to 2.1% more lane cell
+area (2,978.9 against 2,916.8 um2) from the same 18,737-gate network that
+ABC receives, which is ABC's response to another netlist order, not to the
+gates. power-2 (commit d40f729) holds the partitions' outlines at release
+1.0's, and the lane is placed at 59.1% routed utilization, the policy at
+60.3%.
+
+On power-2 the lane passes every sign-off check but ``record`` (setup +17.5 ps
+at SS, hold +4.1 ps at FF, clock-pin slew 38.9 ps at TT, port skew 23.8 ps),
+and so do the ECO lane (+5.9 and +4.0 ps, 146 cells added) and the policy
+(+30.1 and +11.7 ps, clock-pin slew 35.7 ps, port skew 50.4 ps against
+53 ps, up from 25.6 ps in release 1.0). ``record`` fails on the figures that
+the change moves (power, cell area, wire length, synthesized cells), since
+runs/signoff.csv still holds release 1.0's rows.
+
+The top on power-2 (build/signoff/top-base), in mW, against release 1.0:
+
+========================  ===========  =======
+Unit                      Release 1.0  power-2
+========================  ===========  =======
+u_lane0 to u_lane3, each  18.33        14.09
+u_policy                  60.16        44.70
+stream paths              5.97         5.99
+link registers            0.33         0.32
+counters                  1.65         1.65
+register block            0.49         0.49
+configuration copies      0.09         0.09
+APB and reset             0.06         0.06
+clock tree                4.29         4.22
+clock plan delay buffers  0.53         0.70
+hold buffers              0.30         0.26
+total                     147.17       114.85
+========================  ===========  =======
+
+The engine's 32.32 mW of gain (22.0%) is the partitions': 4 x 4.24 mW in the
+lanes and 15.46 mW in the policy. The top's own logic draws 13.79 mW against
+13.70, since its clock plan now needs 0.17 mW more in delay buffers. The ECO
+top reads 114.91 mW (147.23 in release 1.0). Sign-off of the top on power-2
+passes 28 checks and fails ``record`` and ``levels``, the latter because the
+partitions' own runs had failed ``record``: setup +22.8 ps at SS and hold
++3.0 ps at FF.
+
+The partitions' shares of the 125.0 mW are goals of their own sign-off: 15.0
+mW a lane and 47.0 mW for the policy, which leaves about 18 mW for the top's
+own logic.
+
+On power-1's lane, sign-off's ``rtl`` check failed: 170 of 3,712 registers'
+next states were not proved, after 25 points stayed undecided (the blanker's
+side FIFO read and the event queue's entries) and the registers behind them
+lost their partners. The same check passed on that lane's synthesized
+netlist and on its databases after scan, placement and the clock tree, and
+failed on every database from global routing on, also with the global-route
+repair's gate cloning turned off. The netlist after that repair is one that
+sign-off's ``equiv`` proves equal to the synthesized one. On power-2, whose
+lane has the same synthesized netlist and another placement, ``rtl`` passes
+at global routing and on the final netlist (7 of 7). The cause was not
+found; it is listed as a weakness, since a later placement can meet it
+again.
