@@ -27,18 +27,18 @@ lane-eco,synth_cells,20332
 lane-eco,timed_endpoints,15608
 lane-eco,wire_length_um,101419
 policy-base,bench_cycles_per_beat,1.1804
-policy-base,cell_area_um2,8316.52
-policy-base,core_area_um2,32718
-policy-base,die_area_um2,33504.2
+policy-base,cell_area_um2,8120.72
+policy-base,core_area_um2,32468.2
+policy-base,die_area_um2,33251.6
 policy-base,excepted_endpoints,0
 policy-base,exceptions,2
 policy-base,hold_slack_ns,0.004389
 policy-base,period_ns,1.066
-policy-base,power_mw,44.6869
+policy-base,power_mw,60.1555
 policy-base,setup_slack_ns,0.016109
-policy-base,synth_cells,36689
+policy-base,synth_cells,36254
 policy-base,timed_endpoints,41842
-policy-base,wire_length_um,483563
+policy-base,wire_length_um,463276
 top-base,bench_cycles_per_beat,1.1804
 top-base,cell_area_um2,3932.81
 top-base,core_area_um2,77012.2
