@@ -390,7 +390,8 @@ total                     147.17       114.85
 The engine's 32.32 mW of gain (22.0%) is the partitions': 4 x 4.24 mW in the
 lanes and 15.46 mW in the policy. The top's own logic draws 13.79 mW against
 13.70, since its clock plan now needs 0.17 mW more in delay buffers. The ECO
-top reads 114.91 mW (147.23 in release 1.0). Sign-off of the top on power-2
+top reads 114.91 mW (147.23 in release 1.0), and its sign-off passes 29
+checks and fails the same two. Sign-off of the top on power-2
 passes 28 checks and fails ``record`` and ``levels``, the latter because the
 partitions' own runs had failed ``record``: setup +22.8 ps at SS and hold
 +3.0 ps at FF.
