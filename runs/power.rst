@@ -22,13 +22,13 @@ Figures by level
 Each row is the ``report.json`` of one such run on power-0 (signoff 1.6d,
 verdict PARTIAL), in mW.
 
-=======  ==========================  =====  ========  =========  =======  =====  ==========  =============  =====
-Level    Run                         Power  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
-=======  ==========================  =====  ========  =========  =======  =====  ==========  =============  =====
-lane     build/signoff/lane-base     18.33  11.62     2.42       0.29     2.09   1.95        2.44           11.85
-policy   build/signoff/policy-base   60.16  24.56     2.49       1.11     3.34   2.18        1.39           53.25
-top      build/signoff/top-base      147.17 8.78      4.89       0.03     4.82   4.85        4.03           133.47
-=======  ==========================  =====  ========  =========  =======  =====  ==========  =============  =====
+=======  ==========================  ======  ========  =========  =======  =====  ==========  =============  ======
+Level    Run                         Power   Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
+=======  ==========================  ======  ========  =========  =======  =====  ==========  =============  ======
+lane     build/signoff/lane-base     18.33   11.62     2.42       0.29     2.09   1.95        2.44           11.85
+policy   build/signoff/policy-base   60.16   24.56     2.49       1.11     3.34   2.18        1.39           53.25
+top      build/signoff/top-base      147.17  8.78      4.89       0.03     4.82   4.85        4.03           133.47
+=======  ==========================  ======  ========  =========  =======  =====  ==========  =============  ======
 
 The internal, switching and leakage figures are the timer's alone. The group
 figures also carry the allowance that the check adds to each macro (2 mW for
