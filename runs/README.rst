@@ -821,4 +821,6 @@ build, one make signoff from an empty build folder on that flow, which
 passes at every level and in both revisions (runs/flow/top-routing.rst,
 Twelfth pass and Second release build). power-0 rebuilds release 1.0 as the
 power baseline, and power-1 and power-2 are the builds with the SRAM clock
-gates (runs/power.rst, Release 1.1: SRAM clock gates).
+gates (runs/power.rst, Release 1.1: SRAM clock gates). The layout pictures
+runs/layout/lane_gds.png, policy_gds.png and top_gds.png are now power-2's
+GDS (``make pictures``).
