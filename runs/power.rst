@@ -396,6 +396,19 @@ passes 28 checks and fails ``record`` and ``levels``, the latter because the
 partitions' own runs had failed ``record``: setup +22.8 ps at SS and hold
 +3.0 ps at FF.
 
+After the rows of runs/signoff.csv were renewed from power-2 with
+``--record``, sign-off on power-2 again reads::
+
+   SIGNOFF PASS lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS policy-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       2 of 2 items passed, 0 s      (top and ECO top, with
+                                                    placement, routing, power,
+                                                    slack, clocks, ir, record)
+
+The top and the ECO top were run with ``--only`` there, so their verdict is
+PARTIAL; their other checks passed on the earlier full run.
+
 The partitions' shares of the 125.0 mW are goals of their own sign-off: 15.0
 mW a lane and 47.0 mW for the policy, which leaves about 18 mW for the top's
 own logic.
