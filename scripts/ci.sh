@@ -49,6 +49,7 @@ step reset-xcheck scripts/reset_xcheck.sh
 step unit tests/unit/run.sh
 step fault-count-read tests/faults/count_read_take_twice.sh
 step fault-lookup-delay python3 scripts/bench_lookup_delay.py
+step formal tests/formal/prove.sh --out build/ci/formal all
 
 # Bench, coverage and mutants of every level
 for level in lane policy top; do

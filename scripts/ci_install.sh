@@ -10,7 +10,7 @@ fi
 
 # Check the EDA tools that the image provides
 missing=0
-for tool in signoff yosys openroad sta verilator iverilog klayout; do
+for tool in signoff yosys sby openroad sta verilator iverilog klayout; do
   if command -v "$tool" >/dev/null; then
     echo "found $tool: $(command -v "$tool")"
   else

@@ -54,6 +54,7 @@ module path_stack_check (
   jre_path_stack u_stack (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .clear     (clear),
     .push      (push),
     .pop       (pop),

@@ -65,7 +65,8 @@ lookup_files="rtl/lane/jre_lookup_port.sv rtl/top/jre_link_regs.sv rtl/policy/jr
 # The ECO copy of the lookup port is made by make eco-rtl
 lookup_eco_files="build/eco/rtl/lane/jre_lookup_port.sv rtl/top/jre_link_regs.sv rtl/policy/jre_policy_input.sv
   rtl/policy/jre_policy_head_fifo.sv rtl/policy/jre_policy_fifo.sv"
-path_stack_files="rtl/lane/jre_path_stack.sv rtl/lane/jre_stack_ram.sv tests/formal/fakeram7_256x34_tracked.sv"
+path_stack_files="rtl/lane/jre_path_stack.sv rtl/lane/jre_stack_ram.sv rtl/common/jre_clock_gate.sv tests/formal/icg_formal.sv
+  tests/formal/fakeram7_256x34_tracked.sv"
 
 # Run one check and print its result line
 run_check() {
