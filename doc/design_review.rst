@@ -369,4 +369,8 @@ the faults below before the first gated run was judged.
        they do for every kit cell in RTL.
      - ``scripts/reset_xcheck.sh`` (85 of 85, and "Unknown module type:
        ICGx4_ASAP7_75t_L" without the model); ``make bench``; sign-off's
-       bench, gatesim and mutants
+       bench, gatesim and mutants. The path stack's mutant proof met the
+       same fault (``unknown module 'jre_clock_gate'``) and was not run
+       until the release 1.1 build; it now reads the wrapper with a formal
+       model of the cell, and CI runs every proof (runs/mutants.rst, Release
+       1.1 build)

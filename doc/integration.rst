@@ -103,9 +103,9 @@ Instance      Module          Place         Origin in run 7a     Orientation
 The engine routes signals on M1 to M7 and carries its supply on M8 and M9, so
 the abstract blocks every layer over the block. The blockages cover the extent
 of the block's own shapes, which stops short of the north edge (by 0.763 um on
-every layer in the abstract of release 1.0, written by ``make handoff`` on a
-clean checkout of commit 3aa2673), so give the block a routing halo of your
-own. Route
+every layer in the abstracts of release 1.0 and release 1.1, each written by
+``make handoff`` on a clean checkout of its commit), so give the block a
+routing halo of your own. Route
 the chip's nets to its pins from outside the outline, and keep your own supply
 grid off the block except where it joins the engine's M9 straps.
 
@@ -348,14 +348,23 @@ release build). The top meets setup at SS by 20.3 ps and hold at FF by
 8.7 ps (ECO revision 9.1 ps) in both modes, and its port registers stand
 within 31.3 ps of their mean at SS.
 
-What it leaves out:
+Release 1.1 is commit b5e8c43. On a clean clone of it, one ``make -k -j3
+signoff`` from an empty build folder built both revisions and ended
+``SIGNOFF PASS`` with the release bars at the same five levels, and the
+project's own checks passed on both revisions (runs/, Power by unit and
+ungated enables, Release 1.1 build). The top meets setup at SS by 22.8 ps and hold at FF by 3.0 ps in
+both revisions, and its port registers stand within 37.0 ps of their mean at
+SS. The project's flat timing reads 3.7 ps of hold margin at FF, on the
+views and flat alike.
+
+What they leave out:
 
 * the SRAMs are fakeram views: their timing, power and IR drop figures are
   estimates, and their layout is an abstract;
 * antennas are not judged: the kit has no antenna rules, and ``signoff``
   marks the check not applicable;
-* the flat timing of the project reads 4.4 ps of hold margin at FF inside
-  the partitions, against 8.7 ps on the views;
+* in release 1.0 the flat timing of the project reads 4.4 ps of hold
+  margin at FF inside the partitions, against 8.7 ps on the views;
 * results repeat byte for byte at the pinned thread counts (lane 4, policy
   6, top 8); other counts were not tried.
 
@@ -364,9 +373,14 @@ rest on the fakeram views and are estimates.
 
 The hand-off views of release 1.0 were written again by ``make handoff
 handoff-eco`` on a clean checkout of commit 3aa2673, so their manifests name
-that commit with no uncommitted change.
+that commit with no uncommitted change. Those of release 1.1 were written by
+``make -j2 handoff handoff-eco`` on the clean clone of commit b5e8c43 that
+built it, after its ``make signoff``; both manifests read ``Commit b5e8c43``,
+and every output read back.
 
-Release 1.1 will keep the partitions' outlines, pins and the engine's outline
-of release 1.0 and change its power: each SRAM clock pin is driven by its own
-``ICGx4_ASAP7_75t_L``, so an idle SRAM sees no clock edge. It is not declared
-yet, and its views are not handed off.
+Release 1.1 keeps the partitions' outlines, pins and the engine's outline of
+release 1.0 and changes its power: each SRAM clock pin is driven by its own
+``ICGx4_ASAP7_75t_L``, so an idle SRAM sees no clock edge. The ports, their
+timing budgets and the register map are unchanged; the engine's power on the
+sustained workload is 114.85 mW against 147.17 mW (estimates on the fakeram
+views).

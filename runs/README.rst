@@ -742,6 +742,15 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - 3,375 um2 (lane)
+   * - release-1.1
+     - all
+     - make -k -j3 signoff on a clean clone of b5e8c43 from an empty build folder, 05:49 to 09:38 UTC: SIGNOFF PASS with the release bars at lane, policy, lane-eco, top and top-eco (29, 29, 30, 30, 31 passed); own checks pass; final databases equal byte for byte to power-2's; lane 14.09, policy 44.70, top 114.85, ECO top 114.91 mW; make handoff handoff-eco on the same clone
+     - +17.5 (lane), +30.1 (policy), +22.8 (top)
+     - 0
+     - +4.1 (lane), +11.7 (policy), +3.0 (top)
+     - -
+     - 0
+     - 3,925.2 um2 (top)
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -823,4 +832,8 @@ Twelfth pass and Second release build). power-0 rebuilds release 1.0 as the
 power baseline, and power-1 and power-2 are the builds with the SRAM clock
 gates (runs/power.rst, Release 1.1: SRAM clock gates). The layout pictures
 runs/layout/lane_gds.png, policy_gds.png and top_gds.png are now power-2's
-GDS (``make pictures``).
+GDS (``make pictures``). release-1.1 is the release 1.1 build, one make
+signoff from an empty build folder on commit b5e8c43, which passes at every
+level and in both revisions (runs/power.rst, Release 1.1 build); ``make
+pictures`` on it writes the three layout pictures byte for byte as
+committed.

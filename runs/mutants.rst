@@ -388,3 +388,46 @@ build), the top's and the ECO top's draws are the same as on the first: each
 catches 29 of 30 (all) and 18 of 20 (control) and leaves survivors 13, 92 and
 103, each proved above; mutants 1, 8 and 90 are proved equivalent by the
 command itself.
+
+Release 1.1 build
+-----------------
+
+The release 1.1 build (runs/power.rst, Release 1.1 build; commit b5e8c43)
+drew these mutants in its whole sign-off runs:
+
+==========  ======================  ============================
+Draw        Caught (all, control)   Survivors
+==========  ======================  ============================
+lane        30/30, 19/20            102
+ECO lane    30/30, 19/20            103
+policy      28/30, 18/20            0, 12, 92, 105; 6 set aside
+top         29/30, 18/20            13, 92, 103
+ECO top     29/30, 18/20            13, 92, 103
+==========  ======================  ============================
+
+The lane's, the ECO lane's, the top's and the ECO top's survivors are the
+mutants of the second release build under the same numbers. The policy's
+draw now also reads ``rtl/common/jre_clock_gate.sv``, and its numbers from 6
+on moved by one: survivor 12 (bit 4 of bank 0's answer inverted in lane 0's
+probe b) is the mutant that the earlier draws number 11. Mutant 6 sticks the
+enable of bank 5's SRAM clock gate at 1; ``signoff`` sets it aside, since it
+changes only the clock edges that an idle SRAM sees, and no port shows it.
+Only the power figure would: the bank would be clocked in every cycle again,
+about 1.9 mW (runs/power.rst, Release 1.1: SRAM clock gates). No check of the
+project catches it.
+
+The modules that the proofs read for these survivors (the join, the rule
+port, the lookup port, the lane's idle flag and the path stack) are unchanged
+since release 1.0 except for the path stack's scan enable and its SRAM's
+clock gate. ``tests/formal/prove.sh all`` on a clean clone of b5e8c43 met 17
+of 20: the three path stack checks stopped at elaboration (``unknown module
+'jre_clock_gate'``), since the check's file list did not have the gated
+wrapper's files, so survivor 13 stood unproved on the gated RTL from commit
+88d8db5 on. Commit 2d0c678 gives the path stack check the clock gate's
+wrapper, a formal model of its cell that passes every edge (the SRAM model
+acts only in a cycle with ``ce_in`` set, which is the gate's enable), and
+scan enable tied low (tests/formal/README.rst). On 2d0c678 the same command
+met 20 of 20: every proof passes and every control is refuted
+(``path_stack_reference`` and ``path_stack_refill_kept_stuck1`` pass in 4 s
+each, ``path_stack_refill_kept_stuck0`` fails at step 9). CI runs the command
+from that commit on.

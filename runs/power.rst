@@ -425,3 +425,118 @@ lane has the same synthesized netlist and another placement, ``rtl`` passes
 at global routing and on the final netlist (7 of 7). The cause was not
 found; it is listed as a weakness, since a later placement can meet it
 again.
+
+Margins that fell on the gated build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two margins are smaller on power-2 than in release 1.0, and each still
+passes. Both were traced in openroad at one thread on power-2's sign-off
+databases and extracted parasitics (``build/signoff/policy-v`` and
+``build/signoff/top-v``), with the sign-off run's Liberty list, the
+committed constraints and ``report_checks -format full_clock_expanded``.
+The scripts were scratch files and are not committed.
+
+The policy's port-register skew, 50.4 ps at SS against 53 ps (25.6 ps in
+release 1.0). The earliest port register is
+``g_lane[2].u_input.bank_b_select[4]`` at 289.9 ps against a mean of
+340.3 ps. Of the policy's 9,631 clock sinks, 56 arrive before 300 ps, and
+all 56 are lane 2's input registers behind one register clock gate,
+``clock_gate_75``, on ``clkbuf_leaf_73_clk``. Its branch runs
+``clkbuf_0_clk``, ``clkbuf_1_1_0_clk``, ``clkbuf_3_4_0_clk`` and the leaf
+buffer with no delay buffer, where its neighbours carry one
+(``delaybuf_2_clk`` beside it under ``clkbuf_1_1_0_clk``), and so the
+whole branch arrives early. In release 1.0 the same register sat under
+``delaybuf_28_clk`` at level one and arrived at 329.1 ps (flow SPEF at SS).
+The tree builder placed its delay buffers otherwise on the gated netlist's
+placement. None of the SRAM clock gates hangs on this branch (they hang on
+``clknet_leaf_22_clk``, ``clknet_leaf_23_clk`` and four of the
+``clknet_3_*_0_clk_regs`` nets). The policy
+has no step that balances its port registers after the tree, as the top's
+clock plan does; adding one was not tried.
+
+The top's hold at FF, +3.0 ps at sign-off against +6.5 ps at the end of the
+flow's eco stage (release 1.0: +8.7 ps at both). The worst path is
+``s2_axis_tdata[1]`` into ``g_lane_paths[2].u_stream_path.u_west_slice.entry[74]``.
+Its input's minimum delay of 0 counts from the register that
+``at_mean_arrival`` picks when the constraints are read. Read before the
+parasitics, as each flow stage reads them, the pick is
+``g_lane_paths[1].u_stream_path.g_output_channel.u_output_channel_slice.entry[0]``
+and the worst hold on the same database and SPEF is +6.53 ps (a counter's
+scan input). Read after the parasitics, as sign-off reads them, the pick is
+``u_core_regs.g_counters[0].u_counters.value_last[26]``, whose clock
+arrives at 395.8 ps, 51.3 ps before the capture register's 447.1 ps behind
+its port delay buffer ``clkdly_port_1156146``, and the worst hold is
++2.99 ps, sign-off's figure. This is the same cause as the setup gap between
+global route and the extracted routes (runs/flow/top-routing.rst, Global
+route against extracted routes): the flow reads the constraints before the
+parasitics. That flow change was not made.
+
+Release 1.1 build (release-1.1)
+-------------------------------
+
+``make -k -j3 signoff`` on a clean clone of commit b5e8c43 with an empty
+build folder, 05:49 to 09:38 (3 h 49 min) UTC. Every stage of every level ran from
+nothing. The ``final.odb`` of the lane, the ECO lane, the policy and the top,
+the policy's ``cts.odb`` and ``groute.odb``, the top's ``floorplan.odb``,
+``place.odb`` and ``cts.odb`` and the lane's ``synth.v`` are equal byte for
+byte to power-2's (commit d40f729; the commits between change records,
+documents and analysis scripts, none of which the flow reads). The GDS files
+differ from power-2's; their content was not compared.
+
+Verdicts, each with the release bars (``signoff run --release``):
+
+* lane: ``SIGNOFF PASS lane-base: 29 passed``, setup +17.5 ps at SS, hold
+  +4.1 ps at FF, 14.09 mW;
+* policy: ``SIGNOFF PASS policy-base: 29 passed``, +30.1 / +11.7 ps,
+  44.70 mW;
+* ECO lane: ``SIGNOFF PASS lane-eco: 30 passed``, +5.9 / +4.0 ps, 14.11 mW;
+* top: ``SIGNOFF PASS top-base: 30 passed``, setup +22.8 ps, hold +3.0 ps,
+  port-register skew 37.0 / 27.0 / 21.5 ps at SS / TT / FF in func mode
+  (0 of 1,197 over), clock-pin slew 35.7 ps at TT, IR drop 1.302%, cell
+  area 3,925.2 um2, record 17 of 17, goals 3 of 3, 114.85 mW;
+* ECO top: ``SIGNOFF PASS top-eco: 31 passed``, setup +22.8 ps, hold
+  +3.0 ps, port-register skew 37.0 ps at SS, IR drop 1.303%, 114.91 mW.
+
+The project's own checks in the same make run: flat timing +21.4 ps setup at
+SS and +3.7 ps hold at FF (views +22.8 and +3.7 ps), on the ECO revision
++5.9 and +3.7 ps (the ECO lane's own setup); boundary skew at most 31.9,
+19.1 and 32.3 ps at SS, TT and FF (the policy at SS, lane 3 at TT and FF;
+ECO revision 31.9, 18.6 and 31.8 ps); SLVT 0.9% of the lane's and the
+policy's cells and 0.4% of the top's; no partition pin on a long net over
+320 ps; check-floorplan 6, 6 and 7 items passed at lane, policy and top;
+scan shift 12 of 12 (lane), 12 of 12 (policy), 54 of 54 (top) and 12 of 12
+(ECO lane); four-state reset 85 of 85. ``make`` ended with status 0.
+
+Power by level against release 1.0 (mW; estimates on the fakeram views):
+
+========  ===========  ===========  ======  ========
+Level     power-0      release-1.1  Saved   Goal
+========  ===========  ===========  ======  ========
+lane      18.33        14.09        23.1%   15.0
+ECO lane  18.34        14.11        23.1%   15.0
+policy    60.16        44.70        25.7%   47.0
+top       147.17       114.85       22.0%   125.0
+ECO top   147.23       114.91        22.0%   125.0
+========  ===========  ===========  ======  ========
+
+Report excerpts
+~~~~~~~~~~~~~~~
+
+The verdict lines of the make run::
+
+   SIGNOFF PASS lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS policy-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's slack, port-skew and power items (``build/signoff/top-base/report.json``)::
+
+   setup/func/SS pass 0.022789 ns, u_policy/rule_rsp_valid to u_core_regs.u_rule_sequencer.read_data[84]$_SDFFE_PN0P_/D
+   hold/func/FF pass 0.002986 ns, s2_axis_tdata[1] to g_lane_paths[2].u_stream_path.u_west_slice.entry[74]$_SDFFE_PN0P_/D
+   port_skew/func/SS/clk pass 0.037018 ns (at most 0.0533); 0 of 1197 port registers over
+   power_mw 114.8467
+
+The policy's port-skew item (``build/signoff/policy-base/report.json``)::
+
+   port_skew/func/SS/clk pass 0.050396 ns (at most 0.0533), g_lane[2].u_input.bank_b_select[4]$_SDFF_PN0_/CLK at 0.2899, mean 0.3403; 0 of 2323 port registers over
