@@ -481,7 +481,9 @@ the policy's ``cts.odb`` and ``groute.odb``, the top's ``floorplan.odb``,
 ``place.odb`` and ``cts.odb`` and the lane's ``synth.v`` are equal byte for
 byte to power-2's (commit d40f729; the commits between change records,
 documents and analysis scripts, none of which the flow reads). The GDS files
-differ from power-2's; their content was not compared.
+differ from power-2's byte for byte, the first difference lying in the
+header's dates (byte 18); KLayout's ``LayoutDiff`` finds the layouts of the
+lane, the policy and the top equal.
 
 Verdicts, each with the release bars (``signoff run --release``):
 
