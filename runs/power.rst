@@ -429,12 +429,13 @@ again.
 Margins that fell on the gated build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two margins are smaller on power-2 than in release 1.0, and each still
-passes. Both were traced in openroad at one thread on power-2's sign-off
-databases and extracted parasitics (``build/signoff/policy-v`` and
-``build/signoff/top-v``), with the sign-off run's Liberty list, the
-committed constraints and ``report_checks -format full_clock_expanded``.
-The scripts were scratch files and are not committed.
+Three margins are smaller on power-2, and so in release 1.1, than in
+release 1.0, and each still passes. The first two were traced in openroad at
+one thread on power-2's sign-off databases and extracted parasitics
+(``build/signoff/policy-v`` and ``build/signoff/top-v``), with the sign-off
+run's Liberty list, the committed constraints and ``report_checks -format
+full_clock_expanded``; the third was read from the release 1.1 build's
+sign-off report. The scripts were scratch files and are not committed.
 
 The policy's port-register skew, 50.4 ps at SS against 53 ps (25.6 ps in
 release 1.0). The earliest port register is
@@ -470,6 +471,14 @@ its port delay buffer ``clkdly_port_1156146``, and the worst hold is
 global route and the extracted routes (runs/flow/top-routing.rst, Global
 route against extracted routes): the flow reads the constraints before the
 parasitics. That flow change was not made.
+
+The ECO lane's setup, +5.9 ps at SS against +13.6 ps in release 1.0
+(``build/signoff/lane-eco/timing/func/SS/setup.rpt`` of the release 1.1
+build). The worst path runs from ``u_lookup.request_count[1]`` through the
+patch's ``eco_cell_2`` (an ``AND2x2``, 38 ps) and two more gates into a
+chain of six slew buffers (``load_slew410`` to ``load_slew402``, 207 ps,
+about 70 loads) and on to ``u_tracker.u_stack.spilled[2]``. The margin
+passes; no change was tried.
 
 Release 1.1 build (release-1.1)
 -------------------------------
