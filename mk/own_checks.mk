@@ -12,9 +12,11 @@ SLVT_TARGETS := slvt-share-lane slvt-share-policy slvt-share-top
 # Views run first, so that the flat run prints both
 flat-timing: $(FLAT_TARGETS)
 
+# Run the flat session after a views miss as well, so that a miss in either
+# is reported, and fail the target on either one
 $(FLAT_TARGETS): flat-timing-%:
-	CORNER=$* FLAT_MODE=views $(STA) scripts/flat_timing.tcl
-	CORNER=$* FLAT_MODE=flat $(STA) scripts/flat_timing.tcl
+	CORNER=$* FLAT_MODE=views $(STA) scripts/flat_timing.tcl; views=$$?; \
+	CORNER=$* FLAT_MODE=flat $(STA) scripts/flat_timing.tcl && exit $$views
 
 clock-skew: $(PARTITION_SKEW_TARGETS) $(TOP_SKEW_TARGETS)
 
@@ -48,8 +50,8 @@ ECO_SKEW_TARGETS := $(addprefix clock-skew-lane-eco-,$(OWN_CORNERS)) $(addprefix
 own-checks-eco: $(ECO_FLAT_TARGETS) $(ECO_SKEW_TARGETS) slvt-share-lane-eco
 
 $(ECO_FLAT_TARGETS): flat-timing-eco-%:
-	$(ECO_OWN) CORNER=$* FLAT_MODE=views $(STA) scripts/flat_timing.tcl
-	$(ECO_OWN) CORNER=$* FLAT_MODE=flat $(STA) scripts/flat_timing.tcl
+	$(ECO_OWN) CORNER=$* FLAT_MODE=views $(STA) scripts/flat_timing.tcl; views=$$?; \
+	$(ECO_OWN) CORNER=$* FLAT_MODE=flat $(STA) scripts/flat_timing.tcl && exit $$views
 
 $(addprefix clock-skew-lane-eco-,$(OWN_CORNERS)): clock-skew-lane-eco-%:
 	$(ECO_OWN) LEVEL=lane CORNER=$* $(OPENROAD) scripts/clock_skew.tcl

@@ -485,3 +485,16 @@ if {[file exists $other_file]} {
 } else {
     note "no $other_file to compare with: run FLAT_MODE=$other_mode at $corner"
 }
+
+# Fail on a negative setup or hold slack, after the figures are written
+set misses {}
+foreach label {setup hold} {
+    set wns [dict get $figures ${label}_wns]
+    if {$wns < 0} {
+        lappend misses [format "%s WNS %.1f ps, failing endpoints %d" $label $wns [dict get $figures ${label}_violations]]
+    }
+}
+if {[llength $misses]} {
+    fail "$corner $::SIGNOFF_MODE mode, $session_mode session: [join $misses {, }]"
+}
+note "setup and hold met at $corner in $::SIGNOFF_MODE mode, $session_mode session"

@@ -79,3 +79,12 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 puts "vt: wrote $summary"
+
+# Hold SLVT to the specification's share of cells
+set slvt_limit 32
+set slvt_cells [expr {[dict exists $count SLVT] ? [dict get $count SLVT] : 0}]
+set slvt_share [format %.2f [expr {100.0 * $slvt_cells / $total_count}]]
+if {100 * $slvt_cells > $slvt_limit * $total_count} {
+    fail "SLVT on $slvt_share% of cells ($slvt_cells of $total_count) in $level from $database, over $slvt_limit%"
+}
+puts "vt: SLVT on $slvt_share% of cells in $level, within $slvt_limit%"
