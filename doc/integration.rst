@@ -234,13 +234,17 @@ Power and bumps
 The engine has one supply pair, ``VDD`` and ``VSS``. Its grid runs from the
 rails on M1 and M2 through M5, M6 and M7 straps to M8 and M9 straps 1.6 um wide
 at a 12.5 um pitch for each rail, which the abstract lists as the ``VDD`` and
-``VSS`` pins. Each rail is fed from its own bump array: one bump every 50 um,
-tightened to 35 um over the policy's bank row, with the ``VSS`` array half a
-pitch east of the ``VDD`` array. Each bump stands on its rail's nearest M9
-strap under a 16 um pad and feeds it at three points 6 um apart.
+``VSS`` pins. Each rail is fed from its own bump array, with one bump every 50 um,
+tightened to 35 um over the policy's bank row. The ``VSS`` array sits half a
+pitch east of the ``VDD`` array, and over the bank row half a pitch north as
+well. Each bump stands on an M9 strap of its rail under a 16 um square pad and
+feeds it at three points 6 um apart. A bump takes the nearest strap of its rail
+that keeps its pad at least 16 um from every other pad in x or in y, which
+moves it by less than one strap pitch from its array site.
 ``scripts/bump_sources.tcl`` writes those points from the top's floorplan into
 ``signoff/top.power.toml``, which holds 34 bumps for ``VDD`` and 32 for
-``VSS``.
+``VSS``, and fails when two pads come closer. To check a copy of that file,
+run ``BUMP_CHECK=<file> tclsh scripts/bump_sources.tcl``.
 
 Sign-off allows the engine 2.5% of static IR drop at its top and 0.5% inside
 each partition, out of 3% for each rail. That budget assumes the supply at the

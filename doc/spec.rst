@@ -765,10 +765,13 @@ the top blocks exactly. M1 to M5 of a partition are closed to the top. The stati
 is shared out, since the drops of the levels add: 2.5% for the top and 0.5%
 inside each partition, fed from its pins. Each rail has its own bump array at a
 50 um pitch, tightened to about 35 um over the bank row, which dissipates
-32 mW in about 13,000 um2 (2.5 W/mm2). VSS bumps sit half a pitch east of the
-VDD bumps. Each bump stands on its rail's nearest M9 strap (12.5 um pitch for
-each rail), which moves it by up to 6.25 um from the ideal array, and is fed at three points 6 um apart under its
-16 um pad. Macro power for the drop is 4 mW for each ``fakeram_256x128`` and
+32 mW in about 13,000 um2 (2.5 W/mm2). The VSS array sits half a pitch east of
+the VDD array, and over the bank row half a pitch north as well. Each bump
+stands on an M9 strap of its rail (12.5 um pitch for each rail) and is fed at
+three points 6 um apart under its 16 um square pad. No two pads may come
+closer than 16 um in both x and y, so no two pads overlap. A bump takes the
+nearest strap of its rail that keeps this rule, VDD first, which moves it by
+less than one strap pitch from its array site. Macro power for the drop is 4 mW for each ``fakeram_256x128`` and
 2 mW for each other macro.
 
 The engine's power on the sustained workload at TT and 1.066 ns must be at
