@@ -85,7 +85,8 @@
       "+test=rules",
       "+test=apb",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=siblings"
     ],
     "timescale": "1ns/1ps"
   },

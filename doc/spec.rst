@@ -114,12 +114,31 @@ Key hash
 
 For a key of bytes k\ :sub:`0` to k\ :sub:`n-1` (quotes excluded, n may be 0)::
 
-    E(b)      = rotl32(b, 0) ^ rotl32(b, 9) ^ rotl32(b, 19) ^ rotl32(b, 26)
-    key_hash  = XOR over i of rotl32(E(k[i]), i mod 32)
+    F(b)      = XOR over each set bit m of b of C[m]
+    key_hash  = XOR over i of rotl32(F(k[i]), i mod 32)
 
-where ``b`` is the byte zero-extended to 32 bits and ``rotl32`` rotates a 32-bit
-word left. The empty key hashes to 0. The hash is linear over GF(2) and needs
-no multiplier; the path mix below adds the non-linear step.
+where ``rotl32`` rotates a 32-bit word left and the columns C are the SHA-256
+initial hash words:
+
+=====  ==============  =====  ==============
+m      C[m]            m      C[m]
+=====  ==============  =====  ==============
+0      ``0x6A09E667``  4      ``0x510E527F``
+1      ``0xBB67AE85``  5      ``0x9B05688C``
+2      ``0x3C6EF372``  6      ``0x1F83D9AB``
+3      ``0xA54FF53A``  7      ``0x5BE0CD19``
+=====  ==============  =====  ==============
+
+The empty key hashes to 0. The hash is linear over GF(2) and needs no
+multiplier; the path mix below adds the non-linear step. The columns are such
+that the terms of any four consecutive bytes span all 32 bits, and the terms of
+any two or three bytes at different places (modulo 32) are independent. Two
+keys of up to four bytes therefore hash alike only when they differ by trailing
+null bytes, and two keys whose bytes differ at no more than three places, no
+two of them 32 apart, never hash alike. Distinct keys of five or six lowercase
+letters, of five lowercase letters or digits, and of six hex digits all hash
+apart. Bytes 32 places apart share a term map, so two keys that differ only by
+the same change at places i and i + 32 hash alike.
 
 Path hash
 ~~~~~~~~~
@@ -890,6 +909,10 @@ Run                    What it drives
                        of minimum length in each cycle of a rule read command and of a
                        rule write waiting out the table clear, each followed by a core
                        access in the first cycle after the reset
+``test=siblings``      sibling keys at the root and one level down of which a rule names
+                       one (``token`` and ``label``, ``id`` and ``ke``, ``ssn`` and
+                       ``qrn``, ``ab`` and ``cc``, ``b1`` beside the empty key), fill
+                       ``#``; the model holds each output document to its expected text
 ``test=workload``      the sustained workload; prints ``FIGURE cycles_per_beat``
 =====================  =====================================================================
 

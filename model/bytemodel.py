@@ -31,8 +31,17 @@ def rotl32(value, amount):
     return ((value << amount) | (value >> (32 - amount))) & MASK32
 
 
+# SHA-256 initial hash words, one column for each bit of a key byte
+COLUMNS = (0x6A09E667, 0xBB67AE85, 0x3C6EF372, 0xA54FF53A,
+           0x510E527F, 0x9B05688C, 0x1F83D9AB, 0x5BE0CD19)
+
+
 def spread(byte):
-    return byte ^ rotl32(byte, 9) ^ rotl32(byte, 19) ^ rotl32(byte, 26)
+    value = 0
+    for bit, column in enumerate(COLUMNS):
+        if (byte >> bit) & 1:
+            value ^= column
+    return value
 
 
 # Precompute the rotated byte terms

@@ -4,7 +4,7 @@ import itertools
 import random
 
 from bench import random_stalls
-from bytemodel import Classifier, key_hash, mix, split_beats
+from bytemodel import Classifier, join_beats, key_hash, mix, split_beats
 from rules import RuleTable, path_hash, random_path, split
 
 # Register map
@@ -414,7 +414,6 @@ class Beats(Scenario):
 
 def leaf_names(base="s"):
     """The shortest name for each value that bits 10:0 of a key hash can take for names `base` + suffix."""
-    # The key hash is linear, so these names reach only a subspace of the 2,048 bank and row pairs
     alphabet = "abcdefghijklmnopqrstuvwxyz0123456789"
     names = {}
     for length in range(4):
@@ -424,8 +423,11 @@ def leaf_names(base="s"):
     return names
 
 
-def packed_leaves(prefixes, base="s"):
-    """One leaf key for each path prefix, chosen so that up to four leaf rules share a table row."""
+def packed_leaves(prefixes, taken, base="s"):
+    """One leaf key for each path prefix, chosen so that up to four leaf rules share a table row.
+
+    taken holds the bank and row bits of rows already packed, and each new group adds its own.
+    """
     names = leaf_names(base)
     offsets = [(mix(path_hash(prefix), 0)) for prefix in prefixes]
     leaves = []
@@ -440,7 +442,10 @@ def packed_leaves(prefixes, base="s"):
                 break
             targets = common
             group += 1
-        target = min(targets)
+        # Move on from rows that earlier groups filled, so that no group spills to its second choice
+        free = targets - taken
+        target = min(free or targets)
+        taken.add(target)
         for member in range(index, index + group):
             leaves.append(names[(target - offsets[member]) & 0x7FF])
         index += group
@@ -550,8 +555,9 @@ class Loops(Scenario):
         spine = [["p"] * level for level in range(self.spine_levels)]
         branch = [["p"] * self.branch_level + ["q"] + ["p"] * level
                   for level in range(self.spine_levels - self.branch_level - 1)]
-        spine_leaves = packed_leaves(spine)
-        branch_leaves = packed_leaves(branch)
+        packed_rows = set()
+        spine_leaves = packed_leaves(spine, packed_rows)
+        branch_leaves = packed_leaves(branch, packed_rows)
         self.deep_rules = [prefix + [leaf] for prefix, leaf in zip(spine + branch, spine_leaves + branch_leaves)]
         self.deep_documents = []
         for lane in range(4):
@@ -1588,5 +1594,57 @@ class Workload(Scenario):
         return best
 
 
+class Siblings(Scenario):
+    name = "siblings"
+    description = "sibling keys that the previous key hash merged, a rule on one key of each pair"
+    seed = 22
+
+    # Each document with its output at fill '#'
+    DOCUMENTS = (
+        ('{"token":"s3cr3t","label":"public"}', '{"token":########,"label":"public"}'),
+        ('{"label":"public","token":"s3cr3t"}', '{"label":"public","token":########}'),
+        ('{"id":4711,"ke":"k-77"}', '{"id":####,"ke":"k-77"}'),
+        ('{"ke":[1,2],"id":{"n":3}}', '{"ke":[1,2],"id":#######}'),
+        ('{"ssn":"078-05-1120","qrn":"q-1"}', '{"ssn":#############,"qrn":"q-1"}'),
+        ('{"qrn":true,"ssn":null}', '{"qrn":true,"ssn":####}'),
+        ('{"ab":"x","cc":"y"}', '{"ab":###,"cc":"y"}'),
+        ('{"cc":12,"ab":34}', '{"cc":12,"ab":##}'),
+        ('{"user":{"token":"t0","label":"l1"},"label":"l2"}', '{"user":{"token":"t0","label":####},"label":"l2"}'),
+        ('{"user":{"cc":"c1","ab":"a1"},"ab":"a2","cc":"c2"}', '{"user":{"cc":####,"ab":"a1"},"ab":####,"cc":"c2"}'),
+        ('{"b1":"bee","":"empty"}', '{"b1":#####,"":"empty"}'),
+        ('{"":"empty","b1":1}', '{"":"empty","b1":#}'),
+    )
+
+    def build(self):
+        for path in (["token"], ["id"], ["ssn"], ["ab"], ["user", "label"], ["user", "cc"], ["b1"]):
+            self.add_rule(path)
+
+        # Rotate the list on each lane, so that lane 0 starts with the first document
+        self.expected = []
+        for lane in range(4):
+            pairs = self.DOCUMENTS[3 * lane:] + self.DOCUMENTS[:3 * lane]
+            self.documents[lane] = documents_to_beats([document.encode() for document, _ in pairs])
+            self.expected.append([output.encode() for _, output in pairs])
+        self.cfg = [lane_cfg(1, 0x23, 64) for _ in range(4)]
+
+    def check(self, bench):
+        errors = []
+        for lane in range(4):
+            outputs = []
+            document = []
+            for beat in bench.sinks[lane].beats:
+                document.append(beat)
+                if beat[2]:
+                    outputs.append(join_beats(document))
+                    document = []
+            if len(outputs) != len(self.expected[lane]):
+                errors.append(f"lane {lane}: {len(outputs)} documents out, {len(self.expected[lane])} expected")
+            for got, wanted in zip(outputs, self.expected[lane]):
+                if got != wanted:
+                    errors.append(f"lane {lane}: {got.decode(errors='replace')} where {wanted.decode()} was expected")
+        self.notes.append(f"{sum(map(len, self.expected))} documents compared with their expected text")
+        return errors
+
+
 RUNS = {cls.name: cls for cls in (Normal, Beats, Loops, Blanking, Depth, Banks, Stalls, Rules, Apb,
-                                  Resets, Workload)}
+                                  Resets, Workload, Siblings)}

@@ -35,9 +35,16 @@ def case(function):
 
 @case
 def key_hash_of_one_byte():
-    # E(0x61) = 0x61 ^ 0xC200 ^ 0x03080000 ^ 0x84000001
-    assert key_hash("a") == 0x8708C260, hex(key_hash("a"))
+    # F(0x61) = C[0] ^ C[5] ^ C[6] = 0x6A09E667 ^ 0x9B05688C ^ 0x1F83D9AB
+    assert key_hash("a") == 0xEE8F5740, hex(key_hash("a"))
     assert key_hash("") == 0
+
+
+@case
+def siblings_of_the_old_hash_hash_apart():
+    for first, second in (("token", "label"), ("id", "ke"), ("ssn", "qrn"), ("ab", "cc")):
+        assert key_hash(first) != key_hash(second), (first, second, hex(key_hash(first)))
+    assert key_hash("b1") != 0
 
 
 @case

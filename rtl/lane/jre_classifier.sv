@@ -44,8 +44,6 @@ module jre_classifier (
   logic [7:0]      scan_scalar;
   logic [7:0]      scan_events;
   logic [7:0][1:0] scan_kind;
-  logic [7:0][2:0] scan_rank;
-  logic [2:0]      running_rank;
 
   logic [63:0]     beat_data;
   logic            beat_last;
@@ -55,7 +53,6 @@ module jre_classifier (
   logic [7:0]      beat_content;
   logic [7:0]      beat_open_quote;
   logic [7:0]      beat_backslash;
-  logic [7:0][2:0] beat_rank;
 
   logic [7:0]      selected;
   logic            several;
@@ -101,15 +98,6 @@ module jre_classifier (
     end
   end
 
-  // rank content bytes within their string
-  always_comb begin
-    running_rank = 3'd0;
-    for (int j = 0; j < 8; j++) begin
-      scan_rank[j] = running_rank;
-      running_rank = scan_open_quote[j] ? 3'd0 : running_rank + {2'd0, scan_content[j]};
-    end
-  end
-
   // check the continuous aligned rule
   always_comb begin
     if (in_last) begin
@@ -146,7 +134,6 @@ module jre_classifier (
     .content     (beat_content),
     .open_quote  (beat_open_quote),
     .backslash   (beat_backslash),
-    .rank        (beat_rank),
     .select      (selected),
     .advance     (done),
     .restart     (beat_last),
@@ -225,7 +212,6 @@ module jre_classifier (
       beat_content <= scan_content;
       beat_open_quote <= scan_open_quote;
       beat_backslash <= scan_backslash;
-      beat_rank <= scan_rank;
     end
   end
 

@@ -6,7 +6,6 @@ module jre_key_hasher (
   input  logic [7:0]      content,
   input  logic [7:0]      open_quote,
   input  logic [7:0]      backslash,
-  input  logic [7:0][2:0] rank,
   input  logic [7:0]      select,
   input  logic            advance,
   input  logic            restart,
@@ -18,8 +17,18 @@ module jre_key_hasher (
     return 32'(({value, value} << amount) >> 32);
   endfunction
 
-  function automatic logic [31:0] spread(input logic [31:0] value);
-    return value ^ rotate_left(value, 5'd9) ^ rotate_left(value, 5'd19) ^ rotate_left(value, 5'd26);
+  // Map a byte to 32 bits by the SHA-256 initial hash words, one for each bit
+  function automatic logic [31:0] spread(input logic [7:0] value);
+    localparam logic [7:0][31:0] COLUMN = {
+      32'h5BE0CD19, 32'h1F83D9AB, 32'h9B05688C, 32'h510E527F,
+      32'hA54FF53A, 32'h3C6EF372, 32'hBB67AE85, 32'h6A09E667
+    };
+    logic [31:0] result;
+    result = 32'd0;
+    for (int m = 0; m < 8; m++) begin
+      result = result ^ (value[m] ? COLUMN[m] : 32'd0);
+    end
+    return result;
   endfunction
 
   // mark quotes at or above each byte
@@ -32,38 +41,57 @@ module jre_key_hasher (
     return result;
   endfunction
 
+  // index of the highest set bit
+  function automatic logic [2:0] highest(input logic [7:0] marks);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (marks[j]) begin
+        result = 3'(j);
+      end
+    end
+    return result;
+  endfunction
+
   logic [31:0]      carry_hash;
   logic [4:0]       carry_index;
   logic             carry_escaped;
   logic [7:0][31:0] term;
+  logic [7:0]       key_quotes;
   logic [7:0]       key_window;
   logic             key_restarted;
   logic [31:0]      key_sum;
+  logic [4:0]       key_shift;
   logic [7:0]       tail_window;
   logic             tail_restarted;
   logic [31:0]      tail_sum;
+  logic [4:0]       tail_shift;
   logic [4:0]       tail_count;
   logic [31:0]      next_hash;
   logic [4:0]       next_index;
   logic             next_escaped;
 
-  // Rotate each content byte by its rank in the string's part of this beat; the
-  // carried rotation of a continuing string is applied once to the sum.
+  // Rotate each content byte's map by its place in the beat. A string's bytes
+  // are contiguous, so one rotation of the sum turns places into ranks: back by
+  // the first byte's place after an opening quote, forward by the carried
+  // index for a continuing string.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      term[j] = content[j] ? spread({24'd0, data[8*j +: 8]} << rank[j]) : 32'd0;
+      term[j] = content[j] ? rotate_left(spread(data[8*j +: 8]), 5'(j)) : 32'd0;
     end
   end
 
   // select the bytes of the key string
   always_comb begin
-    key_window = (select - 8'd1) & ~quote_at_or_above(open_quote & (select - 8'd1));
-    key_restarted = |(open_quote & (select - 8'd1));
+    key_quotes = open_quote & (select - 8'd1);
+    key_window = (select - 8'd1) & ~quote_at_or_above(key_quotes);
+    key_restarted = |key_quotes;
     key_sum = 32'd0;
     for (int j = 0; j < 8; j++) begin
       key_sum = key_sum ^ (key_window[j] ? term[j] : 32'd0);
     end
-    key_hash = key_restarted ? key_sum : carry_hash ^ rotate_left(key_sum, carry_index);
+    key_shift = key_restarted ? {2'b11, ~highest(key_quotes)} : carry_index;
+    key_hash = (key_restarted ? 32'd0 : carry_hash) ^ rotate_left(key_sum, key_shift);
     key_escaped = (|(key_window & backslash)) || (!key_restarted && carry_escaped);
   end
 
@@ -77,7 +105,8 @@ module jre_key_hasher (
       tail_sum = tail_sum ^ (tail_window[j] ? term[j] : 32'd0);
       tail_count = tail_count + {4'd0, tail_window[j] & content[j]};
     end
-    next_hash = tail_restarted ? tail_sum : carry_hash ^ rotate_left(tail_sum, carry_index);
+    tail_shift = tail_restarted ? {2'b11, ~highest(open_quote)} : carry_index;
+    next_hash = (tail_restarted ? 32'd0 : carry_hash) ^ rotate_left(tail_sum, tail_shift);
     next_index = tail_restarted ? tail_count : carry_index + tail_count;
     next_escaped = (|(tail_window & backslash)) || (!tail_restarted && carry_escaped);
   end

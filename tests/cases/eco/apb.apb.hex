@@ -298,34 +298,34 @@
 00000000000800000000F00000005130
 00000000000800000000F00000005130
 00000000000900000000F00000005130
-00000000000800000000D817B0F1C010
-00000000000900000000F817B0F1C010
-00000000000800000000D00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000900000000F00860201120
-00000000000800000000D81BADFEA010
-00000000000900000000F81BADFEA010
-00000000000800000000D005F0301120
-00000000000800000000F005F0301120
-00000000000800000000F005F0301120
-00000000000800000000F005F0301120
-00000000000800000000F005F0301120
-00000000000900000000F005F0301120
-00000000000800000000D00860200120
-00000000000800000000F00860200120
-00000000000800000000F00860200120
-00000000000800000000F00860200120
-00000000000800000000F00860200120
-00000000000900000000F00860200120
+00000000000800000000D81095B7D010
+00000000000900000000F81095B7D010
+00000000000800000000D00B10301120
+00000000000800000000F00B10301120
+00000000000800000000F00B10301120
+00000000000800000000F00B10301120
+00000000000800000000F00B10301120
+00000000000900000000F00B10301120
+00000000000800000000D8153D05C010
+00000000000900000000F8153D05C010
+00000000000800000000D008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000900000000F008D0501120
+00000000000800000000D00B10300120
+00000000000800000000F00B10300120
+00000000000800000000F00B10300120
+00000000000800000000F00B10300120
+00000000000800000000F00B10300120
+00000000000900000000F00B10300120
 00000000000800000000C00000000130
 00000000000800000000E00000000130
 00000000000800000000E00000000130
 00000000000800000000E00000000130
 00000000000800000000E00000000130
-000000000009817B0F1CE00000000130
+00000000000981095B7DE00000000130
 00000000000800000000C00000000134
 00000000000800000000E00000000134
 00000000000800000000E00000000134

@@ -28,102 +28,149 @@
 00000000000800000000F00402A0110C
 00000000000800000000F00402A0110C
 00000000000900000000F00402A0110C
-00000000000800000000D8142BF08010
-00000000000900000000F8142BF08010
-00000000000800000000D00060001120
-00000000000800000000F00060001120
-00000000000800000000F00060001120
-00000000000800000000F00060001120
-00000000000800000000F00060001120
-00000000000900000000F00060001120
-00000000000800000000D81BDD1C9010
-00000000000900000000F81BDD1C9010
-00000000000800000000D00330001120
-00000000000800000000F00330001120
-00000000000800000000F00330001120
-00000000000800000000F00330001120
-00000000000800000000F00330001120
-00000000000900000000F00330001120
-00000000000800000000D814AE10D010
-00000000000900000000F814AE10D010
-00000000000800000000D00A70001120
-00000000000800000000F00A70001120
-00000000000800000000F00A70001120
-00000000000800000000F00A70001120
-00000000000800000000F00A70001120
-00000000000900000000F00A70001120
-00000000000800000000D81D9DCCF010
-00000000000900000000F81D9DCCF010
-00000000000800000000D00E20001120
-00000000000800000000F00E20001120
-00000000000800000000F00E20001120
-00000000000800000000F00E20001120
-00000000000800000000F00E20001120
-00000000000900000000F00E20001120
-00000000000800000000D811A5CEF010
-00000000000900000000F811A5CEF010
-00000000000800000000D00E40001120
-00000000000800000000F00E40001120
-00000000000800000000F00E40001120
-00000000000800000000F00E40001120
-00000000000800000000F00E40001120
-00000000000900000000F00E40001120
-00000000000800000000D81083E67010
-00000000000900000000F81083E67010
-00000000000800000000D00FB0101120
-00000000000800000000F00FB0101120
-00000000000800000000F00FB0101120
-00000000000800000000F00FB0101120
-00000000000800000000F00FB0101120
-00000000000900000000F00FB0101120
-00000000000800000000D81BFAE43010
-00000000000900000000F81BFAE43010
-00000000000800000000D00790301120
-00000000000800000000F00790301120
-00000000000800000000F00790301120
-00000000000800000000F00790301120
-00000000000800000000F00790301120
-00000000000900000000F00790301120
-00000000000800000000D81002E63010
-00000000000900000000F81002E63010
-00000000000800000000D007B0301120
-00000000000800000000F007B0301120
-00000000000800000000F007B0301120
-00000000000800000000F007B0301120
-00000000000800000000F007B0301120
-00000000000900000000F007B0301120
-00000000000800000000D81D7DE4F010
-00000000000900000000F81D7DE4F010
-00000000000800000000D00F90501120
-00000000000800000000F00F90501120
-00000000000800000000F00F90501120
-00000000000800000000F00F90501120
-00000000000800000000F00F90501120
-00000000000900000000F00F90501120
-00000000000800000000D81328CFB010
-00000000000900000000F81328CFB010
-00000000000800000000D00640601120
-00000000000800000000F00640601120
-00000000000800000000F00640601120
-00000000000800000000F00640601120
-00000000000800000000F00640601120
-00000000000900000000F00640601120
-00000000000800000000D81CFCE4B010
-00000000000900000000F81CFCE4B010
-00000000000800000000D00790701120
-00000000000800000000F00790701120
-00000000000800000000F00790701120
-00000000000800000000F00790701120
-00000000000800000000F00790701120
-00000000000900000000F00790701120
-00000000000800000000D81104E6B010
-00000000000900000000F81104E6B010
-00000000000800000000D007B0701120
-00000000000800000000F007B0701120
-00000000000800000000F007B0701120
-00000000000800000000F007B0701120
-00000000000800000000F007B0701120
-00000000000900000000F007B0701120
+00000000000800000000D81B98240010
+00000000000900000000F81B98240010
+00000000000800000000D00050001120
+00000000000800000000F00050001120
+00000000000800000000F00050001120
+00000000000800000000F00050001120
+00000000000800000000F00050001120
+00000000000900000000F00050001120
+00000000000800000000D81379E88010
+00000000000900000000F81379E88010
+00000000000800000000D000B0001120
+00000000000800000000F000B0001120
+00000000000800000000F000B0001120
+00000000000800000000F000B0001120
+00000000000800000000F000B0001120
+00000000000900000000F000B0001120
+00000000000800000000D8145E541010
+00000000000900000000F8145E541010
+00000000000800000000D003D0001120
+00000000000800000000F003D0001120
+00000000000800000000F003D0001120
+00000000000800000000F003D0001120
+00000000000800000000F003D0001120
+00000000000900000000F003D0001120
+00000000000800000000D817FD142010
+00000000000900000000F817FD142010
+00000000000800000000D005D0001120
+00000000000800000000F005D0001120
+00000000000800000000F005D0001120
+00000000000800000000F005D0001120
+00000000000800000000F005D0001120
+00000000000900000000F005D0001120
+00000000000800000000D81284884010
+00000000000900000000F81284884010
+00000000000800000000D00800001120
+00000000000800000000F00800001120
+00000000000800000000F00800001120
+00000000000800000000F00800001120
+00000000000800000000F00800001120
+00000000000900000000F00800001120
+00000000000800000000D8194C5CC010
+00000000000900000000F8194C5CC010
+00000000000800000000D00820001120
+00000000000800000000F00820001120
+00000000000800000000F00820001120
+00000000000800000000F00820001120
+00000000000800000000F00820001120
+00000000000900000000F00820001120
+00000000000800000000D816A42EE010
+00000000000900000000F816A42EE010
+00000000000800000000D00C70001120
+00000000000800000000F00C70001120
+00000000000800000000F00C70001120
+00000000000800000000F00C70001120
+00000000000800000000F00C70001120
+00000000000900000000F00C70001120
+00000000000800000000D8130A506010
+00000000000900000000F8130A506010
+00000000000800000000D00CB0001120
+00000000000800000000F00CB0001120
+00000000000800000000F00CB0001120
+00000000000800000000F00CB0001120
+00000000000800000000F00CB0001120
+00000000000900000000F00CB0001120
+00000000000800000000D8110ADCF010
+00000000000900000000F8110ADCF010
+00000000000800000000D00E00001120
+00000000000800000000F00E00001120
+00000000000800000000F00E00001120
+00000000000800000000F00E00001120
+00000000000800000000F00E00001120
+00000000000900000000F00E00001120
+00000000000800000000D813D96C4010
+00000000000900000000F813D96C4010
+00000000000800000000D008F0101120
+00000000000800000000F008F0101120
+00000000000800000000F008F0101120
+00000000000800000000F008F0101120
+00000000000800000000F008F0101120
+00000000000900000000F008F0101120
+00000000000800000000D81B0225C010
+00000000000900000000F81B0225C010
+00000000000800000000D009E0401120
+00000000000800000000F009E0401120
+00000000000800000000F009E0401120
+00000000000800000000F009E0401120
+00000000000800000000F009E0401120
+00000000000900000000F009E0401120
+00000000000800000000D81C6E21F010
+00000000000900000000F81C6E21F010
+00000000000800000000D00F00401120
+00000000000800000000F00F00401120
+00000000000800000000F00F00401120
+00000000000800000000F00F00401120
+00000000000800000000F00F00401120
+00000000000900000000F00F00401120
+00000000000800000000D81BDF4C8010
+00000000000900000000F81BDF4C8010
+00000000000800000000D00010601120
+00000000000800000000F00010601120
+00000000000800000000F00010601120
+00000000000800000000F00010601120
+00000000000800000000F00010601120
+00000000000900000000F00010601120
+00000000000800000000D81E41318010
+00000000000900000000F81E41318010
+00000000000800000000D00050601120
+00000000000800000000F00050601120
+00000000000800000000F00050601120
+00000000000800000000F00050601120
+00000000000800000000F00050601120
+00000000000900000000F00050601120
+00000000000800000000D81698690010
+00000000000900000000F81698690010
+00000000000800000000D00180701120
+00000000000800000000F00180701120
+00000000000800000000F00180701120
+00000000000800000000F00180701120
+00000000000800000000F00180701120
+00000000000900000000F00180701120
+00000000000800000000D810E45CB010
+00000000000900000000F810E45CB010
+00000000000800000000D00660701120
+00000000000800000000F00660701120
+00000000000800000000F00660701120
+00000000000800000000F00660701120
+00000000000800000000F00660701120
+00000000000900000000F00660701120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
@@ -285,7 +332,7 @@
 00000000000800000000E00000000208
 00000000000800000000E00000000208
 00000000000800000000E00000000208
-000000000009000002BFE00000000208
+000000000009000002A7E00000000208
 00000000000800000000C00000000210
 00000000000800000000E00000000210
 00000000000800000000E00000000210
@@ -297,7 +344,7 @@
 00000000000800000000E00000000218
 00000000000800000000E00000000218
 00000000000800000000E00000000218
-0000000000090000012CE00000000218
+000000000009000000B8E00000000218
 00000000000800000000C00000000220
 00000000000800000000E00000000220
 00000000000800000000E00000000220
@@ -315,7 +362,7 @@
 00000000000800000000E00000000248
 00000000000800000000E00000000248
 00000000000800000000E00000000248
-000000000009000002BEE00000000248
+000000000009000002A4E00000000248
 00000000000800000000C00000000250
 00000000000800000000E00000000250
 00000000000800000000E00000000250
@@ -327,7 +374,7 @@
 00000000000800000000E00000000258
 00000000000800000000E00000000258
 00000000000800000000E00000000258
-00000000000900000130E00000000258
+000000000009000000AEE00000000258
 00000000000800000000C00000000260
 00000000000800000000E00000000260
 00000000000800000000E00000000260
@@ -345,7 +392,7 @@
 00000000000800000000E00000000288
 00000000000800000000E00000000288
 00000000000800000000E00000000288
-000000000009000002BFE00000000288
+000000000009000002A6E00000000288
 00000000000800000000C00000000290
 00000000000800000000E00000000290
 00000000000800000000E00000000290
@@ -357,7 +404,7 @@
 00000000000800000000E00000000298
 00000000000800000000E00000000298
 00000000000800000000E00000000298
-0000000000090000013BE00000000298
+000000000009000000C1E00000000298
 00000000000800000000C000000002A0
 00000000000800000000E000000002A0
 00000000000800000000E000000002A0
@@ -375,7 +422,7 @@
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
 00000000000800000000E000000002C8
-000000000009000002BBE000000002C8
+000000000009000002A3E000000002C8
 00000000000800000000C000000002D0
 00000000000800000000E000000002D0
 00000000000800000000E000000002D0
@@ -387,7 +434,7 @@
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
 00000000000800000000E000000002D8
-00000000000900000126E000000002D8
+000000000009000000B8E000000002D8
 00000000000800000000C000000002E0
 00000000000800000000E000000002E0
 00000000000800000000E000000002E0

@@ -28,30 +28,14 @@
 00000000000800000000F00402A0110C
 00000000000800000000F00402A0110C
 00000000000900000000F00402A0110C
-00000000000800000000D81673830010
-00000000000900000000F81673830010
-00000000000800000000D00120001120
-00000000000800000000F00120001120
-00000000000800000000F00120001120
-00000000000800000000F00120001120
-00000000000800000000F00120001120
-00000000000900000000F00120001120
-00000000000800000000DFE7F5229010
-00000000000900000000FFE7F5229010
-00000000000800000000D00390001120
-00000000000800000000F00390001120
-00000000000800000000F00390001120
-00000000000800000000F00390001120
-00000000000800000000F00390001120
-00000000000900000000F00390001120
-00000000000800000000D8101F9D5010
-00000000000900000000F8101F9D5010
-00000000000800000000D00AD0001120
-00000000000800000000F00AD0001120
-00000000000800000000F00AD0001120
-00000000000800000000F00AD0001120
-00000000000800000000F00AD0001120
-00000000000900000000F00AD0001120
+00000000000800000000DFE704A8F010
+00000000000900000000FFE704A8F010
+00000000000800000000D00F40001120
+00000000000800000000F00F40001120
+00000000000800000000F00F40001120
+00000000000800000000F00F40001120
+00000000000800000000F00F40001120
+00000000000900000000F00F40001120
 00000000000800000000D81BDA4C1010
 00000000000900000000F81BDA4C1010
 00000000000800000000D00210101120
@@ -60,62 +44,78 @@
 00000000000800000000F00210101120
 00000000000800000000F00210101120
 00000000000900000000F00210101120
-00000000000800000000D81D9B9C7010
-00000000000900000000F81D9B9C7010
-00000000000800000000D00F20101120
-00000000000800000000F00F20101120
-00000000000800000000F00F20101120
-00000000000800000000F00F20101120
-00000000000800000000F00F20101120
-00000000000900000000F00F20101120
-00000000000800000000D817B0F1C010
-00000000000900000000F817B0F1C010
-00000000000800000000D00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000900000000F00860201120
-00000000000800000000D81BCC5E4010
-00000000000900000000F81BCC5E4010
-00000000000800000000D00950301120
-00000000000800000000F00950301120
-00000000000800000000F00950301120
-00000000000800000000F00950301120
-00000000000800000000F00950301120
-00000000000900000000F00950301120
-00000000000800000000D81DE7DFB010
-00000000000900000000F81DE7DFB010
-00000000000800000000D00780401120
-00000000000800000000F00780401120
-00000000000800000000F00780401120
-00000000000800000000F00780401120
-00000000000800000000F00780401120
-00000000000900000000F00780401120
-00000000000800000000D819B47AF010
-00000000000900000000F819B47AF010
-00000000000800000000D00E00401120
-00000000000800000000F00E00401120
-00000000000800000000F00E00401120
-00000000000800000000F00E00401120
-00000000000800000000F00E00401120
-00000000000900000000F00E00401120
-00000000000800000000D81DBB342010
-00000000000900000000F81DBB342010
+00000000000800000000D81923D2B010
+00000000000900000000F81923D2B010
+00000000000800000000D00610101120
+00000000000800000000F00610101120
+00000000000800000000F00610101120
+00000000000800000000F00610101120
+00000000000800000000F00610101120
+00000000000900000000F00610101120
+00000000000800000000D81F00103010
+00000000000900000000F81F00103010
+00000000000800000000D007F0201120
+00000000000800000000F007F0201120
+00000000000800000000F007F0201120
+00000000000800000000F007F0201120
+00000000000800000000F007F0201120
+00000000000900000000F007F0201120
+00000000000800000000D811BF005010
+00000000000900000000F811BF005010
+00000000000800000000D00B30201120
+00000000000800000000F00B30201120
+00000000000800000000F00B30201120
+00000000000800000000F00B30201120
+00000000000800000000F00B30201120
+00000000000900000000F00B30201120
+00000000000800000000D8190F77C010
+00000000000900000000F8190F77C010
+00000000000800000000D00950401120
+00000000000800000000F00950401120
+00000000000800000000F00950401120
+00000000000800000000F00950401120
+00000000000800000000F00950401120
+00000000000900000000F00950401120
+00000000000800000000D81FCFA6A010
+00000000000900000000F81FCFA6A010
 00000000000800000000D004A0501120
 00000000000800000000F004A0501120
 00000000000800000000F004A0501120
 00000000000800000000F004A0501120
 00000000000800000000F004A0501120
 00000000000900000000F004A0501120
-00000000000800000000D81C9E6D8010
-00000000000900000000F81C9E6D8010
-00000000000800000000D00040601120
-00000000000800000000F00040601120
-00000000000800000000F00040601120
-00000000000800000000F00040601120
-00000000000800000000F00040601120
-00000000000900000000F00040601120
+00000000000800000000D8197B9A2010
+00000000000900000000F8197B9A2010
+00000000000800000000D005B0501120
+00000000000800000000F005B0501120
+00000000000800000000F005B0501120
+00000000000800000000F005B0501120
+00000000000800000000F005B0501120
+00000000000900000000F005B0501120
+00000000000800000000D8153D05C010
+00000000000900000000F8153D05C010
+00000000000800000000D008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000900000000F008D0501120
+00000000000800000000D81B8A57A010
+00000000000900000000F81B8A57A010
+00000000000800000000D005C0601120
+00000000000800000000F005C0601120
+00000000000800000000F005C0601120
+00000000000800000000F005C0601120
+00000000000800000000F005C0601120
+00000000000900000000F005C0601120
+00000000000800000000D812B5331010
+00000000000900000000F812B5331010
+00000000000800000000D003A0701120
+00000000000800000000F003A0701120
+00000000000800000000F003A0701120
+00000000000800000000F003A0701120
+00000000000800000000F003A0701120
+00000000000900000000F003A0701120
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

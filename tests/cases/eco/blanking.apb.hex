@@ -28,70 +28,70 @@
 00000000000800000000F0040220110C
 00000000000800000000F0040220110C
 00000000000900000000F0040220110C
-00000000000800000000D8179159D010
-00000000000900000000F8179159D010
-00000000000800000000D00AF0001120
-00000000000800000000F00AF0001120
-00000000000800000000F00AF0001120
-00000000000800000000F00AF0001120
-00000000000800000000F00AF0001120
-00000000000900000000F00AF0001120
-00000000000800000000D81F3F151010
-00000000000900000000F81F3F151010
-00000000000800000000D00290101120
-00000000000800000000F00290101120
-00000000000800000000F00290101120
-00000000000800000000F00290101120
-00000000000800000000F00290101120
-00000000000900000000F00290101120
-00000000000800000000D8144AD83010
-00000000000900000000F8144AD83010
-00000000000800000000D006D0101120
-00000000000800000000F006D0101120
-00000000000800000000F006D0101120
-00000000000800000000F006D0101120
-00000000000800000000F006D0101120
-00000000000900000000F006D0101120
-00000000000800000000D810F7528010
-00000000000900000000F810F7528010
-00000000000800000000D00140201120
-00000000000800000000F00140201120
-00000000000800000000F00140201120
-00000000000800000000F00140201120
-00000000000800000000F00140201120
-00000000000900000000F00140201120
-00000000000800000000D817B0F1C010
-00000000000900000000F817B0F1C010
-00000000000800000000D00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000900000000F00860201120
-00000000000800000000D811C3A67010
-00000000000900000000F811C3A67010
-00000000000800000000D00FC0201120
-00000000000800000000F00FC0201120
-00000000000800000000F00FC0201120
-00000000000800000000F00FC0201120
-00000000000800000000F00FC0201120
-00000000000900000000F00FC0201120
-00000000000800000000D810661ED010
-00000000000900000000F810661ED010
-00000000000800000000D00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000900000000F00B40601120
-00000000000800000000D810658EF010
-00000000000900000000F810658EF010
-00000000000800000000D00E40701120
-00000000000800000000F00E40701120
-00000000000800000000F00E40701120
-00000000000800000000F00E40701120
-00000000000800000000F00E40701120
-00000000000900000000F00E40701120
+00000000000800000000D81AC3418010
+00000000000900000000F81AC3418010
+00000000000800000000D00090101120
+00000000000800000000F00090101120
+00000000000800000000F00090101120
+00000000000800000000F00090101120
+00000000000800000000F00090101120
+00000000000900000000F00090101120
+00000000000800000000D81748320010
+00000000000900000000F81748320010
+00000000000800000000D00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000900000000F00040201120
+00000000000800000000D81A47F19010
+00000000000900000000F81A47F19010
+00000000000800000000D002B0301120
+00000000000800000000F002B0301120
+00000000000800000000F002B0301120
+00000000000800000000F002B0301120
+00000000000800000000F002B0301120
+00000000000900000000F002B0301120
+00000000000800000000D816464DA010
+00000000000900000000F816464DA010
+00000000000800000000D005E0301120
+00000000000800000000F005E0301120
+00000000000800000000F005E0301120
+00000000000800000000F005E0301120
+00000000000800000000F005E0301120
+00000000000900000000F005E0301120
+00000000000800000000D81862633010
+00000000000900000000F81862633010
+00000000000800000000D006C0301120
+00000000000800000000F006C0301120
+00000000000800000000F006C0301120
+00000000000800000000F006C0301120
+00000000000800000000F006C0301120
+00000000000900000000F006C0301120
+00000000000800000000D81B1AE33010
+00000000000900000000F81B1AE33010
+00000000000800000000D00740501120
+00000000000800000000F00740501120
+00000000000800000000F00740501120
+00000000000800000000F00740501120
+00000000000800000000F00740501120
+00000000000900000000F00740501120
+00000000000800000000D8153D05C010
+00000000000900000000F8153D05C010
+00000000000800000000D008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000900000000F008D0501120
+00000000000800000000D8194319D010
+00000000000900000000F8194319D010
+00000000000800000000D00A50501120
+00000000000800000000F00A50501120
+00000000000800000000F00A50501120
+00000000000800000000F00A50501120
+00000000000800000000F00A50501120
+00000000000900000000F00A50501120
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

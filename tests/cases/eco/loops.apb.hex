@@ -28,550 +28,448 @@
 00000000000800000000F00402A0110C
 00000000000800000000F00402A0110C
 00000000000900000000F00402A0110C
-00000000000800000000D81837F62010
-00000000000900000000F81837F62010
-00000000000800000000D00450001120
-00000000000800000000F00450001120
-00000000000800000000F00450001120
-00000000000800000000F00450001120
-00000000000800000000F00450001120
-00000000000900000000F00450001120
-00000000000800000000D81D95767010
-00000000000900000000F81D95767010
-00000000000800000000D00E90001120
-00000000000800000000F00E90001120
-00000000000800000000F00E90001120
-00000000000800000000F00E90001120
-00000000000800000000F00E90001120
-00000000000900000000F00E90001120
-00000000000800000000D81505619010
-00000000000900000000F81505619010
-00000000000800000000D003D0101120
-00000000000800000000F003D0101120
-00000000000800000000F003D0101120
-00000000000800000000F003D0101120
-00000000000800000000F003D0101120
-00000000000900000000F003D0101120
-00000000000800000000D819C44C6010
-00000000000900000000F819C44C6010
-00000000000800000000D00D40101120
-00000000000800000000F00D40101120
-00000000000800000000F00D40101120
-00000000000800000000F00D40101120
-00000000000800000000F00D40101120
-00000000000900000000F00D40101120
-00000000000800000000D817B0F1C010
-00000000000900000000F817B0F1C010
-00000000000800000000D00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000800000000F00860201120
-00000000000900000000F00860201120
-00000000000800000000D814ED934010
-00000000000900000000F814ED934010
-00000000000800000000D008C0501120
-00000000000800000000F008C0501120
-00000000000800000000F008C0501120
-00000000000800000000F008C0501120
-00000000000800000000F008C0501120
-00000000000900000000F008C0501120
-00000000000800000000D813E3040010
-00000000000900000000F813E3040010
-00000000000800000000D8137F920014
-00000000000900000000F8137F920014
-00000000000800000000D81CC0080018
-00000000000900000000F81CC0080018
+00000000000800000000D81AFCFD2010
+00000000000900000000F81AFCFD2010
+00000000000800000000D00420001120
+00000000000800000000F00420001120
+00000000000800000000F00420001120
+00000000000800000000F00420001120
+00000000000800000000F00420001120
+00000000000900000000F00420001120
+00000000000800000000D813A2682010
+00000000000900000000F813A2682010
+00000000000800000000D00500401120
+00000000000800000000F00500401120
+00000000000800000000F00500401120
+00000000000800000000F00500401120
+00000000000800000000F00500401120
+00000000000900000000F00500401120
+00000000000800000000D8153D05C010
+00000000000900000000F8153D05C010
+00000000000800000000D008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000900000000F008D0501120
+00000000000800000000D817D7DBB010
+00000000000900000000F817D7DBB010
+00000000000800000000D007B0601120
+00000000000800000000F007B0601120
+00000000000800000000F007B0601120
+00000000000800000000F007B0601120
+00000000000800000000F007B0601120
+00000000000900000000F007B0601120
+00000000000800000000D8161D9C7010
+00000000000900000000F8161D9C7010
+00000000000800000000D00FE0601120
+00000000000800000000F00FE0601120
+00000000000800000000F00FE0601120
+00000000000800000000F00FE0601120
+00000000000800000000F00FE0601120
+00000000000900000000F00FE0601120
+00000000000800000000D81F9CBCC010
+00000000000900000000F81F9CBCC010
+00000000000800000000D008F0701120
+00000000000800000000F008F0701120
+00000000000800000000F008F0701120
+00000000000800000000F008F0701120
+00000000000800000000F008F0701120
+00000000000900000000F008F0701120
+00000000000800000000D81E419A0010
+00000000000900000000F81E419A0010
+00000000000800000000D818F2BD0014
+00000000000900000000F818F2BD0014
+00000000000800000000D81891A50018
+00000000000900000000F81891A50018
+00000000000800000000D81ACA19801C
+00000000000900000000F81ACA19801C
 00000000000800000000D00000001120
 00000000000800000000F00000001120
 00000000000800000000F00000001120
 00000000000800000000F00000001120
 00000000000800000000F00000001120
 00000000000900000000F00000001120
-00000000000800000000D81E826D8010
-00000000000900000000F81E826D8010
-00000000000800000000D00000000014
-00000000000900000000F00000000014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D002B0001120
-00000000000800000000F002B0001120
-00000000000800000000F002B0001120
-00000000000800000000F002B0001120
-00000000000800000000F002B0001120
-00000000000900000000F002B0001120
-00000000000800000000D813A0AEB010
-00000000000900000000F813A0AEB010
-00000000000800000000D810BC9E3014
-00000000000900000000F810BC9E3014
-00000000000800000000D81DED88B018
-00000000000900000000F81DED88B018
-00000000000800000000D00630001120
-00000000000800000000F00630001120
-00000000000800000000F00630001120
-00000000000800000000F00630001120
-00000000000800000000F00630001120
-00000000000900000000F00630001120
-00000000000800000000D813C6A18010
-00000000000900000000F813C6A18010
-00000000000800000000D815D5138014
-00000000000900000000F815D5138014
-00000000000800000000D81AE67B8018
-00000000000900000000F81AE67B8018
-00000000000800000000D8115BFD001C
-00000000000900000000F8115BFD001C
+00000000000800000000D81E22DD0010
+00000000000900000000F81E22DD0010
+00000000000800000000D8155D248014
+00000000000900000000F8155D248014
+00000000000800000000D8139A158018
+00000000000900000000F8139A158018
+00000000000800000000D81A9382801C
+00000000000900000000F81A9382801C
+00000000000800000000D00010001120
+00000000000800000000F00010001120
+00000000000800000000F00010001120
+00000000000800000000F00010001120
+00000000000800000000F00010001120
+00000000000900000000F00010001120
+00000000000800000000D8115C7D8010
+00000000000900000000F8115C7D8010
+00000000000800000000D8117B958014
+00000000000900000000F8117B958014
+00000000000800000000D81928C18018
+00000000000900000000F81928C18018
+00000000000800000000D81C6DD4801C
+00000000000900000000F81C6DD4801C
+00000000000800000000D00020001120
+00000000000800000000F00020001120
+00000000000800000000F00020001120
+00000000000800000000F00020001120
+00000000000800000000F00020001120
+00000000000900000000F00020001120
+00000000000800000000D81589F90010
+00000000000900000000F81589F90010
+00000000000800000000D8109C8A0014
+00000000000900000000F8109C8A0014
+00000000000800000000D812F7498018
+00000000000900000000F812F7498018
+00000000000800000000D81617F8001C
+00000000000900000000F81617F8001C
+00000000000800000000D00030001120
+00000000000800000000F00030001120
+00000000000800000000F00030001120
+00000000000800000000F00030001120
+00000000000800000000F00030001120
+00000000000900000000F00030001120
+00000000000800000000D81BDC1E8010
+00000000000900000000F81BDC1E8010
+00000000000800000000D812627B0014
+00000000000900000000F812627B0014
+00000000000800000000D81C5F138018
+00000000000900000000F81C5F138018
+00000000000800000000D815D911001C
+00000000000900000000F815D911001C
 00000000000800000000D00000101120
 00000000000800000000F00000101120
 00000000000800000000F00000101120
 00000000000800000000F00000101120
 00000000000800000000F00000101120
 00000000000900000000F00000101120
-00000000000800000000D810F9478010
-00000000000900000000F810F9478010
-00000000000800000000D81A2CF60014
-00000000000900000000F81A2CF60014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D0000000001C
-00000000000900000000F0000000001C
-00000000000800000000D00090101120
-00000000000800000000F00090101120
-00000000000800000000F00090101120
-00000000000800000000F00090101120
-00000000000800000000F00090101120
-00000000000900000000F00090101120
-00000000000800000000D81505619010
-00000000000900000000F81505619010
-00000000000800000000D81432859014
-00000000000900000000F81432859014
-00000000000800000000D815CACF9018
-00000000000900000000F815CACF9018
-00000000000800000000D81AE3EA101C
-00000000000900000000F81AE3EA101C
-00000000000800000000D003D0101120
-00000000000800000000F003D0101120
-00000000000800000000F003D0101120
-00000000000800000000F003D0101120
-00000000000800000000F003D0101120
-00000000000900000000F003D0101120
-00000000000800000000D810C3FE0010
-00000000000900000000F810C3FE0010
-00000000000800000000D8169DFB8014
-00000000000900000000F8169DFB8014
-00000000000800000000D81E118B8018
-00000000000900000000F81E118B8018
-00000000000800000000D8105E95801C
-00000000000900000000F8105E95801C
+00000000000800000000D81002FC8010
+00000000000900000000F81002FC8010
+00000000000800000000D81311C50014
+00000000000900000000F81311C50014
+00000000000800000000D81FDF860018
+00000000000900000000F81FDF860018
+00000000000800000000D8155C0B001C
+00000000000900000000F8155C0B001C
+00000000000800000000D00010101120
+00000000000800000000F00010101120
+00000000000800000000F00010101120
+00000000000800000000F00010101120
+00000000000800000000F00010101120
+00000000000900000000F00010101120
+00000000000800000000D81894ED8010
+00000000000900000000F81894ED8010
+00000000000800000000D81433B00014
+00000000000900000000F81433B00014
+00000000000800000000D81D10518018
+00000000000900000000F81D10518018
+00000000000800000000D81FFD6C001C
+00000000000900000000F81FFD6C001C
+00000000000800000000D00020101120
+00000000000800000000F00020101120
+00000000000800000000F00020101120
+00000000000800000000F00020101120
+00000000000800000000F00020101120
+00000000000900000000F00020101120
+00000000000800000000D81D74368010
+00000000000900000000F81D74368010
+00000000000800000000D810D0F50014
+00000000000900000000F810D0F50014
+00000000000800000000D8109A690018
+00000000000900000000F8109A690018
+00000000000800000000D810A1E8801C
+00000000000900000000F810A1E8801C
+00000000000800000000D00030101120
+00000000000800000000F00030101120
+00000000000800000000F00030101120
+00000000000800000000F00030101120
+00000000000800000000F00030101120
+00000000000900000000F00030101120
+00000000000800000000D81A4A7E8010
+00000000000900000000F81A4A7E8010
+00000000000800000000D8151B0E0014
+00000000000900000000F8151B0E0014
+00000000000800000000D81B281F8018
+00000000000900000000F81B281F8018
+00000000000800000000D8181E89801C
+00000000000900000000F8181E89801C
 00000000000800000000D00000201120
 00000000000800000000F00000201120
 00000000000800000000F00000201120
 00000000000800000000F00000201120
 00000000000800000000F00000201120
 00000000000900000000F00000201120
-00000000000800000000D814FCB98010
-00000000000900000000F814FCB98010
-00000000000800000000D813CC058014
-00000000000900000000F813CC058014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D0000000001C
-00000000000900000000F0000000001C
+00000000000800000000D8132D598010
+00000000000900000000F8132D598010
+00000000000800000000D818EEB40014
+00000000000900000000F818EEB40014
+00000000000800000000D81DF1190018
+00000000000900000000F81DF1190018
+00000000000800000000D81F802A801C
+00000000000900000000F81F802A801C
 00000000000800000000D00010201120
 00000000000800000000F00010201120
 00000000000800000000F00010201120
 00000000000800000000F00010201120
 00000000000800000000F00010201120
 00000000000900000000F00010201120
-00000000000800000000D81FA1BA0010
-00000000000900000000F81FA1BA0010
-00000000000800000000D81AEDE48014
-00000000000900000000F81AEDE48014
-00000000000800000000D81529500018
-00000000000900000000F81529500018
-00000000000800000000D00040201120
-00000000000800000000F00040201120
-00000000000800000000F00040201120
-00000000000800000000F00040201120
-00000000000800000000F00040201120
-00000000000900000000F00040201120
-00000000000800000000D81770AC8010
-00000000000900000000F81770AC8010
-00000000000800000000D81423B80014
-00000000000900000000F81423B80014
-00000000000800000000D812D2AA0018
-00000000000900000000F812D2AA0018
-00000000000800000000D000F0201120
-00000000000800000000F000F0201120
-00000000000800000000F000F0201120
-00000000000800000000F000F0201120
-00000000000800000000F000F0201120
-00000000000900000000F000F0201120
-00000000000800000000D8187DBF0010
-00000000000900000000F8187DBF0010
-00000000000800000000D817A4A18014
-00000000000900000000F817A4A18014
-00000000000800000000D81314950018
-00000000000900000000F81314950018
-00000000000800000000D8121755801C
-00000000000900000000F8121755801C
-00000000000800000000D00190201120
-00000000000800000000F00190201120
-00000000000800000000F00190201120
-00000000000800000000F00190201120
-00000000000800000000F00190201120
-00000000000900000000F00190201120
-00000000000800000000D81F1F0D1010
-00000000000900000000F81F1F0D1010
-00000000000800000000D813F8B99014
-00000000000900000000F813F8B99014
+00000000000800000000D8134CD38010
+00000000000900000000F8134CD38010
+00000000000800000000D81DA1D18014
+00000000000900000000F81DA1D18014
+00000000000800000000D812F7D38018
+00000000000900000000F812F7D38018
+00000000000800000000D813D684001C
+00000000000900000000F813D684001C
+00000000000800000000D00020201120
+00000000000800000000F00020201120
+00000000000800000000F00020201120
+00000000000800000000F00020201120
+00000000000800000000F00020201120
+00000000000900000000F00020201120
+00000000000800000000D81001A80010
+00000000000900000000F81001A80010
+00000000000800000000D813F7AB8014
+00000000000900000000F813F7AB8014
+00000000000800000000D8199DFC0018
+00000000000900000000F8199DFC0018
+00000000000800000000D81036CD801C
+00000000000900000000F81036CD801C
+00000000000800000000D00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000900000000F00030201120
+00000000000800000000D818EE240010
+00000000000900000000F818EE240010
+00000000000800000000D81F441B8014
+00000000000900000000F81F441B8014
+00000000000800000000D81BCA520018
+00000000000900000000F81BCA520018
+00000000000800000000D81CE483801C
+00000000000900000000F81CE483801C
+00000000000800000000D00000301120
+00000000000800000000F00000301120
+00000000000800000000F00000301120
+00000000000800000000F00000301120
+00000000000800000000F00000301120
+00000000000900000000F00000301120
+00000000000800000000D814280F0010
+00000000000900000000F814280F0010
+00000000000800000000D81E34FB8014
+00000000000900000000F81E34FB8014
+00000000000800000000D810479A8018
+00000000000900000000F810479A8018
+00000000000800000000D8168961801C
+00000000000900000000F8168961801C
+00000000000800000000D00010301120
+00000000000800000000F00010301120
+00000000000800000000F00010301120
+00000000000800000000F00010301120
+00000000000800000000F00010301120
+00000000000900000000F00010301120
+00000000000800000000D81FCAD88010
+00000000000900000000F81FCAD88010
+00000000000800000000D81F9D068014
+00000000000900000000F81F9D068014
+00000000000800000000D81B8F190018
+00000000000900000000F81B8F190018
+00000000000800000000D81605CF801C
+00000000000900000000F81605CF801C
+00000000000800000000D00020301120
+00000000000800000000F00020301120
+00000000000800000000F00020301120
+00000000000800000000F00020301120
+00000000000800000000F00020301120
+00000000000900000000F00020301120
+00000000000800000000D812C1998010
+00000000000900000000F812C1998010
+00000000000800000000D8188B5A0014
+00000000000900000000F8188B5A0014
 00000000000800000000D00000000018
 00000000000900000000F00000000018
 00000000000800000000D0000000001C
 00000000000900000000F0000000001C
-00000000000800000000D00210201120
-00000000000800000000F00210201120
-00000000000800000000F00210201120
-00000000000800000000F00210201120
-00000000000800000000F00210201120
-00000000000900000000F00210201120
-00000000000800000000D812B5419010
-00000000000900000000F812B5419010
-00000000000800000000D81F0C319014
-00000000000900000000F81F0C319014
-00000000000800000000D810B0301018
-00000000000900000000F810B0301018
-00000000000800000000D81C0A92901C
-00000000000900000000F81C0A92901C
-00000000000800000000D003D0201120
-00000000000800000000F003D0201120
-00000000000800000000F003D0201120
-00000000000800000000F003D0201120
-00000000000800000000F003D0201120
-00000000000900000000F003D0201120
-00000000000800000000D81D07E6A010
-00000000000900000000F81D07E6A010
-00000000000800000000D8178815A014
-00000000000900000000F8178815A014
-00000000000800000000D81C260E2018
-00000000000900000000F81C260E2018
-00000000000800000000D81A0B32201C
-00000000000900000000F81A0B32201C
-00000000000800000000D005E0201120
-00000000000800000000F005E0201120
-00000000000800000000F005E0201120
-00000000000800000000F005E0201120
-00000000000800000000F005E0201120
-00000000000900000000F005E0201120
-00000000000800000000D811876B0010
-00000000000900000000F811876B0010
-00000000000800000000D81349CF0014
-00000000000900000000F81349CF0014
-00000000000800000000D81E49FE0018
-00000000000900000000F81E49FE0018
-00000000000800000000D8165B98801C
-00000000000900000000F8165B98801C
-00000000000800000000D00050301120
-00000000000800000000F00050301120
-00000000000800000000F00050301120
-00000000000800000000F00050301120
-00000000000800000000F00050301120
-00000000000900000000F00050301120
-00000000000800000000D8140E610010
-00000000000900000000F8140E610010
-00000000000800000000D81DF4108014
-00000000000900000000F81DF4108014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D0000000001C
-00000000000900000000F0000000001C
-00000000000800000000D000A0301120
-00000000000800000000F000A0301120
-00000000000800000000F000A0301120
-00000000000800000000F000A0301120
-00000000000800000000F000A0301120
-00000000000900000000F000A0301120
-00000000000800000000D81C52BA0010
-00000000000900000000F81C52BA0010
-00000000000800000000D817DE3A0014
-00000000000900000000F817DE3A0014
-00000000000800000000D812728E0018
-00000000000900000000F812728E0018
-00000000000800000000D00110301120
-00000000000800000000F00110301120
-00000000000800000000F00110301120
-00000000000800000000F00110301120
-00000000000800000000F00110301120
-00000000000900000000F00110301120
-00000000000800000000D814D918A010
-00000000000900000000F814D918A010
-00000000000800000000D8106C33A014
-00000000000900000000F8106C33A014
-00000000000800000000D81305042018
-00000000000900000000F81305042018
-00000000000800000000D815EC83201C
-00000000000900000000F815EC83201C
-00000000000800000000D004B0301120
-00000000000800000000F004B0301120
-00000000000800000000F004B0301120
-00000000000800000000F004B0301120
-00000000000800000000F004B0301120
-00000000000900000000F004B0301120
-00000000000800000000D81001822010
-00000000000900000000F81001822010
-00000000000800000000D81E7E3B2014
-00000000000900000000F81E7E3B2014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D0000000001C
-00000000000900000000F0000000001C
-00000000000800000000D00500301120
-00000000000800000000F00500301120
-00000000000800000000F00500301120
-00000000000800000000F00500301120
-00000000000800000000F00500301120
-00000000000900000000F00500301120
-00000000000800000000D819B5398010
-00000000000900000000F819B5398010
-00000000000800000000D811D7540014
-00000000000900000000F811D7540014
-00000000000800000000D81FF6D68018
-00000000000900000000F81FF6D68018
-00000000000800000000D00030401120
-00000000000800000000F00030401120
-00000000000800000000F00030401120
-00000000000800000000F00030401120
-00000000000800000000F00030401120
-00000000000900000000F00030401120
-00000000000800000000D81256378010
-00000000000900000000F81256378010
-00000000000800000000D81FF1DC8014
-00000000000900000000F81FF1DC8014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D001C0401120
-00000000000800000000F001C0401120
-00000000000800000000F001C0401120
-00000000000800000000F001C0401120
-00000000000800000000F001C0401120
-00000000000900000000F001C0401120
-00000000000800000000D81CED338010
-00000000000900000000F81CED338010
-00000000000800000000D81987518014
-00000000000900000000F81987518014
-00000000000800000000D8126A058018
-00000000000900000000F8126A058018
+00000000000800000000D00030301120
+00000000000800000000F00030301120
+00000000000800000000F00030301120
+00000000000800000000F00030301120
+00000000000800000000F00030301120
+00000000000900000000F00030301120
+00000000000800000000D8162F5A0010
+00000000000900000000F8162F5A0010
+00000000000800000000D817A1C80014
+00000000000900000000F817A1C80014
+00000000000800000000D81A41848018
+00000000000900000000F81A41848018
+00000000000800000000D810D6E7001C
+00000000000900000000F810D6E7001C
+00000000000800000000D00000401120
+00000000000800000000F00000401120
+00000000000800000000F00000401120
+00000000000800000000F00000401120
+00000000000800000000F00000401120
+00000000000900000000F00000401120
+00000000000800000000D81E383E0010
+00000000000900000000F81E383E0010
+00000000000800000000D812D7680014
+00000000000900000000F812D7680014
+00000000000800000000D81E46298018
+00000000000900000000F81E46298018
+00000000000800000000D8169426001C
+00000000000900000000F8169426001C
+00000000000800000000D00010401120
+00000000000800000000F00010401120
+00000000000800000000F00010401120
+00000000000800000000F00010401120
+00000000000800000000F00010401120
+00000000000900000000F00010401120
+00000000000800000000D819DAD08010
+00000000000900000000F819DAD08010
+00000000000800000000D81411F68014
+00000000000900000000F81411F68014
+00000000000800000000D81D05C20018
+00000000000900000000F81D05C20018
+00000000000800000000D812BE71801C
+00000000000900000000F812BE71801C
+00000000000800000000D00020401120
+00000000000800000000F00020401120
+00000000000800000000F00020401120
+00000000000800000000F00020401120
+00000000000800000000F00020401120
+00000000000900000000F00020401120
+00000000000800000000D81F71828010
+00000000000900000000F81F71828010
+00000000000800000000D81999740014
+00000000000900000000F81999740014
+00000000000800000000D8107BED0018
+00000000000900000000F8107BED0018
+00000000000800000000D81FD8AC801C
+00000000000900000000F81FD8AC801C
 00000000000800000000D00000501120
 00000000000800000000F00000501120
 00000000000800000000F00000501120
 00000000000800000000F00000501120
 00000000000800000000F00000501120
 00000000000900000000F00000501120
-00000000000800000000D81ED2EB8010
-00000000000900000000F81ED2EB8010
-00000000000800000000D81258690014
-00000000000900000000F81258690014
-00000000000800000000D81BC4558018
-00000000000900000000F81BC4558018
-00000000000800000000D00040501120
-00000000000800000000F00040501120
-00000000000800000000F00040501120
-00000000000800000000F00040501120
-00000000000800000000F00040501120
-00000000000900000000F00040501120
-00000000000800000000D81E3D178010
-00000000000900000000F81E3D178010
-00000000000800000000D00000000014
-00000000000900000000F00000000014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D00050501120
-00000000000800000000F00050501120
-00000000000800000000F00050501120
-00000000000800000000F00050501120
-00000000000800000000F00050501120
-00000000000900000000F00050501120
-00000000000800000000D810B90B0010
-00000000000900000000F810B90B0010
-00000000000800000000D002A0501120
-00000000000800000000F002A0501120
-00000000000800000000F002A0501120
-00000000000800000000F002A0501120
-00000000000800000000F002A0501120
-00000000000900000000F002A0501120
-00000000000800000000D81F2D0C9010
-00000000000900000000F81F2D0C9010
-00000000000800000000D815DF121014
-00000000000900000000F815DF121014
-00000000000800000000D817D1E51018
-00000000000900000000F817D1E51018
-00000000000800000000D002E0501120
-00000000000800000000F002E0501120
-00000000000800000000F002E0501120
-00000000000800000000F002E0501120
-00000000000800000000F002E0501120
-00000000000900000000F002E0501120
-00000000000800000000D81A0C379010
-00000000000900000000F81A0C379010
-00000000000800000000D81EB13E9014
-00000000000900000000F81EB13E9014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D00310501120
-00000000000800000000F00310501120
-00000000000800000000F00310501120
-00000000000800000000F00310501120
-00000000000800000000F00310501120
-00000000000900000000F00310501120
-00000000000800000000D8114C44A010
-00000000000900000000F8114C44A010
-00000000000800000000D817559AA014
-00000000000900000000F817559AA014
-00000000000800000000D812620AA018
-00000000000900000000F812620AA018
-00000000000800000000D004B0501120
-00000000000800000000F004B0501120
-00000000000800000000F004B0501120
-00000000000800000000F004B0501120
-00000000000800000000F004B0501120
-00000000000900000000F004B0501120
-00000000000800000000D81ECF4A0010
-00000000000900000000F81ECF4A0010
-00000000000800000000D81A8F740014
-00000000000900000000F81A8F740014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
+00000000000800000000D81CBC760010
+00000000000900000000F81CBC760010
+00000000000800000000D81EFD6B8014
+00000000000900000000F81EFD6B8014
+00000000000800000000D81EFA1C0018
+00000000000900000000F81EFA1C0018
+00000000000800000000D814BE7A001C
+00000000000900000000F814BE7A001C
+00000000000800000000D00010501120
+00000000000800000000F00010501120
+00000000000800000000F00010501120
+00000000000800000000F00010501120
+00000000000800000000F00010501120
+00000000000900000000F00010501120
+00000000000800000000D81220EF0010
+00000000000900000000F81220EF0010
+00000000000800000000D81E47020014
+00000000000900000000F81E47020014
+00000000000800000000D81C10EE0018
+00000000000900000000F81C10EE0018
+00000000000800000000D8148710801C
+00000000000900000000F8148710801C
+00000000000800000000D00020501120
+00000000000800000000F00020501120
+00000000000800000000F00020501120
+00000000000800000000F00020501120
+00000000000800000000F00020501120
+00000000000900000000F00020501120
+00000000000800000000D81773C18010
+00000000000900000000F81773C18010
+00000000000800000000D8177D2B0014
+00000000000900000000F8177D2B0014
+00000000000800000000D81CD9860018
+00000000000900000000F81CD9860018
+00000000000800000000D81E79B6801C
+00000000000900000000F81E79B6801C
 00000000000800000000D00000601120
 00000000000800000000F00000601120
 00000000000800000000F00000601120
 00000000000800000000F00000601120
 00000000000800000000F00000601120
 00000000000900000000F00000601120
-00000000000800000000D818D4AE8010
-00000000000900000000F818D4AE8010
-00000000000800000000D81761DD8014
-00000000000900000000F81761DD8014
-00000000000800000000D00040601120
-00000000000800000000F00040601120
-00000000000800000000F00040601120
-00000000000800000000F00040601120
-00000000000800000000F00040601120
-00000000000900000000F00040601120
-00000000000800000000D81ECCDB8010
-00000000000900000000F81ECCDB8010
-00000000000800000000D819782F8014
-00000000000900000000F819782F8014
-00000000000800000000D000F0601120
-00000000000800000000F000F0601120
-00000000000800000000F000F0601120
-00000000000800000000F000F0601120
-00000000000800000000F000F0601120
-00000000000900000000F000F0601120
-00000000000800000000D8181EE49010
-00000000000900000000F8181EE49010
-00000000000800000000D813464F1014
-00000000000900000000F813464F1014
-00000000000800000000D81521291018
-00000000000900000000F81521291018
-00000000000800000000D81658C2901C
-00000000000900000000F81658C2901C
-00000000000800000000D00210601120
-00000000000800000000F00210601120
-00000000000800000000F00210601120
-00000000000800000000F00210601120
-00000000000800000000F00210601120
-00000000000900000000F00210601120
-00000000000800000000D81C62D21010
-00000000000900000000F81C62D21010
-00000000000800000000D8113C3A9014
-00000000000900000000F8113C3A9014
-00000000000800000000D81BC0039018
-00000000000900000000F81BC0039018
-00000000000800000000D0000000001C
-00000000000900000000F0000000001C
-00000000000800000000D00340601120
-00000000000800000000F00340601120
-00000000000800000000F00340601120
-00000000000800000000F00340601120
-00000000000800000000F00340601120
-00000000000900000000F00340601120
-00000000000800000000D81122D72010
-00000000000900000000F81122D72010
-00000000000800000000D81F8F832014
-00000000000900000000F81F8F832014
-00000000000800000000D81B8B2AA018
-00000000000900000000F81B8B2AA018
-00000000000800000000D81842F9201C
-00000000000900000000F81842F9201C
-00000000000800000000D005B0601120
-00000000000800000000F005B0601120
-00000000000800000000F005B0601120
-00000000000800000000F005B0601120
-00000000000800000000F005B0601120
-00000000000900000000F005B0601120
-00000000000800000000D81B9B1B9010
-00000000000900000000F81B9B1B9010
+00000000000800000000D819C9A38010
+00000000000900000000F819C9A38010
 00000000000800000000D00000000014
 00000000000900000000F00000000014
 00000000000800000000D00000000018
 00000000000900000000F00000000018
 00000000000800000000D0000000001C
 00000000000900000000F0000000001C
-00000000000800000000D00EE0601120
-00000000000800000000F00EE0601120
-00000000000800000000F00EE0601120
-00000000000800000000F00EE0601120
-00000000000800000000F00EE0601120
-00000000000900000000F00EE0601120
-00000000000800000000D8186E998010
-00000000000900000000F8186E998010
-00000000000800000000D816015F0014
-00000000000900000000F816015F0014
-00000000000800000000D00030701120
-00000000000800000000F00030701120
-00000000000800000000F00030701120
-00000000000800000000F00030701120
-00000000000800000000F00030701120
-00000000000900000000F00030701120
-00000000000800000000D8113A688010
-00000000000900000000F8113A688010
-00000000000800000000D81C27118014
-00000000000900000000F81C27118014
-00000000000800000000D81F56158018
-00000000000900000000F81F56158018
-00000000000800000000D00050701120
-00000000000800000000F00050701120
-00000000000800000000F00050701120
-00000000000800000000F00050701120
-00000000000800000000F00050701120
-00000000000900000000F00050701120
-00000000000800000000D81135B59010
-00000000000900000000F81135B59010
-00000000000800000000D816887C9014
-00000000000900000000F816887C9014
-00000000000800000000D81B454E1018
-00000000000900000000F81B454E1018
-00000000000800000000D817AED7901C
-00000000000900000000F817AED7901C
-00000000000800000000D00330701120
-00000000000800000000F00330701120
-00000000000800000000F00330701120
-00000000000800000000F00330701120
-00000000000800000000F00330701120
-00000000000900000000F00330701120
-00000000000800000000D814BAC1A010
-00000000000900000000F814BAC1A010
-00000000000800000000D81064322014
-00000000000900000000F81064322014
-00000000000800000000D00000000018
-00000000000900000000F00000000018
-00000000000800000000D0000000001C
-00000000000900000000F0000000001C
-00000000000800000000D00580701120
-00000000000800000000F00580701120
-00000000000800000000F00580701120
-00000000000800000000F00580701120
-00000000000800000000F00580701120
-00000000000900000000F00580701120
+00000000000800000000D00010601120
+00000000000800000000F00010601120
+00000000000800000000F00010601120
+00000000000800000000F00010601120
+00000000000800000000F00010601120
+00000000000900000000F00010601120
+00000000000800000000D81083C48010
+00000000000900000000F81083C48010
+00000000000800000000D813A7468014
+00000000000900000000F813A7468014
+00000000000800000000D8185E440018
+00000000000900000000F8185E440018
+00000000000800000000D819E2BB801C
+00000000000900000000F819E2BB801C
+00000000000800000000D00020601120
+00000000000800000000F00020601120
+00000000000800000000F00020601120
+00000000000800000000F00020601120
+00000000000800000000F00020601120
+00000000000900000000F00020601120
+00000000000800000000D812CE738010
+00000000000900000000F812CE738010
+00000000000800000000D81C633A8014
+00000000000900000000F81C633A8014
+00000000000800000000D818B3E78018
+00000000000900000000F818B3E78018
+00000000000800000000D81F101D801C
+00000000000900000000F81F101D801C
+00000000000800000000D00000701120
+00000000000800000000F00000701120
+00000000000800000000F00000701120
+00000000000800000000F00000701120
+00000000000800000000F00000701120
+00000000000900000000F00000701120
+00000000000800000000D818C5C98010
+00000000000900000000F818C5C98010
+00000000000800000000D81E55FD0014
+00000000000900000000F81E55FD0014
+00000000000800000000D81CC6DD0018
+00000000000900000000F81CC6DD0018
+00000000000800000000D816EB1B801C
+00000000000900000000F816EB1B801C
+00000000000800000000D00010701120
+00000000000800000000F00010701120
+00000000000800000000F00010701120
+00000000000800000000F00010701120
+00000000000800000000F00010701120
+00000000000900000000F00010701120
+00000000000800000000D81EC32A8010
+00000000000900000000F81EC32A8010
+00000000000800000000D815BC078014
+00000000000900000000F815BC078014
+00000000000800000000D81C4F348018
+00000000000900000000F81C4F348018
+00000000000800000000D81D7473001C
+00000000000900000000F81D7473001C
+00000000000800000000D00020701120
+00000000000800000000F00020701120
+00000000000800000000F00020701120
+00000000000800000000F00020701120
+00000000000800000000F00020701120
+00000000000900000000F00020701120
+00000000000800000000800000000000
+00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

@@ -28,86 +28,86 @@
 00000000000800000000F0040000110C
 00000000000800000000F0040000110C
 00000000000900000000F0040000110C
-00000000000800000000DC2DC0760010
-00000000000900000000FC2DC0760010
-00000000000800000000D000C0101120
-00000000000800000000F000C0101120
-00000000000800000000F000C0101120
-00000000000800000000F000C0101120
-00000000000800000000F000C0101120
-00000000000900000000F000C0101120
-00000000000800000000DC28F2923010
-00000000000900000000FC28F2923010
-00000000000800000000D00680101120
-00000000000800000000F00680101120
-00000000000800000000F00680101120
-00000000000800000000F00680101120
-00000000000800000000F00680101120
-00000000000900000000F00680101120
-00000000000800000000D81BD8FBC010
-00000000000900000000F81BD8FBC010
-00000000000800000000D00900101120
-00000000000800000000F00900101120
-00000000000800000000F00900101120
-00000000000800000000F00900101120
-00000000000800000000F00900101120
-00000000000900000000F00900101120
-00000000000800000000D8152B101010
-00000000000900000000F8152B101010
-00000000000800000000D00260201120
-00000000000800000000F00260201120
-00000000000800000000F00260201120
-00000000000800000000F00260201120
-00000000000800000000F00260201120
-00000000000900000000F00260201120
-00000000000800000000DC3197229010
-00000000000900000000FC3197229010
-00000000000800000000D00290401120
-00000000000800000000F00290401120
-00000000000800000000F00290401120
-00000000000800000000F00290401120
-00000000000800000000F00290401120
-00000000000900000000F00290401120
-00000000000800000000D811E0AB2010
-00000000000900000000F811E0AB2010
-00000000000800000000D005D0401120
-00000000000800000000F005D0401120
-00000000000800000000F005D0401120
-00000000000800000000F005D0401120
-00000000000800000000F005D0401120
-00000000000900000000F005D0401120
-00000000000800000000D817A6EF2010
-00000000000900000000F817A6EF2010
-00000000000800000000D005B0501120
-00000000000800000000F005B0501120
-00000000000800000000F005B0501120
-00000000000800000000F005B0501120
-00000000000800000000F005B0501120
-00000000000900000000F005B0501120
-00000000000800000000DC268E792010
-00000000000900000000FC268E792010
-00000000000800000000D004E0601120
-00000000000800000000F004E0601120
-00000000000800000000F004E0601120
-00000000000800000000F004E0601120
-00000000000800000000F004E0601120
-00000000000900000000F004E0601120
-00000000000800000000D810661ED010
-00000000000900000000F810661ED010
-00000000000800000000D00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000900000000F00B40601120
-00000000000800000000DC31669E0010
-00000000000900000000FC31669E0010
-00000000000800000000D00180701120
-00000000000800000000F00180701120
-00000000000800000000F00180701120
-00000000000800000000F00180701120
-00000000000800000000F00180701120
-00000000000900000000F00180701120
+00000000000800000000DC2DE36E2010
+00000000000900000000FC2DE36E2010
+00000000000800000000D00420001120
+00000000000800000000F00420001120
+00000000000800000000F00420001120
+00000000000800000000F00420001120
+00000000000800000000F00420001120
+00000000000900000000F00420001120
+00000000000800000000DC2C7A732010
+00000000000900000000FC2C7A732010
+00000000000800000000D004F0101120
+00000000000800000000F004F0101120
+00000000000800000000F004F0101120
+00000000000800000000F004F0101120
+00000000000800000000F004F0101120
+00000000000900000000F004F0101120
+00000000000800000000D81748320010
+00000000000900000000F81748320010
+00000000000800000000D00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000900000000F00040201120
+00000000000800000000DC3632700010
+00000000000900000000FC3632700010
+00000000000800000000D00050301120
+00000000000800000000F00050301120
+00000000000800000000F00050301120
+00000000000800000000F00050301120
+00000000000800000000F00050301120
+00000000000900000000F00050301120
+00000000000800000000DC39FFA7F010
+00000000000900000000FC39FFA7F010
+00000000000800000000D00F50301120
+00000000000800000000F00F50301120
+00000000000800000000F00F50301120
+00000000000800000000F00F50301120
+00000000000800000000F00F50301120
+00000000000900000000F00F50301120
+00000000000800000000D81712678010
+00000000000900000000F81712678010
+00000000000800000000D000F0501120
+00000000000800000000F000F0501120
+00000000000800000000F000F0501120
+00000000000800000000F000F0501120
+00000000000800000000F000F0501120
+00000000000900000000F000F0501120
+00000000000800000000DC2F00F93010
+00000000000900000000FC2F00F93010
+00000000000800000000D007C0501120
+00000000000800000000F007C0501120
+00000000000800000000F007C0501120
+00000000000800000000F007C0501120
+00000000000800000000F007C0501120
+00000000000900000000F007C0501120
+00000000000800000000D81F908FE010
+00000000000900000000F81F908FE010
+00000000000800000000D00C20501120
+00000000000800000000F00C20501120
+00000000000800000000F00C20501120
+00000000000800000000F00C20501120
+00000000000800000000F00C20501120
+00000000000900000000F00C20501120
+00000000000800000000D8157A05D010
+00000000000900000000F8157A05D010
+00000000000800000000D00B80601120
+00000000000800000000F00B80601120
+00000000000800000000F00B80601120
+00000000000800000000F00B80601120
+00000000000800000000F00B80601120
+00000000000900000000F00B80601120
+00000000000800000000D81C51BA6010
+00000000000900000000F81C51BA6010
+00000000000800000000D00D00701120
+00000000000800000000F00D00701120
+00000000000800000000F00D00701120
+00000000000800000000F00D00701120
+00000000000800000000F00D00701120
+00000000000900000000F00D00701120
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

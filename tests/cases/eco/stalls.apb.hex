@@ -28,70 +28,70 @@
 00000000000800000000F00402A0110C
 00000000000800000000F00402A0110C
 00000000000900000000F00402A0110C
-00000000000800000000D81B15FA1010
-00000000000900000000F81B15FA1010
-00000000000800000000D00390001120
-00000000000800000000F00390001120
-00000000000800000000F00390001120
-00000000000800000000F00390001120
-00000000000800000000F00390001120
-00000000000900000000F00390001120
-00000000000800000000D81BD8FBC010
-00000000000900000000F81BD8FBC010
-00000000000800000000D00900101120
-00000000000800000000F00900101120
-00000000000800000000F00900101120
-00000000000800000000F00900101120
-00000000000800000000F00900101120
-00000000000900000000F00900101120
-00000000000800000000D819B3A27010
-00000000000900000000F819B3A27010
-00000000000800000000D00F80101120
-00000000000800000000F00F80101120
-00000000000800000000F00F80101120
-00000000000800000000F00F80101120
-00000000000800000000F00F80101120
-00000000000900000000F00F80101120
-00000000000800000000D81A73623010
-00000000000900000000F81A73623010
-00000000000800000000D00750201120
-00000000000800000000F00750201120
-00000000000800000000F00750201120
-00000000000800000000F00750201120
-00000000000800000000F00750201120
-00000000000900000000F00750201120
-00000000000800000000D8168E792010
-00000000000900000000F8168E792010
-00000000000800000000D004E0601120
-00000000000800000000F004E0601120
-00000000000800000000F004E0601120
-00000000000800000000F004E0601120
-00000000000800000000F004E0601120
-00000000000900000000F004E0601120
-00000000000800000000D810661ED010
-00000000000900000000F810661ED010
-00000000000800000000D00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000800000000F00B40601120
-00000000000900000000F00B40601120
-00000000000800000000D81B1A1B2010
-00000000000900000000F81B1A1B2010
-00000000000800000000D00570701120
-00000000000800000000F00570701120
-00000000000800000000F00570701120
-00000000000800000000F00570701120
-00000000000800000000F00570701120
-00000000000900000000F00570701120
-00000000000800000000D81A4B652010
-00000000000900000000F81A4B652010
-00000000000800000000D005E0701120
-00000000000800000000F005E0701120
-00000000000800000000F005E0701120
-00000000000800000000F005E0701120
-00000000000800000000F005E0701120
-00000000000900000000F005E0701120
+00000000000800000000D81C7A732010
+00000000000900000000F81C7A732010
+00000000000800000000D004F0101120
+00000000000800000000F004F0101120
+00000000000800000000F004F0101120
+00000000000800000000F004F0101120
+00000000000800000000F004F0101120
+00000000000900000000F004F0101120
+00000000000800000000D81748320010
+00000000000900000000F81748320010
+00000000000800000000D00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000800000000F00040201120
+00000000000900000000F00040201120
+00000000000800000000D81C1A2FF010
+00000000000900000000F81C1A2FF010
+00000000000800000000D00E10301120
+00000000000800000000F00E10301120
+00000000000800000000F00E10301120
+00000000000800000000F00E10301120
+00000000000800000000F00E10301120
+00000000000900000000F00E10301120
+00000000000800000000D8193CE77010
+00000000000900000000F8193CE77010
+00000000000800000000D00F40301120
+00000000000800000000F00F40301120
+00000000000800000000F00F40301120
+00000000000800000000F00F40301120
+00000000000800000000F00F40301120
+00000000000900000000F00F40301120
+00000000000800000000D81DE5BDF010
+00000000000900000000F81DE5BDF010
+00000000000800000000D00FD0301120
+00000000000800000000F00FD0301120
+00000000000800000000F00FD0301120
+00000000000800000000F00FD0301120
+00000000000800000000F00FD0301120
+00000000000900000000F00FD0301120
+00000000000800000000D81737A8A010
+00000000000900000000F81737A8A010
+00000000000800000000D00550701120
+00000000000800000000F00550701120
+00000000000800000000F00550701120
+00000000000800000000F00550701120
+00000000000800000000F00550701120
+00000000000900000000F00550701120
+00000000000800000000D81FB689D010
+00000000000900000000F81FB689D010
+00000000000800000000D00B80701120
+00000000000800000000F00B80701120
+00000000000800000000F00B80701120
+00000000000800000000F00B80701120
+00000000000800000000F00B80701120
+00000000000900000000F00B80701120
+00000000000800000000D81C51BA6010
+00000000000900000000F81C51BA6010
+00000000000800000000D00D00701120
+00000000000800000000F00D00701120
+00000000000800000000F00D00701120
+00000000000800000000F00D00701120
+00000000000800000000F00D00701120
+00000000000900000000F00D00701120
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000

@@ -28,54 +28,54 @@
 00000000000800000000F00402A0110C
 00000000000800000000F00402A0110C
 00000000000900000000F00402A0110C
-00000000000800000000D81763DAC010
-00000000000900000000F81763DAC010
-00000000000800000000D00820001120
-00000000000800000000F00820001120
-00000000000800000000F00820001120
-00000000000800000000F00820001120
-00000000000800000000F00820001120
-00000000000900000000F00820001120
-00000000000800000000D811E9174010
-00000000000900000000F811E9174010
-00000000000800000000D00850201120
-00000000000800000000F00850201120
-00000000000800000000F00850201120
-00000000000800000000F00850201120
-00000000000800000000F00850201120
-00000000000900000000F00850201120
-00000000000800000000D81A694E5010
-00000000000900000000F81A694E5010
-00000000000800000000D00AC0301120
-00000000000800000000F00AC0301120
-00000000000800000000F00AC0301120
-00000000000800000000F00AC0301120
-00000000000800000000F00AC0301120
-00000000000900000000F00AC0301120
-00000000000800000000D81DE7281010
-00000000000900000000F81DE7281010
-00000000000800000000D00370501120
-00000000000800000000F00370501120
-00000000000800000000F00370501120
-00000000000800000000F00370501120
-00000000000800000000F00370501120
-00000000000900000000F00370501120
-00000000000800000000D81C1D0C9010
-00000000000900000000F81C1D0C9010
-00000000000800000000D00220601120
-00000000000800000000F00220601120
-00000000000800000000F00220601120
-00000000000800000000F00220601120
-00000000000800000000F00220601120
-00000000000900000000F00220601120
-00000000000800000000D8180B70F010
-00000000000900000000F8180B70F010
-00000000000800000000D00E70601120
-00000000000800000000F00E70601120
-00000000000800000000F00E70601120
-00000000000800000000F00E70601120
-00000000000800000000F00E70601120
-00000000000900000000F00E70601120
+00000000000800000000D81F54F70010
+00000000000900000000F81F54F70010
+00000000000800000000D00010001120
+00000000000800000000F00010001120
+00000000000800000000F00010001120
+00000000000800000000F00010001120
+00000000000800000000F00010001120
+00000000000900000000F00010001120
+00000000000800000000D81EDFB74010
+00000000000900000000F81EDFB74010
+00000000000800000000D00800101120
+00000000000800000000F00800101120
+00000000000800000000F00800101120
+00000000000800000000F00800101120
+00000000000800000000F00800101120
+00000000000900000000F00800101120
+00000000000800000000D81CF948C010
+00000000000900000000F81CF948C010
+00000000000800000000D009D0201120
+00000000000800000000F009D0201120
+00000000000800000000F009D0201120
+00000000000800000000F009D0201120
+00000000000800000000F009D0201120
+00000000000900000000F009D0201120
+00000000000800000000D81D6057F010
+00000000000900000000F81D6057F010
+00000000000800000000D00F20201120
+00000000000800000000F00F20201120
+00000000000800000000F00F20201120
+00000000000800000000F00F20201120
+00000000000800000000F00F20201120
+00000000000900000000F00F20201120
+00000000000800000000D81455179010
+00000000000900000000F81455179010
+00000000000800000000D002C0301120
+00000000000800000000F002C0301120
+00000000000800000000F002C0301120
+00000000000800000000F002C0301120
+00000000000800000000F002C0301120
+00000000000900000000F002C0301120
+00000000000800000000D81F7B766010
+00000000000900000000F81F7B766010
+00000000000800000000D00D10501120
+00000000000800000000F00D10501120
+00000000000800000000F00D10501120
+00000000000800000000F00D10501120
+00000000000800000000F00D10501120
+00000000000900000000F00D10501120
 00000000000800000000800000000000
 00000000000800000000800000000000
 00000000000800000000800000000000
