@@ -112,8 +112,11 @@ Addresses are byte addresses on ``apb_paddr``. Registers below 0x100 are in the
 APB domain and answer with no wait state. Registers at 0x100 and above are in
 the core domain; every access to them passes the handshake of the
 specification and takes several ``apb_pclk`` cycles. Unmapped addresses read 0
-and ignore writes without an error. Writes to read-only registers are ignored
-without an error.
+and ignore writes without an error. Unmapped addresses at 0x100 and above are
+core addresses: they take the handshake and, during a core reset, complete with
+``PSLVERR``. Writes to read-only registers are ignored without an error. A read
+of ``RULE_CMD`` returns 0 and starts no command. Bits outside a register's
+fields read 0 and ignore writes.
 
 APB domain
 ~~~~~~~~~~
@@ -154,8 +157,8 @@ Offset             Name                Access  Reset        Fields
 8C                                                          low word was read
 =================  ==================  ======  ===========  ======================================
 
-The counters C are 0 documents, 1 beats, 2 keys, 3 redacted values and 4 depth
-errors.
+The counters C are 0 documents, 1 beats, 2 keys, 3 redacting results
+(``sts_match``, also where no value is blanked) and 4 depth errors.
 
 A write to ``LANE_CFG``\ N completes with ``PSLVERR`` and has no effect when it
 changes the fill byte or the depth limit while lane N is enabled or not idle,
@@ -183,8 +186,9 @@ and row                                    whose bank read is issued in or befor
 several lanes on one bank                  Round robin from the bank's pointer; every
                                            lane whose head probe names the winner's row
                                            is served by the same read. Others wait.
-APB access to a core register during a     Completes with ``PSLVERR``, no effect.
-core reset, or pending when it starts
+APB access to a core register during a     Completes with ``PSLVERR``, no effect,
+core reset, or pending when it starts      unless the APB side saw its acknowledge
+                                           first, when it completes normally.
 APB reset during a core access             The core finishes the access, with the words
                                            it took when it acted, and the APB side never
                                            takes its acknowledge. An access made after the

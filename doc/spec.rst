@@ -362,8 +362,10 @@ lost; the upstream source sees ``tready`` low while the core is in reset and
 must offer its beats again. An APB access that the core has not performed when
 it enters reset, or that starts while it is in reset, completes with
 ``PSLVERR`` and has no effect. An access that the core performed just before
-the reset completes normally, with its read data, because the core's answer
-registers are not reset. After the reset the core acts only on a rising edge of the request
+the reset completes normally, with its read data, if the APB side sees the
+acknowledge before the core-in-reset flag, and with ``PSLVERR`` otherwise. The
+core's answer registers are not reset, so the read data survive, and the reset
+clears whatever the access changed. After the reset the core acts only on a rising edge of the request
 that it sees out of reset, so a request raised before the reset is never
 performed.
 
@@ -623,7 +625,9 @@ handshake:
   previous-value flop resets to 1, so a request that is already high when the
   core leaves reset is never performed. A register access raises ``ack`` at the
   end of that cycle; a rule command raises it when the policy's response has
-  been taken. ``ack`` falls at the end of the first cycle in which the
+  been taken. A rule command is offered to the policy from the cycle after the
+  core acts, so with the policy ready it takes its bank two cycles after the
+  core acts, and its response is taken in the cycle in which it is offered. ``ack`` falls at the end of the first cycle in which the
   synchronized ``req`` is low.
 * The busy flag is a core register, cleared by the core reset. It is set
   at the end of the cycle in which the core acts and cleared at the end of the
@@ -653,8 +657,8 @@ the synchronized sticky error bits masked by ``IRQ_ENABLE``.
 Counters
 ~~~~~~~~
 
-Each lane has 48-bit counters of documents, beats, keys, redacted values and
-depth errors, which add the lane's ``sts_*`` at the end of each cycle and wrap.
+Each lane has 48-bit counters of documents, beats, keys, redacting results
+and depth errors, which add the lane's ``sts_*`` at the end of each cycle and wrap.
 A read of a counter's low word returns the counter's value in the cycle the core
 acts (increments of earlier cycles included, of that cycle not) and stores its
 bits 47:32 in a holding register, which a read of any counter's high word
@@ -707,13 +711,15 @@ Throughput
 ----------
 
 A lane takes one beat a cycle when a beat carries at most one event, plus one
-cycle for each further event. Each key needs two bank reads, and a lane offers
+cycle for each further event. This is the lane's own rate. When lanes look up
+different keys, conflicts on the rule banks add cycles, and the sustained
+workload's figure includes them. Each key needs two bank reads, and a lane offers
 at most one key a cycle, so four lanes offer at most eight reads a cycle to eight
 banks. Round-robin arbitration with probe queues of four entries absorbs short
 conflicts. When lanes carry the same keys, one bank read serves every lane whose
 head probe names the same row, so identical record streams on all four lanes do
 not overload a bank. The sustained workload (compact JSON records, 1 to 6 levels
-deep, keys of 4 to 24 bytes, at least 0.5 events a beat, the same key set on all
+deep, keys of 4 to 24 bytes, 0.5 to 0.63 events a beat, the same key set on all
 four lanes) must average no more than 1.2 cycles a beat, which is 200 Gb/s over
 four lanes.
 
