@@ -17,16 +17,17 @@ module jre_key_hasher (
     return 32'(({value, value} << amount) >> 32);
   endfunction
 
-  // Map a byte to 32 bits by the SHA-256 initial hash words, one for each bit
+  // SHA-256 initial hash words, one column for each bit of a key byte
+  localparam logic [255:0] COLUMNS = {
+    32'h5BE0CD19, 32'h1F83D9AB, 32'h9B05688C, 32'h510E527F,
+    32'hA54FF53A, 32'h3C6EF372, 32'hBB67AE85, 32'h6A09E667
+  };
+
   function automatic logic [31:0] spread(input logic [7:0] value);
-    localparam logic [7:0][31:0] COLUMN = {
-      32'h5BE0CD19, 32'h1F83D9AB, 32'h9B05688C, 32'h510E527F,
-      32'hA54FF53A, 32'h3C6EF372, 32'hBB67AE85, 32'h6A09E667
-    };
     logic [31:0] result;
     result = 32'd0;
     for (int m = 0; m < 8; m++) begin
-      result = result ^ (value[m] ? COLUMN[m] : 32'd0);
+      result = result ^ (value[m] ? COLUMNS[32*m +: 32] : 32'd0);
     end
     return result;
   endfunction
