@@ -3,7 +3,7 @@
 PYTHON ?= python3
 LEVELS := lane policy top
 
-.PHONY: vectors vectors-check bench model-selftest rules-load signoff-bench signoff-early ci
+.PHONY: vectors vectors-check bench model-selftest hash-collisions rules-load signoff-bench signoff-early ci
 
 # Regenerate the reference model's vectors of both revisions
 vectors:
@@ -21,6 +21,10 @@ vectors-check:
 
 model-selftest:
 	$(PYTHON) model/selftest.py
+
+# Count key hash collisions over whole key sets, against the specification's claims
+hash-collisions:
+	cd model && $(PYTHON) hash_collisions.py
 
 rules-load:
 	$(PYTHON) model/rules.py --random 8192 --seed 1

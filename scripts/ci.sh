@@ -41,6 +41,7 @@ mkdir -p build/ci
 # Reference model and vectors
 step lock signoff lock
 step model-selftest make -s model-selftest
+step hash-collisions make -s hash-collisions
 step rules-load make -s rules-load
 step vectors-check make -s vectors-check
 step bench scripts/run_bench.sh
