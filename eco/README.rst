@@ -306,7 +306,10 @@ On the routed lane
 
 The patch goes onto the routed base lane as an ECO of its database
 (``make lane-eco``). Its new and changed nets are routed on M2 to M5 only, and
-every shape on M6 and above stays the base lane's. The top blocks M6 only at
+every shape on M6 and above stays the base lane's. The patch's constant inputs
+take tie cells of their own, since the base lane's tie nets (the tie-high net
+feeds the delay RAM's write mask) can run on M6, and a net that gains a load is
+routed again. The top blocks M6 only at
 the base lane's own M6 shapes and routes its own M6 wires across the lane
 between them, so a new M6 wire in the ECO lane would short to a top net. The
 ECO stage stops before the lane's GDS and views when a shape on M6 to M9

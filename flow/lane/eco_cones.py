@@ -1912,14 +1912,17 @@ def main():
     log(f"every compare point matches: {len(patch.new_cells)} new cells, {swept} layout cells to sweep, "
         f"{len(patch.flops)} new registers, {len(patch.new_nets)} new nets, {len(patch.edits)} pins reconnected")
 
-    # Tie constant inputs to the layout's tie cells
+    # Tie constant inputs to tie cells of the patch's own. A load added to the
+    # layout's tie net would reroute that net, which the base lane may route on
+    # M6, and M6 must keep the base's shapes.
     ties = {}
-    for net, (inst, pin) in layout.driver.items():
-        master = layout.netlist.insts[inst][0]
-        if master.startswith("TIEHI"):
-            ties["1"] = net
-        elif master.startswith("TIELO"):
-            ties["0"] = net
+    wanted = {net for _, _, connections in patch.new_cells for net in connections.values()}
+    wanted |= {net for _, _, net in patch.edits}
+    for value, master, pin in (("1", "TIEHIx1_ASAP7_75t_L", "H"), ("0", "TIELOx1_ASAP7_75t_L", "L")):
+        if value in wanted:
+            ties[value] = patch.net()
+            patch.new_cells.append((f"eco_cell_{len(patch.new_cells) + 1}", master, {pin: ties[value]}))
+            log(f"constant {value} from a new {master}")
     for name, master, connections in patch.new_cells:
         for pin, net in connections.items():
             if net in ("0", "1"):
