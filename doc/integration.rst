@@ -84,28 +84,27 @@ Placement
 The outline follows the partitions. The top's floorplan
 (``flow/top/floorplan.tcl``) puts a 9.5 um channel around and between them, so
 the die is four channels, two lane widths and the policy's width across, and
-two channels and the policy's height up. In run 7a (Top global routing over
-the partitions, Seventh pass) its DEF gives a die of 397.764 x 196.830 um,
-and the final DEF of the release build (Second release build in the same
-record) gives the same die, origins and pin positions as the tables below.
-The size of each build is the ``SIZE`` line of its ``jre_top.lef``.
+two channels and the policy's height up. The top's DEF in the keyhash-1
+build (the record Key hash, bump map and own checks) gives a die of 396.900 x
+196.830 um and the origins and pin positions in the tables below. The size of
+each build is the ``SIZE`` line of its ``jre_top.lef``.
 
 ============  ==============  ============  ===================  ===========
-Instance      Module          Place         Origin in run 7a     Orientation
+Instance      Module          Place         Origin               Orientation
 ============  ==============  ============  ===================  ===========
 ``u_lane0``   ``jre_lane``    west, north   9.504, 103.200 um    R0
 ``u_lane1``   ``jre_lane``    west, south   9.504, 9.510 um      MX
-``u_policy``  ``jre_policy``  middle        105.312, 9.504 um    R0
-``u_lane2``   ``jre_lane``    east, north   301.956, 103.200 um  MY
-``u_lane3``   ``jre_lane``    east, south   301.956, 9.510 um    R180
+``u_policy``  ``jre_policy``  middle        104.880, 9.504 um    R0
+``u_lane2``   ``jre_lane``    east, north   301.524, 103.200 um  MY
+``u_lane3``   ``jre_lane``    east, south   301.524, 9.510 um    R180
 ============  ==============  ============  ===================  ===========
 
 The engine routes signals on M1 to M7 and carries its supply on M8 and M9, so
 the abstract blocks every layer over the block. The blockages cover the extent
-of the block's own shapes, which stops short of the north edge (by 0.763 um on
-every layer in the abstracts of release 1.0 and release 1.1, each written by
-``make handoff`` on a clean checkout of its commit), so give the block a
-routing halo of your own. Route
+of the block's own shapes, which stops short of the north edge (by 0.955 um on
+every layer in the abstract of release 1.2, and by 0.763 um in those of
+release 1.0 and release 1.1, each written by ``make handoff`` on a clean
+checkout of its commit), so give the block a routing halo of your own. Route
 the chip's nets to its pins from outside the outline, and keep your own supply
 grid off the block except where it joins the engine's M9 straps.
 
@@ -120,7 +119,8 @@ streams 1 and 3 in the south half. Within a stream the pins run in this order
 from south to north: ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
 ``tkeep[7]``, ``tlast``, ``tready``, ``tvalid``.
 
-Positions are from run 7a's DEF, along the edge from its south or west end:
+Positions are from the keyhash-1 build's DEF, along the edge from its south or
+west end:
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +164,19 @@ Positions are from run 7a's DEF, along the edge from its south or west end:
      - M4
    * - south
      - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]`` (lanes 0 and 1)
-     - 7.980 to 97.260
+     - 7.932 to 96.492
      - M5
    * - south
      - ``apb_paddr[0]`` to ``[11]``, ``apb_pclk``, ``apb_penable``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to ``[31]``, ``apb_pwrite``, ``clk``, ``irq``, ``rst_n``, ``scan_en``, ``test_mode``
-     - 108.972 to 255.132
+     - 108.540 to 254.700
      - M5
    * - south
      - ``scan_in[16]``, ``scan_out[16]`` to ``scan_in[24]``, ``scan_out[24]`` (policy and top)
-     - 256.812 to 285.372
+     - 256.380 to 284.940
      - M5
    * - south
      - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]`` (lanes 2 and 3)
-     - 300.444 to 389.724
+     - 299.964 to 388.524
      - M5
 
 ``flow/top/floorplan.tcl`` and ``flow/lib/pins.tcl`` place the pins. A new
@@ -361,6 +361,18 @@ both revisions, and its port registers stand within 37.0 ps of their mean at
 SS. The project's flat timing reads 3.7 ps of hold margin at FF, on the
 views and flat alike.
 
+Release 1.2 is commit 633262a. A clean clone of commit 8e04a4c, whose
+flow inputs are the same, was built by one ``make -k -j3 signoff`` from an
+empty build folder; with the record rows that the new layout called for
+committed in 633262a, a second ``make -k -j3 signoff`` on the same
+folder ran the sign-off runs and own checks again and ended ``SIGNOFF PASS``
+with the release bars at the same five levels (runs/, Key hash, bump map and
+own checks). The top meets setup at SS by 1.5 ps and hold at FF by 6.1 ps in
+both revisions, and its port registers stand within 32.2 ps of their mean at
+SS. The setup margin is the stream inputs' budget counted from the register
+that the constraints pick when sign-off reads them (see Constraints and
+budgets).
+
 What they leave out:
 
 * the SRAMs are fakeram views: their timing, power and IR drop figures are
@@ -380,7 +392,17 @@ handoff-eco`` on a clean checkout of commit 3aa2673, so their manifests name
 that commit with no uncommitted change. Those of release 1.1 were written by
 ``make -j2 handoff handoff-eco`` on the clean clone of commit b5e8c43 that
 built it, after its ``make signoff``; both manifests read ``Commit b5e8c43``,
-and every output read back.
+and every output read back. Those of release 1.2 were written by ``make -j2
+handoff handoff-eco`` on the keyhash-1 build after its second ``make
+signoff``, on the clean clone at commit 633262a; both manifests read
+``Commit 633262a``, and every output read back.
+
+Release 1.2 changes the key hash (specification, Key hash), so rule tables
+written for an earlier release must be written again, and the bump map, in
+which every VDD and VSS pad now stands 16 um from every other in x or y. The
+lane is 0.432 um narrower, so the die is 396.900 x 196.830 um and the pins on
+the south edge move with it (tables above). The ports, their timing budgets
+and the register map are unchanged.
 
 Release 1.1 keeps the partitions' outlines, pins and the engine's outline of
 release 1.0 and changes its power: each SRAM clock pin is driven by its own

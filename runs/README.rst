@@ -751,6 +751,24 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - 3,925.2 um2 (top)
+   * - keyhash-0
+     - lane, ECO lane
+     - make -k -j3 signoff on a clean clone of 15c3724 (new key hash, bump rule, failing own checks), stopped by hand after the lane ECO stopped before its views (the patch's constant inputs rerouted the lane's tie-high net off M6); the lane and the fixed ECO lane then ran signoff run --record, which wrote their rows of runs/signoff.csv
+     - +14.0 (lane)
+     - 0
+     - +4.2 (lane)
+     - -
+     - 0
+     - 3,274.9 um2 (lane)
+   * - keyhash-1
+     - all
+     - make -k -j3 signoff on a clean clone of 8e04a4c from an empty build folder, 17:43 to 20:35 UTC; the lane's and the ECO lane's final databases equal keyhash-0's byte for byte; sign-off met the old record rows, so the top and ECO top rows were renewed by signoff run --record and a second make of 633262a on the same build folder ran every sign-off and own check again: SIGNOFF PASS at every level with the release bars; lane 13.94, policy 44.69, top 114.10 mW
+     - +14.0 (lane), +30.1 (policy), +1.5 (top)
+     - 0
+     - +4.2 (lane), +11.7 (policy), +6.1 (top)
+     - -
+     - 0
+     - 3,877.7 um2 (top)
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -836,4 +854,7 @@ GDS (``make pictures``). release-1.1 is the release 1.1 build, one make
 signoff from an empty build folder on commit b5e8c43, which passes at every
 level and in both revisions (runs/power.rst, Release 1.1 build); ``make
 pictures`` on it writes the three layout pictures byte for byte as
-committed.
+committed. keyhash-0 and keyhash-1 are the builds of the new key hash, the
+bump rule and the own checks that fail on a miss (runs/keyhash.rst); the
+layout pictures of the lane and the top are now keyhash-1's GDS, and the
+policy's picture is unchanged.

@@ -716,3 +716,18 @@ hold +9.1 ps; its mutant draw leaves survivors 13, 92 and 103, each proved.
 The project's own checks on the ECO revision read +21.8 ps setup at SS,
 +4.4 ps hold at FF and at most 38.6 ps of boundary offset (lane 3, FF), and
 scan shift passes 12 of 12 chains of the ECO lane.
+
+On the keyhash-1 lane
+---------------------
+
+The lane of the new key hash (runs/keyhash.rst) is a new routed base, and the
+ECO stage ran on it from the same patch. In the trial build keyhash-0 it
+stopped before the views, because the patch tied eight gate inputs to the
+lane's one tie-high net, which feeds the delay RAM's write mask over M6, and
+the net was routed again below M6 (12 M6 shapes only in the base). With a tie
+cell of the patch's own, the stage adds 151 cells (150 of the patch and one
+``TIEHIx1``), resizes and moves none, and M6 to M9 equal the base's shape for
+shape. The flow reads +12.3 ps setup at SS and +0.3 ps hold at FF after the
+patch; sign-off (``signoff/lane-eco.toml``) reads +10.7 ps setup at SS and
++4.0 ps hold at FF, with ``frozen`` at 0 changes on every kept item and on
+``layer/M6``. keyhash-0's and keyhash-1's ECO lanes are equal byte for byte.

@@ -431,3 +431,15 @@ met 20 of 20: every proof passes and every control is refuted
 (``path_stack_reference`` and ``path_stack_refill_kept_stuck1`` pass in 4 s
 each, ``path_stack_refill_kept_stuck0`` fails at step 9). CI runs the command
 from that commit on.
+
+Release 1.2 build
+-----------------
+
+The key hash of release 1.2 changes only the lane's hasher and classifier,
+which hold none of the survivors. The keyhash-1 build's sign-off runs and CI
+on commit 8e04a4c (22 passed, 0 failed) drew the same mutants with the same
+outcome as the release 1.1 build: lane 30/30 and 19/20 (survivor 102), ECO
+lane 30/30 and 19/20 (103), policy 28/30 and 18/20 (0, 12, 92, 105; 6 set
+aside), top and ECO top 29/30 and 18/20 (13, 92, 103). The modules that the
+proofs read are unchanged, and ``tests/formal/prove.sh all`` met 20 of 20 in
+that CI run.

@@ -9,7 +9,11 @@ Each run takes one corner, writes a summary under ``build/own-checks/`` and
 prints it. A run exits non-zero on a missing or empty input, an empty
 environment variable, a database of the wrong level, a failed link, a SPEF that
 annotates nothing or carries names that match nothing, a partition-edge net
-whose two halves cannot be joined, and a figure that it cannot read.
+whose two halves cannot be joined, and a figure that it cannot read. A flat
+timing run also exits non-zero when a setup or hold WNS that it reports is
+negative, and a Vt share run when SLVT cells are over 32% of the standard
+cells. Both write their summary before they fail, and a flat timing target
+runs its flat session after a miss in the views session as well.
 
 Running the checks
 ------------------
@@ -574,6 +578,18 @@ non-zero with the message shown.
      - ``vt: FAIL build/own-checks/inputs/lane/final.odb holds jre_lane, not jre_policy``
    * - ``slvt_share.tcl``, a database cut to 20 MB
      - ``vt: FAIL cannot read build/own-checks/demos/truncated.odb: ORD-0054``
+   * - ``flat_timing.tcl`` at SS on the keyhash-1 build, a copy of the top
+       SDC with 332 ps instead of 32 ps of setup uncertainty on ``clk``
+     - ``flat: FAIL SS func mode, views session: setup WNS -297.7 ps,
+       failing endpoints 2682`` (flat session: 8640 endpoints)
+   * - ``flat_timing.tcl`` at FF on the keyhash-1 build, a copy of the top
+       SDC with 108 ps instead of 8 ps of hold uncertainty on ``clk``
+     - ``flat: FAIL FF func mode, views session: hold WNS -93.9 ps, failing
+       endpoints 8701`` (flat session: -95.0 ps, 52056 endpoints)
+   * - ``slvt_share.tcl``, an ASAP7 ``gcd`` floorplan renamed ``jre_lane``
+       as ``LANE_DB``, 94 of its 291 cells swapped to SLVT
+     - ``vt: FAIL SLVT on 32.30% of cells (94 of 291) in lane from ...,
+       over 32%`` (93 of 291, 31.96%, passes)
 
 With the cut database, openroad crashes on its way out after the message
 (exit code 139). Every other run exits with 1. For example::
