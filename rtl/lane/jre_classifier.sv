@@ -44,6 +44,7 @@ module jre_classifier (
   logic [7:0]      scan_scalar;
   logic [7:0]      scan_events;
   logic [7:0][1:0] scan_kind;
+  logic [7:0][2:0] scan_kept;
 
   logic [63:0]     beat_data;
   logic            beat_last;
@@ -51,6 +52,7 @@ module jre_classifier (
   logic [7:0][1:0] beat_kind;
   logic            beat_end;
   logic [7:0]      beat_content;
+  logic [7:0][2:0] beat_kept;
   logic [7:0]      beat_open_quote;
   logic [7:0]      beat_backslash;
 
@@ -98,6 +100,14 @@ module jre_classifier (
     end
   end
 
+  // count the kept bytes below each place, for the key hasher's ranks
+  always_comb begin
+    scan_kept[0] = 3'd0;
+    for (int j = 1; j < 8; j++) begin
+      scan_kept[j] = scan_kept[j-1] + {2'd0, in_keep[j-1]};
+    end
+  end
+
   // check the continuous aligned rule
   always_comb begin
     if (in_last) begin
@@ -132,6 +142,7 @@ module jre_classifier (
     .rst_n       (rst_n),
     .data        (beat_data),
     .content     (beat_content),
+    .kept        (beat_kept),
     .open_quote  (beat_open_quote),
     .backslash   (beat_backslash),
     .select      (selected),
@@ -210,6 +221,7 @@ module jre_classifier (
       beat_data <= in_data;
       beat_kind <= scan_kind;
       beat_content <= scan_content;
+      beat_kept <= scan_kept;
       beat_open_quote <= scan_open_quote;
       beat_backslash <= scan_backslash;
     end

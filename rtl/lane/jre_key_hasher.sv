@@ -4,6 +4,7 @@ module jre_key_hasher (
   input  logic            rst_n,
   input  logic [63:0]     data,
   input  logic [7:0]      content,
+  input  logic [7:0][2:0] kept,
   input  logic [7:0]      open_quote,
   input  logic [7:0]      backslash,
   input  logic [7:0]      select,
@@ -42,72 +43,79 @@ module jre_key_hasher (
     return result;
   endfunction
 
-  // index of the highest set bit
-  function automatic logic [2:0] highest(input logic [7:0] marks);
-    logic [2:0] result;
-    result = 3'd0;
-    for (int j = 0; j < 8; j++) begin
-      if (marks[j]) begin
-        result = 3'(j);
-      end
-    end
-    return result;
-  endfunction
-
   logic [31:0]      carry_hash;
   logic [4:0]       carry_index;
   logic             carry_escaped;
+  logic [7:0]       started;
+  logic [7:0][2:0]  first;
+  logic [7:0][4:0]  rank;
   logic [7:0][31:0] term;
   logic [7:0]       key_quotes;
   logic [7:0]       key_window;
   logic             key_restarted;
   logic [31:0]      key_sum;
-  logic [4:0]       key_shift;
   logic [7:0]       tail_window;
   logic             tail_restarted;
   logic [31:0]      tail_sum;
-  logic [4:0]       tail_shift;
   logic [4:0]       tail_count;
   logic [31:0]      next_hash;
   logic [4:0]       next_index;
   logic             next_escaped;
 
-  // Rotate each content byte's map by its place in the beat. A string's bytes
-  // are contiguous, so one rotation of the sum turns places into ranks: back by
-  // the first byte's place after an opening quote, forward by the carried
-  // index for a continuing string.
+  // Rank each byte among its string's kept bytes. `kept` counts the beat's kept
+  // bytes below each place; inside a string every kept byte before the closing
+  // quote is content, so the count skips null bytes. A string that opens in the
+  // beat counts from its quote, a continuing one from the carried index.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      term[j] = content[j] ? rotate_left(spread(data[8*j +: 8]), 5'(j)) : 32'd0;
+      started[j] = 1'b0;
+      first[j] = 3'd0;
+      for (int i = 0; i < j; i++) begin
+        if (open_quote[i]) begin
+          started[j] = 1'b1;
+          first[j] = kept[i] + 3'd1;
+        end
+      end
+      rank[j] = started[j] ? {2'd0, kept[j] - first[j]} : carry_index + {2'd0, kept[j]};
     end
   end
 
-  // select the bytes of the key string
+  // Rotate each byte's map by its rank, one stage for each bit of the rank
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      term[j] = spread(data[8*j +: 8]);
+      for (int s = 0; s < 5; s++) begin
+        if (rank[j][s]) begin
+          term[j] = rotate_left(term[j], 5'(1 << s));
+        end
+      end
+    end
+  end
+
+  // select the content bytes of the key string
   always_comb begin
     key_quotes = open_quote & (select - 8'd1);
-    key_window = (select - 8'd1) & ~quote_at_or_above(key_quotes);
+    key_window = (select - 8'd1) & ~quote_at_or_above(key_quotes) & content;
     key_restarted = |key_quotes;
     key_sum = 32'd0;
     for (int j = 0; j < 8; j++) begin
       key_sum = key_sum ^ (key_window[j] ? term[j] : 32'd0);
     end
-    key_shift = key_restarted ? {2'b11, ~highest(key_quotes)} : carry_index;
-    key_hash = (key_restarted ? 32'd0 : carry_hash) ^ rotate_left(key_sum, key_shift);
+    key_hash = (key_restarted ? 32'd0 : carry_hash) ^ key_sum;
     key_escaped = (|(key_window & backslash)) || (!key_restarted && carry_escaped);
   end
 
   // fold the beat into the carry
   always_comb begin
-    tail_window = ~quote_at_or_above(open_quote);
+    tail_window = ~quote_at_or_above(open_quote) & content;
     tail_restarted = |open_quote;
     tail_sum = 32'd0;
     tail_count = 5'd0;
     for (int j = 0; j < 8; j++) begin
       tail_sum = tail_sum ^ (tail_window[j] ? term[j] : 32'd0);
-      tail_count = tail_count + {4'd0, tail_window[j] & content[j]};
+      tail_count = tail_count + {4'd0, tail_window[j]};
     end
-    tail_shift = tail_restarted ? {2'b11, ~highest(open_quote)} : carry_index;
-    next_hash = (tail_restarted ? 32'd0 : carry_hash) ^ rotate_left(tail_sum, tail_shift);
+    next_hash = (tail_restarted ? 32'd0 : carry_hash) ^ tail_sum;
     next_index = tail_restarted ? tail_count : carry_index + tail_count;
     next_escaped = (|(tail_window & backslash)) || (!tail_restarted && carry_escaped);
   end
