@@ -70,8 +70,8 @@ module jre_key_hasher (
     for (int j = 0; j < 8; j++) begin
       started[j] = 1'b0;
       first[j] = 3'd0;
-      for (int i = 0; i < j; i++) begin
-        if (open_quote[i]) begin
+      for (int i = 0; i < 7; i++) begin
+        if (i < j && open_quote[i]) begin
           started[j] = 1'b1;
           first[j] = kept[i] + 3'd1;
         end
@@ -85,7 +85,7 @@ module jre_key_hasher (
     for (int j = 0; j < 8; j++) begin
       term[j] = spread(data[8*j +: 8]);
       for (int s = 0; s < 5; s++) begin
-        if (rank[j][s]) begin
+        if ((rank[j] & (5'd1 << s)) != 5'd0) begin
           term[j] = rotate_left(term[j], 5'(1 << s));
         end
       end
