@@ -223,6 +223,7 @@ class Bench:
         self.first_accept = [None] * 4
         self.keys = [0] * 4
         self.redacted = [0] * 4
+        self.lookups = [[] for _ in range(4)]
         for lane in self.engine.core.lanes:
             lane.history = []
         self.coverage = {"delay_line": 0, "event_queue": 0, "outstanding": 0, "request_fifo": 0,
@@ -274,9 +275,12 @@ class Bench:
             if lane.cb is not None and lane.cb_next < len(lane.cb.events) - 1:
                 coverage["cb_hold"] += 1
         for n in range(4):
-            status = self.engine.core.lanes[n].sts
-            self.keys[n] += status["key"]
-            self.redacted[n] += status["match"]
+            lane = self.engine.core.lanes[n]
+            self.keys[n] += lane.sts["key"]
+            self.redacted[n] += lane.sts["match"]
+            valid, path, tag = lane.lkq
+            if valid:
+                self.lookups[n].append((cycle, path, tag))
             if out[f"m{n}_tvalid"] and pins[f"m{n}_tready"]:
                 self.sinks[n].beats.append((out[f"m{n}_tdata"], out[f"m{n}_tkeep"],
                                             bool(out[f"m{n}_tlast"])))

@@ -50,6 +50,39 @@ def apb_line(pins, out, check):
     return f"{value:032X}"
 
 
+def lookup_line(cycle, lane, path, tag):
+    if cycle >= 1 << 20:
+        raise ValueError(f"lookup at core cycle {cycle} does not fit the line's 20-bit cycle field")
+    return f"{(lane << 60) | (cycle << 40) | (tag << 32) | path:016X}"
+
+
+class Vectors:
+    """The lines of a run's three files, without their sentinels."""
+
+    def __init__(self, core, apb, sends):
+        self.core = core
+        self.apb = apb
+        self.sends = sends
+
+    @classmethod
+    def of(cls, bench):
+        core = [core_line(pins, out, check) for pins, out, check in bench.core_lines]
+        apb = [apb_line(pins, out, check) for pins, out, check in bench.apb_lines]
+        # Requests in cycle order, lanes in order within a cycle
+        sends = sorted((cycle, lane, path, tag) for lane in range(4) for cycle, path, tag in bench.lookups[lane])
+        return cls(core, apb, sends)
+
+    def write(self, out_dir, name):
+        os.makedirs(out_dir, exist_ok=True)
+        files = (("core", self.core, 152), ("apb", self.apb, 32),
+                 ("lookups", [lookup_line(*send) for send in self.sends], 16))
+        for kind, lines, digits in files:
+            with open(os.path.join(out_dir, f"{name}.{kind}.hex"), "w") as handle:
+                for line in lines:
+                    handle.write(line + "\n")
+                handle.write("F" * digits + "\n")
+
+
 def byte_model_check(bench, scenario):
     """Compare each lane's output stream with the byte model over the final rule table."""
     rows = bench.engine.core.policy.rows
@@ -90,8 +123,10 @@ def summarize(bench, scenario):
     beats = [len(source.accepted) for source in bench.sources]
     keys = sum(bench.keys)
     redacted = sum(bench.redacted)
+    lookups = sum(map(len, bench.lookups))
     text = (f"{scenario.name}: {cycles} core cycles, {len(bench.apb_lines)} APB cycles, "
-            f"beats per lane {'/'.join(map(str, beats))}, keys {keys}, redacted {redacted}, "
+            f"beats per lane {'/'.join(map(str, beats))}, keys {keys}, lookups sent {lookups}, "
+            f"redacted {redacted}, "
             f"rule rows written {len(bench.engine.core.policy.coverage['rule_writes'])}")
     figure = None
     if getattr(scenario, "measure_throughput", False):
@@ -115,17 +150,9 @@ def generate(name, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH, out_dir=None,
     if scenario.expect_byte_model:
         problems = byte_model_check(bench, scenario)
     problems += scenario.check(bench)
+    vectors = Vectors.of(bench)
     if write:
-        out_dir = out_dir or CASES
-        os.makedirs(out_dir, exist_ok=True)
-        with open(os.path.join(out_dir, f"{name}.core.hex"), "w") as handle:
-            for pins, out, check in bench.core_lines:
-                handle.write(core_line(pins, out, check) + "\n")
-            handle.write("F" * 152 + "\n")
-        with open(os.path.join(out_dir, f"{name}.apb.hex"), "w") as handle:
-            for pins, out, check in bench.apb_lines:
-                handle.write(apb_line(pins, out, check) + "\n")
-            handle.write("F" * 32 + "\n")
+        vectors.write(out_dir or CASES, name)
     text, figure = summarize(bench, scenario)
     print(f"[{name}]   coverage: {coverage_text(bench)}", flush=True)
     for note in scenario.notes:
@@ -135,7 +162,7 @@ def generate(name, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH, out_dir=None,
     print(f"{text} ({time.time() - started:.1f} s)", flush=True)
     if figure is not None:
         print(f"FIGURE cycles_per_beat {figure:.4f}", flush=True)
-    return bench, problems
+    return vectors, problems
 
 
 def main(argv=None):
