@@ -4,7 +4,7 @@ import itertools
 import random
 
 from bench import random_stalls
-from bytemodel import Classifier, join_beats, key_hash, mix, split_beats
+from bytemodel import Classifier, breaks_rule, join_beats, key_hash, mix, split_beats
 from rules import RuleTable, path_hash, random_path, split
 
 # Register map
@@ -285,7 +285,7 @@ class Scenario:
 
     def epilogue(self, bench):
         yield ("until", lambda b: sources_done(b) and lanes_idle(b))
-        yield from read_counters()
+        self.counter_values = yield from read_counters()
         yield ("read", ERR_STATUS)
 
     def check(self, bench):
@@ -320,6 +320,18 @@ def pick_rules(scenario, paths, count, actions=(1,)):
     for path in chosen:
         scenario.add_rule(list(path), scenario.random.choice(actions))
     return chosen
+
+
+def output_documents(sink):
+    """The kept bytes of each document that a sink took."""
+    documents = []
+    beats = []
+    for beat in sink.beats:
+        beats.append(beat)
+        if beat[2]:
+            documents.append(join_beats(beats))
+            beats = []
+    return documents
 
 
 def raw_beats(chunks):
@@ -1630,13 +1642,7 @@ class Siblings(Scenario):
     def check(self, bench):
         errors = []
         for lane in range(4):
-            outputs = []
-            document = []
-            for beat in bench.sinks[lane].beats:
-                document.append(beat)
-                if beat[2]:
-                    outputs.append(join_beats(document))
-                    document = []
+            outputs = output_documents(bench.sinks[lane])
             if len(outputs) != len(self.expected[lane]):
                 errors.append(f"lane {lane}: {len(outputs)} documents out, {len(self.expected[lane])} expected")
             for got, wanted in zip(outputs, self.expected[lane]):
@@ -1646,5 +1652,140 @@ class Siblings(Scenario):
         return errors
 
 
+def beats_with_nulls(chunks, null_data):
+    """Beats from chunks of up to eight characters in which '~' marks a null byte.
+
+    Each null byte takes the next value of null_data, and a short last chunk ends in null bytes of 0.
+    """
+    beats = []
+    for index, chunk in enumerate(chunks):
+        last = index == len(chunks) - 1
+        if len(chunk) > 8 or (len(chunk) < 8 and not last):
+            raise ValueError(f"chunk {chunk!r} does not fill its beat")
+        data = keep = 0
+        for position, char in enumerate(chunk.encode()):
+            if char == ord("~"):
+                char = next(null_data)
+            else:
+                keep |= 1 << position
+            data |= char << (8 * position)
+        beats.append((data, keep, last))
+    return beats
+
+
+class Nulls(Scenario):
+    name = "nulls"
+    description = "null bytes inside key strings of beats that break the continuous aligned rule"
+    seed = 23
+
+    # The specification's two examples, as tdata, tkeep and tlast
+    EXAMPLES = (
+        ([(0x3A2263006261227B, 0xEF, False), (0x0000000000007D31, 0x03, True)], [("abc",)]),
+        ([(0x666564636261227B, 0xFF, False), (0x007D323A22680067, 0x7D, True)], [("abcdefgh",)]),
+    )
+
+    # Beats with '~' for each null byte, and the key paths in order
+    BROKEN = (
+        (('{"~ssn":', '"x","id"', ':7}'), [("ssn",), ("id",)]),
+        (('{"a~b":1', ',"c~d":2', '}'), [("ab",), ("cd",)]),
+        (('{"k":1,"', '~token":', '0}'), [("k",), ("token",)]),
+        (('{"userna', '~me":"x"', '}'), [("username",)]),
+        (('{"abcdef', '~gz":3}'), [("abcdefgz",)]),
+        (('{"p~~~in', '":5}'), [("pin",)]),
+        (('{"car~~~', '~~d_no":', '1}'), [("card_no",)]),
+        (('{"secret', '~~~~~~~~', '_key":1}'), [("secret_key",)]),
+        (('{"lo~ng_', 'key_na~m', 'e_that_r', 'uns_pa~s', 't_thirty', '_two~~":', '"v"}'),
+         [("long_key_name_that_runs_past_thirty_two",)]),
+        (('{~"qr"~:', '1,"x":~2', '}'), [("qr",), ("x",)]),
+        (('{"xa\\~"b', '":1}'), [('xa\\"b',)]),
+        (('{"user":', '{"e~mail', '":"a@b"}', '}'), [("user",), ("user", "email")]),
+    )
+
+    # Null bytes carry structural bytes and quotes, which must not count
+    NULL_DATA = (0x00, 0x22, 0x5C, 0x3A, 0x7B, 0x7D, 0x2C, 0xFF)
+
+    # Whole documents after the broken ones, with their output at fill '#'
+    ORDINARY = (
+        ('{"abc":"s3cr3t","note":"ok"}', '{"abc":########,"note":"ok"}', [("abc",), ("note",)]),
+        ('{"token":[1,2],"id":9,"k":0}', '{"token":#####,"id":#,"k":0}', [("token",), ("id",), ("k",)]),
+        ('{"user":{"email":"e@x","name":"n"}}', '{"user":{"email":#####,"name":"n"}}',
+         [("user",), ("user", "email"), ("user", "name")]),
+        ('{"long_key_name_that_runs_past_thirty_two":true,"card_no":"4111"}',
+         '{"long_key_name_that_runs_past_thirty_two":####,"card_no":######}',
+         [("long_key_name_that_runs_past_thirty_two",), ("card_no",)]),
+        ('{"xa\\"b":1,"pin":"0000","qr":[]}', '{"xa\\"b":#,"pin":######,"qr":##}',
+         [('xa\\"b',), ("pin",), ("qr",)]),
+    )
+
+    UNRULED = {("k",), ("user",), ("note",), ("user", "name")}
+
+    def build(self):
+        null_data = itertools.cycle(self.NULL_DATA)
+        broken = list(self.EXAMPLES)
+        for chunks, keys in self.BROKEN:
+            broken.append((beats_with_nulls(chunks, null_data), keys))
+        for beats, _ in broken:
+            if not any(breaks_rule(keep, last) for _, keep, last in beats):
+                raise ValueError(f"document {join_beats(beats)!r} breaks no beat")
+
+        self.rules = set()
+        for _, keys in broken:
+            self.rules.update(path for path in keys if path not in self.UNRULED)
+        for path in sorted(self.rules):
+            self.add_rule(list(path))
+
+        # Rotate the broken documents on each lane, so that lane 0 starts with the first example
+        self.keys = []
+        self.expected = []
+        for lane in range(4):
+            documents = broken[4 * lane:] + broken[:4 * lane]
+            documents += [(split_beats(text), keys) for text, _, keys in self.ORDINARY]
+            self.documents[lane] = [beats for beats, _ in documents]
+            self.keys.append([path for _, keys in documents for path in keys])
+            self.expected.append([output.encode() for _, output, _ in self.ORDINARY])
+        self.cfg = [lane_cfg(1, 0x23, 64) for _ in range(4)]
+
+    def check(self, bench):
+        errors = []
+        for lane in range(4):
+            keys = self.keys[lane]
+            # The rule software's path hash folds mix(path, key_hash(key)) from ROOT over the keys
+            wanted = [path_hash(path) for path in keys]
+            sends = bench.lookups[lane]
+            paths = [path for _, path, _ in sends]
+            if paths != wanted:
+                index = next((i for i, (a, b) in enumerate(zip(paths, wanted)) if a != b), min(len(paths), len(wanted)))
+                key = ".".join(keys[index]) if index < len(keys) else "none"
+                got = f"{paths[index]:#010x}" if index < len(paths) else "no lookup"
+                errors.append(f"lane {lane}: {len(paths)} lookups for {len(wanted)} keys, lookup {index} "
+                              f"(key {key}) has path {got}")
+            tags = [tag for _, _, tag in sends]
+            if tags != [index % 32 for index in range(len(sends))]:
+                errors.append(f"lane {lane}: lookup tags do not count the keys modulo 32")
+
+            redacting = sum(path in self.rules for path in keys)
+            counted = self.counter_values.get((lane, 3))
+            if bench.redacted[lane] != redacting or counted != redacting:
+                errors.append(f"lane {lane}: {bench.redacted[lane]} redacting results taken and {counted} read "
+                              f"from counter 3, {redacting} expected")
+            if self.counter_values.get((lane, 2)) != len(keys):
+                errors.append(f"lane {lane}: counter 2 read {self.counter_values.get((lane, 2))}, "
+                              f"{len(keys)} keys sent")
+
+            outputs = output_documents(bench.sinks[lane])
+            if len(outputs) != len(self.documents[lane]):
+                errors.append(f"lane {lane}: {len(outputs)} documents out, {len(self.documents[lane])} expected")
+            for got, wanted_text in zip(outputs[-len(self.ORDINARY):], self.expected[lane]):
+                if got != wanted_text:
+                    errors.append(f"lane {lane}: {got.decode(errors='replace')} where {wanted_text.decode()} "
+                                  "was expected")
+        keys = len(self.keys[0])
+        self.notes.append(f"{len(self.documents[0])} documents and {keys} keys on each lane, "
+                          f"{sum(map(len, bench.lookups))} lookup paths and "
+                          f"{sum(sum(path in self.rules for path in k) for k in self.keys)} redacting results "
+                          f"compared with their expected values")
+        return errors
+
+
 RUNS = {cls.name: cls for cls in (Normal, Beats, Loops, Blanking, Depth, Banks, Stalls, Rules, Apb,
-                                  Resets, Workload, Siblings)}
+                                  Resets, Workload, Siblings, Nulls)}

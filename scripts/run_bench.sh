@@ -10,7 +10,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-runs_all=(normal beats loops blanking depth banks stalls rules apb resets workload siblings)
+runs_all=(normal beats loops blanking depth banks stalls rules apb resets workload siblings nulls)
 period_ns=1.066
 budget_s=40
 cases=tests/cases
