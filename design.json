@@ -86,7 +86,7 @@
       "+test=apb",
       "+test=resets",
       "+test=workload",
-      "+test=siblings"
+      "+test=siblings+nulls"
     ],
     "timescale": "1ns/1ps"
   },

@@ -81,7 +81,7 @@
       "+test=apb +cases=tests/cases/eco",
       "+test=resets +cases=tests/cases/eco",
       "+test=workload +cases=tests/cases/eco",
-      "+test=siblings +cases=tests/cases/eco"
+      "+test=siblings+nulls +cases=tests/cases/eco"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -81,7 +81,7 @@
       "+test=apb",
       "+test=resets",
       "+test=workload",
-      "+test=siblings"
+      "+test=siblings+nulls"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_policy"

@@ -1,18 +1,27 @@
 # Vector generator for the bench runs
 
 import argparse
+import math
 import os
 import sys
 import time
 
 from bench import Bench
-from engine import EVENT_QUEUE_DEPTH
+from engine import APB_PERIOD, CORE_PERIOD, EVENT_QUEUE_DEPTH
 from bytemodel import run_lane
 from rules import lookup
 from scenarios import RUNS
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
+
+# Vector sets played one after the other in one bench run
+SEQUENCES = {"siblings+nulls": ("siblings", "nulls")}
+
+# Both clocks rise in the same phase as at time 0 once every 5.33 us
+COMMON_PS = math.lcm(CORE_PERIOD, APB_PERIOD)
+COMMON_CORE_CYCLES = COMMON_PS // CORE_PERIOD
+COMMON_APB_CYCLES = COMMON_PS // APB_PERIOD
 
 
 def core_line(pins, out, check):
@@ -71,6 +80,18 @@ class Vectors:
         # Requests in cycle order, lanes in order within a cycle
         sends = sorted((cycle, lane, path, tag) for lane in range(4) for cycle, path, tag in bench.lookups[lane])
         return cls(core, apb, sends)
+
+    def then(self, second):
+        """These vectors, then `second` from the next point at which both clocks stand as at time 0.
+
+        The lines in between drive every input 0, both resets included, and check nothing.
+        """
+        steps = 1 + max(len(self.core) // COMMON_CORE_CYCLES, len(self.apb) // COMMON_APB_CYCLES)
+        start = steps * COMMON_CORE_CYCLES
+        core = self.core + ["0" * 152] * (start - len(self.core)) + second.core
+        apb = self.apb + ["0" * 32] * (steps * COMMON_APB_CYCLES - len(self.apb)) + second.apb
+        sends = self.sends + [(cycle + start, lane, path, tag) for cycle, lane, path, tag in second.sends]
+        return Vectors(core, apb, sends), start, steps * COMMON_APB_CYCLES
 
     def write(self, out_dir, name):
         os.makedirs(out_dir, exist_ok=True)
@@ -167,19 +188,42 @@ def generate(name, eco=False, event_queue_depth=EVENT_QUEUE_DEPTH, out_dir=None,
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Regenerate the bench vectors in tests/cases")
-    parser.add_argument("--run", action="append", choices=sorted(RUNS), help="one run (repeatable)")
+    parser.add_argument("--run", action="append", choices=sorted(RUNS) + sorted(SEQUENCES),
+                        help="one run or sequence of runs (repeatable)")
     parser.add_argument("--eco", action="store_true", help="ECO revision, into tests/cases/eco")
     parser.add_argument("--event-queue-depth", type=int, default=EVENT_QUEUE_DEPTH)
     parser.add_argument("--out", help="output folder")
     parser.add_argument("--no-write", action="store_true", help="simulate and check only")
     args = parser.parse_args(argv)
     out_dir = args.out or (os.path.join(CASES, "eco") if args.eco else CASES)
-    names = args.run or list(RUNS)
-    failed = 0
+    names = args.run or list(RUNS) + list(SEQUENCES)
+    generated = {}
+    failed = set()
+
+    def run(name):
+        if name not in generated:
+            generated[name], problems = generate(name, args.eco, args.event_queue_depth, out_dir,
+                                                 not args.no_write)
+            if problems:
+                failed.add(name)
+        return generated[name]
+
     for name in names:
-        _, problems = generate(name, args.eco, args.event_queue_depth, out_dir, not args.no_write)
-        failed += bool(problems)
-    print(f"{len(names) - failed} runs clean, {failed} with problems")
+        if name not in SEQUENCES:
+            run(name)
+            continue
+
+        # Join the parts, each as the model wrote it
+        first, second = SEQUENCES[name]
+        vectors, core_start, apb_start = run(first).then(run(second))
+        if not args.no_write:
+            vectors.write(out_dir, name)
+        print(f"{name}: {first}, then {second} from core cycle {core_start} and APB cycle {apb_start}, "
+              f"{len(vectors.core)} core cycles, {len(vectors.apb)} APB cycles, "
+              f"lookups sent {len(vectors.sends)}", flush=True)
+        if failed & set(SEQUENCES[name]):
+            failed.add(name)
+    print(f"{len(names) - len(failed & set(names))} runs clean, {len(failed & set(names))} with problems")
     return 1 if failed else 0
 
 

@@ -10,7 +10,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-runs_all=(normal beats loops blanking depth banks stalls rules apb resets workload siblings nulls)
+runs_all=(normal beats loops blanking depth banks stalls rules apb resets workload siblings+nulls nulls)
 period_ns=1.066
 budget_s=40
 cases=tests/cases
@@ -93,7 +93,7 @@ for run in "${runs[@]}"; do
 
   # Skip the simulator's closing report, which starts with "- "
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  summary=$(grep -E "^run $run: [0-9]+ mismatches" "$log" | tail -n 1 | sed "s/^run $run: //")
+  summary=$(grep -F "run $run: " "$log" | grep -E '^run [^ ]+: [0-9]+ mismatches' | tail -n 1 | sed 's/^run [^ ]*: //')
   figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
   seconds=$(printf '%d.%02d' $((elapsed_ms / 1000)) $(( (elapsed_ms % 1000) / 10 )))
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \

@@ -1,0 +1,841 @@
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402301100
+00000000000800000000F00402301100
+00000000000800000000F00402301100
+00000000000800000000F00402301100
+00000000000800000000F00402301100
+00000000000900000000F00402301100
+00000000000800000000D00402301104
+00000000000800000000F00402301104
+00000000000800000000F00402301104
+00000000000800000000F00402301104
+00000000000800000000F00402301104
+00000000000900000000F00402301104
+00000000000800000000D00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000900000000F00402301108
+00000000000800000000D0040230110C
+00000000000800000000F0040230110C
+00000000000800000000F0040230110C
+00000000000800000000F0040230110C
+00000000000800000000F0040230110C
+00000000000900000000F0040230110C
+00000000000800000000D81809EAD010
+00000000000900000000F81809EAD010
+00000000000800000000D00BF0001120
+00000000000800000000F00BF0001120
+00000000000800000000F00BF0001120
+00000000000800000000F00BF0001120
+00000000000800000000F00BF0001120
+00000000000900000000F00BF0001120
+00000000000800000000D81F7B4E7010
+00000000000900000000F81F7B4E7010
+00000000000800000000D00FB0201120
+00000000000800000000F00FB0201120
+00000000000800000000F00FB0201120
+00000000000800000000F00FB0201120
+00000000000800000000F00FB0201120
+00000000000900000000F00FB0201120
+00000000000800000000D81078A24010
+00000000000900000000F81078A24010
+00000000000800000000D009F0301120
+00000000000800000000F009F0301120
+00000000000800000000F009F0301120
+00000000000800000000F009F0301120
+00000000000800000000F009F0301120
+00000000000900000000F009F0301120
+00000000000800000000D813D8967010
+00000000000900000000F813D8967010
+00000000000800000000D00F20401120
+00000000000800000000F00F20401120
+00000000000800000000F00F20401120
+00000000000800000000F00F20401120
+00000000000800000000F00F20401120
+00000000000900000000F00F20401120
+00000000000800000000D814EF229010
+00000000000900000000F814EF229010
+00000000000800000000D00210501120
+00000000000800000000F00210501120
+00000000000800000000F00210501120
+00000000000800000000F00210501120
+00000000000800000000F00210501120
+00000000000900000000F00210501120
+00000000000800000000D8153D05C010
+00000000000900000000F8153D05C010
+00000000000800000000D008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000900000000F008D0501120
+00000000000800000000D810C8C88010
+00000000000900000000F810C8C88010
+00000000000800000000D00080601120
+00000000000800000000F00080601120
+00000000000800000000F00080601120
+00000000000800000000F00080601120
+00000000000800000000F00080601120
+00000000000900000000F00080601120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+0000000000090000000CE00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000900000033E00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+0000000000090000001EE00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+0000000000090000000DE00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+0000000000090000000CE00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000900000033E00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+0000000000090000001EE00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+0000000000090000000DE00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+0000000000090000000CE00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000900000033E00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+0000000000090000001EE00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+0000000000090000000DE00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+0000000000090000000CE000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000900000033E000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+0000000000090000001EE000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+0000000000090000000DE000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000900000000E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000000000000000000000000
+00000000000800000000000000000000
+00000000000800000000000000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000D00402301100
+00000000000800000000F00402301100
+00000000000800000000F00402301100
+00000000000800000000F00402301100
+00000000000800000000F00402301100
+00000000000900000000F00402301100
+00000000000800000000D00402301104
+00000000000800000000F00402301104
+00000000000800000000F00402301104
+00000000000800000000F00402301104
+00000000000800000000F00402301104
+00000000000900000000F00402301104
+00000000000800000000D00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000800000000F00402301108
+00000000000900000000F00402301108
+00000000000800000000D0040230110C
+00000000000800000000F0040230110C
+00000000000800000000F0040230110C
+00000000000800000000F0040230110C
+00000000000800000000F0040230110C
+00000000000900000000F0040230110C
+00000000000800000000D81303B94010
+00000000000900000000F81303B94010
+00000000000800000000D009D0001120
+00000000000800000000F009D0001120
+00000000000800000000F009D0001120
+00000000000800000000F009D0001120
+00000000000800000000F009D0001120
+00000000000900000000F009D0001120
+00000000000800000000D81C9FBF5010
+00000000000900000000F81C9FBF5010
+00000000000800000000D00BB0001120
+00000000000800000000F00BB0001120
+00000000000800000000F00BB0001120
+00000000000800000000F00BB0001120
+00000000000800000000F00BB0001120
+00000000000900000000F00BB0001120
+00000000000800000000D811251BB010
+00000000000900000000F811251BB010
+00000000000800000000D007F0101120
+00000000000800000000F007F0101120
+00000000000800000000F007F0101120
+00000000000800000000F007F0101120
+00000000000800000000F007F0101120
+00000000000900000000F007F0101120
+00000000000800000000D81849350010
+00000000000900000000F81849350010
+00000000000800000000D00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000800000000F00030201120
+00000000000900000000F00030201120
+00000000000800000000D81F7B4E7010
+00000000000900000000F81F7B4E7010
+00000000000800000000D00FB0201120
+00000000000800000000F00FB0201120
+00000000000800000000F00FB0201120
+00000000000800000000F00FB0201120
+00000000000800000000F00FB0201120
+00000000000900000000F00FB0201120
+00000000000800000000D814E1833010
+00000000000900000000F814E1833010
+00000000000800000000D007C0301120
+00000000000800000000F007C0301120
+00000000000800000000F007C0301120
+00000000000800000000F007C0301120
+00000000000800000000F007C0301120
+00000000000900000000F007C0301120
+00000000000800000000D81078A24010
+00000000000900000000F81078A24010
+00000000000800000000D009F0301120
+00000000000800000000F009F0301120
+00000000000800000000F009F0301120
+00000000000800000000F009F0301120
+00000000000800000000F009F0301120
+00000000000900000000F009F0301120
+00000000000800000000D81CC1106010
+00000000000900000000F81CC1106010
+00000000000800000000D00C00301120
+00000000000800000000F00C00301120
+00000000000800000000F00C00301120
+00000000000800000000F00C00301120
+00000000000800000000F00C00301120
+00000000000900000000F00C00301120
+00000000000800000000D812E6BD7010
+00000000000900000000F812E6BD7010
+00000000000800000000D00ED0301120
+00000000000800000000F00ED0301120
+00000000000800000000F00ED0301120
+00000000000800000000F00ED0301120
+00000000000800000000F00ED0301120
+00000000000900000000F00ED0301120
+00000000000800000000D819910A8010
+00000000000900000000F819910A8010
+00000000000800000000D001C0401120
+00000000000800000000F001C0401120
+00000000000800000000F001C0401120
+00000000000800000000F001C0401120
+00000000000800000000F001C0401120
+00000000000900000000F001C0401120
+00000000000800000000D812FFEBC010
+00000000000900000000F812FFEBC010
+00000000000800000000D008C0401120
+00000000000800000000F008C0401120
+00000000000800000000F008C0401120
+00000000000800000000F008C0401120
+00000000000800000000F008C0401120
+00000000000900000000F008C0401120
+00000000000800000000D814EF229010
+00000000000900000000F814EF229010
+00000000000800000000D00210501120
+00000000000800000000F00210501120
+00000000000800000000F00210501120
+00000000000800000000F00210501120
+00000000000800000000F00210501120
+00000000000900000000F00210501120
+00000000000800000000D8153D05C010
+00000000000900000000F8153D05C010
+00000000000800000000D008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000800000000F008D0501120
+00000000000900000000F008D0501120
+00000000000800000000D8120045F010
+00000000000900000000F8120045F010
+00000000000800000000D00F10601120
+00000000000800000000F00F10601120
+00000000000800000000F00F10601120
+00000000000800000000F00F10601120
+00000000000800000000F00F10601120
+00000000000900000000F00F10601120
+00000000000800000000D8196AE81010
+00000000000900000000F8196AE81010
+00000000000800000000D00210701120
+00000000000800000000F00210701120
+00000000000800000000F00210701120
+00000000000800000000F00210701120
+00000000000800000000F00210701120
+00000000000900000000F00210701120
+00000000000800000000D81AD3A5B010
+00000000000900000000F81AD3A5B010
+00000000000800000000D00760701120
+00000000000800000000F00760701120
+00000000000800000000F00760701120
+00000000000800000000F00760701120
+00000000000800000000F00760701120
+00000000000900000000F00760701120
+00000000000800000000D81E1DD3E010
+00000000000900000000F81E1DD3E010
+00000000000800000000D00CE0701120
+00000000000800000000F00CE0701120
+00000000000800000000F00CE0701120
+00000000000800000000F00CE0701120
+00000000000800000000F00CE0701120
+00000000000900000000F00CE0701120
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000C00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000800000000E00000000200
+00000000000900000013E00000000200
+00000000000800000000C00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000800000000E00000000208
+00000000000900000044E00000000208
+00000000000800000000C00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000800000000E00000000210
+00000000000900000020E00000000210
+00000000000800000000C00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+00000000000800000000E00000000218
+0000000000090000001AE00000000218
+00000000000800000000C00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000800000000E00000000220
+00000000000900000000E00000000220
+00000000000800000000C00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000800000000E00000000240
+00000000000900000013E00000000240
+00000000000800000000C00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000800000000E00000000248
+00000000000900000044E00000000248
+00000000000800000000C00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000800000000E00000000250
+00000000000900000020E00000000250
+00000000000800000000C00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+00000000000800000000E00000000258
+0000000000090000001AE00000000258
+00000000000800000000C00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000800000000E00000000260
+00000000000900000000E00000000260
+00000000000800000000C00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000800000000E00000000280
+00000000000900000013E00000000280
+00000000000800000000C00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000800000000E00000000288
+00000000000900000044E00000000288
+00000000000800000000C00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000800000000E00000000290
+00000000000900000020E00000000290
+00000000000800000000C00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+00000000000800000000E00000000298
+0000000000090000001AE00000000298
+00000000000800000000C000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000800000000E000000002A0
+00000000000900000000E000000002A0
+00000000000800000000C000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000800000000E000000002C0
+00000000000900000013E000000002C0
+00000000000800000000C000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000800000000E000000002C8
+00000000000900000044E000000002C8
+00000000000800000000C000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000800000000E000000002D0
+00000000000900000020E000000002D0
+00000000000800000000C000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+00000000000800000000E000000002D8
+0000000000090000001AE000000002D8
+00000000000800000000C000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000800000000E000000002E0
+00000000000900000000E000000002E0
+00000000000800000000C00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+00000000000800000000E00000000114
+000000000009000000F0E00000000114
+00000000000800000000800000000000
+00000000000800000000800000000000
+00000000000800000000800000000000
+FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF
