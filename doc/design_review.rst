@@ -60,7 +60,7 @@ First review
      - Streams are continuous aligned; null bytes are skipped by every state
        machine; a beat that breaks the rule is counted and its document is
        filled from that beat to ``tlast``.
-     - ``test=beats``
+     - ``test=beats``, ``test=nulls`` (null bytes inside keys)
    * - O1
      - Two lanes hit one bank in one cycle; the loser's ready drops and the
        tracker's next key has nowhere to go.

@@ -879,48 +879,59 @@ run: AXI4-Stream stability on the outputs while ``tvalid`` is high and
 ``tready`` low, the continuous aligned rule on the outputs, that each output
 document has the length of its input document, that every output byte equals its
 input byte or the lane's fill byte, and the APB3 rules (``apb_pready`` only in
-an access phase, ``apb_pslverr`` only with ``apb_pready``).
+an access phase, ``apb_pslverr`` only with ``apb_pready``). In the bench that
+``scripts/run_bench.sh`` builds, each lane's lookup requests (``lkq_path`` and
+``lkq_tag``, with their cycle) are also compared with the model's list for the
+run (``tests/cases/<run>.lookups.hex``).
 
 Runs
 ~~~~
 
-=====================  =====================================================================
-Run                    What it drives
-=====================  =====================================================================
-``test=normal``        mixed documents and rules on all lanes
-``test=beats``         keys split across beats, escapes and braces inside strings, a beat
-                       that breaks the continuous aligned rule, keys with escapes
-``test=loops``         CLOSE then KEY, sibling subtrees deeper than the stack's flop
-                       cache, a document one ``}`` short and one with an extra ``}``
-``test=blanking``      subtree blanking, values longer than the delay line, documents
-                       longer than 128 beats, a key cut off before its value, redacted
-                       scalars and small containers at every byte position, brackets in
-                       a redacted string, documents cut off inside a redacted value
-``test=depth``         nesting at, one above and far above the depth limit, nesting past
-                       the limit in a beat that holds no key with the lane idle, CLOSEs
-                       below depth 0 ahead of a redacted array past the limit, the limit
-                       changed from 4 to 1 and from 1 to 4 in mid-document after a first
-                       beat of spaces
-``test=banks``         all four lanes on one bank, key-dense traffic on all four lanes
-``test=stalls``        random downstream stalls and upstream gaps
-``test=rules``         rule writes during traffic, a row rewritten to delete a rule,
-                       read-back, a lookup meeting a write on its row, rows one address
-                       bit from a base row in every bank
-``test=apb``           every register, access errors, counters, the interrupt
-``test=resets``        each reset alone in mid-traffic and the first access after each
-                       ends, both together, at the minimum length, from a random start,
-                       in each cycle of the APB-to-core handshake, an access pending
-                       when the core enters reset, a rule write waiting out the table
-                       clear while an APB reset clears its staging words, an APB reset
-                       of minimum length in each cycle of a rule read command and of a
-                       rule write waiting out the table clear, each followed by a core
-                       access in the first cycle after the reset
-``test=siblings``      sibling keys at the root and one level down of which a rule names
-                       one (``token`` and ``label``, ``id`` and ``ke``, ``ssn`` and
-                       ``qrn``, ``ab`` and ``cc``, ``b1`` beside the empty key), fill
-                       ``#``; the model holds each output document to its expected text
-``test=workload``      the sustained workload; prints ``FIGURE cycles_per_beat``
-=====================  =====================================================================
+=========================  =====================================================================
+Run                        What it drives
+=========================  =====================================================================
+``test=normal``            mixed documents and rules on all lanes
+``test=beats``             keys split across beats, escapes and braces inside strings, a beat
+                           that breaks the continuous aligned rule, keys with escapes
+``test=loops``             CLOSE then KEY, sibling subtrees deeper than the stack's flop
+                           cache, a document one ``}`` short and one with an extra ``}``
+``test=blanking``          subtree blanking, values longer than the delay line, documents
+                           longer than 128 beats, a key cut off before its value, redacted
+                           scalars and small containers at every byte position, brackets in
+                           a redacted string, documents cut off inside a redacted value
+``test=depth``             nesting at, one above and far above the depth limit, nesting past
+                           the limit in a beat that holds no key with the lane idle, CLOSEs
+                           below depth 0 ahead of a redacted array past the limit, the limit
+                           changed from 4 to 1 and from 1 to 4 in mid-document after a first
+                           beat of spaces
+``test=banks``             all four lanes on one bank, key-dense traffic on all four lanes
+``test=stalls``            random downstream stalls and upstream gaps
+``test=rules``             rule writes during traffic, a row rewritten to delete a rule,
+                           read-back, a lookup meeting a write on its row, rows one address
+                           bit from a base row in every bank
+``test=apb``               every register, access errors, counters, the interrupt
+``test=resets``            each reset alone in mid-traffic and the first access after each
+                           ends, both together, at the minimum length, from a random start,
+                           in each cycle of the APB-to-core handshake, an access pending
+                           when the core enters reset, a rule write waiting out the table
+                           clear while an APB reset clears its staging words, an APB reset
+                           of minimum length in each cycle of a rule read command and of a
+                           rule write waiting out the table clear, each followed by a core
+                           access in the first cycle after the reset
+``test=siblings``          sibling keys at the root and one level down of which a rule names
+                           one (``token`` and ``label``, ``id`` and ``ke``, ``ssn`` and
+                           ``qrn``, ``ab`` and ``cc``, ``b1`` beside the empty key), fill
+                           ``#``; the model holds each output document to its expected text
+``test=nulls``             null bytes inside key strings of beats that break the continuous
+                           aligned rule, right after the opening quote, between content bytes,
+                           at byte 0 of a continuing string and several in a row, with a rule
+                           on each key, fill ``#``; the model holds every lookup path and
+                           counter 3 of each lane to their expected values
+``test=siblings+nulls``    ``test=siblings`` and then ``test=nulls`` in one simulation, from
+                           both resets again at 5,330 ns, where both clocks stand in the phase
+                           of time 0 (the sign-off bench allows twelve runs)
+``test=workload``          the sustained workload; prints ``FIGURE cycles_per_beat``
+=========================  =====================================================================
 
 In ``test=workload`` the sources always offer a beat and the sinks are always
 ready once the lanes are enabled. For each lane, cycles per beat is the number
