@@ -6,16 +6,26 @@ source flow/lib/edit.tcl
 set corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "SS"}]
 file mkdir $out_dir/reports
 
+# Read the parasitics ahead of the constraints, as sign-off reads them, so
+# that the port budgets take their reference register from the extracted
+# clock arrivals. Read before the parasitics, the lane's reference passed a
+# scan input's hold path at +1.2 ps that sign-off failed at -1.9 ps.
+rename read_constraints read_constraints_alone
+proc read_constraints {mode} {
+    read_spef $::routed_spef
+    read_constraints_alone $mode
+}
+
 # Report the final database at FF, where the repeaters can cost hold
 if {$corner eq "FF"} {
+    set routed_spef $out_dir/final.spef
     open_routed $out_dir/final.odb FF
-    read_spef $out_dir/final.spef
     puts "eco: FF on the final routes, [slack_summary], [sta::max_slew_violation_count] slew violations"
     exit
 }
 
+set routed_spef $out_dir/finish.spef
 open_routed $out_dir/finish.odb SS
-read_spef $out_dir/finish.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
@@ -434,6 +444,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 if {[info exists slack] && $slack < $start_slack} {
     puts [format "eco: WARNING worst setup %.1f ps against %.1f ps before the ECO" $slack $start_slack]
+}
+
+# Repair hold at SS to a small margin, on the budgets' reference that the
+# finish stage could not see
+set hold_target [expr {[info exists eco_hold_target] ? $eco_hold_target : 2.0}]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold < $hold_target} {
+    set result [legalize_edit routed {
+        repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
+    } -tag "eco: hold" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
+    guard_clock_free [dict get $result added]
+    set spef [time_routed eco_hold]
+    puts [format "eco: hold from %.1f ps, %d cells added, %s" $hold [llength [dict get $result added]] [slack_summary]]
 }
 
 # Fill every free site with plain fillers of each Vt, since decap next to routed wires can break spacing
