@@ -16,18 +16,58 @@ proc read_constraints {mode} {
     read_constraints_alone $mode
 }
 
+# The SS pass starts from the finish stage, the FF pass from the SS pass's final database
+set start [dict get {SS finish FF final} $corner]
+set routed_spef $out_dir/$start.spef
+open_routed $out_dir/$start.odb $corner
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_target [expr {[info exists eco_hold_target] ? $eco_hold_target : 2.0}]
+
+# Repair hold to a small margin on the budgets' reference that the finish
+# stage could not see, and return the new extraction, or "" with no change
+proc repair_hold {} {
+    global hold_target corner
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold >= $hold_target} {
+        return ""
+    }
+    set result [legalize_edit routed {
+        repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
+    } -tag "eco: $corner hold" -drc $::out_dir/reports/eco_drc.rpt -displacement 3]
+    guard_clock_free [dict get $result added]
+    set spef [time_routed eco_hold_$corner]
+    puts [format "eco: %s hold from %.1f ps, %d cells added, %s" $corner $hold [llength [dict get $result added]] [slack_summary]]
+    return $spef
+}
+
+# Fill every free site with plain fillers of each Vt, since decap next to
+# routed wires can break spacing, and write the final database. Fillers
+# change no wire, so the last extraction stands for it.
+proc write_final {spef} {
+    global vt_list out_dir
+    filler_placement [concat {*}[lmap vt $vt_list {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+    global_connect
+    check_placement -verbose
+    guard_supply
+    guard_sram_clock_gates
+    save_stage final
+    write_def $out_dir/final.def
+    write_verilog $out_dir/final.v
+    file copy -force $spef $out_dir/final.spef
+}
+
 # Report the final database at FF, where the repeaters can cost hold
 if {$corner eq "FF"} {
-    set routed_spef $out_dir/final.spef
-    open_routed $out_dir/final.odb FF
+    remove_fillers
+    set spef [repair_hold]
+    if {$spef ne ""} {
+        write_final $spef
+        puts "eco: wrote $out_dir/final.def, final.v and final.spef after the FF hold repair"
+    }
     puts "eco: FF on the final routes, [slack_summary], [sta::max_slew_violation_count] slew violations"
     exit
 }
-
-set routed_spef $out_dir/finish.spef
-open_routed $out_dir/finish.odb SS
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 
 # A level may hold this stage to a tighter slew limit (eco_slew_limit, in
@@ -446,29 +486,10 @@ if {[info exists slack] && $slack < $start_slack} {
     puts [format "eco: WARNING worst setup %.1f ps against %.1f ps before the ECO" $slack $start_slack]
 }
 
-# Repair hold at SS to a small margin, on the budgets' reference that the
-# finish stage could not see
-set hold_target [expr {[info exists eco_hold_target] ? $eco_hold_target : 2.0}]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold < $hold_target} {
-    set result [legalize_edit routed {
-        repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
-    } -tag "eco: hold" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
-    guard_clock_free [dict get $result added]
-    set spef [time_routed eco_hold]
-    puts [format "eco: hold from %.1f ps, %d cells added, %s" $hold [llength [dict get $result added]] [slack_summary]]
+set hold_spef [repair_hold]
+if {$hold_spef ne ""} {
+    set spef $hold_spef
 }
 
-# Fill every free site with plain fillers of each Vt, since decap next to routed wires can break spacing
-filler_placement [concat {*}[lmap vt $vt_list {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
-global_connect
-check_placement -verbose
-guard_supply
-guard_sram_clock_gates
-
-# Fillers change no wire, so the last extraction stands for the final database
-save_stage final
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-file copy -force $spef $out_dir/final.spef
+write_final $spef
 puts "eco: wrote $out_dir/final.def, final.v and final.spef, [llength [concat {*}$kept]] repeaters in [llength $kept] chains"
