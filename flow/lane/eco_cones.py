@@ -1388,6 +1388,27 @@ class Patch:
         fifo = re.compile(r"u_lookup\.(request\[|write_pointer|request_count)")
         family = {net: True for net in self.by_value.get(key_pop, [])}
         family.update({net: False for net in self.by_value.get(~key_pop & MASK, [])})
+
+        # Synthesis can fold the key pop into the write slot's decode, so that
+        # no net of the pop reaches some FIFO enables. Take in every net that
+        # implies the pop, or whose inverse does, and whose driver has no input
+        # that does: gating such a net with "not overflowed" gates the pop.
+        implied = {}
+        for value, nets in self.by_value.items():
+            for net in nets:
+                if value and value & ~key_pop & MASK == 0:
+                    implied[net] = True
+                elif ~value & MASK and ~value & ~key_pop & MASK == 0:
+                    implied[net] = False
+        for net, true in implied.items():
+            inst = layout.driver[net][0]
+            if net in family or layout.kind(inst) != "logic":
+                continue
+            inputs = [input for pin, input in layout.netlist.insts[inst][1].items()
+                      if layout.direction(inst, pin) == "input"]
+            if not any(input in implied for input in inputs):
+                family[net] = true
+        folded = {}
         cache = {}
         cuts = []
         for net, true in sorted(family.items()):
@@ -1405,8 +1426,16 @@ class Patch:
         covered = {inst for inst, _, _ in cuts if re.match(r"(BUF|HB|INV)", layout.netlist.insts[inst][0])}
         cuts = [cut for cut in cuts if layout.driver.get(layout.netlist.insts[cut[0]][1][cut[1]], ("",))[0] not in covered]
         for inst, pin, true in cuts:
-            self.connect((inst, pin), write if true else write_n)
-        self.notes.append(f"request FIFO: {len(cuts)} pins moved to the gated write")
+            net = layout.netlist.insts[inst][1][pin]
+            if layout.signature[net] in (key_pop, ~key_pop & MASK):
+                self.connect((inst, pin), write if true else write_n)
+                continue
+            if net not in folded:
+                folded[net] = (self.gate("AND2x2", A=net, B=overflowed_n) if true
+                               else self.gate("OR2x2", A=net, B=overflowed))
+            self.connect((inst, pin), folded[net])
+        self.notes.append(f"request FIFO: {len(cuts)} pins moved to the gated write, "
+                          f"{len(folded)} of them behind a net that folds the pop into other terms")
 
         # Nets of the reset tree, through buffers and inverters to rst_n
         def reset_tree(net):
