@@ -486,6 +486,21 @@ if {[info exists slack] && $slack < $start_slack} {
     puts [format "eco: WARNING worst setup %.1f ps against %.1f ps before the ECO" $slack $start_slack]
 }
 
+# Repair setup at SS by sizing and by taking buffers out, on sign-off's
+# reference. The finish stage repaired against another register, and at the
+# top left the stream inputs behind hold buffers that sign-off read at -44.7 ps.
+set setup_target [expr {[info exists eco_setup_target] ? $eco_setup_target : 3.0}]
+set setup [worst_setup]
+if {$setup < $setup_target} {
+    set result [legalize_edit routed {
+        repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering
+    } -tag "eco: SS setup" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
+    guard_clock_free [dict get $result added]
+    set spef [time_routed eco_setup]
+    puts [format "eco: SS setup from %.1f ps, %d cells added, %s" $setup [llength [dict get $result added]] [slack_summary]]
+}
+
 set hold_spef [repair_hold]
 if {$hold_spef ne ""} {
     set spef $hold_spef
