@@ -486,19 +486,36 @@ if {[info exists slack] && $slack < $start_slack} {
     puts [format "eco: WARNING worst setup %.1f ps against %.1f ps before the ECO" $slack $start_slack]
 }
 
-# Repair setup at SS by sizing and by taking buffers out, on sign-off's
-# reference. The finish stage repaired against another register, and at the
-# top left the stream inputs behind hold buffers that sign-off read at -44.7 ps.
+# Repair setup at SS on sign-off's reference. The finish stage repaired
+# against another register, and at the top left the stream inputs behind
+# hold buffers that sign-off read at -44.7 ps, with 28.9 to 35.0 ps of hold
+# margin at FF on its own reference. Take the hold buffers off the failing
+# paths, since the FF pass puts back what hold needs, and size the rest.
+# repair_timing's own buffer removal stops on the routes (RSZ-0074).
 set setup_target [expr {[info exists eco_setup_target] ? $eco_setup_target : 3.0}]
 set setup [worst_setup]
 if {$setup < $setup_target} {
+    set hold_buffers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $setup_target] {
+        foreach pin [get_property $path pins] {
+            set name [get_full_name $pin]
+            if {[string match hold*/* $name]} {
+                lappend hold_buffers [file dirname $name]
+            }
+        }
+    }
+    set hold_buffers [lsort -unique $hold_buffers]
     set result [legalize_edit routed {
+        if {[llength $hold_buffers]} {
+            remove_buffers {*}$hold_buffers
+        }
         repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
-            -skip_pin_swap -skip_gate_cloning -skip_buffering
+            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     } -tag "eco: SS setup" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
     guard_clock_free [dict get $result added]
     set spef [time_routed eco_setup]
-    puts [format "eco: SS setup from %.1f ps, %d cells added, %s" $setup [llength [dict get $result added]] [slack_summary]]
+    puts [format "eco: SS setup from %.1f ps, %d hold buffers taken out, %s" $setup [llength $hold_buffers] [slack_summary]]
 }
 
 set hold_spef [repair_hold]
