@@ -498,8 +498,8 @@ if {$setup < $setup_target} {
     set hold_buffers {}
     foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
                       -slack_max $setup_target] {
-        foreach pin [get_property $path pins] {
-            set name [get_full_name $pin]
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
             if {[string match hold*/* $name]} {
                 lappend hold_buffers [file dirname $name]
             }
