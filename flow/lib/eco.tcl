@@ -506,16 +506,25 @@ if {$setup < $setup_target} {
         }
     }
     set hold_buffers [lsort -unique $hold_buffers]
-    set result [legalize_edit routed {
-        if {[llength $hold_buffers]} {
+
+    # Route and extract between the two edits, since sizing on a net whose
+    # buffer was just taken out stops in the global router (GRT-0703)
+    if {[llength $hold_buffers]} {
+        legalize_edit routed {
             remove_buffers {*}$hold_buffers
-        }
-        repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
-            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
-    } -tag "eco: SS setup" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
-    guard_clock_free [dict get $result added]
-    set spef [time_routed eco_setup]
-    puts [format "eco: SS setup from %.1f ps, %d hold buffers taken out, %s" $setup [llength $hold_buffers] [slack_summary]]
+        } -tag "eco: SS hold buffers" -drc $out_dir/reports/eco_drc.rpt -displacement $limit
+        set spef [time_routed eco_unbuffer]
+        puts [format "eco: took out %d hold buffers, %s" [llength $hold_buffers] [slack_summary]]
+    }
+    if {[worst_setup] < $setup_target} {
+        set result [legalize_edit routed {
+            repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
+                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+        } -tag "eco: SS setup" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
+        guard_clock_free [dict get $result added]
+        set spef [time_routed eco_setup]
+        puts [format "eco: SS setup from %.1f ps, %s" $setup [slack_summary]]
+    }
 }
 
 set hold_spef [repair_hold]
