@@ -486,45 +486,20 @@ if {[info exists slack] && $slack < $start_slack} {
     puts [format "eco: WARNING worst setup %.1f ps against %.1f ps before the ECO" $slack $start_slack]
 }
 
-# Repair setup at SS on sign-off's reference. The finish stage repaired
-# against another register, and at the top left the stream inputs behind
-# hold buffers that sign-off read at -44.7 ps, with 28.9 to 35.0 ps of hold
-# margin at FF on its own reference. Take the hold buffers off the failing
-# paths, since the FF pass puts back what hold needs, and size the rest.
-# repair_timing's own buffer removal stops on the routes (RSZ-0074).
+# Repair setup at SS on sign-off's reference by sizing and Vt swaps. The
+# finish stage repaired against another register, and at the top left the
+# stream inputs at -44.7 ps on sign-off's reference. Buffer removal and
+# buffering stop on the routes here (RSZ-0074).
 set setup_target [expr {[info exists eco_setup_target] ? $eco_setup_target : 3.0}]
 set setup [worst_setup]
 if {$setup < $setup_target} {
-    set hold_buffers {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                      -slack_max $setup_target] {
-        foreach point [get_property $path points] {
-            set name [get_full_name [get_property $point pin]]
-            if {[string match hold*/* $name]} {
-                lappend hold_buffers [file dirname $name]
-            }
-        }
-    }
-    set hold_buffers [lsort -unique $hold_buffers]
-
-    # Route and extract between the two edits, since sizing on a net whose
-    # buffer was just taken out stops in the global router (GRT-0703)
-    if {[llength $hold_buffers]} {
-        legalize_edit routed {
-            remove_buffers {*}$hold_buffers
-        } -tag "eco: SS hold buffers" -drc $out_dir/reports/eco_drc.rpt -displacement $limit
-        set spef [time_routed eco_unbuffer]
-        puts [format "eco: took out %d hold buffers, %s" [llength $hold_buffers] [slack_summary]]
-    }
-    if {[worst_setup] < $setup_target} {
-        set result [legalize_edit routed {
-            repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
-                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
-        } -tag "eco: SS setup" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
-        guard_clock_free [dict get $result added]
-        set spef [time_routed eco_setup]
-        puts [format "eco: SS setup from %.1f ps, %s" $setup [slack_summary]]
-    }
+    set result [legalize_edit routed {
+        repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
+            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+    } -tag "eco: SS setup" -drc $out_dir/reports/eco_drc.rpt -displacement $limit]
+    guard_clock_free [dict get $result added]
+    set spef [time_routed eco_setup]
+    puts [format "eco: SS setup from %.1f ps, %s" $setup [slack_summary]]
 }
 
 set hold_spef [repair_hold]
