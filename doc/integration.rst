@@ -84,8 +84,8 @@ Placement
 The outline follows the partitions. The top's floorplan
 (``flow/top/floorplan.tcl``) puts a 9.5 um channel around and between them, so
 the die is four channels, two lane widths and the policy's width across, and
-two channels and the policy's height up. The top's DEF in the keyhash-1
-build (the record Key hash, bump map and own checks) gives a die of 396.900 x
+two channels and the policy's height up. The top's DEF in the nulls-2
+build (the record Null bytes inside keys) gives a die of 397.764 x
 196.830 um and the origins and pin positions in the tables below. The size of
 each build is the ``SIZE`` line of its ``jre_top.lef``.
 
@@ -94,17 +94,18 @@ Instance      Module          Place         Origin               Orientation
 ============  ==============  ============  ===================  ===========
 ``u_lane0``   ``jre_lane``    west, north   9.504, 103.200 um    R0
 ``u_lane1``   ``jre_lane``    west, south   9.504, 9.510 um      MX
-``u_policy``  ``jre_policy``  middle        104.880, 9.504 um    R0
-``u_lane2``   ``jre_lane``    east, north   301.524, 103.200 um  MY
-``u_lane3``   ``jre_lane``    east, south   301.524, 9.510 um    R180
+``u_policy``  ``jre_policy``  middle        105.312, 9.504 um    R0
+``u_lane2``   ``jre_lane``    east, north   301.956, 103.200 um  MY
+``u_lane3``   ``jre_lane``    east, south   301.956, 9.510 um    R180
 ============  ==============  ============  ===================  ===========
 
 The engine routes signals on M1 to M7 and carries its supply on M8 and M9, so
 the abstract blocks every layer over the block. The blockages cover the extent
-of the block's own shapes, which stops short of the north edge (by 0.955 um on
-every layer in the abstract of release 1.2, and by 0.763 um in those of
-release 1.0 and release 1.1, each written by ``make handoff`` on a clean
-checkout of its commit), so give the block a routing halo of your own. Route
+of the block's own shapes, which stops short of the north edge (by 0.811 um on
+every layer in the abstract of release 1.3, by 0.955 um in that of release
+1.2, and by 0.763 um in those of release 1.0 and release 1.1, each written by
+``make handoff`` on a clean checkout of its commit), so give the block a
+routing halo of your own. Route
 the chip's nets to its pins from outside the outline, and keep your own supply
 grid off the block except where it joins the engine's M9 straps.
 
@@ -119,7 +120,7 @@ streams 1 and 3 in the south half. Within a stream the pins run in this order
 from south to north: ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
 ``tkeep[7]``, ``tlast``, ``tready``, ``tvalid``.
 
-Positions are from the keyhash-1 build's DEF, along the edge from its south or
+Positions are from the nulls-2 build's DEF, along the edge from its south or
 west end:
 
 .. list-table::
@@ -164,19 +165,19 @@ west end:
      - M4
    * - south
      - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]`` (lanes 0 and 1)
-     - 7.932 to 96.492
+     - 7.980 to 97.260
      - M5
    * - south
      - ``apb_paddr[0]`` to ``[11]``, ``apb_pclk``, ``apb_penable``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to ``[31]``, ``apb_pwrite``, ``clk``, ``irq``, ``rst_n``, ``scan_en``, ``test_mode``
-     - 108.540 to 254.700
+     - 108.972 to 255.132
      - M5
    * - south
      - ``scan_in[16]``, ``scan_out[16]`` to ``scan_in[24]``, ``scan_out[24]`` (policy and top)
-     - 256.380 to 284.940
+     - 256.812 to 285.372
      - M5
    * - south
      - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]`` (lanes 2 and 3)
-     - 299.964 to 388.524
+     - 300.444 to 389.724
      - M5
 
 ``flow/top/floorplan.tcl`` and ``flow/lib/pins.tcl`` place the pins. A new
@@ -373,6 +374,12 @@ SS. The setup margin is the stream inputs' budget counted from the register
 that the constraints pick when sign-off reads them (see Constraints and
 budgets).
 
+Release 1.3 is commit 243342c. One ``make -k -j3 signoff`` of a clean clone of
+it, on the nulls-2 build folder whose flow stages were all up to date, ran
+the sign-off runs and the own checks and ended ``SIGNOFF PASS`` with the release bars at the five levels (runs/, Null bytes
+inside keys). The top meets setup at SS by 5.4 ps and hold at FF by
+9.4 ps in both revisions.
+
 What they leave out:
 
 * the SRAMs are fakeram views: their timing, power and IR drop figures are
@@ -395,14 +402,25 @@ built it, after its ``make signoff``; both manifests read ``Commit b5e8c43``,
 and every output read back. Those of release 1.2 were written by ``make -j2
 handoff handoff-eco`` on the keyhash-1 build after its second ``make
 signoff``, on the clean clone at commit 633262a; both manifests read
-``Commit 633262a``, and every output read back.
+``Commit 633262a``, and every output read back. Those of release 1.3 were
+written by ``make handoff`` and ``make handoff-eco`` on the nulls-2 build, on
+the clean clone at commit 243342c; both manifests read ``Commit 243342c``,
+and every output read back.
+
+Release 1.3 changes the key hasher so that a null byte inside a key, in a
+beat that breaks the continuous aligned rule, adds nothing to the key's hash,
+as the specification says; a chip that sends only continuous aligned streams
+sees no change. The lane is 0.432 um wider than in release 1.2, as in
+release 1.1, so the die is 397.764 x 196.830 um and the pins on the south
+edge move with it (tables above). The ports, their timing budgets, the
+register map and the bump map are unchanged.
 
 Release 1.2 changes the key hash (specification, Key hash), so rule tables
 written for an earlier release must be written again, and the bump map, in
 which every VDD and VSS pad now stands 16 um from every other in x or y. The
-lane is 0.432 um narrower, so the die is 396.900 x 196.830 um and the pins on
-the south edge move with it (tables above). The ports, their timing budgets
-and the register map are unchanged.
+lane is 0.432 um narrower, so its die is 396.900 x 196.830 um and the pins on
+the south edge move with it. The ports, their timing budgets and the register
+map are unchanged.
 
 Release 1.1 keeps the partitions' outlines, pins and the engine's outline of
 release 1.0 and changes its power: each SRAM clock pin is driven by its own

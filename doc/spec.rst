@@ -769,10 +769,11 @@ gives their M4 pins more room to escape. Two lanes and a channel fill the
 policy's height, each lane's core is 84.9 x 81.8 um from its area at the
 utilization rule, and the die comes to 399.4 x 196.8 um (78,610 um2), an aspect
 of 2.03, with channels of 9.5 to 9.7 um. The derivation is in the floorplan
-record in runs/flow/. The lane's width follows its synthesized cells, so the
-RTL of release 1.2 (19,834 cells) gives a lane die of 85.860 x 83.970 um and
-a die of 396.9 x 196.8 um (78,122 um2, aspect 2.02), within the die-area goals
-that the outlines at RTL freeze set.
+record in runs/flow/. The lane's width follows its synthesized cells up to
+release 1.0's core width of 84.132 um, so the RTL of release 1.3 (22,583
+cells) gives a lane die of 86.292 x 83.970 um and a die of 397.8 x 196.8 um
+(78,292 um2, aspect 2.02), within the die-area goals that the outlines at RTL
+freeze set.
 
 Utilization is the routed figure (cells, taps and macros over the core, fill and
 decap left out) and must be at least 56% in both partitions. Cores are sized

@@ -769,6 +769,33 @@ each run are in runs/flow/, and the layout pictures in runs/layout/.
      - -
      - 0
      - 3,877.7 um2 (top)
+   * - nulls-0
+     - lane
+     - make -k -j3 signoff on a clean clone of 7f14b07 (hasher ranks bytes among kept bytes), the policy's build folder taken from keyhash-1 and up to date; the lane failed record alone, the four-state reset check stopped at Icarus elaboration (a bit of a packed array element selected by two loop indices); stopped by hand in the top's detailed routing
+     - +11.1 (lane)
+     - 0
+     - +5.3 (lane)
+     - -
+     - 0
+     - 3,608.4 um2 (lane)
+   * - nulls-1
+     - lane
+     - make -k -j3 signoff on a clean clone of 101aa68 (Icarus-readable rank test), policy as in nulls-0; the lane placed at -6.0 ps and failed hold on scan_in[2] to u_blanker.side[68]/SI (-1.9 ps at SS, -1.4 ps at FF, read at +1.2 and +0.3 ps by the finish stage on another reference register) and record; stopped by hand at the top's floorplan
+     - +19.1 (lane)
+     - 0
+     - -1.9 (lane, SS)
+     - -
+     - 0
+     - 3,589.9 um2 (lane)
+   * - nulls-2
+     - all
+     - make -k -j3 signoff on clean clones of 810f948 to c80915f on the nulls-1 folder (policy up to date): the routed ECO stage reads the parasitics first and repairs hold (lane, one buffer at SS and at FF) and setup by sizing (top, -46.6 to +4.5 ps); the lane ECO patch cuts nets that fold the key pop; record rows renewed by signoff run --record; a last make of 243342c on the same folder: SIGNOFF PASS at every level with the release bars (29, 29, 30, 30, 31 passed), own checks pass; lane 14.66, policy 44.69, top 117.05 mW
+     - +19.1 (lane), +30.1 (policy), +5.4 (top)
+     - 0
+     - +5.2 (lane), +11.7 (policy), +9.4 (top)
+     - -
+     - 0
+     - 3,953.9 um2 (top)
 
 place-1 ran on the first RTL; the policy's rule request then enabled 128 data
 registers from the port's valid (fixed in the RTL by enabling them from the
@@ -855,6 +882,7 @@ signoff from an empty build folder on commit b5e8c43, which passes at every
 level and in both revisions (runs/power.rst, Release 1.1 build); ``make
 pictures`` on it writes the three layout pictures byte for byte as
 committed. keyhash-0 and keyhash-1 are the builds of the new key hash, the
-bump rule and the own checks that fail on a miss (runs/keyhash.rst); the
-layout pictures of the lane and the top are now keyhash-1's GDS, and the
+bump rule and the own checks that fail on a miss (runs/keyhash.rst).
+nulls-0 to nulls-2 are the builds of the null-byte mend (runs/nulls.rst); the
+layout pictures of the lane and the top are now nulls-2's GDS, and the
 policy's picture is unchanged.

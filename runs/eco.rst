@@ -731,3 +731,21 @@ shape. The flow reads +12.3 ps setup at SS and +0.3 ps hold at FF after the
 patch; sign-off (``signoff/lane-eco.toml``) reads +10.7 ps setup at SS and
 +4.0 ps hold at FF, with ``frozen`` at 0 changes on every kept item and on
 ``layer/M6``. keyhash-0's and keyhash-1's ECO lanes are equal byte for byte.
+
+On the nulls-2 lane
+-------------------
+
+The lane of the null-byte mend (runs/nulls.rst) is a new routed base. Its
+synthesis merged the key pop into the request FIFO's write-slot decode, so
+that no net of the pop reached four FIFO clock gates and
+``write_pointer[1]``, and the patch stopped with 6 compare points still
+different. The patch generator now also cuts every net that implies the pop,
+or whose inverse does, and whose driver has no such input, where its loads
+reach only FIFO registers, behind an AND2 with not-overflowed (an OR2 with
+overflowed for the inverse). ABC then proves all 4,171 compare points equal
+to the patched netlist. The stage adds 147 cells (146 of the patch, one of them a
+flop, and a ``TIEHIx1``), moves 128 pins, resizes and moves none, and M6 to M9
+equal the base's shape for shape. The flow reads +19.1 ps setup at SS and
++4.2 ps hold at FF after the patch; sign-off's record run
+(``signoff/lane-eco.toml --record``) reads +19.1 ps setup at SS and +5.3 ps
+hold, with ``frozen`` passing.

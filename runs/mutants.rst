@@ -443,3 +443,13 @@ lane 30/30 and 19/20 (103), policy 28/30 and 18/20 (0, 12, 92, 105; 6 set
 aside), top and ECO top 29/30 and 18/20 (13, 92, 103). The modules that the
 proofs read are unchanged, and ``tests/formal/prove.sh all`` met 20 of 20 in
 that CI run.
+
+Release 1.3 build
+-----------------
+
+The null-byte mend changes only the lane's hasher and classifier, which hold
+none of the survivors. The nulls-2 build's last sign-off runs drew: lane
+30/30 and 19/20 (survivor 102; 3 and 9 proved equivalent), ECO lane 30/30 and
+19/20 (103; 8 and 18 proved equivalent), policy 28/30 and 18/20 (0, 12, 92,
+105; 6 set aside), top and ECO top 29/30 and 18/20 (13, 92, 103).
+``tests/formal/prove.sh all`` passed in CI on commit 243342c.
